@@ -1,0 +1,524 @@
+Oleaster-TSU interface
+======================
+
+Oleaster-TSU answers batches of B+tree lookups. You send queries (a 32-bit key and a
+16-bit tag) on the query stream, four per cycle. The unit sorts them, deals each batch
+to one of eight search lanes, walks the tree that you hold in memory through its AXI4
+read port, and returns exactly one tagged result per query on the result stream, two
+per cycle. Configuration and status are on a request and acknowledge register port with
+its own clock.
+
+This page gives everything that is seen at the ports and registers of the top level
+``tsu`` and of the lane partition ``tsu_lane``. The order of results is free. Wherever
+else two requests can meet, the outcome is given below or the order is stated to be free.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.0 GHz. Every port except ``reg_*`` is sampled and driven on its
+       rising edge.
+   * - ``clk_reg``
+     - in
+     - Register clock, 100 MHz, asynchronous to ``clk``. The ``reg_*`` port is sampled
+       and driven on its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low. Asserted asynchronously, released synchronously to
+       ``clk`` inside the unit.
+   * - ``rst_reg_n``
+     - in
+     - Register reset, active low. Asserted asynchronously, released synchronously to
+       ``clk_reg`` inside the unit.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Hold at 0 in functional operation.
+   * - ``test_mode``
+     - in
+     - Holds both internal resets inactive during scan shift. Hold at 0 in functional
+       operation.
+   * - ``scan_in[39:0]``
+     - in
+     - Scan chain inputs. Chains 0 to 31 are in the lanes (lane n holds chains 4n to
+       4n+3), chains 32 to 39 are in the spine.
+   * - ``scan_out[39:0]``
+     - out
+     - Scan chain outputs, numbered as ``scan_in``.
+
+Every ready, valid and acknowledge output is gated by its domain's internal reset, so it
+falls as soon as the reset pin is asserted, between clock edges if need be, and no
+transfer completes in a cycle in which the reset is asserted. In the first cycle after
+a reset is released the port behaves as described for normal operation, with the
+exceptions given under `Reset behavior`_.
+
+Data formats
+------------
+
+Query record (64 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - [31:0]
+     - key
+     - Search key. The value 0xFFFFFFFF is reserved.
+   * - [47:32]
+     - tag
+     - Returned unchanged with the result.
+   * - [48]
+     - valid
+     - 1 for a query. A record with valid 0 is a pad and gives no result.
+   * - [63:49]
+     - (zero)
+     - Ignored.
+
+Result record (64 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - [31:0]
+     - value
+     - Value of the matching leaf pair. 0 when found is 0.
+   * - [47:32]
+     - tag
+     - Tag of the query.
+   * - [48]
+     - found
+     - 1 when the leaf holds the query's key.
+   * - [49]
+     - error
+     - 1 when a node on the query's path came back with an error response. Found and
+       value are then 0.
+   * - [63:50]
+     - (zero)
+     - Always 0.
+
+Tree nodes are 64 bytes at 64-byte aligned addresses. A node is named by its 32-bit node
+index, and its byte address is the index times 64. The node is the whole 512-bit read
+data beat, bit 0 being bit 0 of byte 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Bits
+     - Field
+   * - inner
+     - [32i+31:32i], i = 0 to 14
+     - key i, ascending. Unused keys are 0xFFFFFFFF.
+   * - inner
+     - [511:480]
+     - child base: node index of child 0
+   * - leaf
+     - [64j+31:64j], j = 0 to 7
+     - key j. Unused pairs hold key 0xFFFFFFFF.
+   * - leaf
+     - [64j+63:64j+32], j = 0 to 7
+     - value j
+
+The root is at level 1 and the leaves are at level HEIGHT, so with HEIGHT 1 the root is
+a leaf. Every node above level HEIGHT is an inner node.
+
+At an inner node a query goes to child c, the number of keys i for which key i is less
+than or equal to the query's key (0 to 15), at node index child base + c, wrapping
+modulo 2^32.
+
+At a leaf the query is found when some pair's key equals the query's key. Where several
+pairs match, the value of the lowest j is returned.
+
+A query with key 0xFFFFFFFF is never walked. It gets a result with found 0, error 0 and
+value 0, and causes no read.
+
+Query stream (``s_axis_query_*``)
+---------------------------------
+
+AXI4-Stream slave, 256 bits, four query records per beat. A beat is taken in a cycle in
+which ``tvalid`` and ``tready`` are both 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``s_axis_query_tvalid``
+     - in
+     - Beat valid.
+   * - ``s_axis_query_tready``
+     - out
+     - The unit takes the beat.
+   * - ``s_axis_query_tdata[255:0]``
+     - in
+     - Record r (0 to 3) at bits [64r+63:64r].
+   * - ``s_axis_query_tkeep[31:0]``
+     - in
+     - Byte enables. Record r is present when all of bits [8r+7:8r] are 1. Any other
+       pattern in a group marks the record absent.
+   * - ``s_axis_query_tlast``
+     - in
+     - Closes the current batch after this beat.
+
+An absent record, and a record with valid 0, are replaced by a pad (key 0xFFFFFFFF,
+valid 0), which sorts last and gives no result. A beat with no present record still
+counts as a beat of the batch.
+
+A batch is BATCH_SIZE / 4 beats, or fewer when ``tlast`` closes it. The beat after the
+last beat of a batch starts a new batch. A batch takes the root, height and batch size
+of the configuration in force when its first beat is taken.
+
+``tready`` is 0 while the core is in reset, while no lane can take another batch, and
+at a batch boundary while ENABLE is 0. Once the first beat of a batch has been taken,
+ENABLE no longer stops that batch. The unit may hold ``tready`` at 0 for other cycles
+(full pipeline stages). Queries of one batch are answered by one lane. Which lane takes a
+batch is free.
+
+Result stream (``m_axis_result_*``)
+-----------------------------------
+
+AXI4-Stream master, 128 bits, two result records per beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``m_axis_result_tvalid``
+     - out
+     - Beat valid. Once asserted, the beat is held until it is taken.
+   * - ``m_axis_result_tready``
+     - in
+     - The receiver takes the beat.
+   * - ``m_axis_result_tdata[127:0]``
+     - out
+     - Record 0 at [63:0], record 1 at [127:64].
+   * - ``m_axis_result_tkeep[15:0]``
+     - out
+     - 0x00FF for a beat with record 0 only, 0xFFFF for two records. A single result is
+       always in record 0.
+
+Every query record that is present, has valid 1 and is taken by the unit gets exactly
+one result. Results of one batch, and of different batches, come in any order, and two
+records of one beat can be of different batches. Two queries with the same tag, or with
+the same key, each get their own result.
+
+Read port (``m_axi_*``)
+-----------------------
+
+AXI4 read-only master, 512-bit data, one beat per read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``m_axi_arvalid``
+     - out
+     - Read request valid. Held until taken.
+   * - ``m_axi_arready``
+     - in
+     - The memory takes the request.
+   * - ``m_axi_araddr[37:0]``
+     - out
+     - Byte address, node index times 64.
+   * - ``m_axi_arid[8:0]``
+     - out
+     - {lane[2:0], slot[5:0]}
+   * - ``m_axi_arlen[7:0]``
+     - out
+     - Always 0 (one beat).
+   * - ``m_axi_arsize[2:0]``
+     - out
+     - Always 6 (64 bytes).
+   * - ``m_axi_rvalid``
+     - in
+     - Read data valid.
+   * - ``m_axi_rready``
+     - out
+     - 1 in every cycle outside reset.
+   * - ``m_axi_rdata[511:0]``
+     - in
+     - The node.
+   * - ``m_axi_rid[8:0]``
+     - in
+     - ID of the request.
+   * - ``m_axi_rresp[1:0]``
+     - in
+     - Any value but 0 (OKAY) is an error response.
+
+There is no ``rlast``: every read is one beat. The memory may return reads in any order,
+and may hold ``arready`` low for any time. No two outstanding reads share an ID. Two
+lanes can read the same node, each with its own request. The order in which lanes are
+granted the read port is free, with one rule: among lanes that have a request waiting,
+the lane whose oldest unfinished batch was dealt first is granted first, so no lane
+starves.
+
+A read-data beat whose ID is not outstanding is a stray beat. It is dropped, counted in
+STATUS.STRAY and causes nothing else. An error response ends the walk of every query
+whose path reaches that node. Each of them gets a result with error 1.
+
+The node in a read-data beat is written into its lane's node buffer, or taken by its
+compare, at most five ``clk`` cycles after the beat is on the pins (the beat is on the
+pins in cycle 0 and captured at edge 1, and the write is at edge 5 at the latest).
+
+Register port (``reg_*``)
+-------------------------
+
+A four-phase request and acknowledge port on ``clk_reg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``reg_req``
+     - in
+     - Access request.
+   * - ``reg_write``
+     - in
+     - 1 for a write, 0 for a read.
+   * - ``reg_addr[15:0]``
+     - in
+     - Byte address of the register.
+   * - ``reg_wdata[31:0]``
+     - in
+     - Write data.
+   * - ``reg_ack``
+     - out
+     - Access done.
+   * - ``reg_rdata[31:0]``
+     - out
+     - Read data, valid while ``reg_ack`` is 1 after a read.
+
+You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and hold
+them until ``reg_ack`` rises. The unit performs the access and raises ``reg_ack`` within
+four ``clk_reg`` cycles. You then lower ``reg_req``, and the unit lowers ``reg_ack`` in the
+next cycle at the latest. A new request may start once ``reg_ack`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x0000
+     - CONTROL
+     - [0] ENABLE
+     - rw
+     - 0
+     - Accept new batches.
+   * - 0x0000
+     - CONTROL
+     - [1] COMMIT
+     - w1, r
+     - 0
+     - Write 1 to send ENABLE, ROOT, HEIGHT and BATCH_SIZE to the core together. Reads
+       1 until the core has taken them.
+   * - 0x0004
+     - ROOT
+     - [31:0]
+     - rw
+     - 0
+     - Node index of the root.
+   * - 0x0008
+     - HEIGHT
+     - [3:0]
+     - rw
+     - 1
+     - Levels, 1 to 8.
+   * - 0x000C
+     - BATCH_SIZE
+     - [8:0]
+     - rw
+     - 256
+     - Queries per batch, 4 to 256 in steps of 4.
+   * - 0x0010
+     - STATUS
+     - [0] BUSY
+     - r
+     - 0
+     - A batch is in the core that has not given all its results.
+   * - 0x0010
+     - STATUS
+     - [1] CONFIG_LOST
+     - r
+     - 0
+     - The core was reset after the last commit. Cleared when a commit is taken.
+   * - 0x0010
+     - STATUS
+     - [31:16] STRAY
+     - r
+     - 0
+     - Stray read-data beats, saturating at 0xFFFF. Cleared by a core reset.
+
+Unused bits read 0. A read of any other address returns 0, and a write to it is ignored.
+Writes to STATUS are ignored.
+
+Values are stored as follows. A HEIGHT write of 0 stores 1 and a write above 8 stores 8.
+A BATCH_SIZE write stores the value with bits [1:0] cleared, then raised to 4 if smaller
+and lowered to 256 if larger, so a write of 6 stores 4 and a write of 300 stores 256.
+A read returns the stored value.
+
+A write to CONTROL stores ENABLE. When it also has bit 1 set and COMMIT reads 0, it
+starts a commit with the ENABLE just written and the stored ROOT, HEIGHT and BATCH_SIZE.
+While COMMIT reads 1, a write with bit 1 set stores ENABLE and starts no new commit, and
+writes to ROOT, HEIGHT and BATCH_SIZE are stored for the next commit and do not change
+the one in progress. The core applies a commit whole, from the next batch whose first
+beat it takes. Batches already taken keep the configuration they started with.
+
+STATUS is copied from the core continuously over the same kind of handshake, so a read
+returns a value at most about ten ``clk_reg`` cycles old.
+
+Reset behavior
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - Every batch, request and result in the core is dropped. The core returns to its
+       reset configuration (ENABLE 0, ROOT 0, HEIGHT 1, BATCH_SIZE 256) and sets
+       CONFIG_LOST. STRAY is cleared. The register values are kept, so you write COMMIT
+       again. For 1,024 cycles after the release the unit issues no read and drops every
+       read-data beat without counting it, because reads issued before the reset can
+       still return. A commit that was in progress across the reset is applied when the
+       reset ends.
+   * - ``rst_reg_n`` alone
+     - Registers return to their reset values and a commit in progress is abandoned. It
+       is either applied whole or not at all. The core goes on with its last
+       configuration and every batch in flight completes.
+   * - both
+     - Both of the above. CONFIG_LOST is set.
+
+During a core reset ``s_axis_query_tready``, ``m_axis_result_tvalid``, ``m_axi_arvalid`` and
+``m_axi_rready`` are 0. During a register reset ``reg_ack`` is 0 and requests are ignored.
+A request held across the release is served after it. In the first cycle after the core
+reset is released, a read-data beat is taken and dropped, and ``tvalid`` and ``arvalid``
+are 0. ``tready`` stays 0 until a commit with ENABLE 1 has been applied, and for at most
+16 cycles after the release while the lanes leave reset.
+
+In scan shift (``test_mode`` 1) neither reset reaches the registers.
+
+Lane partition ``tsu_lane``
+---------------------------
+
+The eight lanes are instances of one hardened partition. A lane's ports are its only
+connection to the spine. Every input is captured by a register next to its pin, and
+every output comes from a register. ``rst_n`` is a synchronous, active-low reset driven
+by a spine register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - Synchronous reset, active low.
+   * - ``run_valid``
+     - in
+     - A run of four sorted records for this lane.
+   * - ``run_data[255:0]``
+     - in
+     - The run, record r at [64r+63:64r], keys ascending, pads last.
+   * - ``run_first``
+     - in
+     - First run of a batch. ``run_root`` and ``run_height`` are valid with it.
+   * - ``run_last``
+     - in
+     - Last run of a batch (may be the first too).
+   * - ``run_root[31:0]``
+     - in
+     - Root node index of the batch.
+   * - ``run_height[3:0]``
+     - in
+     - Tree height of the batch, 1 to 8.
+   * - ``run_free``
+     - out
+     - The lane can take a whole batch of up to 64 runs, one per cycle, starting now.
+   * - ``req_valid``
+     - out
+     - A node request.
+   * - ``req_node[31:0]``
+     - out
+     - Node index.
+   * - ``req_slot[5:0]``
+     - out
+     - Node-buffer slot that the node will fill.
+   * - ``req_credit``
+     - in
+     - Returns one request credit.
+   * - ``ret_valid``
+     - in
+     - A node for this lane.
+   * - ``ret_slot[5:0]``
+     - in
+     - Its slot.
+   * - ``ret_error``
+     - in
+     - The read had an error response.
+   * - ``ret_data[511:0]``
+     - in
+     - The node.
+   * - ``res_valid``
+     - out
+     - A result beat.
+   * - ``res_keep[1:0]``
+     - out
+     - Records present: 2'b01 or 2'b11.
+   * - ``res_data[127:0]``
+     - out
+     - Two result records, as on the result stream.
+   * - ``res_credit``
+     - in
+     - Returns one result credit.
+   * - ``scan_en``
+     - in
+     - Scan shift enable.
+   * - ``scan_in[3:0]``
+     - in
+     - Scan chain inputs.
+   * - ``scan_out[3:0]``
+     - out
+     - Scan chain outputs.
+
+Lane rules, which the spine relies on:
+
+* After reset ``run_free`` is 0 until the lane is ready. ``run_free`` falls in the cycle
+  after the lane takes a run with ``run_first`` set, and stays 0 for at least one cycle.
+  The spine sends a lane a batch only while it sees ``run_free`` at 1 and has seen it
+  fall since it last started a batch there. Runs of a batch come in consecutive cycles.
+* The lane starts with 8 request credits and 8 result credits after reset. Each
+  ``req_valid`` and each ``res_valid`` spends one, and each ``req_credit`` or
+  ``res_credit`` pulse returns one. The spine holds 8 entries per lane for each.
+* A lane never has two outstanding requests on one slot. Every ``ret_valid`` that the
+  spine sends is for an outstanding slot of that lane (the spine drops stray beats).
+* The lane walks its batches in the order in which they were dealt, and gives a batch's
+  results before any of the next batch's.
+* ``ret_valid`` is captured at edge n and the node is written into the node buffer, or
+  taken by the compare, at edge n+1.
