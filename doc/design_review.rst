@@ -1,0 +1,132 @@
+Oleaster-TSU design review
+==========================
+
+The first plan was reviewed against the requirements before design work began. Each
+finding below was shown with a concrete failing case and recomputed against the plan,
+and each fix is now part of the `design plan <plan.rst>`_ and the
+`interface specification <interface.rst>`_. The last column names the testbench run,
+assertion, script or flow run that keeps the case covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - With a register stage at each lane column, a node for ``u_lane3`` was captured at
+       edges 1 to 4 by the port register and the column stages, at edge 5 by the lane's
+       input register, and written at edge 6, one cycle over the limit of five.
+     - High
+     - Bus stages only at the column 1 and 2 boundary and at column 3, so the farthest
+       write is at edge 5.
+     - RTL assertions on the stage count of each lane, the node-return latency script on
+       the netlist
+   * - DR-02
+     - Each node was written into the single-port node buffer and then read back by the
+       compare. A leaf level of 248 nodes took at least 496 cycles instead of 64 + 248.
+     - High
+     - The compare takes nodes in arrival order. A returning node bypasses into the
+       compare's node register when the compare is ready, and the buffer is read only in a
+       cycle with no returning node.
+     - ``+test=lone_lane`` (compare cycles per level against 64 plus the nodes fetched)
+   * - DR-03
+     - One next-level entry was written per child. Sixteen nodes, each splitting 16
+       queries over about ten children, needed about 165 writes in a level of 80 cycles.
+     - Medium
+     - One entry per compare cycle, holding the child base, the row and each position's
+       child index, start flag and membership. The walk expands entries into requests.
+     - ``+test=lone_lane`` on a full tree of height 4, and the compare-cycle count of
+       ``+test=workload``
+   * - DR-04
+     - With BATCH_SIZE 256 and ``tlast`` on beat 25, the lane waited for 39 runs that
+       never came. After eight such batches no lane was free and the query stream stalled
+       for good.
+     - High
+     - The last run carries a last flag, from which the lane takes the batch length, and
+       the merge accepts 1 to 64 runs.
+     - ``+test=short`` (short, single-beat and partial batches)
+   * - DR-05
+     - A lane sent one result a cycle. A tree of height 2 yields 256 results in about 80
+       compare cycles, and the result stream ran at half rate while one lane had results.
+     - Medium
+     - ``res_*`` carries two records a beat, the merge passes a lane's whole beat, and the
+       lane's result FIFO depth is derived in the plan.
+     - ``+test=result_rate``
+   * - DR-06
+     - After a core reset alone, a read issued before the reset returned with the ID of a
+       new request and was taken as that request's node.
+     - High
+     - For 1,024 cycles after a core reset the spine issues no read and drops all read
+       data. In the chip the memory side is reset with the core.
+     - ``+test=core_reset`` with reads outstanding at a memory model that is not reset
+   * - DR-07
+     - The configuration crossed on a toggle. A register reset alone flipped it and loaded
+       the defaults into the running core, and two writes 50 cycles apart let a batch run
+       on the new root with the old height.
+     - High
+     - COMMIT sends ENABLE, ROOT, HEIGHT and BATCH_SIZE together over a four-phase
+       handshake that resets to idle on both sides. A register reset alone leaves the core
+       running, and a core reset alone sets CONFIG_LOST.
+     - ``+test=reg_reset`` after odd and even numbers of commits with trees changed
+       between batches, and ``+test=core_reset``
+   * - DR-08
+     - With BATCH_SIZE 6, one run of four held queries of two batches.
+     - High
+     - BATCH_SIZE is a multiple of four, and a write of any other value is stored as the
+       interface specification gives.
+     - ``+test=short`` (BATCH_SIZE writes of 6 and 300 and short batches)
+   * - DR-09
+     - Ready and valid outputs from synchronously reset flops stayed high until the edge
+       after the reset was asserted, and the dealer sent runs to a lane still in reset.
+     - Medium
+     - Each ready, valid and acknowledge output is gated by its domain's synchronized
+       reset, and a lane's free flag resets to busy in the lane and in each spine stage.
+     - ``+test=core_reset`` and ``+test=reg_reset`` (reset asserted between clock edges in
+       mid-traffic, no transfer in that cycle, an access in the first cycle after release)
+   * - DR-10
+     - A query with key 0xFFFFFFFF counted all fifteen keys as less or equal, read child
+       base + 15 outside its parent and matched a padding pair in a leaf.
+     - Medium
+     - The key is reserved. Such a query gets a not-found result without a walk, pads
+       carry that key, and a walk range ends at the first record that has it.
+     - ``+test=short`` (reserved keys and partial beats)
+   * - DR-11
+     - Five hold buffers on each of a lane's 1,204 SRAM inputs came to 11 to 15% of cell
+       area before scan and before any spine-to-lane path.
+     - High
+     - The SRAM clock pins hang on an early branch of the lane tree, 50 to 60 ps at SS
+       ahead of the flops that drive them, and the inputs get no buffers.
+     - Hold-buffer area script at the first clock tree run, hold at FF in sign-off timing
+   * - DR-12
+     - At 53% a square lane is about 145 µm, which leaves under 25 µm of strip in a 2:1
+       block, while more than 1,200 wires cross each column boundary.
+     - High
+     - The lane is wider than tall (planned at about 154 x 143 µm, the width set from
+       trial synthesis), and the return and run buses run over the lane rows on reserved
+       M6 tracks.
+     - Floorplan check, global-route congestion of the top
+   * - DR-13
+     - The 585 read-port pins exceeded the M4 slots of the strip's west edge (416 at the
+       planned 40 µm), and the 999 lane pins exceeded the M5 slots between the node
+       buffers (856 at the planned width).
+     - Medium
+     - Read-port pins on M4 and M6, lane pins on M3 and M5, both set in the pin scripts.
+     - Floorplan check (pin sides and layers), a clean global route
+   * - DR-14
+     - A clock gate after a spine tap adds 46 to 76 ps at SS and took gated sinks to 596
+       to 626 ps. Clock tree synthesis did not balance the gated branches.
+     - High
+     - The clock gate is budgeted inside the 250 ps below a tap, all gated nets are listed
+       for the tree, and the early leaves are delayed after it.
+     - Insertion, skew and tap-arrival scripts at SS and FF at the first clock tree run
+   * - DR-15
+     - The node buffer's round trip had no budget. The request and return stages add about
+       14 cycles to the memory latency, so 64 slots keep a lone lane busy only up to about
+       50 cycles of memory latency.
+     - Medium
+     - The plan counts the stages, and the workload runs at a memory latency of 48 cycles.
+     - ``FIGURE port_busy_pct`` of ``+test=workload`` (goal at least 90)
