@@ -1,0 +1,35 @@
+include = "signoff/tsu.limits.toml"
+design = "designs/tsu.json"
+
+[files]
+synth = "build/tsu/synth/tsu.v"
+def = "build/tsu/layout/5_place.def"
+gds = "build/tsu/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tsu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsu.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "tsu_lane"
+lef = "build/tsu_lane/layout/tsu_lane.lef"
+gds = "build/tsu_lane/layout/final.gds"
+lib = { slow = "build/tsu_lane/layout/tsu_lane_slow.lib", fast = "build/tsu_lane/layout/tsu_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched into chains after the floorplan"

@@ -1,0 +1,29 @@
+include = "signoff/tsu_lane.limits.toml"
+design = "designs/tsu_lane.json"
+
+[files]
+synth = "build/tsu_lane/synth/tsu_lane.v"
+def = "build/tsu_lane/layout/5_place.def"
+gds = "build/tsu_lane/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tsu_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsu_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched into chains after the floorplan"
