@@ -332,7 +332,8 @@ next cycle at the latest. A new request may start once ``reg_ack`` is 0.
      - w1, r
      - 0
      - Write 1 to send ENABLE, ROOT, HEIGHT and BATCH_SIZE to the core together. Reads
-       1 until the core has taken them.
+       1 until the handshake with the core has finished, a few ``clk_reg`` cycles after
+       the core has taken them.
    * - 0x0004
      - ROOT
      - [31:0]
@@ -386,7 +387,8 @@ the one in progress. The core applies a commit whole, from the next batch whose 
 beat it takes. Batches already taken keep the configuration they started with.
 
 STATUS is copied from the core continuously over the same kind of handshake, so a read
-returns a value at most about ten ``clk_reg`` cycles old.
+returns a value at most about ten ``clk_reg`` cycles old. After a register reset STATUS
+reads 0 until its first copy arrives, within about ten ``clk_reg`` cycles.
 
 Reset behavior
 --------------
@@ -512,7 +514,8 @@ Lane rules, which the spine relies on:
 * After reset ``run_free`` is 0 until the lane is ready. ``run_free`` falls in the cycle
   after the lane takes a run with ``run_first`` set, and stays 0 for at least one cycle.
   The spine sends a lane a batch only while it sees ``run_free`` at 1 and has seen it
-  fall since it last started a batch there. Runs of a batch come in consecutive cycles.
+  fall since it last started a batch there. Runs of a batch come in order, at most one
+  a cycle, with gaps where the query stream has them.
 * The lane starts with 8 request credits and 8 result credits after reset. Each
   ``req_valid`` and each ``res_valid`` spends one, and each ``req_credit`` or
   ``res_credit`` pulse returns one. The spine holds 8 entries per lane for each.

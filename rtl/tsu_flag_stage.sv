@@ -1,0 +1,20 @@
+// Flag register stage
+
+module tsu_flag_stage #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q <= '0;
+    end else begin
+      q <= d;
+    end
+  end
+
+endmodule
