@@ -132,3 +132,8 @@ $(BUILD)/tsu/eq/equivalent: $(BUILD)/tsu/eq/inputs.sha
 	$(call prove,tsu,$(@D),$(TOP_LAST_NETLIST),$(TOP_SYNTH)/stages,$(SLOW_LIBS),tsu_lane,scan_out,clk clk_reg,scan_en=0,,$(RTL_FILES))
 
 FORCE:
+
+# Continuous-integration checks, as .ci/run calls them
+.PHONY: test
+test:
+	bash tests/run_ci.sh

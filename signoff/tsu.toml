@@ -6,6 +6,15 @@ synth = "build/tsu/synth/tsu.v"
 def = "build/tsu/layout/5_place.def"
 gds = "build/tsu/layout/final.gds"
 
+# Clocks, resets, scan and test pins, and every port in shift: the port limits that the
+# specification names come first in the included file
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tsu.func.sdc"]

@@ -6,6 +6,14 @@ synth = "build/tsu_lane/synth/tsu_lane.v"
 def = "build/tsu_lane/layout/5_place.def"
 gds = "build/tsu_lane/layout/final.gds"
 
+# Lane port budgets, derived in doc/plan.rst from the top's floorplan
+[[timing.port]]
+name = "*"
+input_ns = [0.005, 0.4]
+output_ns = [-0.03, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tsu_lane.func.sdc"]

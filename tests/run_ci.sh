@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Continuous-integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one check, report it, and count it
+check() {
+  local name=$1
+  shift
+  local log="build/ci/${name}.log"
+  mkdir -p build/ci
+  echo "check: ${name} started at $(date +%T)"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "check: ${name} PASS ($(tail -1 "$log"))"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "check: ${name} FAIL, last lines of ${log}:"
+    tail -25 "$log"
+  fi
+}
+
+
+# Model, bench and mutants
+check model python3 -m pytest -q model
+check signoff-lane-function signoff run signoff/tsu_lane.toml --only lock,design,bench,mutants
+check signoff-top-function signoff run signoff/tsu.toml --only lock,design,bench,mutants
+
+# Lane flow through global placement, its floorplan check and its equivalence with the RTL
+check place-lane make place-lane
+check floorplan-lane make check-floorplan-lane
+check signoff-lane-early signoff run signoff/tsu_lane.toml --early build/tsu_lane/layout/5_place.def
+check equivalence-lane make eq-lane
+
+# Top constraints on its synthesized netlist
+check synth-top make synth-top
+check signoff-top-early signoff run signoff/tsu.toml --early build/tsu/synth/tsu.v
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed checks: ${failures[*]}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
