@@ -63,7 +63,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lone_lane",
+      "+test=result_rate",
+      "+test=short",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=crosscheck"
     ]
   },
   "spec": "doc/interface.rst",

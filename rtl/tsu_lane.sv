@@ -381,6 +381,6 @@ module tsu_lane #(
   );
 
   // A node captured at edge n is written into the buffer or taken by the compare at edge n+1
-  a_return_latency: assert property (@(posedge clk) disable iff (!reset_n) ret_valid |=> node_written);
+  a_return_latency: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ret_valid |=> node_written);
 
 endmodule

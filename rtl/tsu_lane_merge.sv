@@ -435,11 +435,11 @@ module tsu_lane_merge (
   assign walk_rd_data = read_data;
 
   // Port rules of the batch store
-  a_walk_holds_batch : assert property (@(posedge clk) disable iff (!rst_n)
+  a_walk_holds_batch : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     walk_rd_en |-> batch_ready);
-  a_ingest_into_free : assert property (@(posedge clk) disable iff (!rst_n)
+  a_ingest_into_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ing_wr_valid |-> ~pass_active & ~pending_valid & ~(batch_ready & (fill_sel == sorted_sel)));
-  a_pass_ends_on_row : assert property (@(posedge clk) disable iff (!rst_n)
+  a_pass_ends_on_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pass_over |-> write_pending);
 
 endmodule

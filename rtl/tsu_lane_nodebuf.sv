@@ -167,8 +167,8 @@ module tsu_lane_nodebuf (
   end
 
   // The buffer has one port, and the walk injects only while no read is outstanding
-  a_single_port: assert property (@(posedge clk) disable iff (!rst_n) !(buffer_write && buffer_read));
-  a_single_arrival: assert property (@(posedge clk) disable iff (!rst_n) !(ret_valid && inject_valid));
-  a_bypass_node: assert property (@(posedge clk) disable iff (!rst_n) bypass |-> ret_valid && !ret_error);
+  a_single_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(buffer_write && buffer_read));
+  a_single_arrival: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ret_valid && inject_valid));
+  a_bypass_node: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bypass |-> ret_valid && !ret_error);
 
 endmodule

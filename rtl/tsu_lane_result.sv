@@ -146,7 +146,7 @@ module tsu_lane_result #(
   end
 
   // The compare reserves room before it issues a row
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     count + {3'd0, push_count} - {4'd0, pop_count} <= 6'(DEPTH));
 
 endmodule

@@ -173,14 +173,14 @@ module tsu_node_ret (
       localparam int STAGES = (COLUMN <= 1) ? 0 : COLUMN - 1;
 
       if (STAGES == 0) begin : g_direct
-        assert property (@(posedge clk) disable iff (!rst_n)
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
           lane_ret_valid[n] == lane_hit[n]);
       end else begin : g_staged
-        assert property (@(posedge clk) disable iff (!rst_n)
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
           lane_ret_valid[n] == $past(lane_hit[n], STAGES));
       end
 
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         lane_hit[n] |-> $past(accept) && beat_id[8:6] == 3'(n));
     end
   endgenerate

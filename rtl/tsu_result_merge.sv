@@ -77,10 +77,10 @@ module tsu_result_merge (
                            lane_res_data[128*n +: 50]};
 
       // Check the lane's beat format; the dropped bits must be zero
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         lane_valid |-> lane_res_keep[2*n] && lane_res_data[128*n + 50 +: 14] == 14'd0);
 
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         lane_valid && lane_res_keep[2*n + 1] |-> lane_res_data[128*n + 114 +: 14] == 14'd0);
 
       if (COLUMN == 3) begin : g_near

@@ -1,0 +1,217 @@
+"""Tests of the reference model"""
+
+import random
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+from tsu_model import (
+    ADDR_BATCH_SIZE, ADDR_CONTROL, ADDR_HEIGHT, ADDR_ROOT, ADDR_STATUS, RESERVED_KEY,
+    Beat, Registers, Result, TreeImage, answer, beat_queries, build_tree, child_index,
+    inner_child_base, inner_keys, leaf_pairs, pack_inner, pack_leaf, parse_result,
+    query_record, result_record, search, search_path, split_batches, stored_batch_size,
+    stored_height)
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def pairs_for(count, seed=1):
+    rng = random.Random(seed)
+    keys = sorted(rng.sample(range(1, 1 << 31), count))
+    return [(k, rng.getrandbits(32)) for k in keys]
+
+
+# Node layout
+
+def test_inner_layout():
+    node = pack_inner([5, 9], 0x12345678)
+    assert node & 0xFFFFFFFF == 5
+    assert (node >> 32) & 0xFFFFFFFF == 9
+    assert (node >> 64) & 0xFFFFFFFF == RESERVED_KEY
+    assert (node >> 480) == 0x12345678
+    assert inner_keys(node)[:3] == [5, 9, RESERVED_KEY]
+    assert inner_child_base(node) == 0x12345678
+
+
+def test_leaf_layout():
+    node = pack_leaf([(7, 70), (8, 80)])
+    assert node & 0xFFFFFFFF == 7
+    assert (node >> 32) & 0xFFFFFFFF == 70
+    assert (node >> 64) & 0xFFFFFFFF == 8
+    assert (node >> 96) & 0xFFFFFFFF == 80
+    assert leaf_pairs(node)[2] == (RESERVED_KEY, 0)
+    assert node >> 512 == 0
+
+
+# Search rule
+
+def test_child_is_count_of_keys_not_above_query():
+    node = pack_inner([10, 20, 30], 100)
+    assert child_index(node, 0) == 0
+    assert child_index(node, 10) == 1
+    assert child_index(node, 29) == 2
+    assert child_index(node, 0xFFFFFFFE) == 3
+
+
+def test_child_index_wraps():
+    image = TreeImage({5: pack_inner([10], 0xFFFFFFFF), 0xFFFFFFFF: pack_leaf([(1, 11)]),
+                       0: pack_leaf([(10, 22)])})
+    assert search(image, 5, 2, 10) == Result(0, 22, 1, 0)
+    assert search(image, 5, 2, 1) == Result(0, 11, 1, 0)
+
+
+def test_height_one_root_is_leaf():
+    image = TreeImage({3: pack_leaf([(4, 44), (6, 66)])})
+    assert search(image, 3, 1, 6, tag=9) == Result(9, 66, 1, 0)
+    assert search(image, 3, 1, 5) == Result(0, 0, 0, 0)
+
+
+def test_lowest_matching_pair_wins():
+    image = TreeImage({0: pack_leaf([(9, 1), (4, 2), (9, 3)])})
+    assert search(image, 0, 1, 9).value == 1
+
+
+def test_reserved_key_reads_nothing():
+    image = TreeImage({0: pack_leaf([(1, 1)])})
+    assert search_path(image, 0, 1, RESERVED_KEY) == ([], (0, 0, 0))
+
+
+def test_error_node_ends_walk():
+    image = build_tree(pairs_for(200), 3, 40)
+    path, _ = search_path(image, 40, 3, pairs_for(200)[150][0])
+    image.errors.add(path[1])
+    assert search(image, 40, 3, pairs_for(200)[150][0]) == Result(0, 0, 0, 1)
+    assert search(image, 40, 3, pairs_for(200)[0][0]).error == 0
+
+
+def test_built_tree_finds_every_key():
+    pairs = pairs_for(700, seed=3)
+    image = build_tree(pairs, 4, 0xFFFFFFF0, fanout=5, leaf_fill=6)
+    for key, value in pairs:
+        assert search(image, 0xFFFFFFF0, 4, key) == Result(0, value, 1, 0)
+    present = {k for k, _ in pairs}
+    for key in range(0, 1 << 31, 1 << 23):
+        if key not in present:
+            assert search(image, 0xFFFFFFF0, 4, key).found == 0
+
+
+def test_deep_tree_uses_single_child_nodes():
+    pairs = pairs_for(20)
+    image = build_tree(pairs, 8, 1000)
+    assert len(image.nodes) == 3 + 7
+    assert search(image, 1000, 8, pairs[13][0]).value == pairs[13][1]
+
+
+# Records and batching
+
+def test_result_record_rules():
+    assert parse_result(result_record(3, 0, 0, 1)) == Result(3, 0, 0, 1)
+    with pytest.raises(ValueError):
+        result_record(3, 5, 0, 0)
+    with pytest.raises(ValueError):
+        parse_result(1 << 50)
+
+
+def test_absent_and_invalid_records_are_pads():
+    data = 0
+    for r in range(4):
+        data |= query_record(r + 1, r, valid=int(r != 2)) << (64 * r)
+    assert beat_queries(Beat(data)) == [(1, 0), (2, 1), (4, 3)]
+    assert beat_queries(Beat(data, keep=0x7FFFFFFF)) == [(1, 0), (2, 1)]
+    assert beat_queries(Beat(data, keep=0xFFFF00FF)) == [(1, 0), (4, 3)]
+
+
+def test_batches_close_on_size_and_tlast():
+    beats = [Beat(query_record(i, i)) for i in range(7)]
+    beats[1].last = 1
+    sizes = [len(b) for b in split_batches(beats, 8)]
+    assert sizes == [2, 2, 2, 1]
+    empty = [Beat(0, keep=0), Beat(query_record(5, 5), last=1)]
+    assert split_batches(empty, 256) == [[(5, 5)]]
+
+
+def test_answer_keeps_duplicate_tags_and_keys():
+    image = TreeImage({0: pack_leaf([(1, 10)])})
+    data = query_record(1, 7) | (query_record(1, 7) << 64)
+    results = answer(image, [Beat(data, last=1)], 0, 1, 256)
+    assert results == [Result(7, 10, 1, 0)] * 2
+
+
+# Registers
+
+@pytest.mark.parametrize("written, stored", [(0, 1), (1, 1), (8, 8), (9, 8), (15, 8)])
+def test_height_store(written, stored):
+    assert stored_height(written) == stored
+
+
+@pytest.mark.parametrize("written, stored",
+                         [(0, 4), (3, 4), (6, 4), (255, 252), (256, 256), (300, 256)])
+def test_batch_size_store(written, stored):
+    assert stored_batch_size(written) == stored
+
+
+def test_commit_takes_snapshot_once():
+    regs = Registers()
+    regs.write(ADDR_ROOT, 77)
+    regs.write(ADDR_HEIGHT, 3)
+    regs.write(ADDR_CONTROL, 3)
+    assert regs.read(ADDR_CONTROL) == 3
+    regs.write(ADDR_ROOT, 99)
+    regs.write(ADDR_CONTROL, 2)
+    assert regs.take_commit()
+    assert (regs.core.enable, regs.core.root, regs.core.height) == (1, 77, 3)
+    assert not regs.take_commit()
+    assert regs.read(ADDR_CONTROL) == 0
+    assert regs.read(ADDR_ROOT) == 99
+
+
+def test_resets():
+    regs = Registers()
+    regs.write(ADDR_BATCH_SIZE, 64)
+    regs.write(ADDR_CONTROL, 3)
+    regs.take_commit()
+    regs.count_stray(70000)
+    assert regs.read(ADDR_STATUS) == 0xFFFF << 16
+    regs.core_reset()
+    assert regs.read(ADDR_STATUS) == 2
+    assert regs.read(ADDR_BATCH_SIZE) == 64
+    regs.write(ADDR_CONTROL, 2)
+    regs.reg_reset()
+    assert regs.pending is None
+    assert regs.read(ADDR_BATCH_SIZE) == 256
+    assert regs.read(0x0014) == 0
+
+
+# Bad input
+
+def test_bad_inputs_are_refused():
+    image = TreeImage({0: pack_leaf([(1, 1)])})
+    with pytest.raises(ValueError):
+        search(image, 0, 1, 1 << 32)
+    with pytest.raises(ValueError):
+        search(image, 0, 9, 1)
+    with pytest.raises(ValueError):
+        search(image, 1, 1, 1)
+    with pytest.raises(ValueError):
+        pack_inner([9, 5], 0)
+    with pytest.raises(ValueError):
+        split_batches([], 6)
+    with pytest.raises(ValueError):
+        build_tree(pairs_for(300), 2, 0, fanout=4)
+
+
+def test_descending_keys_in_memory_are_refused():
+    node = (5 << 32) | 9
+    with pytest.raises(ValueError):
+        child_index(node, 7)
+
+
+# Cross-check case
+
+def test_case_files_match_generator(tmp_path):
+    generator = CASES / "gen_crosscheck.py"
+    subprocess.run([sys.executable, str(generator), str(tmp_path)], check=True)
+    for made in sorted(tmp_path.glob("crosscheck_*.hex")):
+        assert made.read_text() == (CASES / made.name).read_text(), made.name

@@ -1,0 +1,339 @@
+"""Oleaster-TSU reference model"""
+
+from dataclasses import dataclass, field
+
+RESERVED_KEY = 0xFFFFFFFF
+INNER_KEYS = 15
+LEAF_PAIRS = 8
+MAX_HEIGHT = 8
+MAX_BATCH = 256
+MASK32 = 0xFFFFFFFF
+
+ADDR_CONTROL = 0x0000
+ADDR_ROOT = 0x0004
+ADDR_HEIGHT = 0x0008
+ADDR_BATCH_SIZE = 0x000C
+ADDR_STATUS = 0x0010
+
+
+def _check_word(name, value, bits=32):
+    if not 0 <= value < (1 << bits):
+        raise ValueError(f"{name} {value:#x} does not fit in {bits} bits")
+
+
+# Node images
+
+def pack_inner(keys, child_base):
+    if len(keys) > INNER_KEYS:
+        raise ValueError(f"an inner node holds {INNER_KEYS} keys, not {len(keys)}")
+    _check_word("child base", child_base)
+    full = list(keys) + [RESERVED_KEY] * (INNER_KEYS - len(keys))
+    for earlier, later in zip(full, full[1:]):
+        if later < earlier:
+            raise ValueError("inner node keys must ascend")
+    node = child_base << 480
+    for i, key in enumerate(full):
+        _check_word("key", key)
+        node |= key << (32 * i)
+    return node
+
+
+def pack_leaf(pairs):
+    if len(pairs) > LEAF_PAIRS:
+        raise ValueError(f"a leaf holds {LEAF_PAIRS} pairs, not {len(pairs)}")
+    full = list(pairs) + [(RESERVED_KEY, 0)] * (LEAF_PAIRS - len(pairs))
+    node = 0
+    for j, (key, value) in enumerate(full):
+        _check_word("key", key)
+        _check_word("value", value)
+        node |= key << (64 * j)
+        node |= value << (64 * j + 32)
+    return node
+
+
+def inner_keys(node):
+    return [(node >> (32 * i)) & MASK32 for i in range(INNER_KEYS)]
+
+
+def inner_child_base(node):
+    return (node >> 480) & MASK32
+
+
+def leaf_pairs(node):
+    return [((node >> (64 * j)) & MASK32, (node >> (64 * j + 32)) & MASK32)
+            for j in range(LEAF_PAIRS)]
+
+
+@dataclass
+class TreeImage:
+    """Nodes by index, and the indices whose reads return an error response."""
+    nodes: dict = field(default_factory=dict)
+    errors: set = field(default_factory=set)
+
+    def node(self, index):
+        if index not in self.nodes:
+            raise ValueError(f"node {index:#x} is not in the image")
+        return self.nodes[index]
+
+
+# Search rule
+
+@dataclass(frozen=True)
+class Result:
+    tag: int
+    value: int
+    found: int
+    error: int
+
+    def record(self):
+        return result_record(self.tag, self.value, self.found, self.error)
+
+
+def child_index(node, key):
+    keys = inner_keys(node)
+    for earlier, later in zip(keys, keys[1:]):
+        if later < earlier:
+            raise ValueError("inner node keys must ascend")
+    return sum(1 for k in keys if k <= key)
+
+
+def search_path(image, root, height, key):
+    """Return the nodes read for one query, and the result without its tag."""
+    _check_word("key", key)
+    _check_word("root", root)
+    if not 1 <= height <= MAX_HEIGHT:
+        raise ValueError(f"height {height} is outside 1 to {MAX_HEIGHT}")
+
+    # Skip the walk for the reserved key
+    if key == RESERVED_KEY:
+        return [], (0, 0, 0)
+
+    path = []
+    index = root
+    for level in range(1, height + 1):
+        path.append(index)
+        if index in image.errors:
+            return path, (0, 0, 1)
+        node = image.node(index)
+        if level < height:
+            index = (inner_child_base(node) + child_index(node, key)) & MASK32
+            continue
+        for leaf_key, value in leaf_pairs(node):
+            if leaf_key == key:
+                return path, (value, 1, 0)
+        return path, (0, 0, 0)
+    raise AssertionError("unreachable")
+
+
+def search(image, root, height, key, tag=0):
+    _check_word("tag", tag, 16)
+    _, (value, found, error) = search_path(image, root, height, key)
+    return Result(tag, value, found, error)
+
+
+# Records
+
+def query_record(key, tag, valid=1):
+    _check_word("key", key)
+    _check_word("tag", tag, 16)
+    return key | (tag << 32) | ((valid & 1) << 48)
+
+
+def parse_query(record):
+    return record & MASK32, (record >> 32) & 0xFFFF, (record >> 48) & 1
+
+
+def result_record(tag, value, found, error):
+    if error and (found or value):
+        raise ValueError("an error result has found 0 and value 0")
+    if not found and value:
+        raise ValueError("a result that is not found has value 0")
+    return value | (tag << 32) | (found << 48) | (error << 49)
+
+
+def parse_result(record):
+    if record >> 50:
+        raise ValueError("result bits [63:50] must be 0")
+    return Result((record >> 32) & 0xFFFF, record & MASK32, (record >> 48) & 1,
+                  (record >> 49) & 1)
+
+
+# Batching on the query stream
+
+@dataclass
+class Beat:
+    data: int
+    keep: int = 0xFFFFFFFF
+    last: int = 0
+
+
+def beat_queries(beat):
+    """Present records with valid 1 in one beat, as (key, tag) pairs."""
+    queries = []
+    for r in range(4):
+        group = (beat.keep >> (8 * r)) & 0xFF
+        key, tag, valid = parse_query((beat.data >> (64 * r)) & ((1 << 64) - 1))
+        if group == 0xFF and valid:
+            queries.append((key, tag))
+    return queries
+
+
+def split_batches(beats, batch_size):
+    """Group beats into batches of batch_size / 4 beats or fewer on tlast."""
+    if batch_size % 4 or not 4 <= batch_size <= MAX_BATCH:
+        raise ValueError(f"batch size {batch_size} is not a multiple of 4 from 4 to 256")
+    batches = []
+    current = []
+    count = 0
+    for beat in beats:
+        current.extend(beat_queries(beat))
+        count += 1
+        if beat.last or count == batch_size // 4:
+            batches.append(current)
+            current = []
+            count = 0
+    if count:
+        batches.append(current)
+    return batches
+
+
+def answer(image, beats, root, height, batch_size):
+    """Results of a stream under one configuration, in query order."""
+    results = []
+    for batch in split_batches(beats, batch_size):
+        results.extend(search(image, root, height, key, tag) for key, tag in batch)
+    return results
+
+
+# Register block
+
+def stored_height(value):
+    return min(max(value & 0xF, 1), MAX_HEIGHT)
+
+
+def stored_batch_size(value):
+    return min(max(value & 0x1FC, 4), MAX_BATCH)
+
+
+@dataclass
+class Config:
+    enable: int = 0
+    root: int = 0
+    height: int = 1
+    batch_size: int = MAX_BATCH
+
+
+class Registers:
+    """Register stores, the commit crossing and the status fields."""
+
+    def __init__(self):
+        self.core = Config()
+        self.stray = 0
+        self.busy = 0
+        self.config_lost = 0
+        self.reg_reset()
+
+    def reg_reset(self):
+        self.enable = 0
+        self.root = 0
+        self.height = 1
+        self.batch_size = MAX_BATCH
+        self.pending = None
+
+    def core_reset(self):
+        self.core = Config()
+        self.config_lost = 1
+        self.stray = 0
+        self.busy = 0
+
+    def write(self, addr, data):
+        _check_word("address", addr, 16)
+        _check_word("data", data)
+        if addr == ADDR_CONTROL:
+            self.enable = data & 1
+            if data & 2 and self.pending is None:
+                self.pending = Config(self.enable, self.root, self.height, self.batch_size)
+        elif addr == ADDR_ROOT:
+            self.root = data
+        elif addr == ADDR_HEIGHT:
+            self.height = stored_height(data)
+        elif addr == ADDR_BATCH_SIZE:
+            self.batch_size = stored_batch_size(data)
+
+    def read(self, addr):
+        _check_word("address", addr, 16)
+        if addr == ADDR_CONTROL:
+            return self.enable | (int(self.pending is not None) << 1)
+        if addr == ADDR_ROOT:
+            return self.root
+        if addr == ADDR_HEIGHT:
+            return self.height
+        if addr == ADDR_BATCH_SIZE:
+            return self.batch_size
+        if addr == ADDR_STATUS:
+            return self.busy | (self.config_lost << 1) | (self.stray << 16)
+        return 0
+
+    def take_commit(self):
+        """Apply a pending commit in the core, as the crossing does."""
+        if self.pending is None:
+            return False
+        self.core = self.pending
+        self.pending = None
+        self.config_lost = 0
+        return True
+
+    def count_stray(self, beats=1):
+        self.stray = min(self.stray + beats, 0xFFFF)
+
+
+# Tree builder
+
+def build_tree(pairs, height, root, fanout=16, leaf_fill=LEAF_PAIRS, next_free=None):
+    """Lay out a B+tree over sorted distinct (key, value) pairs.
+
+    Levels are filled left to right with at most fanout children per inner node
+    and leaf_fill pairs per leaf. The root goes at index root and the levels below
+    follow it in consecutive indices, wrapping at 2^32 like the child rule.
+    """
+    if not 1 <= height <= MAX_HEIGHT:
+        raise ValueError(f"height {height} is outside 1 to {MAX_HEIGHT}")
+    if not 1 <= fanout <= INNER_KEYS + 1 or not 1 <= leaf_fill <= LEAF_PAIRS:
+        raise ValueError("fanout must be 1 to 16 and leaf_fill 1 to 8")
+    keys = [k for k, _ in pairs]
+    if keys != sorted(set(keys)) or RESERVED_KEY in keys:
+        raise ValueError("keys must be distinct, ascending and not reserved")
+
+    # Split pairs into leaves, then group nodes level by level
+    levels = [[pairs[i:i + leaf_fill] for i in range(0, len(pairs), leaf_fill)]]
+    while len(levels) < height:
+        below = levels[-1]
+        levels.append([list(range(i, min(i + fanout, len(below))))
+                       for i in range(0, len(below), fanout)])
+    if len(levels[-1]) != 1:
+        raise ValueError(f"{len(pairs)} pairs need more than {height} levels")
+    levels.reverse()
+
+    # Number the nodes from the root down
+    image = TreeImage()
+    first = [root]
+    for level in levels[1:]:
+        first.append((first[-1] + len(levels[len(first) - 1])) & MASK32)
+    lowest = [None] * len(levels)
+    for depth in range(len(levels) - 1, -1, -1):
+        lows = []
+        for n, content in enumerate(levels[depth]):
+            index = (first[depth] + n) & MASK32
+            if depth == len(levels) - 1:
+                image.nodes[index] = pack_leaf(content)
+                lows.append(content[0][0])
+                continue
+            children = content
+            separators = [lowest[depth + 1][c] for c in children[1:]]
+            base = (first[depth + 1] + children[0]) & MASK32
+            image.nodes[index] = pack_inner(separators, base)
+            lows.append(lowest[depth + 1][children[0]])
+        lowest[depth] = lows
+    if next_free is not None:
+        next_free.append((first[-1] + len(levels[-1])) & MASK32)
+    return image

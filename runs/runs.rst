@@ -1,0 +1,62 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and the specification's
+uncertainty. Until the clock tree is built, clocks are ideal and wires are estimated, so
+placed figures are estimates. Figures that rest on the SRAMs' typical-only Liberty are
+estimates as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `synth-1 <synth-1.rst>`_
+     - ae5759b
+     - tsu_lane
+     - synthesis, COMPARE_WIDTH 4
+     - +6.7 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 24,019 cells, 7,535 flops
+   * - `synth-1 <synth-1.rst>`_
+     - ae5759b
+     - tsu_lane
+     - synthesis, COMPARE_WIDTH 2 (trial)
+     - +4.1 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 20,431 cells, 7,034 flops
+   * - `synth-1 <synth-1.rst>`_
+     - ae5759b
+     - tsu (spine, lanes as blocks)
+     - synthesis
+     - +1.0 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 34,163 cells, 16,039 flops
+   * - `lane-place-1 <lane-place-1.rst>`_
+     - ae5759b
+     - tsu_lane
+     - global placement with scan
+     - +84.2
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 12,214 um2, 57% of the core
