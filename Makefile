@@ -32,6 +32,7 @@ SRAM_LEFS := $(LEF_DIR)/fakeram7_64x256.lef $(LEF_DIR)/fakeram_256x64.lef
 WIRE_RC := $(PLATFORM_DIR)/setRC.tcl
 
 include tools/tools.mk
+include tools/sim.mk
 
 all: synth eq
 
@@ -66,6 +67,7 @@ TOP_SHIFT_SDC := constraints/tsu.shift.sdc
 -include flow/top.mk
 LANE_LAST_NETLIST ?= $(LANE_NETLIST)
 TOP_LAST_NETLIST ?= $(TOP_NETLIST)
+-include flow/checks.mk
 LANE_VIEWS := $(wildcard $(LANE_LIBERTY) $(LANE_LEF))
 
 ifeq ($(wildcard flow/lane.mk),)

@@ -37,7 +37,12 @@ check floorplan-lane make check-floorplan-lane
 check signoff-lane-early signoff run signoff/tsu_lane.toml --early build/tsu_lane/layout/5_place.def
 check equivalence-lane make eq-lane
 
-# Top constraints on its synthesized netlist
+# Reset and node-return checks of the project's own
+check reset-x make check-reset
+check return-latency make check-return-latency
+
+# Top constraints on its synthesized netlist, with the lane's placed views
+check abstract-lane make abstract-lane
 check synth-top make synth-top
 check signoff-top-early signoff run signoff/tsu.toml --early build/tsu/synth/tsu.v
 
