@@ -37,8 +37,9 @@ assertion, script or flow run that keeps the case covered.
      - One next-level entry was written per child. Sixteen nodes, each splitting 16
        queries over about ten children, needed about 165 writes in a level of 80 cycles.
      - Medium
-     - One entry per compare cycle, holding the child base, the row and each position's
-       child index, start flag and membership. The walk expands entries into requests.
+     - At most one entry per compare cycle, holding the child base, the row and each
+       position's child index, start flag and membership. Rows that only continue a child
+       write none. The walk expands entries into requests.
      - ``+test=lone_lane`` on a full tree of height 4, and the compare-cycle count of
        ``+test=workload``
    * - DR-04

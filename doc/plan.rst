@@ -156,15 +156,22 @@ select-and-advance loop is then a 32-bit compare, a select and the next read add
 with no SRAM read inside it. After the last pass the sorted batch sits in one batch SRAM,
 and the other SRAM takes the next batch's runs while this one is walked.
 
-The compare takes nodes in the order in which they arrive. A returning node goes straight
-into the compare's node register when the compare is ready, and into the node buffer
-otherwise. The compare reads the buffer only in a cycle with no returning node. The
-single-port buffer then does not halve the node rate.
+A returning node goes straight into the compare's node register when the compare is
+ready, and into the node buffer otherwise. The compare reads the buffer only in a cycle
+with no returning node, and takes buffered nodes in the order in which they arrived. The
+single-port buffer then does not halve the node rate. A returning node can go ahead of
+nodes that wait in the buffer, because strict arrival order let a stream of returns hold
+up every buffered node (a leaf level of 246 nodes took 571 cycles that way, against 316
+for 256 nodes now).
 
-A level entry is written once per compare cycle, that is once per batch row and parent.
-It holds the parent's child base, the row, and for each of the four positions the child
-index, a start flag and a membership bit, 62 of its 64 bits. The walk expands each entry
-into child requests at one a cycle. A walk range ends at the first record with key
+A level entry is written at most once per compare cycle, that is at most once per batch
+row and parent. It holds the parent's child base, the row, and for each of the four
+positions the child index, a start flag and a membership bit. A row whose queries all
+continue the open child, with no child starting and not the node's last row, writes no
+entry. The next entry then carries a gap flag and a half-row bit in bits 63 and 62, and
+the walk extends the open child up to that entry's first position. The walk expands each
+entry into child requests at one a cycle, so a child that spans many rows is requested as
+soon as its end is known rather than after one entry per row has been read. A walk range ends at the first record with key
 0xFFFFFFFF, and an error response ends the walk of that node's queries with an error
 result for each.
 

@@ -90,10 +90,10 @@ module tsu_lane_compare #(
   logic [5:0]           committed_held;
   logic [5:0]           committed_next;
   logic                 issue_reserve;
-  logic [2:0]           result_push;
   logic [2:0]           s1_count;
-  logic [2:0]           out_free;
-  logic [W-1:0]         out_range;
+  logic [W-1:0]         s2_spare;
+  logic [2:0]           s2_spare_count;
+  logic [5:0]           released;
 
   // Pipeline valids
   logic                 s1_valid;
@@ -125,6 +125,7 @@ module tsu_lane_compare #(
   logic [W-1:0]         s2_reserved;
   logic [UNIT_BITS-1:0] s2_unit;
   logic                 s2_first;
+  logic                 s2_last;
   logic                 s2_error;
   logic                 s2_capable;
 
@@ -145,6 +146,7 @@ module tsu_lane_compare #(
   logic [W-1:0]         s3_reserved;
   logic [UNIT_BITS-1:0] s3_unit;
   logic                 s3_first;
+  logic                 s3_last;
   logic                 s3_error;
   logic                 s3_capable;
 
@@ -161,6 +163,7 @@ module tsu_lane_compare #(
   logic [W-1:0]         s4_reserved;
   logic [UNIT_BITS-1:0] s4_unit;
   logic                 s4_first;
+  logic                 s4_last;
   logic                 s4_error;
   logic                 s4_capable;
   logic [31:0]          s4_base;
@@ -172,6 +175,9 @@ module tsu_lane_compare #(
   logic [3:0]           entry_member;
   logic [3:0]           entry_start;
   logic [15:0]          entry_child;
+  logic                 s4_inner;
+  logic                 s4_skip;
+  logic                 skip_pending;
   logic                 entry_write;
   logic [W-1:0]         result_write;
   logic                 out_clock;
@@ -266,22 +272,25 @@ module tsu_lane_compare #(
 
   // Reserve result FIFO room for every row that can give results, counting the records held in
   // the FIFO and those reserved for rows in flight together. A row reserves the full width when
-  // it issues and gives back the records outside its range a cycle later, which keeps the range
-  // lookup out of this sum.
+  // it issues, gives back the records outside its range a cycle later and those in range that
+  // give no result a cycle after that. A root row then holds its room for two cycles only.
+  for (genvar p = 0; p < W; p++) begin : g_spare
+    assign s2_spare[p] = (s2_member[p] & ~(s2_record_valid[p] & (level_leaf | s2_error)))
+                         | (s2_reserved[p] & ~s2_record_valid[p]);
+  end
+
   always_comb begin
-    result_push = '0;
-    s1_count    = '0;
-    out_free    = '0;
+    s1_count       = '0;
+    s2_spare_count = '0;
     for (int p = 0; p < W; p++) begin
-      result_push = result_push + {2'd0, result_valid[p]};
-      s1_count    = s1_count + {2'd0, s1_mask[p]};
-      out_free    = out_free + {2'd0, out_range[p]};
+      s1_count       = s1_count + {2'd0, s1_mask[p]};
+      s2_spare_count = s2_spare_count + {2'd0, s2_spare[p]};
     end
   end
 
-  assign committed_held = committed - ((s1_valid & s1_capable) ? 6'(W) - {3'd0, s1_count} : 6'd0)
-                          - ((out_valid & out_capable) ? {3'd0, out_free} : 6'd0)
-                          + {3'd0, result_push} - {4'd0, result_pop};
+  assign released       = ((s1_valid & s1_capable) ? 6'(W) - {3'd0, s1_count} : 6'd0)
+                          + ((s2_valid & s2_capable) ? {3'd0, s2_spare_count} : 6'd0);
+  assign committed_held = committed - released - {4'd0, result_pop};
   assign issue_reserve  = issue & issue_capable;
   assign committed_next = committed_held + (issue_reserve ? 6'(W) : 6'd0);
 
@@ -360,6 +369,7 @@ module tsu_lane_compare #(
     end
     s2_unit    <= s1_unit;
     s2_first   <= s1_first;
+    s2_last    <= s1_last;
     s2_error   <= s1_error;
     s2_capable <= s1_capable;
   end
@@ -413,6 +423,7 @@ module tsu_lane_compare #(
     s3_reserved     <= s2_reserved;
     s3_unit         <= s2_unit;
     s3_first        <= s2_first;
+    s3_last         <= s2_last;
     s3_error        <= s2_error;
     s3_capable      <= s2_capable;
   end
@@ -464,6 +475,7 @@ module tsu_lane_compare #(
     s4_reserved     <= s3_reserved;
     s4_unit         <= s3_unit;
     s4_first        <= s3_first;
+    s4_last         <= s3_last;
     s4_error        <= s3_error;
     s4_capable      <= s3_capable;
     s4_base         <= node_values[7];
@@ -509,7 +521,21 @@ module tsu_lane_compare #(
     end
   end
 
-  assign entry_write = s4_valid & ~s4_error & ~level_leaf & (|s4_member);
+  // Skip the entry of a row that only continues the open child, since the walk would spend a
+  // cycle on each such row before a long child's request. The node's last row is always written,
+  // and the next entry written after a skip carries a gap flag from which the walk extends the
+  // child up to that entry.
+  assign s4_inner    = s4_valid & ~s4_error & ~level_leaf;
+  assign s4_skip     = (&s4_member) & ~(|s4_start) & ~s4_last;
+  assign entry_write = s4_inner & ~s4_skip & ((|s4_member) | skip_pending);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_pending <= 1'b0;
+    end else if (s4_inner) begin
+      skip_pending <= s4_skip;
+    end
+  end
 
   for (genvar p = 0; p < W; p++) begin : g_result
     assign result_write[p] = s4_valid & s4_record_valid[p]
@@ -535,8 +561,8 @@ module tsu_lane_compare #(
   );
 
   always_ff @(posedge out_clock) begin
-    out_range  <= s4_member | s4_reserved;
-    entry_data <= {2'b00, entry_child, entry_start, entry_member, s4_unit[UNIT_BITS-1 -: 6], s4_base};
+    entry_data <= {s4_offset[1], skip_pending, entry_child, entry_start, entry_member, s4_unit[UNIT_BITS-1 -: 6],
+                   s4_base};
     for (int p = 0; p < W; p++) begin
       result_data[p][49]    <= s4_error & ~s4_reserved[p];
       result_data[p][48]    <= ~s4_error & ~s4_reserved[p] & s4_found[p];

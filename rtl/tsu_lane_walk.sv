@@ -62,15 +62,13 @@ module tsu_lane_walk (
   logic [8:0]  write_count;
   logic        read_issue;
   logic        read_inflight;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] level_rdata [2];
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [61:0] read_entry;
+  logic [63:0] read_entry;
 
   // Entry prefetch
   logic [1:0]  fetched;
-  logic [61:0] fetch_head;
-  logic [61:0] fetch_next;
+  logic [63:0] fetch_head;
+  logic [63:0] fetch_next;
   logic [3:0]  head_done;
   logic        head_valid;
   logic        head_pop;
@@ -89,6 +87,9 @@ module tsu_lane_walk (
   logic [3:0]  head_member;
   logic [3:0]  head_start;
   logic [3:0]  head_child [4];
+  logic        head_gap;
+  logic        head_upper;
+  logic [7:0]  gap_last;
   logic [3:0]  pending;
   logic [3:0]  pending_start;
   logic        has_start;
@@ -241,7 +242,7 @@ module tsu_lane_walk (
     .rdata (level_rdata[1])
   );
 
-  assign read_entry = parity ? level_rdata[1][61:0] : level_rdata[0][61:0];
+  assign read_entry = parity ? level_rdata[1] : level_rdata[0];
 
   // Entry counts
   always_ff @(posedge clk) begin
@@ -323,6 +324,11 @@ module tsu_lane_walk (
   for (genvar k = 0; k < 4; k++) begin : g_child
     assign head_child[k] = fetch_head[46 + 4 * k +: 4];
   end
+  assign head_gap    = fetch_head[62];
+  assign head_upper  = fetch_head[63];
+
+  // Extend the open child over the rows that the compare left out ahead of a gap entry
+  assign gap_last = {head_row, head_upper, 1'b0} - 8'd1;
 
   // Split the head at its next start position
   assign pending         = head_valid ? head_member & ~head_done : 4'd0;
@@ -333,7 +339,9 @@ module tsu_lane_walk (
   assign extend          = has_start ? pending & ((4'b0001 << start_position) - 4'b0001) : pending;
   assign extend_position = highest_of_4(extend);
   assign after_start     = pending & ~up_to_start;
-  assign extended_last   = (|extend) ? {head_row, extend_position} : open_last;
+  assign extended_last   = (|extend) ? {head_row, extend_position}
+                           : (head_valid & head_gap & (head_done == 4'd0)) ? gap_last
+                           : open_last;
 
   // A child closes at the next start or at the end of the level
   assign close_at_start = head_valid & has_start & open_valid;
