@@ -1,0 +1,61 @@
+# Top layout stages
+
+TOP_DIR := $(BUILD)/tsu/layout
+TOP_COMMON := flow/common/platform.tcl flow/top/settings.tcl
+TOP_LAST_NETLIST := $(TOP_DIR)/5_place.v
+
+.PHONY: place-top congestion-top
+
+place-top: $(TOP_DIR)/5_place.odb
+congestion-top: $(TOP_DIR)/6_global_route.odb
+
+# Run one stage of the top, then show its own progress lines
+# $(call top_stage,SCRIPT,LOG)
+define top_stage
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@echo "top: $1"
+	@FLOW_ROOT=$(CURDIR)/flow RESULTS_DIR=$(CURDIR)/$(TOP_DIR) REPORTS_DIR=$(CURDIR)/$(TOP_DIR)/reports \
+	  TOP_NETLIST=$(CURDIR)/$(TOP_NETLIST) TOP_SDC=$(CURDIR)/$(TOP_SDC) \
+	  LANE_LEF=$(CURDIR)/$(LANE_LEF) LANE_LIB=$(CURDIR)/$(LANE_LIBERTY) \
+	  $(PNR) flow/top/$1.tcl > $(TOP_DIR)/logs/$2.log 2>&1 || \
+	  { tail -20 $(TOP_DIR)/logs/$2.log; echo "top: $1 failed, see $(TOP_DIR)/logs/$2.log"; exit 1; }
+	@grep -E '^(floorplan|scan swap|scan stitch|guides|power|place|congestion):' $(TOP_DIR)/logs/$2.log || true
+endef
+
+# Stamps
+# Each stage's stamp holds the previous stage's, so a change anywhere reruns what follows it.
+$(TOP_DIR)/stamps/floorplan: $(TOP_NETLIST) $(LANE_LEF) $(LANE_LIBERTY) FORCE
+	$(call stamp,$@,flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF) \
+	  $(LANE_LIBERTY),$(TOOL_VERSIONS))
+$(TOP_DIR)/stamps/scan_swap: $(TOP_DIR)/stamps/floorplan FORCE
+	$(call stamp,$@,flow/top/scan_swap.tcl flow/scan/swap.tcl $(TOP_COMMON) $<,$(TOOL_VERSIONS))
+$(TOP_DIR)/stamps/power: $(TOP_DIR)/stamps/scan_swap FORCE
+	$(call stamp,$@,flow/top/power.tcl flow/top/strip.tcl $(TOP_COMMON) $<,$(TOOL_VERSIONS))
+$(TOP_DIR)/stamps/place_initial: $(TOP_DIR)/stamps/power FORCE
+	$(call stamp,$@,flow/top/place_initial.tcl flow/top/strip.tcl flow/scan/stitch.tcl $(TOP_COMMON) \
+	  $(TOP_SDC) $<,$(TOOL_VERSIONS))
+$(TOP_DIR)/stamps/place: $(TOP_DIR)/stamps/place_initial FORCE
+	$(call stamp,$@,flow/top/place.tcl flow/top/strip.tcl $(TOP_COMMON) $(TOP_SDC) $<,$(TOOL_VERSIONS))
+$(TOP_DIR)/stamps/congestion: $(TOP_DIR)/stamps/place FORCE
+	$(call stamp,$@,flow/top/congestion.tcl $(TOP_COMMON) $(TOP_SDC) $<,$(TOOL_VERSIONS))
+
+# Stages
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/stamps/floorplan
+	$(call top_stage,floorplan,1_floorplan)
+
+$(TOP_DIR)/2_scan_swap.odb: $(TOP_DIR)/stamps/scan_swap $(TOP_DIR)/1_floorplan.odb
+	$(call top_stage,scan_swap,2_scan_swap)
+
+$(TOP_DIR)/3_power.odb: $(TOP_DIR)/stamps/power $(TOP_DIR)/2_scan_swap.odb
+	$(call top_stage,power,3_power)
+
+$(TOP_DIR)/4_stitch.odb: $(TOP_DIR)/stamps/place_initial $(TOP_DIR)/3_power.odb
+	$(call top_stage,place_initial,4_stitch)
+
+# The placed DEF and the flow netlist for equivalence come with the placed database.
+$(TOP_DIR)/5_place.odb $(TOP_DIR)/5_place.def $(TOP_DIR)/5_place.v &: $(TOP_DIR)/stamps/place \
+  $(TOP_DIR)/4_stitch.odb
+	$(call top_stage,place,5_place)
+
+$(TOP_DIR)/6_global_route.odb: $(TOP_DIR)/stamps/congestion $(TOP_DIR)/5_place.odb
+	$(call top_stage,congestion,6_global_route)

@@ -1,0 +1,36 @@
+# Top first placement and scan stitch
+
+source $::env(FLOW_ROOT)/common/platform.tcl
+source $::env(FLOW_ROOT)/top/settings.tcl
+source $::env(FLOW_ROOT)/scan/stitch.tcl
+source $::env(FLOW_ROOT)/top/strip.tcl
+set_thread_count $thread_count
+
+read_db $::env(RESULTS_DIR)/3_power.odb
+read_libraries $timing_corner [list $::env(LANE_LIB)]
+read_sdc $::env(TOP_SDC)
+set_layer_parasitics
+
+# Fence and seed the spine units
+# The scan swap rebuilds every flop, so the guides are drawn after it.
+set seeded [create_spine_guides]
+
+# Place for wire length only
+# This placement gives the stitch its flop locations. It starts from the seeds where there are any.
+if {$seeded > 0} {
+  global_placement -density $place_density -incremental
+} else {
+  global_placement -density $place_density
+}
+
+# Stitch the spine's chains
+set in_ports {}
+set out_ports {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set bit [expr {$scan_chain_first + $chain}]
+  lappend in_ports "scan_in\[$bit\]"
+  lappend out_ports "scan_out\[$bit\]"
+}
+stitch_scan_chains $in_ports $out_ports $scan_exclude
+
+write_db $::env(RESULTS_DIR)/4_stitch.odb
