@@ -60,3 +60,23 @@ estimates as well.
      - not routed
      - not routed
      - 12,214 um2, 57% of the core
+   * - lane-place-2
+     - dee1afa
+     - tsu_lane
+     - global placement with scan, after the root-level compare fix
+     - +64.0
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 24,137 cells at synthesis
+   * - `top-place-1 <top-place-1.rst>`_
+     - 1e379da
+     - tsu (spine, lanes as blocks)
+     - global route
+     - -127.8 (placed), -841 (global route)
+     - -3,590 (placed)
+     - not timed
+     - 641,559 tracks, 11.8% of the die
+     - not routed
+     - 663.984 x 332.640 um
