@@ -247,6 +247,7 @@ def lane_rules(settings):
     orientation = tcl_dict(settings["column_orientation"])
     for side, patterns in tcl_dict(settings["macro_columns"]).items():
         rules.orientations += [(pattern, orientation[side]) for pattern in tcl_split(patterns)]
+    rules.orientations += list(zip(tcl_split(settings["north_macros"]), tcl_split(settings["north_orientation"])))
     rules.pin_rules = [("*", settings["pin_edge"], tcl_split(settings["pin_layers"]))]
     rules.scan_chains = int(settings["scan_chain_count"])
     rules.scan_exclude = tcl_split(settings["scan_exclude"])

@@ -33,24 +33,24 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Find the macro columns
+# Find the macros by name
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: $pattern matches [llength $found] macros"
+  }
+  return [lindex $found 0]
+}
 set columns {}
 foreach {side patterns} $macro_columns {
-  set stack {}
-  foreach pattern $patterns {
-    set found {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-        lappend found $inst
-      }
-    }
-    if {[llength $found] != 1} {
-      error "floorplan: $pattern matches [llength $found] macros"
-    }
-    lappend stack [lindex $found 0]
-  }
-  dict set columns $side $stack
+  dict set columns $side [lmap pattern $patterns {find_macro $pattern}]
 }
+set north_pair [lmap pattern $north_macros {find_macro $pattern}]
 
 # Stack each column from the south edge
 # Each macro starts on a 2.16 um step, so that its pins sit on M4 tracks.
@@ -68,15 +68,19 @@ dict for {side stack} $columns {
 }
 
 # Size the outline
-# The column sets the height; the width gives the target utilization.
-set die_height [snap_up [expr {$stack_height + 2 * $die_margin_y}] $die_step_y]
+# The aspect sets the height, and the width then gives the target utilization.
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set die_height [expr {round((sqrt($core_area / $lane_aspect) + 2 * $die_margin_y) / $die_step_y) * $die_step_y}]
 set core_height [expr {$die_height - 2 * $die_margin_y}]
-set core_width [expr {($cell_area + $macro_area) / $target_utilization / $core_height}]
+set core_width [expr {$core_area / $core_height}]
 set die_width [expr {round(($core_width + 2 * $die_margin_x) / $die_step_x) * $die_step_x}]
 set core_width [expr {$die_width - 2 * $die_margin_x}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
   $die_width $die_height $core_width $core_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+if {$stack_height + $macro_halo > $core_height} {
+  error "floorplan: the macro columns, [format %.2f $stack_height] um, do not fit the core"
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
@@ -84,7 +88,7 @@ initialize_floorplan -site $site_name \
     [expr {$die_width - $die_margin_x}] [expr {$die_height - $die_margin_y}]]
 source $track_script
 
-# Place the macros
+# Place the columns
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_right [microns [$core xMax]]
@@ -104,16 +108,27 @@ dict for {side stack} $columns {
   }
 }
 
-# Block the strip above a short column
-# Cells in a strip that thin would reach the rest of the lane only along their rows.
-set core_top [microns [$core yMax]]
-dict for {side stack} $columns {
-  set box [[lindex $stack end] getBBox]
-  set strip_bottom [expr {[microns [$box yMax]] + $macro_halo}]
-  if {$strip_bottom < $core_top} {
-    create_blockage -region [list [expr {[microns [$box xMin]] - $macro_halo}] $strip_bottom \
-      [expr {[microns [$box xMax]] + $macro_halo}] $core_top]
+# Place the level SRAMs against the north edge, either side of the middle
+set middle [expr {($core_left + $core_right) / 2}]
+foreach inst $north_pair orientation $north_orientation side {west east} {
+  set master [$inst getMaster]
+  set offset [expr {floor(($core_height - [microns [$master getHeight]]) / $macro_step_y) * $macro_step_y}]
+  if {$side eq "west"} {
+    set x [expr {$middle - $north_channel / 2 - [microns [$master getWidth]]}]
+  } else {
+    set x [expr {$middle + $north_channel / 2}]
   }
+  set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$core_bottom + $offset}]] \
+    -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Keep a cell channel between the level SRAMs and the columns
+set north_left [microns [[[lindex $north_pair 0] getBBox] xMin]]
+set west_column_right [microns [[[lindex [dict get $columns west] end] getBBox] xMax]]
+if {$north_left - $west_column_right < 4 * $macro_halo} {
+  error "floorplan: the level SRAMs leave no channel beside the columns"
 }
 
 # Cut rows around the macros and place taps

@@ -22,7 +22,7 @@ close $log
 
 # Sum up the overflow
 set overflow 0
-regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ / \d+ / (\d+)} $route_messages -> overflow
+regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_messages -> overflow
 set crowded 0
 regexp {([\d.]+)% of the die is above 100%} $route_messages -> crowded
 puts "congestion: $overflow tracks of overflow, $crowded% of the die above capacity"
