@@ -22,7 +22,7 @@ define lane_stage
 	  LANE_NETLIST=$(CURDIR)/$(LANE_NETLIST) LANE_SDC=$(CURDIR)/$(LANE_SDC) $3 \
 	  $(PNR) flow/lane/$1.tcl > $(LANE_DIR)/logs/$2.log 2>&1 || \
 	  { tail -20 $(LANE_DIR)/logs/$2.log; echo "lane: $1 failed, see $(LANE_DIR)/logs/$2.log"; exit 1; }
-	@grep -E '^(floorplan|scan swap|scan stitch|place):' $(LANE_DIR)/logs/$2.log || true
+	@grep -E '^(floorplan|scan swap|scan stitch|place|cts|route|finish|views):' $(LANE_DIR)/logs/$2.log || true
 endef
 
 # Stamps
@@ -68,3 +68,85 @@ $(LANE_FAST_LIBERTY): $(LANE_DIR)/stamps/abstract $(LANE_DIR)/5_place.odb
 check-floorplan-lane: $(LANE_DIR)/5_place.def
 	python3 flow/check_floorplan.py --level lane --def $<
 	python3 flow/check_floorplan.py --level lane --def $< --self-test
+
+# Clock tree, routing, finish and views
+PYTHON_EXE ?= python3
+LANE_GDS := $(LANE_DIR)/final.gds
+LANE_VIEW_DIR := $(LANE_DIR)/views
+LANE_VIEWS_FINAL := $(LANE_VIEW_DIR)/tsu_lane.lef $(foreach corner,slow fast typical,$(LANE_VIEW_DIR)/tsu_lane_$(corner).lib)
+LANE_MEASURE_DIR := $(LANE_DIR)/measure
+LANE_FIGURES := insertion skew lead hold-buffers slvt utilization
+
+.PHONY: cts-lane route-lane finish-lane views-lane measure-lane measure-lane-self-test
+
+cts-lane: $(LANE_DIR)/6_cts.odb
+route-lane: $(LANE_DIR)/7_route.odb
+finish-lane: $(LANE_GDS)
+views-lane: $(LANE_VIEWS_FINAL)
+
+$(LANE_DIR)/stamps/cts: $(LANE_DIR)/stamps/place FORCE
+	$(call stamp,$@,flow/lane/cts.tcl flow/lane/sram_branch.tcl $(LANE_COMMON) $(LANE_SDC) $<,$(TOOL_VERSIONS))
+$(LANE_DIR)/stamps/route: $(LANE_DIR)/stamps/cts FORCE
+	$(call stamp,$@,flow/lane/route.tcl flow/lane/sram_branch.tcl $(LANE_COMMON) $(LANE_SDC) $<,$(TOOL_VERSIONS))
+$(LANE_DIR)/stamps/finish: $(LANE_DIR)/stamps/route FORCE
+	$(call stamp,$@,flow/lane/finish.tcl flow/scripts/merge_gds.py $(LANE_COMMON) $(LANE_SDC) $<,$(TOOL_VERSIONS))
+$(LANE_DIR)/stamps/views: $(LANE_DIR)/stamps/finish FORCE
+	$(call stamp,$@,flow/lane/views.tcl $(LANE_COMMON) $(LANE_SDC) $<,$(TOOL_VERSIONS))
+$(LANE_DIR)/stamps/measure: $(LANE_DIR)/stamps/finish FORCE
+	$(call stamp,$@,flow/scripts/lane_clock.tcl $(LANE_COMMON) $(LANE_SDC) $<,$(TOOL_VERSIONS))
+
+$(LANE_DIR)/6_cts.odb: $(LANE_DIR)/stamps/cts $(LANE_DIR)/5_place.odb
+	$(call lane_stage,cts,6_cts)
+
+# The stage stops ahead of the detailed route where the global route overflows.
+$(LANE_DIR)/7_route.odb: $(LANE_DIR)/stamps/route $(LANE_DIR)/6_cts.odb
+	$(call lane_stage,route,7_route)
+
+# The GDS keeps the cells as instances and the SRAMs, which have no layout, as empty boxes.
+# The routed netlist, 8_final.v, is proved with make eq-lane LANE_LAST_NETLIST=$(LANE_DIR)/8_final.v.
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(LANE_DIR)/8_final.odb $(LANE_DIR)/8_final.def $(LANE_DIR)/8_final.v $(LANE_DIR)/8_final.spef $(LANE_GDS) &: \
+  $(LANE_DIR)/stamps/finish $(LANE_DIR)/7_route.odb
+	$(call lane_stage,finish,8_final)
+	@$(PYTHON_EXE) flow/scripts/merge_gds.py --def $(LANE_DIR)/8_final.def --tech $(LAYOUT_TECH) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
+	  --blackbox 'fakeram*' --out $(LANE_GDS) > $(LANE_DIR)/logs/8_gds.log 2>&1 || \
+	  { cat $(LANE_DIR)/logs/8_gds.log; echo "lane: GDS merge failed"; exit 1; }
+	@grep '^merge:' $(LANE_DIR)/logs/8_gds.log
+
+# Views of the routed lane, one corner a session
+$(LANE_VIEW_DIR)/tsu_lane.lef $(LANE_VIEW_DIR)/tsu_lane_slow.lib &: $(LANE_DIR)/stamps/views $(LANE_DIR)/8_final.odb
+	$(call lane_stage,views,9_views_slow,VIEW_CORNER=slow)
+
+$(LANE_VIEW_DIR)/tsu_lane_fast.lib: $(LANE_DIR)/stamps/views $(LANE_DIR)/8_final.odb
+	$(call lane_stage,views,9_views_fast,VIEW_CORNER=fast)
+
+$(LANE_VIEW_DIR)/tsu_lane_typical.lib: $(LANE_DIR)/stamps/views $(LANE_DIR)/8_final.odb
+	$(call lane_stage,views,9_views_typical,VIEW_CORNER=typical)
+
+# Clock arrivals and cells of the routed lane at SS and FF
+$(LANE_MEASURE_DIR)/arrivals.tsv $(LANE_MEASURE_DIR)/cells.tsv $(LANE_MEASURE_DIR)/floorplan.tsv &: $(LANE_DIR)/stamps/measure $(LANE_DIR)/8_final.odb
+	@mkdir -p $(LANE_DIR)/logs
+	@echo "lane: measure"
+	@FLOW_ROOT=$(CURDIR)/flow LANE_DB=$(CURDIR)/$(LANE_DIR)/8_final.odb LANE_SPEF=$(CURDIR)/$(LANE_DIR)/8_final.spef \
+	  LANE_SDC=$(CURDIR)/$(LANE_SDC) MEASURE_DIR=$(CURDIR)/$(LANE_MEASURE_DIR) \
+	  $(PNR) flow/scripts/lane_clock.tcl > $(LANE_DIR)/logs/measure.log 2>&1 || \
+	  { tail -20 $(LANE_DIR)/logs/measure.log; echo "lane: measure failed, see $(LANE_DIR)/logs/measure.log"; exit 1; }
+
+# Measure the routed lane against its targets. Every figure runs, and any failure fails the target.
+measure-lane: $(LANE_MEASURE_DIR)/arrivals.tsv
+	@status=0; for figure in $(LANE_FIGURES); do \
+	  python3 flow/scripts/lane_figures.py --measure $(LANE_MEASURE_DIR) $$figure || status=1; \
+	done; exit $$status
+
+# See each figure fail on a limit that the lane cannot meet
+LANE_FIGURES_TOO_TIGHT := insertion:--limit=100 skew:--limit=5 lead:--slow-min=70,--slow-max=80 \
+  hold-buffers:--limit=1 slvt:--limit=0.1 utilization:--high=50
+measure-lane-self-test: $(LANE_MEASURE_DIR)/arrivals.tsv
+	@status=0; for case in $(LANE_FIGURES_TOO_TIGHT); do \
+	  figure=$${case%%:*}; limits=$$(echo $${case#*:} | tr , ' '); \
+	  if python3 flow/scripts/lane_figures.py --measure $(LANE_MEASURE_DIR) $$figure $$limits; then \
+	    echo "self-test: $$figure passed with $$limits, which it must fail"; status=1; \
+	  else echo "self-test: $$figure failed with $$limits, as it must"; fi; \
+	done; exit $$status

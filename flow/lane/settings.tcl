@@ -105,3 +105,5 @@ set route_extra_rounds 2
 # busiest strap crossing can stay one track over in the global route. The detailed route is
 # started with at most this many tracks over, and its own check decides.
 set route_overflow_limit 2
+# The detailed route starts only where setup and hold at global route are no worse than this.
+set route_slack_floor -20
