@@ -6,11 +6,12 @@ LANE_LAST_NETLIST := $(LANE_DIR)/5_place.v
 LANE_LEF := $(LANE_DIR)/tsu_lane.lef
 LANE_LIBERTY := $(LANE_DIR)/tsu_lane_slow.lib
 LANE_FAST_LIBERTY := $(LANE_DIR)/tsu_lane_fast.lib
+LANE_TYPICAL_LIBERTY := $(LANE_DIR)/tsu_lane_typical.lib
 
 .PHONY: place-lane abstract-lane check-floorplan-lane
 
 place-lane: $(LANE_DIR)/5_place.odb
-abstract-lane: $(LANE_LEF) $(LANE_LIBERTY) $(LANE_FAST_LIBERTY)
+abstract-lane: $(LANE_LEF) $(LANE_LIBERTY) $(LANE_FAST_LIBERTY) $(LANE_TYPICAL_LIBERTY)
 
 # Run one stage of the lane, then show its own progress lines
 # $(call lane_stage,SCRIPT,LOG,SETTINGS)
@@ -63,6 +64,9 @@ $(LANE_LEF) $(LANE_LIBERTY) &: $(LANE_DIR)/stamps/abstract $(LANE_DIR)/5_place.o
 
 $(LANE_FAST_LIBERTY): $(LANE_DIR)/stamps/abstract $(LANE_DIR)/5_place.odb
 	$(call lane_stage,abstract,6_abstract_fast,VIEW_CORNER=fast)
+
+$(LANE_TYPICAL_LIBERTY): $(LANE_DIR)/stamps/abstract $(LANE_DIR)/5_place.odb
+	$(call lane_stage,abstract,6_abstract_typical,VIEW_CORNER=typical)
 
 # Hold the placed lane to its floorplan and scan targets, and see the check fail on broken copies
 check-floorplan-lane: $(LANE_DIR)/5_place.def

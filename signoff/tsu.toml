@@ -1,6 +1,11 @@
 include = "signoff/tsu.limits.toml"
 design = "designs/tsu.json"
 
+# The lane's views: those of the routed lane, or those of the placed lane for an early run
+# (-D lane_views=build/tsu_lane/layout)
+[vars]
+lane_views = "build/tsu_lane/layout/views"
+
 [files]
 synth = "build/tsu/synth/tsu.v"
 def = "build/tsu/layout/5_place.def"
@@ -33,9 +38,9 @@ model = ["rtl/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "tsu_lane"
-lef = "build/tsu_lane/layout/tsu_lane.lef"
+lef = "$lane_views/tsu_lane.lef"
 gds = "build/tsu_lane/layout/final.gds"
-lib = { slow = "build/tsu_lane/layout/tsu_lane_slow.lib", fast = "build/tsu_lane/layout/tsu_lane_fast.lib" }
+lib = { slow = "$lane_views/tsu_lane_slow.lib", fast = "$lane_views/tsu_lane_fast.lib", typical = "$lane_views/tsu_lane_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,7 +3,7 @@ design = "designs/tsu_lane.json"
 
 [files]
 synth = "build/tsu_lane/synth/tsu_lane.v"
-def = "build/tsu_lane/layout/5_place.def"
+def = "build/tsu_lane/layout/8_final.def"
 gds = "build/tsu_lane/layout/final.gds"
 
 # Lane port budgets, derived in doc/plan.rst from the top's floorplan

@@ -44,7 +44,7 @@ check return-latency make check-return-latency
 # Top constraints on its synthesized netlist, with the lane's placed views
 check abstract-lane make abstract-lane
 check synth-top make synth-top
-check signoff-top-early signoff run signoff/tsu.toml --early build/tsu/synth/tsu.v
+check signoff-top-early signoff run signoff/tsu.toml --early build/tsu/synth/tsu.v -D lane_views=build/tsu_lane/layout
 
 if [ "$failed" -gt 0 ]; then
   echo "failed checks: ${failures[*]}"
