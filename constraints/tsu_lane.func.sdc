@@ -62,11 +62,11 @@ set_input_delay {*}$core -max $input_max $ret_in
 set_input_delay {*}$core -min $input_min $ret_in
 
 # Results to the result merge
-set res_out [get_ports {res_valid res_keep[*] res_data[*]}]
+set res_out [get_ports {res_valid res_keep[*] res_data[*] res_count[*] res_pending}]
 set_output_delay {*}$core -max $output_max $res_out
 set_output_delay {*}$core -min $output_min $res_out
-set_input_delay {*}$core -max $input_max [get_ports res_credit]
-set_input_delay {*}$core -min $input_min [get_ports res_credit]
+set_input_delay {*}$core -max $input_max [get_ports res_grant]
+set_input_delay {*}$core -min $input_min [get_ports res_grant]
 
 # Scan chains
 # Nothing samples them in functional operation, so they simply keep the bus-hop budgets.

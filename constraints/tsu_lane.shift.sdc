@@ -44,8 +44,8 @@ set input_min 5
 set output_max 400
 set output_min -30
 set inputs [get_ports {rst_n run_valid run_data[*] run_first run_last run_root[*] run_height[*]
-  req_credit ret_valid ret_slot[*] ret_error ret_data[*] res_credit}]
-set outputs [get_ports {run_free req_valid req_node[*] req_slot[*] res_valid res_keep[*] res_data[*]}]
+  req_credit ret_valid ret_slot[*] ret_error ret_data[*] res_grant}]
+set outputs [get_ports {run_free req_valid req_node[*] req_slot[*] res_valid res_keep[*] res_data[*] res_count[*] res_pending}]
 set_input_delay {*}$core -max $input_max $inputs
 set_input_delay {*}$core -min $input_min $inputs
 set_output_delay {*}$core -max $output_max $outputs

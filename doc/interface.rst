@@ -489,16 +489,22 @@ by a spine register.
      - The node.
    * - ``res_valid``
      - out
-     - A result beat.
+     - A result beat, given in answer to a grant.
    * - ``res_keep[1:0]``
      - out
      - Records present: 2'b01 or 2'b11.
    * - ``res_data[127:0]``
      - out
      - Two result records, as on the result stream.
-   * - ``res_credit``
+   * - ``res_count[3:0]``
+     - out
+     - Result beats that the lane holds, 0 to 8.
+   * - ``res_pending``
+     - out
+     - The lane has results on the way to its result buffer.
+   * - ``res_grant``
      - in
-     - Returns one result credit.
+     - Asks for one result beat.
    * - ``scan_en``
      - in
      - Scan shift enable.
@@ -516,9 +522,20 @@ Lane rules, which the spine relies on:
   The spine sends a lane a batch only while it sees ``run_free`` at 1 and has seen it
   fall since it last started a batch there. Runs of a batch come in order, at most one
   a cycle, with gaps where the query stream has them.
-* The lane starts with 8 request credits and 8 result credits after reset. Each
-  ``req_valid`` and each ``res_valid`` spends one, and each ``req_credit`` or
-  ``res_credit`` pulse returns one. The spine holds 8 entries per lane for each.
+* The lane starts with 8 request credits after reset. Each ``req_valid`` spends one, and
+  each ``req_credit`` pulse returns one. The spine holds 8 entries per lane.
+* The lane sends a result beat only in answer to ``res_grant``. A grant on the pin in
+  cycle n is answered in cycle n+2, with the lane's oldest beat on ``res_valid``,
+  ``res_keep`` and ``res_data``, or with ``res_valid`` at 0 when the lane holds no beat.
+  The spine relies on this fixed delay, because the beats of all lanes share one path to
+  the result stream. A grant may come in every cycle, and may come while ``res_count`` is 0.
+* A beat carries two records when the lane holds two. A lone record is sent only when no
+  more results are on the way, and otherwise waits for a second record.
+* ``res_count`` counts the beats that the lane can give by these rules. It changes in the
+  same cycle as ``res_valid``, so in cycle n+2 it no longer counts the beat given for a
+  grant in cycle n. It falls only by the beats given, except that a lone record stops
+  counting when more results are on the way again. After reset ``res_count`` and
+  ``res_pending`` are 0.
 * A lane never has two outstanding requests on one slot. Every ``ret_valid`` that the
   spine sends is for an outstanding slot of that lane (the spine drops stray beats).
 * The lane walks its batches in the order in which they were dealt, and gives a batch's

@@ -44,6 +44,7 @@ module tsu_dealer (
   logic [7:0]         seen_free;
   logic [7:0]         pending;
   logic [2:0]         batches [LANES];
+  logic [2:0]         batches_kept [LANES];
   logic [7:0]         usable;
   logic [7:0]         usable_after;
   logic [7:0]         claimed;
@@ -175,6 +176,13 @@ module tsu_dealer (
     end
   end
 
+  // Count each lane's batches without a claim first, so that the late claim only selects
+  always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      batches_kept[n] = batches[n] - 3'(finish_q[n]);
+    end
+  end
+
   // Track each lane: seen free, pending fall, batches not finished
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,7 +195,7 @@ module tsu_dealer (
       seen_free <= free_arrival;
       pending   <= (pending & seen_free) | claimed;
       for (int n = 0; n < LANES; n++) begin
-        batches[n] <= batches[n] + 3'(claimed[n]) - 3'(finish_q[n]);
+        batches[n] <= claimed[n] ? batches_kept[n] + 3'd1 : batches_kept[n];
       end
     end
   end

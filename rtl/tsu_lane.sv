@@ -31,7 +31,9 @@ module tsu_lane #(
   output logic         res_valid,
   output logic [1:0]   res_keep,
   output logic [127:0] res_data,
-  input  logic         res_credit,
+  output logic [3:0]   res_count,
+  output logic         res_pending,
+  input  logic         res_grant,
 
   // Scan
   input  logic         scan_en,
@@ -63,7 +65,7 @@ module tsu_lane #(
   logic [5:0]   ret_slot_q;
   logic         ret_error_q;
   logic [511:0] ret_data_q;
-  logic         res_credit_q;
+  logic         res_grant_q;
   logic         run_clock;
   logic         ret_clock;
   logic         res_clock;
@@ -128,6 +130,7 @@ module tsu_lane #(
   logic [1:0]                     beat_keep;
   logic [49:0]                    beat_first;
   logic [49:0]                    beat_second;
+  logic [3:0]                     beats_held;
 
   // Capture the reset next to its pin like every other input
   always_ff @(posedge clk) begin
@@ -140,12 +143,12 @@ module tsu_lane #(
       run_valid_q  <= 1'b0;
       req_credit_q <= 1'b0;
       ret_valid_q  <= 1'b0;
-      res_credit_q <= 1'b0;
+      res_grant_q  <= 1'b0;
     end else begin
       run_valid_q  <= run_valid;
       req_credit_q <= req_credit;
       ret_valid_q  <= ret_valid;
-      res_credit_q <= res_credit;
+      res_grant_q  <= res_grant;
     end
   end
 
@@ -183,14 +186,18 @@ module tsu_lane #(
   // Drive every output from a register
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      run_free  <= 1'b0;
-      req_valid <= 1'b0;
-      res_valid <= 1'b0;
-      res_keep  <= 2'b01;
+      run_free    <= 1'b0;
+      req_valid   <= 1'b0;
+      res_valid   <= 1'b0;
+      res_keep    <= 2'b01;
+      res_count   <= '0;
+      res_pending <= 1'b0;
     end else begin
-      run_free  <= lane_free & ~run_valid & ~run_valid_q;
-      req_valid <= req_fire;
-      res_valid <= beat_valid;
+      run_free    <= lane_free & ~run_valid & ~run_valid_q;
+      req_valid   <= req_fire;
+      res_valid   <= beat_valid;
+      res_count   <= beats_held;
+      res_pending <= results_pending;
       if (beat_valid) begin
         res_keep <= beat_keep;
       end
@@ -373,7 +380,8 @@ module tsu_lane #(
     .push_data       (result_data),
     .results_pending (results_pending),
     .pop_count       (result_pop),
-    .credit          (res_credit_q),
+    .grant           (res_grant_q),
+    .held            (beats_held),
     .beat_valid      (beat_valid),
     .beat_keep       (beat_keep),
     .beat_first      (beat_first),

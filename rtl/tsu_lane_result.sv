@@ -15,7 +15,8 @@ module tsu_lane_result #(
   output logic [1:0]                     pop_count,
 
   // Result beats
-  input  logic                           credit,
+  input  logic                           grant,
+  output logic [3:0]                     held,
   output logic                           beat_valid,
   output logic [1:0]                     beat_keep,
   output logic [49:0]                    beat_first,
@@ -34,7 +35,7 @@ module tsu_lane_result #(
   logic [BANK_BITS-1:0] head_bank;
   logic [ROW_BITS-1:0]  head_row;
   logic [5:0]           count;
-  logic [3:0]           credits;
+  logic [5:0]           count_next;
 
   // Push side
   logic [2:0]           push_count;
@@ -108,17 +109,22 @@ module tsu_lane_result #(
     assign bank_out[b] = store[b][read_row[b]];
   end
 
-  // Send two records when there are two, and a lone record only when no more are on the way
+  // Answer a grant with two records when there are two, and with a lone record only when no
+  // more are on the way
   assign first_record  = bank_out[head_bank];
   assign second_record = bank_out[head_bank + BANK_BITS'(1)];
   assign pair          = (count >= 6'd2);
-  assign beat_valid    = (credits != 4'd0) & (pair | ((count == 6'd1) & ~results_pending));
+  assign beat_valid    = grant & (pair | ((count == 6'd1) & ~results_pending));
   assign beat_keep     = pair ? 2'b11 : 2'b01;
   assign beat_first    = first_record;
   assign beat_second   = pair ? second_record : 50'd0;
   assign pop_count     = beat_valid ? (pair ? 2'd2 : 2'd1) : 2'd0;
 
-  // Pointers, count and credits
+  // Count the beats held after this cycle by the same rule
+  assign count_next = count + {3'd0, push_count} - {4'd0, pop_count};
+  assign held       = 4'(count_next[5:1]) + {3'd0, count_next[0] & ~results_pending};
+
+  // Pointers and count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_bank <= '0;
@@ -126,7 +132,6 @@ module tsu_lane_result #(
       head_bank <= '0;
       head_row  <= '0;
       count     <= '0;
-      credits   <= 4'd8;
       for (int b = 0; b < W; b++) begin
         read_row[b] <= '0;
       end
@@ -140,13 +145,12 @@ module tsu_lane_result #(
       for (int b = 0; b < W; b++) begin
         read_row[b] <= (BANK_BITS'(b) < head_bank_next) ? next_row(head_row_next) : head_row_next;
       end
-      count   <= count + {3'd0, push_count} - {4'd0, pop_count};
-      credits <= credits - {3'd0, beat_valid} + {3'd0, credit};
+      count <= count_next;
     end
   end
 
   // The compare reserves room before it issues a row
   a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    count + {3'd0, push_count} - {4'd0, pop_count} <= 6'(DEPTH));
+    count_next <= 6'(DEPTH));
 
 endmodule

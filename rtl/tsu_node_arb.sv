@@ -3,6 +3,7 @@
 module tsu_node_arb (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   input  logic         quiet,
@@ -47,6 +48,7 @@ module tsu_node_arb (
   logic [5:0]  age [LANES];
   logic [7:0]  older [LANES];
 
+  logic [7:0]  first_waiting;
   logic [7:0]  winner;
   logic [37:0] grant_entry;
   logic [2:0]  grant_lane;
@@ -120,9 +122,12 @@ module tsu_node_arb (
     end
   endgenerate
 
-  // Request queues, eight entries per lane
+  // Request queues, eight entries per lane, with a registered non-empty flag so that the
+  // grant starts from a flop. The flag takes the arriving request last, because it comes
+  // from a lane pin.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      waiting <= '0;
       for (int n = 0; n < LANES; n++) begin
         write_pointer[n] <= '0;
         read_pointer[n]  <= '0;
@@ -136,7 +141,8 @@ module tsu_node_arb (
         if (winner[n]) begin
           read_pointer[n] <= read_pointer[n] + 3'd1;
         end
-        fill[n] <= fill[n] + 4'(arrive_valid[n]) - 4'(winner[n]);
+        fill[n]    <= fill[n] + 4'(arrive_valid[n]) - 4'(winner[n]);
+        waiting[n] <= arrive_valid[n] | (fill[n] > {3'd0, winner[n]});
       end
     end
   end
@@ -163,12 +169,6 @@ module tsu_node_arb (
       end
     end
   endgenerate
-
-  always_comb begin
-    for (int n = 0; n < LANES; n++) begin
-      waiting[n] = fill[n] != 4'd0;
-    end
-  end
 
   // Batch age from the dealer, two stages west
   tsu_flag_stage #(
@@ -229,16 +229,19 @@ module tsu_node_arb (
       for (int j = 0; j < LANES; j++) begin
         beaten = beaten | (waiting[j] & older[j][i]);
       end
-      winner[i] = waiting[i] & ~beaten & ~skid_valid_q & ~quiet;
+      first_waiting[i] = waiting[i] & ~beaten;
+      winner[i]        = first_waiting[i] & ~skid_valid_q & ~quiet;
     end
   end
 
+  // Select the entry without the skid and quiet terms, to keep them off the long select path.
+  // The entry is used only when a lane is granted, and then both selections agree.
   always_comb begin
     grant_entry = '0;
     grant_lane  = '0;
     for (int n = 0; n < LANES; n++) begin
-      grant_entry = grant_entry | ({38{winner[n]}} & entries[n][read_pointer[n]]);
-      grant_lane  = grant_lane | ({3{winner[n]}} & 3'(n));
+      grant_entry = grant_entry | ({38{first_waiting[n]}} & entries[n][read_pointer[n]]);
+      grant_lane  = grant_lane | ({3{first_waiting[n]}} & 3'(n));
     end
   end
 
@@ -280,7 +283,7 @@ module tsu_node_arb (
     end
   end
 
-  assign m_axi_arvalid = out_valid_q & rst_n;
+  assign m_axi_arvalid = out_valid_q & port_rst_n;
   assign m_axi_araddr  = {out_entry_q[37:6], 6'd0};
   assign m_axi_arid    = {out_lane_q, out_entry_q[5:0]};
   assign m_axi_arlen   = 8'd0;

@@ -57,12 +57,16 @@ module tsu_spine (
   input  logic [7:0]    lane_res_valid,
   input  logic [15:0]   lane_res_keep,
   input  logic [1023:0] lane_res_data,
-  output logic [7:0]    lane_res_credit
+  input  logic [31:0]   lane_res_count,
+  input  logic [7:0]    lane_res_pending,
+  output logic [7:0]    lane_res_grant
 );
 
   localparam logic [43:0] CONFIG_RESET = {1'b0, 32'd0, 4'd1, 7'd64};
 
   logic         core_rst_n;
+  logic         west_rst_n;
+  logic         east_rst_n;
   logic         reg_rst_n;
   logic         lane_reset_east;
   logic         lane_reset_column3;
@@ -102,19 +106,30 @@ module tsu_spine (
   logic [15:0]  stray_count;
 
   // Resets
-  tsu_reset_sync u_core_reset (
+  // Each port edge takes its own copy of the core reset for the gates on its ready and valid
+  // outputs, so that they hang on short nets. The read-data and query units take their copy
+  // whole, because their gates sit inside them.
+  tsu_reset_sync #(
+    .EDGE_COPIES (1'b1)
+  ) u_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n)
+    .rst_sync_n (core_rst_n),
+    .rst_west_n (west_rst_n),
+    .rst_east_n (east_rst_n)
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   tsu_reset_sync u_reg_reset (
     .clk        (clk_reg),
     .rst_n      (rst_reg_n),
     .test_mode  (test_mode),
-    .rst_sync_n (reg_rst_n)
+    .rst_sync_n (reg_rst_n),
+    .rst_west_n (),
+    .rst_east_n ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Lane reset west, with the run bus
   tsu_flag_stage u_lane_reset_east (
@@ -204,7 +219,7 @@ module tsu_spine (
   // Query path
   tsu_query_in u_query_in (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (east_rst_n),
     .scan_en             (scan_en),
     .s_axis_query_tvalid (s_axis_query_tvalid),
     .s_axis_query_tready (s_axis_query_tready),
@@ -275,6 +290,7 @@ module tsu_spine (
   tsu_node_arb u_node_arb (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_rst_n      (west_rst_n),
     .scan_en         (scan_en),
     .quiet           (quiet),
     .lane_rst_n      (lane_rst_n),
@@ -299,7 +315,7 @@ module tsu_spine (
 
   tsu_node_ret u_node_ret (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (west_rst_n),
     .scan_en        (scan_en),
     .m_axi_rvalid   (m_axi_rvalid),
     .m_axi_rready   (m_axi_rready),
@@ -323,12 +339,15 @@ module tsu_spine (
   tsu_result_merge u_result_merge (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .port_rst_n           (east_rst_n),
     .scan_en              (scan_en),
     .lane_rst_n           (lane_rst_n),
     .lane_res_valid       (lane_res_valid),
     .lane_res_keep        (lane_res_keep),
     .lane_res_data        (lane_res_data),
-    .lane_res_credit      (lane_res_credit),
+    .lane_res_count       (lane_res_count),
+    .lane_res_pending     (lane_res_pending),
+    .lane_res_grant       (lane_res_grant),
     .m_axis_result_tvalid (m_axis_result_tvalid),
     .m_axis_result_tready (m_axis_result_tready),
     .m_axis_result_tdata  (m_axis_result_tdata),

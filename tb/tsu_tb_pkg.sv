@@ -347,8 +347,10 @@ package tsu_tb_pkg;
           bit [15:0] tag = next_tag;
           logic valid = !chance(m.invalid_pct);
           next_tag++;
+          // Repeat a key only within the batch, so that a batch drawn from reserved keys
+          // alone holds no key of the batch before it
           if (chance(m.repeat_pct)) begin
-            key = chance(50) ? last_key : key;
+            if (b > 0 || r > 0) key = chance(50) ? last_key : key;
             tag = last_tag;
           end
           last_key = key;

@@ -38,7 +38,7 @@ set pin_edge bottom
 set pin_layers {M3 M5}
 set pin_order {
   ret_data[0:255]
-  res_valid res_keep res_data res_credit
+  res_valid res_keep res_data res_count res_pending res_grant
   req_valid req_node req_slot req_credit
   ret_valid ret_slot ret_error
   run_valid run_first run_last run_root run_height run_free

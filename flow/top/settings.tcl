@@ -48,7 +48,7 @@ set bus_bands {
 set spine_guides {
   stage_c12 {kind fence columns {{1.85 2.15}} instances {u_spine.*middle*}}
   stage_c3  {kind fence columns {{3.35 3.65}} instances {u_spine.*column3*}}
-  west      {kind seed columns {{0.0 1.0}} instances {u_spine.u_node_ret.* u_spine.u_node_arb.*}}
+  west      {kind seed columns {{0.0 1.0}} instances {u_spine.u_node_ret.* u_spine.u_node_arb.* u_spine.*_west*}}
   east      {kind seed columns {{3.0 4.0}} instances {u_spine.u_query_in.* u_spine.u_sorter.*
     u_spine.u_dealer.* u_spine.u_result_merge.* u_spine.*_east*}}
 }
