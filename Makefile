@@ -69,7 +69,8 @@ TOP_SHIFT_SDC := constraints/tsu.shift.sdc
 LANE_LAST_NETLIST ?= $(LANE_NETLIST)
 TOP_LAST_NETLIST ?= $(TOP_NETLIST)
 -include flow/checks.mk
-LANE_VIEWS := $(wildcard $(LANE_LIBERTY) $(LANE_LEF))
+# The top is synthesized against the placed lane's views, which are built first
+LANE_VIEWS := $(if $(LANE_LIBERTY),$(LANE_LIBERTY) $(LANE_LEF))
 
 ifeq ($(wildcard flow/lane.mk),)
 .PHONY: place-lane
@@ -94,7 +95,7 @@ $(LANE_SYNTH)/inputs.sha: FORCE
 $(LANE_NETLIST): $(LANE_SYNTH)/inputs.sha
 	$(call synthesize,tsu_lane,$(LANE_SYNTH),$(LANE_SDC),$(LANE_PARAMETERS),,$(SRAM_LIBS),$(SRAM_LEFS),0,$(RTL_FILES))
 
-$(TOP_SYNTH)/inputs.sha: FORCE
+$(TOP_SYNTH)/inputs.sha: $(LANE_VIEWS) FORCE
 	$(call stamp,$@,$(RTL_FILES) $(TOP_SDC) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS) $(WIRE_RC) \
 	  $(LANE_VIEWS) $(SYNTH_SCRIPTS),$(SYNTH_WORDS))
 

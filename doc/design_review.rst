@@ -1,11 +1,14 @@
 Oleaster-TSU design review
 ==========================
 
-The first plan was reviewed against the requirements before design work began. Each
-finding below was shown with a concrete failing case and recomputed against the plan,
-and each fix is now part of the `design plan <plan.rst>`_ and the
-`interface specification <interface.rst>`_. The last column names the testbench run,
-assertion, script or flow run that keeps the case covered.
+The first plan was reviewed against the requirements before design work began, and
+DR-01 to DR-15 are its findings. DR-16 and DR-17 review work done after the first review
+that changed the architecture (the lane's shape and the spine's result path), and they
+were checked in the same way. Each finding below was shown with a concrete failing case
+and recomputed against the plan, and each fix is now part of the
+`design plan <plan.rst>`_ and the `interface specification <interface.rst>`_. The last
+column names the testbench run, assertion, script or flow run that keeps the case
+covered.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +134,29 @@ assertion, script or flow run that keeps the case covered.
      - Medium
      - The plan counts the stages, and the workload runs at a memory latency of 48 cycles.
      - ``FIGURE port_busy_pct`` of ``+test=workload`` (goal at least 90)
+   * - DR-16
+     - With the first lane, 157.248 x 142.560 µm, the 2:1 block left a spine strip of
+       46.44 µm. The spine's own wiring, about 1.45 m of the 1.8 m of horizontal net span,
+       overflowed the global route by 641,559 to 1,284,113 tracks, with 11.8 to 22.6% of
+       the die over capacity (run top-place-1 and a later placement of the same outline).
+     - High
+     - The lane is flatter, at an aspect of 1.43 with the level SRAMs at its north edge.
+       At 179.712 x 125.280 µm (a 126.36 µm strip) the overflow fell to 6,109 tracks
+       (0.6%). With the leaner result path of DR-17 the lane rounds to 174.528 x
+       129.600 µm, the block is 733.104 x 367.200 µm with a strip of 106.92 µm and a bus
+       hop of 372 µm, and the overflow is 352 tracks (0.0%, run top-place-2).
+     - Global-route congestion of the top, floorplan check, flat timing across both
+       levels
+   * - DR-17
+     - The spine held a result queue of eight 130-bit beats for each lane. It came to
+       34,163 cells and 16,039 flops against an estimate of 16,000 cells (run synth-1),
+       and the merge's one-cycle select among the eight queues missed timing by 128 ps
+       after placement (run top-place-1).
+     - High
+     - The spine pulls results. Each lane reports the beats it holds and whether results
+       are pending, the merge grants one lane a cycle, and every granted beat reaches a
+       9-entry buffer seven cycles later on one shared 101-bit path. The spine fell to
+       24,482 cells and 9,786 flops. Requests keep their credits, because pulling them
+       would add seven cycles to the node round trip.
+     - ``+test=result_rate``, ``+test=workload``, the merge's assertions on beat arrival
+       and buffer fill, timing of the placed top

@@ -9,7 +9,8 @@ through a single 512-bit AXI4 read port. Every query leaves as one tagged result
 
 The design has two levels. The top ``tsu`` holds the spine as flat logic and eight
 placements of one hardened partition, the search lane ``tsu_lane``. The planned size is
-about 224,000 cells and 48 SRAMs, with 26,000 cells and six SRAMs in each lane.
+about 224,000 cells and 48 SRAMs, with 26,000 cells and six SRAMs in each lane. As
+synthesized, a lane has 24,158 cells and the spine 24,482, about 218,000 in all.
 
 Sorting is what makes the walk cheap. Within a sorted batch the queries that reach one
 node form a contiguous range. Each level then costs one read per distinct node rather than
@@ -42,8 +43,8 @@ Inside the unit a batch takes these steps:
    it sends a node request to the spine, which grants one request a cycle onto the read
    port and returns the node to the lane.
 4. At an inner node the compare splits the node's range of queries among the children.
-   At a leaf it gives the results, which the lane sends to the spine and the spine puts
-   on the result stream.
+   At a leaf it gives the results. The lane holds them until the spine asks for them, two
+   at a time, and the spine puts them on the result stream.
 
 Throughput
 ~~~~~~~~~~
@@ -87,15 +88,16 @@ end and the query and result streams are at its east end.
        beat. Keeps the order in which batches were dealt and each batch's count of valid
        records.
    * - ``tsu_node_arb``
-     - Holds a request FIFO per lane and grants one request a cycle onto the AR channel,
-       to the lane whose oldest unfinished batch was dealt first. Records each issued ID
-       in the outstanding table.
+     - Holds an 8-entry request queue per lane and grants one request a cycle onto the AR
+       channel, to the lane whose oldest unfinished batch was dealt first. Records each
+       issued ID in the outstanding table.
    * - ``tsu_node_ret``
      - Captures each read-data beat, drops stray beats and sends the node east on the
        return bus with a one-hot lane valid.
    * - ``tsu_result_merge``
-     - Holds a result FIFO per lane and puts one beat from one lane on the result stream
-       each cycle. Counts results back per batch for STATUS.BUSY.
+     - Grants one lane a cycle, brings the granted beats east on one shared path into a
+       9-entry buffer and puts them on the result stream. Counts results back per batch
+       for STATUS.BUSY.
    * - ``tsu_regs``
      - Serves the register port on ``clk_reg``.
    * - ``tsu_cfg_sync``
@@ -104,7 +106,8 @@ end and the query and result streams are at its east end.
        to idle.
    * - ``tsu_reset_sync``
      - Asserts each domain's reset asynchronously and releases it synchronously.
-       ``test_mode`` holds it inactive in scan shift.
+       ``test_mode`` holds it inactive in scan shift. The core's copy ends in a third rank
+       of three flops, one for the core and one for each port edge.
 
 The sorter is the bitonic merge network of "Data Processing on FPGAs" (section 4.1,
 Figure 4 and Table 2) cut to four inputs. The lane's merge is a FIFO merge sorter in the
@@ -113,9 +116,71 @@ two batch SRAMs standing in for its FIFOs.
 
 The four long routes are the run bus west from the dealer, the requests west to the
 arbiter, the return bus east from the read port and the results east to the merge. Each
-has a register stage at the boundary of lane columns 1 and 2 and another at column 3,
-so no hop is longer than about 330 µm. The credits, the lanes' free flags and the lane
-reset travel through the same stages.
+has a register stage at the boundary of lane columns 1 and 2 and another at column 3. A
+hop then spans at most two lane columns and their channels, 2 x (174.528 + 11.664) =
+372.4 µm. The request credits, the result grants and counts, the lanes' free flags, the
+batch ages and the lane reset travel through the same stages.
+
+The core reset reaches the spine's port edges through a third rank of the synchronizer.
+Its three flops (``reset_core``, ``reset_west`` and ``reset_east``) all take the second
+rank's output, so they assert together from the pin and release on the same edge. The
+west and east copies are placed at their edges, where each gates that edge's ready and
+valid outputs over a short net. With one copy for the whole strip, the gate on
+``m_axi_arvalid`` was the spine's worst path at synthesis, with 1.0 ps of slack (run
+synth-1).
+
+Result path
+~~~~~~~~~~~
+
+Results stay in their lane until the spine asks for them. Each lane reports on
+``res_count`` the beats that it can give and on ``res_pending`` whether results are still
+in its compare. The merge grants one lane a cycle on ``res_grant``, in turn among the
+lanes that have beats, and the lane answers two cycles after the grant reaches its pin.
+Grants and beats are pipelined so that every lane's answer reaches the merge's buffer
+seven cycles after the grant. No two beats then meet at a stage in one cycle, and all
+lanes share one 101-bit path east (two 50-bit records and a flag for the second).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Grant to the lane pin
+     - In the lane
+     - Beat to the buffer
+     - Cycles
+   * - ``u_lane0``, ``u_lane1``, ``u_lane4``, ``u_lane5``
+     - Grant register, column 3 stage, column 1 and 2 stage
+     - 2
+     - Column 1 and 2 stage, column 3 stage
+     - 7
+   * - ``u_lane2``, ``u_lane6``
+     - Grant register, column 3 stage, two hold registers
+     - 2
+     - Column 3 stage
+     - 7
+   * - ``u_lane3``, ``u_lane7``
+     - Grant register, four hold registers
+     - 2
+     - None
+     - 7
+
+The hold registers are one bit wide and stand in for the bus stages that a nearer lane's
+beat skips. The counts come east through the same stages as the beats, so the merge sees
+each lane's count seven cycles late. It treats a lane as sure to have a beat while the
+count exceeds the lane's grants still in flight. When no lane is sure, it grants a lane
+that reported a beat or pending results. A lone lane is then granted every cycle, and a
+grant that finds it empty costs a cycle that no other lane could have used.
+
+The buffer has nine entries, for the seven beats in flight, the beat that leaves in the
+current cycle and the one granted in it. The merge grants only while fewer than nine
+entries are reserved. Backpressure on the result stream therefore stops the grants, and
+a beat in flight always finds room.
+
+This scheme replaced a result queue of eight 130-bit beats per lane in the spine, which
+made the spine 34,163 cells and 16,039 flops at synthesis (run synth-1) and whose
+one-cycle select among eight queues missed timing by 128 ps after placement (run
+top-place-1). With the pull scheme the spine synthesizes to 24,482 cells and 9,786
+flops.
 
 Lane
 ~~~~
@@ -149,7 +214,7 @@ registered inside the lane next to its pin.
        runs) or a leaf's eight keys (results).
    * - ``tsu_lane_result``
      - ``u_result``
-     - Buffers results and sends them on ``res_*``, two to a beat.
+     - Buffers up to 16 results and answers each grant on ``res_*`` with a beat of two.
 
 The merge holds each input run's current and next rows in registers. Its one-cycle
 select-and-advance loop is then a 32-bit compare, a select and the next read address,
@@ -171,14 +236,14 @@ continue the open child, with no child starting and not the node's last row, wri
 entry. The next entry then carries a gap flag and a half-row bit in bits 63 and 62, and
 the walk extends the open child up to that entry's first position. The walk expands each
 entry into child requests at one a cycle, so a child that spans many rows is requested as
-soon as its end is known rather than after one entry per row has been read. A walk range ends at the first record with key
-0xFFFFFFFF, and an error response ends the walk of that node's queries with an error
-result for each.
+soon as its end is known rather than after one entry per row has been read. A walk range
+ends at the first record with key 0xFFFFFFFF, and an error response ends the walk of that
+node's queries with an error result for each.
 
-``COMPARE_WIDTH`` is planned at four. Two to four is accepted once trial synthesis has
-shown the lane's size and timing.
-
-Figures from trial synthesis follow in the run records.
+``COMPARE_WIDTH`` is 4. Trial synthesis gave 24,019 cells at width 4 and 20,431 at width
+2, both with positive estimated slack (run synth-1). Width 2 would save about 3,600 cells
+and halve the compare rate, so the lane keeps width 4. With the fix for the root level and
+the new result port, the lane synthesizes to 24,158 cells.
 
 Memories
 ~~~~~~~~
@@ -220,9 +285,9 @@ Choices made in the implementation
 
 The plan left three points open, and the RTL settles them as follows.
 
-* Each lane starts with 8 request credits and 8 result credits, and the spine holds an
-  8-entry request FIFO and an 8-beat result FIFO for each lane. The depth follows from
-  the credit loop (see `Credits and FIFOs`_).
+* Each lane starts with 8 request credits, and the arbiter holds an 8-entry request
+  queue for each lane. The depth follows from the credit loop (see `Credits and FIFOs`_).
+  Results need no credits, because the spine pulls them (see `Result path`_).
 * Stray beats are filtered in the spine. The arbiter sets a bit in an outstanding table of
   8 x 64 bits for each ID it issues, and the return path clears the bit and passes on only
   beats whose bit is set. A lane therefore sees returns only for its outstanding slots.
@@ -307,6 +372,9 @@ because the SRAM inputs come straight from registers. Reads gain the same time, 
 goes to the path behind the SRAM's clock-to-output of about 240 ps (218 ps derated by
 10%).
 
+The routed lane has leads of 54 to 57 ps at SS and 30 to 37 ps at FF. These are estimates,
+like every lane figure that rests on the SRAMs, because their Liberty is typical only.
+
 Register clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -320,34 +388,39 @@ Floorplan
 Lane outline
 ~~~~~~~~~~~~
 
-The lane is planned at about 153.8 x 142.6 µm (see `Lane area`_). Its height is set by a
-column of three macros and its width by the 53% utilization. Routing uses M1 to M5, with
-the M1, M2, M4 and M5 grid.
+The lane is 174.528 x 129.600 µm (see `Lane area`_). Its height is set by an aspect of
+1.43 and its width by the 53% utilization. Routing uses M1 to M5.
 
-The macros stand in two columns at the west and east edges, with their pin edges facing
-the middle (the west column is mirrored). From south to north each column holds a node
-buffer next to the ``ret_`` pins, a batch SRAM and a level SRAM. The compare sits between
-the node buffers, the merge between the batch SRAMs and the walk between the level SRAMs.
-Macro rows start on a 2.16 µm step so that the pins of every macro lie on M4 tracks, and
-each macro has a 2 µm halo.
+Each of the two SRAM columns, at the west and east edges, holds two 64x256 macros, the
+node buffer lowest next to the ``ret_`` pins and the batch SRAM above it. Their pin edges
+face the middle, so the west column is mirrored. The two 256x64 level SRAMs sit at the
+north edge between the columns, with their pin edges facing each other across a
+12.96 µm channel. The compare sits between the node buffers, the merge between the batch
+SRAMs and the walk in the channel between the level SRAMs. Macro rows start on a 2.16 µm
+step so that the pins of every macro lie on M4 tracks, and each macro has a 2 µm halo.
 
-All signal pins and the clock pin are on the south edge, on M3 and M5 in turn, between
-the halos of the two node buffers, because the macros block M1 to M4 where they meet the
-edge. The pin order follows the data flow from west to east. The low half of ``ret_data``
-is next to ``u_lo``, then come the result, request and return control pins, the run
-control, scan and clock pins near the middle, ``run_data``, and the high half of
-``ret_data`` next to ``u_hi``.
+The first lane stacked all three macros of a side in one column, 137.04 µm tall, which
+made the lane nearly square. Moving the level SRAMs out of the columns leaves columns of
+94.32 µm, and the lane can be as flat as the top's strip needs.
 
-The power grid has M1 and M2 rails with straps on M4 and M5, and the M5 straps run over
-the macros to reach their supply pins.
+All 1,004 pins, the clock included, are on the south edge between the halos of the two
+node buffers (x 35.79 to 143.91 µm), on M3 and M5 in turn and about 0.108 µm apart. The
+macros block M1 to M4 where they meet the edge, so no pin is placed beside them. The pin
+order follows the data flow from west to east. The low half of ``ret_data`` is next to
+``u_lo``, then come the result, request and return control pins, the run control, scan
+and clock pins near the middle, ``run_data``, and the high half of ``ret_data`` next to
+``u_hi``.
+
+The power grid has M1 and M2 rails, M4 straps every 8.64 µm and M5 straps every 4.32 µm.
+The M5 straps run over the whole lane, SRAMs included, and reach the macros' supply pins.
 
 Top outline
 ~~~~~~~~~~~
 
 The top is 2:1 and holds four lane columns, the top row in R0 and the bottom row mirrored
 (MX), so that the pins of all eight lanes face the spine strip between the rows. The lanes
-sit flush with the west, east and north edges. The bottom row is raised by about a micron
-so that the mirrored lanes' tracks meet the top's.
+sit flush with the west, east and north edges. The bottom row is raised by 1.08 µm so
+that the mirrored lanes' tracks meet the top's.
 
 .. list-table::
    :header-rows: 1
@@ -355,28 +428,33 @@ so that the mirrored lanes' tracks meet the top's.
    * - Item
      - Size (µm)
    * - Lane
-     - 153.8 x 142.6
+     - 174.528 x 129.600
    * - Lane pitch, lane and channel
-     - 165.5
+     - 186.192
    * - Channel between lanes
-     - 11.7
+     - 11.664
    * - Block
-     - 650.2 x 326.2
+     - 733.104 x 367.200
    * - Spine strip
-     - 650.2 x 40.0
+     - 733.104 x 106.920
+   * - Bus hop, two lane pitches
+     - 372.384
 
-The lane pitch is snapped to 0.432 µm, the common step of the site and of the M1, M3 and
-M5 tracks, which leaves the channels just under 12 µm. All eight copies are then on
+The lane pitch is a multiple of 0.432 µm (431 steps), the common step of the site and of
+the M1, M3 and M5 tracks, which leaves channels of 11.664 µm. All eight copies are then on
 track.
 
-Figures from trial synthesis follow in the run records.
+The first top, built with the 157.248 x 142.560 µm lane, was 663.984 x 332.640 µm with a
+strip of 46.44 µm. Its global route overflowed by 641,559 tracks, with 11.8% of the die
+over capacity (run top-place-1). The flat lane and the leaner result path brought that
+down to 352 tracks (see `Strip width and wires`_).
 
-About 1,300 to 1,700 wires cross each column boundary (see `Strip width and wires`_), more
-than the strip can carry beside the spine's logic. The 512-bit return bus therefore runs
-east on M6 over the top lane row, and the run bus runs west on M6 over the bottom row.
-Their tracks are reserved before routing, 600 M6 tracks for the return bus from the west
-edge to the middle of column 3 and 360 for the run bus from the middle of column 1 to the
-east edge. The bands are kept clear of the H-tree and of the power via stacks, and each
+About 1,200 to 1,350 wires cross each column boundary (see `Strip width and wires`_). The
+512-bit return bus runs east on M6 over the top lane row, and the run bus runs west on M6
+over the bottom row, to leave the strip's tracks to the spine's own wiring. Their tracks
+are reserved before routing, 600 M6 tracks for the return bus from the west edge to the
+middle of column 3 and 360 for the run bus from the middle of column 1 to the east
+edge. The bands are kept clear of the H-tree and of the power via stacks, and each
 bus drops on M7 to its register stage in the strip.
 
 The read port's pins are on M4 and M6 along the west edge of the strip, and the query and
@@ -495,7 +573,9 @@ simulator, which also checks that no control output is unknown after reset.
    * - ``+test=result_rate``
      - One lane has results. Checks that the result stream carries two a cycle.
 
-The RTL carries assertions on the node-return stage count of each lane. The testbench must
+The RTL carries assertions on the node-return stage count of each lane, on the cycle in
+which each granted result beat reaches the merge, and on the fill of the result buffers.
+The testbench must
 cover 90% of the RTL's lines and branches and catch the mutants that the sign-off command
 plants. A scan shift simulation shifts a pattern through all 40 chains. The kit's scan
 flop has only an inverted output. A chain can therefore invert what it shifts, and the
@@ -527,32 +607,82 @@ Sizes and margins
 Lane area
 ~~~~~~~~~
 
-The six macros cover 4 x 33.25 x 46.8 + 2 x 16.72 x 42.0 = 7,629 µm². The cells are
-estimated at 3,000 to 5,000 µm², that is 26,000 cells at 0.12 to 0.19 µm² on average
-(a scan flop is 0.36 µm² and most gates are 0.06 to 0.1 µm²). At 53% utilization, cells
-and macros over the core, the core is then 20,000 to 24,000 µm². The plan takes
-3,500 µm² of cells, which gives (7,629 + 3,500) / 0.53 = 21,000 µm².
+The six macros cover 4 x 33.25 x 46.8 + 2 x 16.72 x 42.0 = 7,629 µm². The lane's cells
+have come to 3,846 to 3,862 µm² at synthesis (24,019 to 24,158 cells), about 0.16 µm² a
+cell, since a scan flop is 0.36 µm² and most gates are 0.06 to 0.1 µm². With 3,853 µm² of
+cells at 53% utilization, cells and macros over the core, the core is
+(7,629 + 3,853) / 0.53 = 21,664 µm².
 
-A column stacks two 64x256 macros on 47.52 µm rows and a 42.0 µm level SRAM, 137.04 µm
-in all. With 2.16 µm margins and rounding up to the 4.32 µm die step the lane is
-142.56 µm tall, and the core 138.24 µm. The core is then 21,000 / 138.24 = 151.9 µm wide,
-and with 0.54 µm side margins on the 1.728 µm die step the lane is 153.8 µm wide. Between
-the node buffers' halos that leaves 82.2 µm of south edge for the pins.
+At the aspect of 1.43 that core would be 123.1 µm tall, and the die 127.4 µm with 2.16 µm
+margins. That lies midway between two 4.32 µm die steps. With 3,862 µm² of cells it rounds
+up, so the lane is 129.60 µm tall and its core 125.28 µm. The core is then
+21,681 / 125.28 = 173.1 µm wide, and with 0.54 µm side margins on the 1.728 µm die step
+the lane is 174.528 µm wide. Its core of 173.448 x 125.280 µm holds cells and macros at
+52.9%. A node buffer and a batch SRAM stack to 94.32 µm, and the level SRAMs
+stand 42.0 µm tall against the north edge, so both fit the core with their halos. The
+pins have 108.12 µm of the south edge between the node buffers' halos.
 
-Figures from trial synthesis follow in the run records.
+Note that the height lies at the edge of the rounding. A lane with less than about
+3,860 µm² of cells rounds down to 125.28 µm, which gives a 179.712 x 125.280 µm lane and a
+strip of 126.36 µm. Both outlines route, and the trials below were made at both.
+
+The first lane, whose height was set by three macros in each column, was 157.248 x
+142.560 µm at 53.2% (run lane-place-1). Placement adds taps, repair buffers and the scan
+flops' extra area, and reads about 57% there.
 
 Strip width and wires
 ~~~~~~~~~~~~~~~~~~~~~
 
 The lanes sit flush with the west, east and north edges, and the block is 2:1. With lanes
 of W x H and channels of c the block is 4W + 3c wide, and the strip is about
-2W + 1.5c - 2H tall, less the bottom row's lift and the rounding to the 2.16 µm row step.
-At 153.8 x 142.6 µm with 11.7 µm channels that is 40 µm. The strip grows by about 2.7 µm
-for each 100 µm² of lane cells, because they widen the lane and the block stays 2:1. A
-square lane would leave only about 16 µm.
+2W + 1.5c - 2H tall, adjusted by the bottom row's lift and the rounding to the 2.16 µm row
+step. At 174.528 x 129.600 µm with 11.664 µm channels that is 106.92 µm. At a fixed lane
+area, each micron taken off the lane's height widens it by 1.43 µm and adds about 4.9 µm
+to the strip.
+
+The first plan sized the strip for the wires that cross the column boundaries. The
+spine's own wiring turned out to set it instead. In the 46.44 µm strip of the first top it
+made up about 1.45 m of the 1.8 m of horizontal net span, and the global route overflowed
+(run top-place-1). Trials in that run with lanes of other aspects cut the overflow to 0.3
+to 2.1% of the die with strips of about 100 to 130 µm, and the aspect of 1.43 lies between
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane (µm)
+     - Strip (µm)
+     - Result path
+     - Overflow (tracks)
+     - Die over capacity
+   * - 157.248 x 142.560
+     - 46.44
+     - Queue per lane
+     - 641,559 to 1,284,113
+     - 11.8 to 22.6%
+   * - 179.712 x 125.280
+     - 126.36
+     - Queue per lane
+     - 6,109
+     - 0.6%
+   * - 174.528 x 129.600
+     - 106.92
+     - Pulled
+     - 352
+     - 0.0%
+
+The first row is run top-place-1 and a later placement of the same outline. The leaner
+result path is the other half of the fix (see `Result path`_), and the 352 tracks were
+measured with it even in the narrower strip that the rounding gave. The spine's 24,482
+cells now cover about 4,200 µm², under 5% of the strip. Its storage is the request queues
+(8 x 8 x 38 = 2,432 flops), the outstanding table (512), the result buffer (9 x 101 = 909)
+and the bus stages.
 
 The wires that cross a column boundary are counted in the table below, with one valid per
-lane on the run and return buses, 39 wires per lane request and 131 per lane result beat.
+lane on the run and return buses and 39 wires per lane request. A lane's result beat
+takes 101 wires and a valid to the stage where it joins the shared path, and its count
+and pending flag take 5. The last column counts the request credits, the free flags, the
+grants, the lane reset and the 56 bits of batch age that the dealer sends to the arbiter.
 
 .. list-table::
    :header-rows: 1
@@ -569,41 +699,32 @@ lane on the run and return buses, 39 wires per lane request and 131 per lane res
      - 525
      - 296
      - 234
-     - 262
-     - 12
-     - 1,329
-     - 508
+     - 214
+     - 67
+     - 1,336
+     - 811
    * - Columns 1 and 2
      - 523
      - 298
      - 156
-     - 524
-     - 12
-     - 1,513
-     - 692
+     - 125
+     - 69
+     - 1,171
+     - 350
    * - Columns 2 and 3
      - 521
      - 300
      - 78
-     - 786
-     - 14
-     - 1,699
-     - 878
+     - 339
+     - 71
+     - 1,309
+     - 488
 
-With the return and run buses over the lane rows, the strip keeps 508 to 878 wires. The
-strip has 833 M4 tracks and 625 M6 tracks, 1,458 in all, and the busiest boundary uses 60%
-of them. That is the tightest routing margin in the block, and the global route of the top
-confirms it. The results dominate at the east end, because each lane's result beat runs to
-the merge on its own wires. Over the lane rows the return bus's band of 600 tracks takes
-27% of the 2,227 M6 tracks of the top row, and the run bus's 360 tracks take 16% of the
-bottom row's.
-
-The 8-entry FIFOs hold 8 x 8 x 38 bits of requests and 8 x 8 x 130 bits of results,
-10,752 bits, and the outstanding table adds 512. The spine will therefore come out well
-above the 16,000 cells first estimated. In a strip of 650 x 40 µm it still fills only a
-small part of the area, and the strip's routing is the tighter limit.
-
-Figures from trial synthesis follow in the run records.
+The return bus runs over the top lane row at every boundary. The run bus's band starts at
+the middle of column 1, so between columns 0 and 1 it stays in the strip. The strip has
+2,632 M4 tracks and 1,974 M6 tracks, 4,606 in all, and the busiest boundary leaves 811
+wires in it (18%). Over the lane rows the return bus's band of 600 tracks takes 31% of the
+1,957 M6 tracks of the top row, and the run bus's 360 tracks take 18% of the bottom row's.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -618,32 +739,30 @@ A slot is every second routing track, so that each pin can be reached from both 
      - Layers
      - Slots
      - Used
-   * - Lane south edge, 82.2 µm between the node buffers
-     - 999
+   * - Lane south edge, 108.12 µm between the node buffers
+     - 1,004
      - M3 and M5
-     - 1,141 + 856 = 1,997
-     - 50%
-   * - Top west edge of the strip, 40 µm (read port)
+     - 1,501 + 1,126 = 2,627
+     - 38%
+   * - Top west edge of the strip, 106.92 µm (read port)
      - 585
      - M4 and M6
-     - 416 + 312 = 728
-     - 80%
-   * - Top east edge of the strip, 40 µm (query and result streams)
+     - 1,113 + 835 = 1,948
+     - 30%
+   * - Top east edge of the strip, 106.92 µm (query and result streams)
      - 437
      - M4 and M6
-     - 416 + 312 = 728
-     - 60%
-   * - Top north edge over the 11.7 µm centre channel
+     - 1,113 + 835 = 1,948
+     - 22%
+   * - Top north edge over the 11.664 µm centre channel
      - 169
      - M3, M5 and M7
-     - 161 + 121 + 91 = 373
+     - 162 + 121 + 91 = 374
      - 45%
 
-The lane's pins alternate between M3 and M5, which puts 499 pins on the 856 M5 slots
-(58%). On M5 alone they would not fit. The read port needs more than the 416 M4 slots of
-its edge, which is why it also uses M6, and it is the fullest edge of the block. The north
-pins can also spread along the edge over the lanes and drop on M7 if the channel is
-crowded.
+The lane's pins alternate between M3 and M5, which puts 502 pins on the 1,126 M5 slots
+(45%). The north edge over the centre channel is now the fullest. Its pins can also spread
+along the edge over the lanes and drop on M7 if the channel is crowded.
 
 Node-return latency
 ~~~~~~~~~~~~~~~~~~~
@@ -681,7 +800,7 @@ Node-buffer round trip
 
 A slot is held from its allocation until the compare has taken its node. For the lanes in
 column 3, farthest from the arbiter, that round trip is one cycle for the lane's request
-register, two for the column stages, one for the arbiter FIFO, one for the AR register,
+register, two for the column stages, one for the arbiter queue, one for the AR register,
 one for the handshake, the memory's latency, five for the return and about three for the
 compare to take the node and free the slot. That is the memory's latency plus about 14
 cycles. A lone lane that keeps the port busy needs one slot per cycle of round trip. The
@@ -692,20 +811,27 @@ Credits and FIFOs
 ~~~~~~~~~~~~~~~~~
 
 A request credit goes around a loop of about eight cycles for a lane in column 3. The
-request passes the lane's output register, the two column stages and the arbiter FIFO, and
-the credit comes back through the two stages and the lane's input register before the lane
-can spend it again. Eight credits let that lane issue a request each cycle. The result
-credit of a lane in column 0 has the same loop toward the merge at the east end. Eight
-result credits therefore let one lane fill the result stream. A spine FIFO cannot hold
-more entries than its lane has credits, and each has eight.
+request passes the lane's output register, the two column stages and the arbiter queue,
+and the credit comes back through the two stages and the lane's input register before the
+lane can spend it again. Eight credits let that lane issue a request each cycle. A queue
+in the arbiter cannot hold more entries than its lane has credits, and each has eight,
+2,432 flops for the eight lanes.
 
-The lane's result FIFO must keep ``res_*`` busy while the compare waits for room in it.
-The compare adds up to four results a cycle and the FIFO drains two. The compare starts a
-row only when the FIFO has room for its four results, and the row arrives P + 1 cycles
-later, where P is the number of compare stages from the row read to the FIFO write. To
-keep from running dry in that time the FIFO needs a depth of 2(P + 1) + 4 results. The
-compare is planned with P = 4, which gives 14 results, and the FIFO holds 8 beats (16
-results). A deeper compare needs a deeper FIFO by the same rule.
+Requests keep their credits because of the node round trip. Pulling them the way results
+are pulled would add the seven cycles of a grant's flight to it, which makes about 69
+cycles at a memory latency of 48, more than the 64 node-buffer slots cover.
+
+Results are pulled and need no credits (see `Result path`_). The merge's nine-entry buffer
+follows from the seven cycles of a grant's flight.
+
+The lane's result buffer must keep ``res_*`` busy while the compare waits for room in it.
+The compare adds up to four results a cycle, and a lane that is granted every cycle
+drains two. The compare starts a row only when the buffer has room for its four results,
+and the row arrives P + 1 cycles later, where P is the number of compare stages from the
+row read to the buffer write. To keep from running dry in that time the buffer needs a
+depth of 2(P + 1) + 4 results. The compare has P = 4, which gives 14 results, and the
+buffer holds 16, or 8 beats. ``res_count`` therefore runs from 0 to 8. A deeper compare
+needs a deeper buffer by the same rule.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -717,22 +843,28 @@ the trees below the taps may together overrun their budgets by no more than 17 p
 spine sink would come to 596 to 626 ps if its clock gate's 46 to 76 ps were added on top
 of the 250 ps instead of inside it.
 
-Figures from trial synthesis follow in the run records.
+The routed lane has an insertion delay of 238.0 ps at SS, 12 ps inside its 250 ps, and
+143.9 ps at FF, with 16.8 ps of skew at SS and 15.2 ps at FF (run lane-route-1). It has no
+DRC errors. Its figures are estimates where they rest on the SRAMs. The H-tree and the spine's trees have no figures yet. They
+follow in the run records once the top's clock tree is built.
 
 Hold-buffer area
 ~~~~~~~~~~~~~~~~
 
-The limit is 10% of cell area, about 350 µm² in a lane of 3,500 µm² of cells, or about
-6,000 of the smallest hold buffers (0.058 µm²). A lane has 1,204 SRAM inputs (264 on each
+The limit is 10% of cell area, about 385 µm² in a lane of 3,850 µm² of cells, or about
+6,600 of the smallest hold buffers (0.058 µm²). A lane has 1,204 SRAM inputs (264 on each
 64x256 macro and 74 on each 256x64 macro). Five buffers on each would come to 6,020
-buffers, 351 to 439 µm² depending on the cell, which is the whole allowance before scan
-and before any spine-to-lane path. With the early branch the SRAM inputs need none, and
-the allowance goes to flop-to-flop paths. Paths between the spine and a lane share their
-clock only down to the column split or higher, which costs them up to about 25 ps of OCV
-at FF. Most of them run 80 to 330 µm of wire, whose delay covers that. Hold buffers are
-expected there only on the short hops between a column stage and the lanes of its column.
+buffers, 351 to 439 µm² depending on the cell, which is about the whole allowance before
+scan and before any spine-to-lane path. With the early branch the SRAM inputs need none,
+and the allowance goes to flop-to-flop paths. Paths between the spine and a lane share
+their clock only down to the column split or higher, which costs them up to about 25 ps of
+OCV at FF. Most of them run 80 to 372 µm of wire, whose delay covers that. Hold buffers
+are expected there only on the short hops between a column stage and the lanes of its
+column.
 
-Figures from trial synthesis follow in the run records.
+In the routed lane the hold buffers take 7.2% of the cell area (run lane-route-1). That figure is an
+estimate, because hold at the SRAM pins rests on their typical Liberty. The top's share
+follows in the run records once its clock tree is built.
 
 IR drop
 ~~~~~~~
@@ -744,15 +876,43 @@ current of all eight lanes over the whole block, down from M8 and M9. A lane's s
 take 22 mW for the analysis (31 mA at 0.7 V), and the eight lanes 176 mW, before the
 logic's power from the workload run.
 
-Figures from trial synthesis follow in the run records.
+No IR analysis has run yet at either level. Its figures follow in the run records.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
 
-Each lane port is registered at its pin, and the spine register at the other end is up
-to about 330 µm away. The lane's constraints give each port 400 ps of the cycle outside
-the lane, in both directions, for the spine register's clock-to-output and that hop at
-SS. They also require the lane's outputs to hold for 30 ps after the clock edge at the
-pin. These budgets are checked by flat timing across both levels.
+Each lane port is registered next to its pin, and the spine register at the other end is
+at most one bus hop away. The budgets below count from the mean clock arrival at the
+lane's registers, and the lane's constraints apply them to every functional port in both
+modes. The hop is modelled as M5 with two BUFx4 repeaters, which takes 218 ps for 330 µm
+at SS and about 245 ps for the 372 µm hop of the current outline. The spine flop's clock-to-output is
+56 ps at SS and 29 ps at FF, its setup 23 ps at SS and its hold 9 ps at FF.
 
-Figures from trial synthesis follow in the run records.
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+     - Derivation
+   * - Input maximum
+     - 400 ps
+     - 56 + 250 ps is 321 ps with the 5% derate, and 50 ps of clock offset makes about
+       370 ps.
+   * - Output maximum
+     - 400 ps
+     - 250 ps of hop with the derate and 23 ps of setup, with 50 ps of clock offset, is
+       about 335 ps.
+   * - Input minimum
+     - 5 ps
+     - The spine flop's 29 ps at FF, 27.6 ps with the early derate, leaves about 22 ps for
+       a spine clock that is early.
+   * - Output minimum
+     - -30 ps
+     - The lane's outputs hold for 30 ps after its clock, which covers the spine
+       register's 9 ps of hold and about 21 ps for a spine clock that is late.
+   * - Scan pins in scan shift
+     - 3,000 ps
+     - The chains reach the top's scan pins with no register on the way, in a 10 ns
+       cycle.
+
+Flat timing across both levels checks these budgets with the real clock arrivals.
