@@ -1,7 +1,7 @@
 lane-route-1: the lane through clock tree, routing, GDS and views
 =================================================================
 
-``make views-lane measure-lane`` at commit 31b7cb7 (the RTL with the pulled result port)
+``make views-lane measure-lane`` at commit 2d1b0cf (the RTL with the pulled result port)
 took the lane from synthesis to a routed, filled database, a merged GDS, its LEF and
 Liberty views at the slow, fast and typical corners, and the project's clock and area
 measurements, in about six minutes (eight threads from the clock tree on).
@@ -18,7 +18,7 @@ measurements, in about six minutes (eight threads from the clock tree on).
    insertion SS: 238.0 ps at u_compare.s3_tag[3][8]$_DFF_P_/CLK, limit 250 ps: PASS
    insertion FF: 143.9 ps at u_walk.write_count[6]$_DFFE_PP_/CLK, limit 250 ps: PASS
    skew SS: 16.8 ps, skew FF: 15.2 ps, limit 100 ps: PASS
-   lead SS: 53.8 to 57.x ps for the six SRAMs, target 50 to 60 ps: PASS
+   lead SS: 53.8 to 56.9 ps for the six SRAMs, target 50 to 60 ps: PASS
    lead FF: 34.4 to 37.5 ps, target at least 30 ps: PASS
    hold buffers: 5525 cells, 360.3 of 5006.0 um2 of cells, 7.20%, limit under 10%: PASS
    SLVT: 376 of 31327 cells, 1.20%, limit 35%: PASS

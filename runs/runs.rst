@@ -80,3 +80,23 @@ estimates as well.
      - 641,559 tracks, 11.8% of the die
      - not routed
      - 663.984 x 332.640 um
+   * - `lane-route-1 <lane-route-1.rst>`_
+     - 2d1b0cf
+     - tsu_lane
+     - routed, filled, GDS and views
+     - +73.6
+     - 0
+     - +3.1
+     - 1 to 2 tracks at global route
+     - 0
+     - 174.528 x 129.600 um, 58.5% placed
+   * - `top-place-2 <top-place-2.rst>`_
+     - 2d1b0cf
+     - tsu (spine, lanes as blocks)
+     - global route
+     - -28.7 (placed), -3.3 (global route)
+     - -107.1 (placed)
+     - not timed
+     - 352 tracks, 0.0% of the die
+     - not routed
+     - 733.104 x 367.200 um

@@ -1,7 +1,7 @@
 top-place-2: the top with the flat lane and the pulled result path
 ==================================================================
 
-``make place-top congestion-top`` at commit 31b7cb7, on the placed lane's views, four
+``make place-top congestion-top`` at commit 2d1b0cf, on the placed lane's views, four
 threads.
 
 .. code-block:: text
