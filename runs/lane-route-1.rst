@@ -18,7 +18,7 @@ measurements, in about six minutes (eight threads from the clock tree on).
    insertion SS: 238.0 ps at u_compare.s3_tag[3][8]$_DFF_P_/CLK, limit 250 ps: PASS
    insertion FF: 143.9 ps at u_walk.write_count[6]$_DFFE_PP_/CLK, limit 250 ps: PASS
    skew SS: 16.8 ps, skew FF: 15.2 ps, limit 100 ps: PASS
-   lead SS: 53.8 to 56.9 ps for the six SRAMs, target 50 to 60 ps: PASS
+   lead SS: 53.8 to 57.0 ps for the six SRAMs, target 50 to 60 ps: PASS
    lead FF: 34.4 to 37.5 ps, target at least 30 ps: PASS
    hold buffers: 5525 cells, 360.3 of 5006.0 um2 of cells, 7.20%, limit under 10%: PASS
    SLVT: 376 of 31327 cells, 1.20%, limit 35%: PASS
