@@ -47,3 +47,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into chains after the floorplan"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "m_axis_result_tdata[50]", "m_axis_result_tdata[51]", "m_axis_result_tdata[52]", "m_axis_result_tdata[53]", "m_axis_result_tdata[54]", "m_axis_result_tdata[55]",
+  "m_axis_result_tdata[56]", "m_axis_result_tdata[57]", "m_axis_result_tdata[58]", "m_axis_result_tdata[59]", "m_axis_result_tdata[60]", "m_axis_result_tdata[61]",
+  "m_axis_result_tdata[62]", "m_axis_result_tdata[63]", "m_axis_result_tdata[114]", "m_axis_result_tdata[115]", "m_axis_result_tdata[116]", "m_axis_result_tdata[117]",
+  "m_axis_result_tdata[118]", "m_axis_result_tdata[119]", "m_axis_result_tdata[120]", "m_axis_result_tdata[121]", "m_axis_result_tdata[122]", "m_axis_result_tdata[123]",
+  "m_axis_result_tdata[124]", "m_axis_result_tdata[125]", "m_axis_result_tdata[126]", "m_axis_result_tdata[127]", "m_axi_arlen*", "m_axi_arsize*",
+]
+reason = "bits 63 to 50 of every result record are zero by the result format of doc/interface.rst, and every read is one beat of 64 bytes, so arlen is 0 and arsize is 6"

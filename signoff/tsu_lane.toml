@@ -35,3 +35,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into chains after the floorplan"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]", "res_data[54]", "res_data[55]",
+  "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]",
+  "res_data[62]", "res_data[63]", "res_data[114]", "res_data[115]", "res_data[116]", "res_data[117]",
+  "res_data[118]", "res_data[119]", "res_data[120]", "res_data[121]", "res_data[122]", "res_data[123]",
+  "res_data[124]", "res_data[125]", "res_data[126]", "res_data[127]",
+]
+reason = "bits 63 to 50 of every result record are zero by the result format of doc/interface.rst"
