@@ -100,3 +100,13 @@ estimates as well.
      - 352 tracks, 0.0% of the die
      - not routed
      - 733.104 x 367.200 um
+   * - `lane-signoff-1 <lane-signoff-1.rst>`_
+     - 2d1b0cf
+     - tsu_lane
+     - whole sign-off run
+     - +93.7
+     - 0
+     - +3.1 (FF)
+     - n/a
+     - 1 (V0.M1.AUX.3)
+     - 22,619 um2 die, 5,006 um2 of cells
