@@ -147,7 +147,7 @@ test:
 PICTURE = FLOW_ROOT=$(CURDIR)/flow QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pictures/layout.tcl
 
 picture-lane: $(BUILD)/tsu_lane/layout/8_final.def
-	EXTRA_LEFS="" DEF=$< LAYERS="M2 M3 M4 M5" RESOLUTION=0.4 PNG=$(CURDIR)/runs/lane.png $(PICTURE)
+	EXTRA_LEFS="" DEF=$< RESOLUTION=0.4 PNG=$(CURDIR)/runs/lane.png $(PICTURE)
 
 picture-top: $(BUILD)/tsu/layout/5_place.def $(LANE_LEF)
-	EXTRA_LEFS="$(CURDIR)/$(LANE_LEF)" DEF=$< LAYERS="M4 M5 M6 M7" RESOLUTION=1.2 PNG=$(CURDIR)/runs/top.png $(PICTURE)
+	EXTRA_LEFS="$(CURDIR)/$(LANE_LEF)" DEF=$< RESOLUTION=1.2 PNG=$(CURDIR)/runs/top.png $(PICTURE)
