@@ -8,60 +8,84 @@ batch to one of eight search lanes, walks a tree of 64-byte nodes in memory thro
 level `tsu` holds the spine as flat logic and eight placements of one hardened lane,
 `tsu_lane`, with six SRAMs each.
 
-![Placed lane](runs/lane.png)
+![The top level after placement: eight lanes, the spine strip and the power grid](runs/top.png)
 
 The interface is specified in [doc/interface.rst](doc/interface.rst), the plan with its
 floorplan, clocking and derived sizes in [doc/plan.rst](doc/plan.rst), and the design
 review in [doc/design_review.rst](doc/design_review.rst). The run records are in
-[runs/](runs/runs.rst).
+[runs/runs.rst](runs/runs.rst), and a picture of the routed lane is
+[runs/lane.png](runs/lane.png).
 
-**Status: not signed off.** The design is at its first placement. No level has been
-through a whole sign-off run, and the clock tree, routing and GDS of the top are not built
-in this commit. Open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The lane is routed and has had one whole sign-off run, which
+failed on one DRC marker, a constant-output list (since added) and the missing figure
+record. The top is placed and globally routed; its clock tree, detailed routing, GDS and
+whole sign-off run are not built in this commit. The RTL is not frozen. Open items are in
+`signoff/pending` and under "Open items" below.
 
 ## Targets and results
 
-Figures come from commit ae5759b (synthesis and placement) and e878e85 (bench) unless a
-row says otherwise. Placed figures use ideal clocks and estimated wires.
+Figures come from the runs named in the last column; each run record gives its commit.
+Placed figures use ideal clocks and estimated wires. Figures that rest on the SRAMs'
+typical-only Liberty are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1,000 ps at SS, 30 ps setup uncertainty, 5% OCV | lane placed WNS +84.2 ps, TNS 0 | [lane-place-1](runs/lane-place-1.rst) |
-| Spine timing | as above | +1.0 ps estimated at synthesis | [synth-1](runs/synth-1.rst) |
-| Lane size | about 26,000 cells, COMPARE_WIDTH 2 to 4 | 24,019 cells at width 4 | [synth-1](runs/synth-1.rst) |
-| Spine size | about 16,000 cells | 34,163 cells (per-lane queues, see the record) | [synth-1](runs/synth-1.rst) |
-| Lane utilization | 53% | 53.2% (cells and macros over the core) | [lane-place-1](runs/lane-place-1.rst) |
+| Core clock, lane | 1,000 ps at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +93.7 ps (SS), hold +3.1 ps (FF), extracted | lane-signoff-1 |
+| Core clock, top | as above | placed WNS -28.7 ps, TNS -107.1 ps; -3.3 ps on global routes | top-place-2 |
+| Paths across the lane boundary | as above | +106.3 ps into lanes, +167.4 ps out of lanes (placed) | top-place-2 |
+| Lane size | about 26,000 cells, COMPARE_WIDTH 2 to 4 | 24,158 cells at width 4 | synth-1, lane-route-1 |
+| Spine size | about 16,000 cells | 24,482 cells | top-place-2 |
+| Lane utilization | 53% | 52.9% at the floorplan (cells and macros over the core) | lane-route-1 |
+| Outline | about 2:1 | 733.104 x 367.200 um | top-place-2 |
+| Channels between lanes | at most 12 um | 11.664 um | top-place-2 |
 | Read-port use, workload | at least 90% | 93% | bench `+test=workload` |
-| Level compare cycles | at most 64 plus nodes | 83 against 65 at the root level: open | bench `+test=lone_lane` |
-| SLVT share | at most 35% of cells | 0.9% lane, 0.5% spine (synthesis) | [synth-1](runs/synth-1.rst) |
-| Insertion delay, skew, tap arrivals | 595 ps, 100 ps, 20 ps | not built | |
-| Hold buffers | under 10% of cell area | not built | |
-| Static IR drop | 0.6% lane, 1.4% top | not built | |
-| Node return | at most 5 cycles | 5 by construction, RTL assertions | |
-| DRC, LVS | no error beyond a stock block's | not built | |
+| Lane insertion delay | 595 ps at the top, 250 ps of it in the lane | 238.0 ps SS, 143.9 ps FF | lane-route-1 |
+| Lane skew | 100 ps | 16.8 ps SS, 15.2 ps FF | lane-route-1 |
+| Tap arrivals within 20 ps | SS and FF | not built | |
+| Hold buffers | under 10% of cell area | 7.2% in the lane | lane-route-1 |
+| SLVT share | at most 35% of cells | 1.2% in the lane | lane-route-1 |
+| Static IR drop | 0.6% in a lane, 1.4% at the top | 0.30% in the lane; top not built | lane-signoff-1 |
+| Node return | write at most 5 cycles after the pins | edge 5 for the farthest lanes, edge 3 for the nearest | `make check-return-latency` |
+| DRC, lane | no error beyond a stock block's | 1 marker (V0.M1.AUX.3) | lane-signoff-1 |
+| LVS, lane | pass | pass | lane-signoff-1 |
+| Coverage | 90% of lines and branches | 100% and 100% in the lane | lane-signoff-1 |
 
 ## Building
 
-You need the tools of the ASAP7 flow on this machine: synthesis, place and route, the
-four-state simulator and the equivalence checker are named in [tools/](tools/README.rst),
-with their versions and the step each one runs. The sign-off command `signoff` must be
-installed; it is the project's sign-off, and only its SIGNOFF PASS counts as signed off.
+The flow needs the ASAP7 kit and OpenROAD-flow-scripts' platform files as installed on
+this machine, and the synthesis, place-and-route, simulation and equivalence tools named
+in [tools/README.rst](tools/README.rst) with their versions and the step each one runs.
+The sign-off command `signoff` must be installed: it is the project's sign-off, and only
+its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: model tests, sign-off's lock, design, bench and mutant checks at both levels, the lane flow through global placement, its floorplan check and equivalence, and early sign-off runs of both levels |
-| `make synth` | Synthesizes both levels into `build/` |
-| `make place-lane` | Lane floorplan, scan, power grid and placement |
-| `make eq` | Equivalence of every netlist with the RTL |
+| `make test` | The CI checks (the test command; `.ci/run` installs what it needs and calls it) |
+| `make synth` | Synthesizes both levels |
+| `make place-lane`, `make views-lane` | Lane through placement; through clock tree, routing, GDS and views |
+| `make measure-lane` | Insertion, skew, SRAM lead, hold-buffer area, SLVT share and utilization of the routed lane |
+| `make place-top congestion-top` | Top through placement and a global route |
+| `make eq` | Equivalence of each netlist with the RTL |
+| `make checks` | Scan shift through every chain, the four-state reset check and the node-return latency |
+| `make flat-timing` | Timing across both levels, each mode and corner |
+| `make picture-lane picture-top` | The layout pictures in runs/ |
 
-The test command is `make test`; `.ci/run` installs what it needs and calls it.
+`make test` runs the model's tests; sign-off's lock, design, bench and mutant checks at
+both levels; the lane through global placement with its floorplan check, an early
+sign-off run and equivalence with the RTL; the reset and node-return checks; and an early
+sign-off run of the top on its synthesized netlist. It prints `N passed, N failed`.
 
 A stage reruns when the content of its inputs changes, not their dates. Keep `build/` as a
 link to a folder outside the checkout so that a clean checkout starts empty.
 
 ## Open items
 
-- The root level of a lane walks at about 2.2 cycles a batch row, so `+test=lone_lane`
-  fails. This is a design fault being corrected, and it blocks the mutant check.
-- The clock trees, the top's routing, the GDS of both levels and a whole sign-off run are
-  the next stage of work.
+- Top: the scripted H-tree and the spine's clock trees, detailed routing, GDS, flat
+  timing on the routed top and a whole sign-off run of the top.
+- Lane: one DRC marker (V0.M1.AUX.3) to clear by an ECO stage on the routed database;
+  the figure record (`runs/signoff.csv`) once the figures settle.
+- Mutants: the sign-off bars are met at both levels, but some mutants survive and are
+  getting better tests.
+- The spine is 24,482 cells against the estimate of about 16,000; the per-lane request
+  queues (2,432 flops) are kept because the node round trip needs them.
+- RTL freeze, coverage in CI, and `make signoff` across both levels.
