@@ -11,6 +11,13 @@ module tsu_tb;
   localparam int LEVEL_ALLOWANCE = 32;
   localparam int WORKLOAD_LATENCY = 48;
 
+  // Read-order rounds of three batches, 72 batches in all so that the grants are also seen
+  // across a wrap of a 6-bit batch age. Each round waits from the first root request for
+  // the last batch to be sorted, and from the root reads for the leaf requests.
+  localparam int ORDER_ROUNDS = 24;
+  localparam int ORDER_DEAL_CYCLES = 64;
+  localparam int ORDER_QUEUE_CYCLES = 150;
+
   // Register inputs change this long after a clk_reg edge, never on it
   localparam real REG_DRIVE_NS = 1.0;
 
@@ -39,7 +46,7 @@ module tsu_tb;
   logic [15:0] m_axis_result_tkeep;
 
   logic m_axi_arvalid;
-  logic m_axi_arready = 1'b0;
+  logic m_axi_arready;
   logic [37:0] m_axi_araddr;
   logic [8:0] m_axi_arid;
   logic [7:0] m_axi_arlen;
@@ -205,6 +212,19 @@ module tsu_tb;
   int stray_burst = 0;
   int stale_spread = 900;
 
+  // Hold arready low for requests to the gated nodes. A test sets the wanted range, which
+  // applies from the next clk edge so that it never races the handshake.
+  logic arready_drive = 1'b0;
+  bit gate_on = 1'b0;
+  bit [31:0] gate_first = 0;
+  bit [31:0] gate_last = 0;
+  bit gate_want_on = 1'b0;
+  bit [31:0] gate_want_first = 0;
+  bit [31:0] gate_want_last = 0;
+
+  assign m_axi_arready = arready_drive && !(gate_on && m_axi_araddr[37:6] >= gate_first &&
+                                            m_axi_araddr[37:6] <= gate_last);
+
   int reads_accepted = 0;
   int lane_reads [8] = '{default: 0};
   bit request_held = 1'b0;
@@ -218,6 +238,7 @@ module tsu_tb;
   bit log_on = 1'b0;
   longint ar_log_cycle [$];
   bit [31:0] ar_log_node [$];
+  int ar_log_lane [$];
   longint r_log_cycle [$];
   bit [31:0] r_log_node [$];
 
@@ -319,6 +340,7 @@ module tsu_tb;
       if (log_on) begin
         ar_log_cycle.push_back(cycle);
         ar_log_node.push_back(r.node);
+        ar_log_lane.push_back(int'(r.id[8:6]));
       end
       if (busy_on && busy_first_ar < 0) busy_first_ar = cycle;
     end
@@ -362,8 +384,11 @@ module tsu_tb;
     // Drive arready, low while a stray beat is out so that its ID is not reused at once
     if (arready_stall > 0) arready_stall--;
     else if (arready_pct < 100 && store.chance(2)) arready_stall = int'(store.urange(4, 40));
-    if (stray_now || stray_burst > 0 || arready_stall > 0) m_axi_arready <= 1'b0;
-    else m_axi_arready <= arready_pct >= 100 ? 1'b1 : store.chance(arready_pct);
+    if (stray_now || stray_burst > 0 || arready_stall > 0) arready_drive <= 1'b0;
+    else arready_drive <= arready_pct >= 100 ? 1'b1 : store.chance(arready_pct);
+    gate_on <= gate_want_on;
+    gate_first <= gate_want_first;
+    gate_last <= gate_want_last;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -863,6 +888,7 @@ module tsu_tb;
   function automatic void clear_logs();
     ar_log_cycle.delete();
     ar_log_node.delete();
+    ar_log_lane.delete();
     r_log_cycle.delete();
     r_log_node.delete();
     res_log_cycle.delete();
@@ -960,8 +986,9 @@ module tsu_tb;
   endfunction
 
   // Two results every cycle from the first result beat of a lone batch to its last
-  function automatic void check_result_rate(int queries);
+  function automatic void check_result_rate();
     int beats = res_log_cycle.size();
+    int results = 0;
     for (int i = 0; i < beats; i++) begin
       if (res_log_cycle[i] != res_log_cycle[0] + i) begin
         string gaps = "";
@@ -976,9 +1003,70 @@ module tsu_tb;
         fail($sformatf("result beat %0d of %0d of a lone lane carries one result", i, beats));
         return;
       end
+      results += res_log_count[i];
     end
-    note($sformatf("lone lane gave %0d results in %0d consecutive beats", queries, beats));
+    note($sformatf("lone lane gave %0d results in %0d consecutive beats", results, beats));
   endfunction
+
+  // Deal three batches to the leaves of a two-level tree while the read port holds their
+  // requests, then open it. Each batch reads its own five leaves, so the order in which the
+  // batches finish their reads follows the grants among the waiting lanes.
+  task automatic read_order_round(input int t, input int round);
+    bit [31:0] root = store.tree_root[t];
+    bit [31:0] leaves = child_base(store.mem[root]);
+    int last_read [3] = '{-1, -1, -1};
+    int lane [3] = '{-1, -1, -1};
+    int roots = 0;
+    int waited = 0;
+    longint opened;
+    longint root_cycles;
+
+    // Hold every read while the batches are dealt and sorted
+    clear_logs();
+    log_on = 1'b1;
+    gate_want_first = root;
+    gate_want_last = leaves + 32'd15;
+    gate_want_on = 1'b1;
+    for (int b = 0; b < 3; b++) store.make_leaf_batch(t, 5 * b, 5, 16);
+    while (store.beats.size() > 0) beat_queue.push_back(store.beats.pop_front());
+    wait_stream(2000);
+    while (!(m_axi_arvalid === 1'b1 && m_axi_araddr[37:6] == root) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000) fail($sformatf("read order round %0d: no root request came", round));
+    wait_cycles(ORDER_DEAL_CYCLES);
+
+    // Let the roots through, and open the leaves once every lane has queued its requests
+    gate_want_first = leaves;
+    opened = cycle;
+    while (roots < 3 && cycle - opened < 20000) begin
+      @(posedge clk);
+      roots = 0;
+      foreach (ar_log_node[i]) roots += int'(ar_log_node[i] == root);
+    end
+    root_cycles = cycle - opened;
+    wait_cycles(ORDER_QUEUE_CYCLES);
+    gate_want_on = 1'b0;
+    wait_results(20000);
+    log_on = 1'b0;
+
+    // Compare the last leaf read of each batch
+    foreach (ar_log_node[i]) begin
+      bit [31:0] offset = ar_log_node[i] - leaves;
+      if (ar_log_node[i] == root || offset >= 15) continue;
+      last_read[offset / 5] = i;
+      lane[offset / 5] = ar_log_lane[i];
+    end
+    for (int b = 0; b < 3; b++) begin
+      if (last_read[b] < 0) fail($sformatf("read order round %0d: batch %0d read none of its leaves", round, b));
+    end
+    if (last_read[0] > last_read[1] || last_read[1] > last_read[2])
+      fail($sformatf("read order round %0d: batches dealt in lanes %0d, %0d, %0d ended their reads at %0d, %0d, %0d",
+                     round, lane[0], lane[1], lane[2], last_read[0], last_read[1], last_read[2]));
+    note($sformatf("read order round %0d: lanes %0d %0d %0d, roots read in %0d cycles, last leaf reads %0d %0d %0d",
+                   round, lane[0], lane[1], lane[2], root_cycles, last_read[0], last_read[1], last_read[2]));
+  endtask
 
   // ---------------------------------------------------------------------------
   // Runs
@@ -1033,19 +1121,25 @@ module tsu_tb;
     status_expect(32'hFFFF_0003, 32'h0, "STATUS after the workload");
   endtask
 
-  // Lone lanes on deep and full trees (DR-02, DR-03, DR-10)
+  // Lone lanes on deep and full trees (DR-02, DR-03, DR-10), after oldest-first grants
+  // of the read port over more than a full wrap of the batch count
   task automatic run_lone_lane();
     int deep;
     int full;
     int wrap;
+    int wide;
     int reads_then;
     set_clean_traffic();
     deep = store.build_tree(8, 2, 3, 320, 8, 8, 1'b0, 1'b0);
     full = store.build_tree(4, 16, 16, 4096, 8, 8, 1'b0, 1'b0);
     wrap = store.build_tree(3, 4, 9, 64, 3, 8, 1'b1, 1'b1);
+    wide = store.build_tree(2, 16, 16, 16, 8, 8, 1'b0, 1'b0);
+
+    commit_tree(wide, 256, 1'b1);
+    wait_quiet_interval();
+    for (int round = 0; round < ORDER_ROUNDS; round++) read_order_round(wide, round);
 
     commit_tree(full, 256, 1'b1);
-    wait_quiet_interval();
     lone_batch(full, 256, plain_mix(100), 1'b0);
     measure_levels(full, 256, 1'b1);
 
@@ -1064,19 +1158,28 @@ module tsu_tb;
     measure_levels(wrap, 128, 1'b1);
   endtask
 
-  // One lane with results fills the result stream (DR-05)
+  // One lane with results fills the result stream (DR-05), in every lane
   task automatic run_result_rate();
     int flat;
     int wide;
+    bit [7:0] lanes_seen = '0;
     set_clean_traffic();
     flat = store.build_tree(1, 1, 1, 1, 8, 8, 1'b0, 1'b0);
     wide = store.build_tree(2, 16, 16, 16, 8, 8, 1'b0, 1'b0);
     commit_tree(flat, 256, 1'b1);
     wait_quiet_interval();
     lone_batch(flat, 256, plain_mix(100), 1'b0);
-    check_result_rate(256);
+    check_result_rate();
     lone_batch(flat, 256, plain_mix(30), 1'b0);
-    check_result_rate(256);
+    check_result_rate();
+
+    // Give each lane a lone batch in turn, as far as the dealer's choice allows
+    for (int k = 0; k < 12 && lanes_seen != 8'hFF; k++) begin
+      lone_batch(flat, 128, plain_mix(70), 1'b1);
+      check_result_rate();
+      if (ar_log_lane.size() > 0) lanes_seen[ar_log_lane[0]] = 1'b1;
+    end
+    note($sformatf("lanes given a lone batch: %08b", lanes_seen));
 
     // Leaves of a wider tree arrive at the walk's pace, so only report the rate
     commit_tree(wide, 256, 1'b1);

@@ -364,6 +364,22 @@ package tsu_tb_pkg;
         beats.push_back(x);
       end
     endfunction
+
+    // Closed batch of found keys from a range of leaves, in a tree with eight keys a leaf
+    function void make_leaf_batch(int t, int leaf, int leaves, int count);
+      for (int b = 0; b < count; b++) begin
+        beat_t x;
+        x.keep = '1;
+        x.last = b == count - 1;
+        x.data = '0;
+        for (int r = 0; r < 4; r++) begin
+          int pick = tree_first_key[t] + 8 * leaf + int'(urange(0, 8 * leaves - 1));
+          x.data[64*r +: 64] = query_record(key_pool[pick], next_tag, 1'b1, 15'(random32()));
+          next_tag++;
+        end
+        beats.push_back(x);
+      end
+    endfunction
   endclass
 
 endpackage
