@@ -65,6 +65,7 @@ TOP_SHIFT_SDC := constraints/tsu.shift.sdc
 # the lane's slow view, which the top's synthesis then reads in place of a black box.
 -include flow/lane.mk
 -include flow/top.mk
+-include flow/top_clock.mk
 -include flow/flat.mk
 LANE_LAST_NETLIST ?= $(LANE_NETLIST)
 TOP_LAST_NETLIST ?= $(TOP_NETLIST)

@@ -10,7 +10,6 @@ set htree_column_cell BUFx16f_ASAP7_75t_L
 set htree_spine_cell BUFx12f_ASAP7_75t_L
 set htree_arm_limit 100.0
 set htree_layers M6-M7
-set htree_match_slack 1.0
 set htree_symmetry_limit 0.5
 
 set block [ord::get_db_block]
@@ -200,7 +199,9 @@ if {[llength $repeater_nets] > 0} {
 dict set level_nets level2 $branch_nets
 
 # Build the columns
-# Each column buffer drives the two lane pins of its column and the spine tap beside it.
+# Each column buffer drives the two lane pins of its column and a spine tap buffer beside it.
+# The tap buffer's own delay stands in for the wire out to the lane pins, so the spine's tap is
+# the buffer's output, where the spine's trees start as a lane's tree starts at its pin.
 set column_nets {}
 set spine_tap_nets {}
 set spine_tap_pins {}
@@ -218,8 +219,18 @@ foreach column {0 1 2 3} x $tap_xs {
 }
 dict set level_nets level3 $column_nets
 
-# Hand the spine's clock pins to the tap of their column
+# Find the column of an x coordinate
 # The boundaries lie halfway between the columns.
+proc column_of {x} {
+  global tap_xs
+  set column 0
+  while {$column < 3 && $x > ([lindex $tap_xs $column] + [lindex $tap_xs [expr {$column + 1}]]) / 2} {
+    incr column
+  }
+  return $column
+}
+
+# Hand the spine's clock pins to the tap of their column
 set moved [dict create 0 0 1 0 2 0 3 0]
 set root_input [[lindex $tree_instances 0] findITerm A]
 foreach iterm [$clock_net getITerms] {
@@ -227,11 +238,7 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   set box [[$iterm getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set column 0
-  while {$column < 3 && $x > ([lindex $tap_xs $column] + [lindex $tap_xs [expr {$column + 1}]]) / 2} {
-    incr column
-  }
+  set column [column_of [expr {([$box xMin] + [$box xMax]) / 2}]]
   $iterm disconnect
   $iterm connect [lindex $spine_tap_nets $column]
   dict incr moved $column
@@ -264,21 +271,18 @@ foreach obstruction [$block getObstructions] {
 }
 puts "htree: $opened corridor blockages opened"
 
-# Give the tree nets their layers, rule and matched lengths
-# The rule doubles width and spacing on M6 and M7. Nets of one level are matched in length.
+# Give the tree nets their rule and layers
+# The rule doubles width and spacing on M6 and M7. The arms of a level are equal by their
+# points, and each runs straight along its corridor.
 create_ndr -name clock_htree -width {M6:M7 *2} -spacing {M6:M7 *2}
 set tree_nets {}
 dict for {level nets} $level_nets {
-  set names [lmap net $nets {$net getName}]
-  foreach name $names {
-    assign_ndr -ndr clock_htree -net $name
+  foreach net $nets {
+    assign_ndr -ndr clock_htree -net [$net getName]
+    lappend tree_nets [$net getName]
   }
-  set_net_routing -layers $htree_layers [get_nets $names]
-  if {[llength $names] > 1} {
-    set_net_routing -match_length $htree_match_slack [get_nets $names]
-  }
-  set tree_nets [concat $tree_nets $names]
 }
+set_net_routing -layers $htree_layers [get_nets $tree_nets]
 
 # Keep the tree as built
 # The spine tap nets stay free, because the spine's trees are built on them.

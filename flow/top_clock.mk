@@ -1,0 +1,44 @@
+# Top clock tree stages
+
+TOP_CLOCK_SCRIPTS := flow/top/cts.tcl flow/top/htree.tcl flow/top/strip.tcl flow/scripts/tap_arrivals.tcl
+TOP_CLOCK_VIEWS := $(LANE_VIEW_DIR)/tsu_lane_slow.lib $(LANE_VIEW_DIR)/tsu_lane_fast.lib
+TOP_CLOCK_ENV = FLOW_ROOT=$(CURDIR)/flow RESULTS_DIR=$(CURDIR)/$(TOP_DIR) REPORTS_DIR=$(CURDIR)/$(TOP_DIR)/reports \
+  TOP_SDC=$(CURDIR)/$(TOP_SDC) LANE_SLOW_LIB=$(CURDIR)/$(LANE_VIEW_DIR)/tsu_lane_slow.lib \
+  LANE_FAST_LIB=$(CURDIR)/$(LANE_VIEW_DIR)/tsu_lane_fast.lib
+TAP_LIMIT ?= 20
+TAP_LIMIT_TOO_TIGHT := 1
+
+.PHONY: cts-top taps-top taps-top-self-test
+
+cts-top: $(TOP_DIR)/6_cts.odb
+
+# The stamp holds the placed stage's, so a change anywhere before it reruns the tree.
+$(TOP_DIR)/stamps/cts: $(TOP_DIR)/stamps/place FORCE
+	$(call stamp,$@,$(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) $(TOP_SDC) $(TOP_CLOCK_VIEWS) $<,$(TOOL_VERSIONS))
+
+# H-tree, the spine's trees, timing repair at both corners, and the design with its tree
+$(TOP_DIR)/6_cts.odb $(TOP_DIR)/6_cts.def $(TOP_DIR)/6_cts.v &: $(TOP_DIR)/stamps/cts $(TOP_DIR)/5_place.odb \
+  $(TOP_CLOCK_VIEWS)
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@echo "top: cts"
+	@$(TOP_CLOCK_ENV) $(PNR) flow/top/cts.tcl > $(TOP_DIR)/logs/6_cts.log 2>&1 || \
+	  { tail -20 $(TOP_DIR)/logs/6_cts.log; echo "top: cts failed, see $(TOP_DIR)/logs/6_cts.log"; exit 1; }
+	@grep -E '^(htree|cts):' $(TOP_DIR)/logs/6_cts.log || true
+
+# Tap arrivals at SS and FF, insertion and skew per tap, judged against the limits
+taps-top: $(TOP_DIR)/6_cts.odb
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@$(TOP_CLOCK_ENV) TAP_DB=$(CURDIR)/$< TAP_LIMIT=$(TAP_LIMIT) TAP_REPORT=$(CURDIR)/$(TOP_DIR)/reports/taps.txt \
+	  $(PNR) flow/scripts/tap_arrivals.tcl > $(TOP_DIR)/logs/taps.log 2>&1; status=$$?; \
+	  grep -E '^(taps|tap |u_|clock_|insertion|skew)' $(TOP_DIR)/logs/taps.log; exit $$status
+
+# See the tap check fail on a limit that no tree meets
+# Only a verdict of FAIL on the tap spread counts, so a run that breaks for another reason fails.
+taps-top-self-test: $(TOP_DIR)/6_cts.odb
+	@$(TOP_CLOCK_ENV) TAP_DB=$(CURDIR)/$< TAP_LIMIT=$(TAP_LIMIT_TOO_TIGHT) \
+	  $(PNR) flow/scripts/tap_arrivals.tcl > $(TOP_DIR)/logs/taps_self_test.log 2>&1; status=$$?; \
+	  grep -E '^taps' $(TOP_DIR)/logs/taps_self_test.log; \
+	  if [ $$status -ne 0 ] && grep -qE '^taps (SS|FF): .*limit $(TAP_LIMIT_TOO_TIGHT) ps: FAIL' \
+	    $(TOP_DIR)/logs/taps_self_test.log; then \
+	    echo "self-test: taps failed with a $(TAP_LIMIT_TOO_TIGHT) ps limit, as they must"; \
+	  else echo "self-test: taps did not fail on their spread with a $(TAP_LIMIT_TOO_TIGHT) ps limit"; exit 1; fi
