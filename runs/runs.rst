@@ -110,3 +110,13 @@ estimates as well.
      - n/a
      - 1 (V0.M1.AUX.3)
      - 22,619 um2 die, 5,006 um2 of cells
+   * - `top-cts-1 <top-cts-1.rst>`_
+     - f74f70e
+     - tsu
+     - H-tree and clock tree, repaired
+     - +15.7
+     - 0
+     - +5.9 (FF)
+     - not routed
+     - not routed
+     - hold buffers 4.19% of cells
