@@ -42,3 +42,51 @@ taps-top-self-test: $(TOP_DIR)/6_cts.odb
 	    $(TOP_DIR)/logs/taps_self_test.log; then \
 	    echo "self-test: taps failed with a $(TAP_LIMIT_TOO_TIGHT) ps limit, as they must"; \
 	  else echo "self-test: taps did not fail on their spread with a $(TAP_LIMIT_TOO_TIGHT) ps limit"; exit 1; fi
+
+# Routing and finish
+TOP_GDS := $(TOP_DIR)/final.gds
+TOP_FINAL := $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.v $(TOP_DIR)/8_final.spef
+
+.PHONY: route-top finish-top taps-top-routed
+
+route-top: $(TOP_DIR)/7_route.odb
+finish-top: $(TOP_GDS)
+
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/stamps/cts FORCE
+	$(call stamp,$@,flow/top/route.tcl flow/top/strip.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_CLOCK_VIEWS) $<,$(TOOL_VERSIONS))
+$(TOP_DIR)/stamps/finish: $(TOP_DIR)/stamps/route $(LANE_GDS) FORCE
+	$(call stamp,$@,flow/top/finish.tcl flow/scripts/merge_gds.py $(TOP_COMMON) $(TOP_SDC) $(LANE_GDS) $<,$(TOOL_VERSIONS))
+
+# Run one routing stage of the top, then show its own progress lines
+# $(call top_route_stage,SCRIPT,LOG)
+define top_route_stage
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@echo "top: $1"
+	@start=$$(date +%s); $(TOP_CLOCK_ENV) $(PNR) flow/top/$1.tcl > $(TOP_DIR)/logs/$2.log 2>&1 || \
+	  { tail -20 $(TOP_DIR)/logs/$2.log; echo "top: $1 failed, see $(TOP_DIR)/logs/$2.log"; exit 1; }; \
+	  echo "top: $1 took $$(( $$(date +%s) - start )) s"
+	@grep -E '^($1):' $(TOP_DIR)/logs/$2.log || true
+endef
+
+# The stage stops ahead of the detailed route where the global route overflows or timing is far off.
+$(TOP_DIR)/7_route.odb $(TOP_DIR)/7_route.spef &: $(TOP_DIR)/stamps/route $(TOP_DIR)/6_cts.odb $(TOP_CLOCK_VIEWS)
+	$(call top_route_stage,route,7_route)
+
+# The GDS takes the cells from the kit and the lanes from the routed lane's GDS. The SRAMs
+# inside the lanes have no layout and stay empty boxes.
+$(TOP_FINAL) $(TOP_GDS) &: $(TOP_DIR)/stamps/finish $(TOP_DIR)/7_route.odb $(LANE_GDS)
+	$(call top_route_stage,finish,8_final)
+	@$(PYTHON_EXE) flow/scripts/merge_gds.py --def $(TOP_DIR)/8_final.def --tech $(LAYOUT_TECH) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE_VIEW_DIR)/tsu_lane.lef) \
+	  $(addprefix --gds ,$(CELL_GDS) $(LANE_GDS)) --blackbox 'fakeram*' --out $(TOP_GDS) \
+	  > $(TOP_DIR)/logs/8_gds.log 2>&1 || \
+	  { cat $(TOP_DIR)/logs/8_gds.log; echo "top: GDS merge failed"; exit 1; }
+	@grep '^merge:' $(TOP_DIR)/logs/8_gds.log
+
+# Tap arrivals on the routed top, with its extracted wires
+taps-top-routed: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@$(TOP_CLOCK_ENV) TAP_DB=$(CURDIR)/$< TAP_SPEF=$(CURDIR)/$(TOP_DIR)/8_final.spef TAP_LIMIT=$(TAP_LIMIT) \
+	  TAP_REPORT=$(CURDIR)/$(TOP_DIR)/reports/taps_routed.txt \
+	  $(PNR) flow/scripts/tap_arrivals.tcl > $(TOP_DIR)/logs/taps_routed.log 2>&1; status=$$?; \
+	  grep -E '^(taps|tap |u_|clock_|insertion|skew)' $(TOP_DIR)/logs/taps_routed.log; exit $$status

@@ -8,7 +8,7 @@ lane_views = "build/tsu_lane/layout/views"
 
 [files]
 synth = "build/tsu/synth/tsu.v"
-def = "build/tsu/layout/5_place.def"
+def = "build/tsu/layout/8_final.def"
 gds = "build/tsu/layout/final.gds"
 
 # Clocks, resets, scan and test pins, and every port in shift: the port limits that the

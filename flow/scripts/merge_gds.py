@@ -39,9 +39,13 @@ def main():
     top = tops[0]
 
     # Fill the cells from the libraries
+    # A cell that an earlier library has already filled keeps that layout, so a lane's GDS,
+    # which carries its own copies of the kit cells, adds no second set of shapes to them.
+    library_options = db.LoadLayoutOptions()
+    library_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     for gds in args.gds:
         print(f"merge: reading {gds}", flush=True)
-        layout.read(gds)
+        layout.read(gds, library_options)
 
     # Drop the library cells that the design does not use
     used = set(top.called_cells()) | {top.cell_index()}
