@@ -120,3 +120,23 @@ estimates as well.
      - not routed
      - not routed
      - hold buffers 4.19% of cells
+   * - `top-route-1 <flat-1.rst>`_
+     - ff1f65e
+     - tsu
+     - routed, filled, GDS
+     - +38.0 (top alone), +50.8 (flat)
+     - 0
+     - +8.5 (FF, top alone), +3.1 (FF, flat)
+     - 707 tracks at global route
+     - 0
+     - 733.104 x 367.200 um
+   * - `flat-1 <flat-1.rst>`_
+     - ff1f65e
+     - tsu with eight lane netlists
+     - flat timing, both modes
+     - +50.8 (func SS)
+     - 0
+     - -232.8 (shift SS), +3.1 (func FF)
+     - n/a
+     - n/a
+     - 349,257 cells
