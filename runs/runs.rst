@@ -120,7 +120,7 @@ estimates as well.
      - not routed
      - not routed
      - hold buffers 4.19% of cells
-   * - `top-route-1 <flat-1.rst>`_
+   * - `top-route-1 <top-route-1.rst>`_
      - ff1f65e
      - tsu
      - routed, filled, GDS
