@@ -18,8 +18,8 @@ review in [doc/design_review.rst](doc/design_review.rst). The run records are in
 
 **Status: not signed off.** The lane is routed and has had one whole sign-off run, which
 failed on one DRC marker, a constant-output list (since added) and the missing figure
-record. The top is placed and has its scripted H-tree and clock trees; its detailed routing, GDS
-and whole sign-off run are not built in this commit. The RTL is not frozen. Open items are in
+record. The top is routed with its scripted H-tree and streamed to GDS with the lane's layout in
+all eight places; its first whole sign-off run is recorded in runs/ where it finished. The RTL is not frozen. Open items are in
 `signoff/pending` and under "Open items" below.
 
 ## Targets and results
@@ -31,7 +31,8 @@ typical-only Liberty are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 1,000 ps at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +93.7 ps (SS), hold +3.1 ps (FF), extracted | lane-signoff-1 |
-| Core clock, top | as above | after the clock tree: setup +15.7 ps (SS), hold +5.9 ps (FF), placement estimates | top-cts-1 |
+| Core clock, top | as above | routed: setup +38.0 ps (SS), hold +8.5 ps (FF) | top-route-1 |
+| Flat timing across both levels | as above, both modes | func: +50.8 ps setup (SS), +3.1 ps hold (FF); shift: hold -232.8 ps (SS), open | flat-1 |
 | Paths across the lane boundary | as above | +106.3 ps into lanes, +167.4 ps out of lanes (placed) | top-place-2 |
 | Lane size | about 26,000 cells, COMPARE_WIDTH 2 to 4 | 24,158 cells at width 4 | synth-1, lane-route-1 |
 | Spine size | about 16,000 cells | 24,482 cells | top-place-2 |
@@ -41,9 +42,9 @@ typical-only Liberty are estimates.
 | Read-port use, workload | at least 90% | 93% | bench `+test=workload` |
 | Lane insertion delay | 595 ps at the top, 250 ps of it in the lane | 238.0 ps SS, 143.9 ps FF | lane-route-1 |
 | Lane skew | 100 ps | 16.8 ps SS, 15.2 ps FF | lane-route-1 |
-| Tap arrivals within 20 ps | SS and FF | 9.4 ps at SS, 8.6 ps at FF (estimates before routing) | top-cts-1 |
-| Insertion delay | at most 595 ps, pin to any flop or SRAM | 576.0 ps at SS, 353.8 ps at FF (estimates) | top-cts-1 |
-| Skew | 100 ps | 65.8 ps at SS, 50.2 ps at FF in the spine (estimates) | top-cts-1 |
+| Tap arrivals within 20 ps | SS and FF | 19.0 ps at SS, 12.1 ps at FF, extracted | top-route-1 |
+| Insertion delay | at most 595 ps, pin to any flop or SRAM | 536.3 ps at SS, 329.2 ps at FF, extracted | top-route-1 |
+| Skew | 100 ps | 70.2 ps at SS in the spine, extracted | top-route-1 |
 | Hold buffers | under 10% of cell area | 7.2% in the lane, 4.19% in the spine | lane-route-1, top-cts-1 |
 | SLVT share | at most 35% of cells | 1.2% in the lane | lane-route-1 |
 | Static IR drop | 0.6% in a lane, 1.4% at the top | 0.30% in the lane; top not built | lane-signoff-1 |
@@ -68,6 +69,7 @@ its SIGNOFF PASS counts as signed off.
 | `make measure-lane` | Insertion, skew, SRAM lead, hold-buffer area, SLVT share and utilization of the routed lane |
 | `make place-top congestion-top` | Top through placement and a global route |
 | `make cts-top taps-top` | The H-tree and the spine's clock trees, and the tap-arrival table |
+| `make route-top finish-top taps-top-routed` | Top routing, fill, GDS and the tap table on extracted wires |
 | `make eq` | Equivalence of each netlist with the RTL |
 | `make checks` | Scan shift through every chain, the four-state reset check and the node-return latency |
 | `make flat-timing` | Timing across both levels, each mode and corner |
@@ -83,9 +85,10 @@ link to a folder outside the checkout so that a clean checkout starts empty.
 
 ## Open items
 
-- Top: detailed routing, GDS, flat timing on the routed top and a whole sign-off run of
-  the top. The latest clock sink is 19 ps inside the 595 ps limit (a node-return register
-  bank behind one clock gate that spans several columns).
+- Top: shift-mode hold fails on scan hops between the two clock domains, because the
+  spine's chains are stitched by location alone; each chain must keep to one domain.
+- Top: the tap spread is 19.0 ps against 20 ps at SS; the western lanes' clock pins are
+  9 ps late where the column repeaters' outputs run beside their branches.
 - Lane: one DRC marker (V0.M1.AUX.3) to clear by an ECO stage on the routed database;
   the figure record (`runs/signoff.csv`) once the figures settle.
 - Mutants: the sign-off bars are met at both levels, but some mutants survive and are
