@@ -43,6 +43,7 @@ module tsu_lane #(
   output logic [3:0]   scan_out
 );
 
+
   // Result FIFO depth for two records a cycle. The compare reserves the records of a row from its
   // issue until they are written five cycles later. At width 4 a row issues every other cycle, so
   // the FIFO covers two rows in flight, the issuing row and the four records sent in the two
@@ -131,6 +132,15 @@ module tsu_lane #(
   logic [49:0]                    beat_first;
   logic [49:0]                    beat_second;
   logic [3:0]                     beats_held;
+
+  // Hold the checks off until the reset has acted once, since the state before it is random
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
 
   // Capture the reset next to its pin like every other input
   always_ff @(posedge clk) begin
@@ -389,6 +399,6 @@ module tsu_lane #(
   );
 
   // A node captured at edge n is written into the buffer or taken by the compare at edge n+1
-  a_return_latency: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ret_valid |=> node_written);
+  a_return_latency: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed) ret_valid |=> node_written);
 
 endmodule

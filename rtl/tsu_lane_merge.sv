@@ -22,6 +22,16 @@ module tsu_lane_merge (
   input  logic         scan_en
 );
 
+  // Hold the checks off until the reset has acted once, since the state before it is random
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+
   typedef enum logic [1:0] {
     IDLE,
     LAUNCH,
@@ -435,11 +445,11 @@ module tsu_lane_merge (
   assign walk_rd_data = read_data;
 
   // Port rules of the batch store
-  a_walk_holds_batch : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_walk_holds_batch : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     walk_rd_en |-> batch_ready);
-  a_ingest_into_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_ingest_into_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     ing_wr_valid |-> ~pass_active & ~pending_valid & ~(batch_ready & (fill_sel == sorted_sel)));
-  a_pass_ends_on_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_pass_ends_on_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     pass_over |-> write_pending);
 
 endmodule

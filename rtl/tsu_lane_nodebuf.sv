@@ -33,6 +33,16 @@ module tsu_lane_nodebuf (
   output logic         queue_busy
 );
 
+  // Hold the checks off until the reset has acted once, since the state before it is random
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+
   // Arrivals
   logic         arrive;
   logic [5:0]   arrive_slot;
@@ -167,8 +177,8 @@ module tsu_lane_nodebuf (
   end
 
   // The buffer has one port, and the walk injects only while no read is outstanding
-  a_single_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(buffer_write && buffer_read));
-  a_single_arrival: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ret_valid && inject_valid));
-  a_bypass_node: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bypass |-> ret_valid && !ret_error);
+  a_single_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(buffer_write && buffer_read));
+  a_single_arrival: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(ret_valid && inject_valid));
+  a_bypass_node: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) bypass |-> ret_valid && !ret_error);
 
 endmodule

@@ -23,6 +23,16 @@ module tsu_lane_result #(
   output logic [49:0]                    beat_second
 );
 
+  // Hold the checks off until the reset has acted once, since the state before it is random
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+
   localparam int W         = COMPARE_WIDTH;
   localparam int BANK_BITS = (W == 4) ? 2 : 1;
   localparam int ROWS      = DEPTH / W;
@@ -150,7 +160,7 @@ module tsu_lane_result #(
   end
 
   // The compare reserves room before it issues a row
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     count_next <= 6'(DEPTH));
 
 endmodule

@@ -25,6 +25,16 @@ module tsu_node_ret (
   output logic [4095:0] lane_ret_data
 );
 
+  // Hold the checks off until the reset has acted once, since the state before it is random
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+
   localparam int LANES   = 8;
   localparam int PAYLOAD = 6 + 1 + 512;
 
@@ -173,14 +183,14 @@ module tsu_node_ret (
       localparam int STAGES = (COLUMN <= 1) ? 0 : COLUMN - 1;
 
       if (STAGES == 0) begin : g_direct
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
           lane_ret_valid[n] == lane_hit[n]);
       end else begin : g_staged
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
           lane_ret_valid[n] == $past(lane_hit[n], STAGES));
       end
 
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
         lane_hit[n] |-> $past(accept) && beat_id[8:6] == 3'(n));
     end
   endgenerate

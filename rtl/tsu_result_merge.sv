@@ -24,6 +24,16 @@ module tsu_result_merge (
   output logic          result_held
 );
 
+  // Hold the checks off until the reset has acted once, since the state before it is random
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+
   localparam int LANES = 8;
   localparam int BEAT  = 101;
 
@@ -124,10 +134,10 @@ module tsu_result_merge (
                                lane_res_data[128*n +: 50]};
 
       // Check the lane's beat format; the dropped bits must be zero
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
         lane_valid[n] |-> lane_res_keep[2*n] && lane_res_data[128*n + 50 +: 14] == 14'd0);
 
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
         lane_valid[n] && lane_res_keep[2*n + 1] |-> lane_res_data[128*n + 114 +: 14] == 14'd0);
     end
   endgenerate
@@ -277,7 +287,7 @@ module tsu_result_merge (
   end
 
   // Check that a beat arrives only in the cycle that its grant is due
-  a_arrive_due: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_arrive_due: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (arrive_valid & ~due_lane) == 8'd0);
 
   // Send the grants west, to columns 0 and 1 through both stages and to the nearer lanes
@@ -373,7 +383,7 @@ module tsu_result_merge (
   end
 
   // Check that the grants never reserve more than the buffer holds
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     fill <= 4'(DEPTH) && reserved <= 4'(DEPTH));
 
   // Output register, cleared in reset so that tdata is never unknown
