@@ -140,3 +140,13 @@ estimates as well.
      - n/a
      - n/a
      - 349,257 cells
+   * - `top-signoff-1 <top-signoff-1.rst>`_
+     - ff1f65e
+     - tsu
+     - whole sign-off run (drc and mutants not recorded)
+     - met in func; hold fails in shift
+     - 0
+     - -251.7 (shift SS)
+     - n/a
+     - not recorded
+     - 733.104 x 367.200 um
