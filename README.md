@@ -16,10 +16,12 @@ review in [doc/design_review.rst](doc/design_review.rst). The run records are in
 [runs/runs.rst](runs/runs.rst), and a picture of the routed lane is
 [runs/lane.png](runs/lane.png).
 
-**Status: not signed off.** The lane is routed and has had one whole sign-off run, which
-failed on one DRC marker, a constant-output list (since added) and the missing figure
-record. The top is routed with its scripted H-tree and streamed to GDS with the lane's layout in
-all eight places; its first whole sign-off run is recorded in runs/ where it finished. The RTL is not frozen. Open items are in
+**Status: not signed off.** Both levels are routed and streamed to GDS, the top with the
+lane's layout in all eight places, and each has had one whole sign-off run (runs
+lane-signoff-1 and top-signoff-1). The lane failed on one DRC marker; the top fails
+shift-mode hold on scan hops between its two clock domains and lacks input buffers on
+seven read-port pins. Neither level has a figure record yet, so neither run can pass.
+Every open item is in `signoff/pending`. The RTL is not frozen. Open items are in
 `signoff/pending` and under "Open items" below.
 
 ## Targets and results
@@ -47,10 +49,11 @@ typical-only Liberty are estimates.
 | Skew | 100 ps | 70.2 ps at SS in the spine, extracted | top-route-1 |
 | Hold buffers | under 10% of cell area | 7.2% in the lane, 4.19% in the spine | lane-route-1, top-cts-1 |
 | SLVT share | at most 35% of cells | 1.2% in the lane | lane-route-1 |
-| Static IR drop | 0.6% in a lane, 1.4% at the top | 0.30% in the lane; top not built | lane-signoff-1 |
+| Static IR drop | 0.6% in a lane, 1.4% at the top | 0.30% in the lane; the top's check passes, fed over all its M9 pins (an estimate) | lane-signoff-1, top-signoff-1 |
 | Node return | write at most 5 cycles after the pins | edge 5 for the farthest lanes, edge 3 for the nearest | `make check-return-latency` |
 | DRC, lane | no error beyond a stock block's | 1 marker (V0.M1.AUX.3) | lane-signoff-1 |
-| LVS, lane | pass | pass | lane-signoff-1 |
+| LVS | pass | pass at both levels | lane-signoff-1, top-signoff-1 |
+| DRC, top | no error beyond a stock block's | not recorded | |
 | Coverage | 90% of lines and branches | 100% and 100% in the lane | lane-signoff-1 |
 
 ## Building
@@ -87,6 +90,8 @@ link to a folder outside the checkout so that a clean checkout starts empty.
 
 - Top: shift-mode hold fails on scan hops between the two clock domains, because the
   spine's chains are stitched by location alone; each chain must keep to one domain.
+- Top: seven read-port inputs reach logic with no input buffer.
+- Top: IR drop fed from real bump positions, and the top's DRC result.
 - Top: the tap spread is 19.0 ps against 20 ps at SS; the western lanes' clock pins are
   9 ps late where the column repeaters' outputs run beside their branches.
 - Lane: one DRC marker (V0.M1.AUX.3) to clear by an ECO stage on the routed database;
