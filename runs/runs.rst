@@ -143,7 +143,7 @@ estimates as well.
    * - `top-signoff-1 <top-signoff-1.rst>`_
      - ff1f65e
      - tsu
-     - whole sign-off run (drc and mutants not recorded)
+     - whole sign-off run (drc not recorded)
      - met in func; hold fails in shift
      - 0
      - -251.7 (shift SS)

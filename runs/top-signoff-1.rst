@@ -3,8 +3,8 @@ top-signoff-1: first whole sign-off run of the top
 
 ``signoff run signoff/tsu.toml -j 8`` on the routed top of run top-route-1 (commit
 ff1f65e, the configuration of that commit), started at 10:53. The report lines below are
-those it had printed when this record was written; its drc and mutant checks were still
-running, and their results are not recorded here.
+those it had printed when this record was written. Its mutant check then passed (2 of 2
+items); its drc check was still running, and its result is not recorded here.
 
 .. code-block:: text
 
@@ -40,6 +40,7 @@ running, and their results are not recorded here.
    PASS  constrained  19 of 19 items passed
    PASS  exceptions   3 of 3 items passed
    PASS  sdc          21 of 21 items passed
+   PASS  mutants      2 of 2 items passed
 
 Causes and what followed:
 
