@@ -154,3 +154,25 @@ measure-lane-self-test: $(LANE_MEASURE_DIR)/arrivals.tsv
 	    echo "self-test: $$figure passed with $$limits, which it must fail"; status=1; \
 	  else echo "self-test: $$figure failed with $$limits, as it must"; fi; \
 	done; exit $$status
+
+# Routing ECO on the finished lane
+# Sign-off reads this DEF and GDS. The views and the clock measurements still come from
+# 8_final, which differs from the ECO only in the rerouted wires.
+LANE_ECO_GDS := $(LANE_DIR)/8_1_eco.gds
+
+.PHONY: eco-lane
+
+eco-lane: $(LANE_ECO_GDS)
+
+$(LANE_DIR)/stamps/eco: $(LANE_DIR)/stamps/finish FORCE
+	$(call stamp,$@,flow/lane/eco.tcl flow/scripts/merge_gds.py $(LANE_COMMON) $(LANE_SDC) $<,$(TOOL_VERSIONS))
+
+$(LANE_DIR)/8_1_eco.odb $(LANE_DIR)/8_1_eco.def $(LANE_DIR)/8_1_eco.v $(LANE_DIR)/8_1_eco.spef $(LANE_ECO_GDS) &: \
+  $(LANE_DIR)/stamps/eco $(LANE_DIR)/8_final.odb
+	$(call lane_stage,eco,8_1_eco)
+	@grep '^eco:' $(LANE_DIR)/logs/8_1_eco.log
+	@$(PYTHON_EXE) flow/scripts/merge_gds.py --def $(LANE_DIR)/8_1_eco.def --tech $(LAYOUT_TECH) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
+	  --blackbox 'fakeram*' --out $(LANE_ECO_GDS) > $(LANE_DIR)/logs/8_1_gds.log 2>&1 || \
+	  { cat $(LANE_DIR)/logs/8_1_gds.log; echo "lane: GDS merge of the ECO failed"; exit 1; }
+	@grep '^merge:' $(LANE_DIR)/logs/8_1_gds.log

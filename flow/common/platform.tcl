@@ -1,5 +1,8 @@
 # ASAP7 platform settings
 
+# Load the router's own commands behind their project names
+source [file join [file dirname [info script]] .. .. tools pnr_commands.tcl]
+
 if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(PLATFORM_DIR)
 } else {

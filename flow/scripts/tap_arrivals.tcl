@@ -108,7 +108,7 @@ proc tap_rise_slew {pin corner} {
 
 # Price the tree's upper nets as they will be routed
 # The estimate takes a net's wider wires from its non-default rule and its layers from
-# set_net_routing, but only for rules made in the session, and the layers are not kept in the
+# keep_net_layers, but only for rules made in the session, and the layers are not kept in the
 # database at all. Every net from the clock port down to the lane pins that carries a rule gets
 # a copy of the rule made here, and the layers that the rule widens.
 proc price_tree_nets {} {
@@ -162,7 +162,7 @@ proc price_tree_nets {} {
       dict set copies $rule_name [lindex $layers 0]-[lindex $layers end]
     }
     assign_ndr -ndr ${rule_name}_priced -net $name
-    set_net_routing -layers [dict get $copies $rule_name] [get_nets $name]
+    keep_net_layers [dict get $copies $rule_name] [get_nets $name]
   }
 }
 

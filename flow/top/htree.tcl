@@ -282,7 +282,7 @@ dict for {level nets} $level_nets {
     lappend tree_nets [$net getName]
   }
 }
-set_net_routing -layers $htree_layers [get_nets $tree_nets]
+keep_net_layers $htree_layers [get_nets $tree_nets]
 
 # Keep the tree as built
 # The spine tap nets stay free, because the spine's trees are built on them.

@@ -42,7 +42,7 @@ foreach net [$block getNets] {
 if {[llength $tree_nets] == 0} {
   error "route: no nets carry the $htree_rule rule"
 }
-set_net_routing -layers $htree_layers [get_nets $tree_nets]
+keep_net_layers $htree_layers [get_nets $tree_nets]
 puts "route: [llength $tree_nets] H-tree nets on $htree_layers"
 
 # Route globally
@@ -124,8 +124,8 @@ proc drc_count {report} {
   return $count
 }
 set started [clock seconds]
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -first_nets $tree_nets -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route_first $tree_nets -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -output_drc $reports/route_drc.rpt -verbose 1
 set violations [drc_count $reports/route_drc.rpt]
 puts "route: $violations DRC violations after detailed route, [expr {[clock seconds] - $started}] s"
 
@@ -150,8 +150,8 @@ for {set round 1} {$violations > 0 && $round <= $route_extra_rounds} {incr round
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -first_nets $tree_nets -output_drc $reports/route_drc.rpt -verbose 1
+  detailed_route_first $tree_nets -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -output_drc $reports/route_drc.rpt -verbose 1
   set violations [drc_count $reports/route_drc.rpt]
   puts "route: $violations DRC violations after round $round"
 }
