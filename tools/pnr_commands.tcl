@@ -13,3 +13,13 @@ proc keep_net_layers {layers nets} {
 proc detailed_route_first {first_nets args} {
   detailed_route {*}$args -first_nets $first_nets
 }
+
+# Leave out the repairs against coupling noise
+# laypnr's repair_design buffers nets over hardened blocks against switching neighbours by
+# default (messages RSZ-9972 and RSZ-9976), which no limit of the specification asks for. On
+# the top's global routes it added 16,755 buffers and raised the overflow from 747 to 1,100
+# tracks. set_signoff_parts -noise_cures 0 turns those cures off, and the setting is kept in
+# the database for the later stages.
+proc skip_noise_repair {} {
+  set_signoff_parts -noise_cures 0
+}
