@@ -40,10 +40,21 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # Scan chains
-set_input_delay {*}$core -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 2000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Chain 39 holds the clk_reg flops, and every other chain the clk flops.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 2000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 2000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$register -max 2000 [get_ports {scan_in[39]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$register -max 2000 [get_ports {scan_out[39]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[39]}]
 
 # Functional ports keep their budgets
 set read_in [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata[*] m_axi_rid[*] m_axi_rresp[*]}]

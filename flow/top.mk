@@ -59,3 +59,9 @@ $(TOP_DIR)/5_place.odb $(TOP_DIR)/5_place.def $(TOP_DIR)/5_place.v &: $(TOP_DIR)
 
 $(TOP_DIR)/6_global_route.odb: $(TOP_DIR)/stamps/congestion $(TOP_DIR)/5_place.odb
 	$(call top_stage,congestion,6_global_route)
+
+# Hold the placed top to its floorplan and scan targets, and see the check fail on broken copies
+.PHONY: check-floorplan-top
+check-floorplan-top: $(TOP_DIR)/5_place.def $(LANE_LEF)
+	python3 flow/check_floorplan.py --level top --def $< --lef $(LANE_LEF)
+	python3 flow/check_floorplan.py --level top --def $< --lef $(LANE_LEF) --self-test

@@ -56,7 +56,9 @@ set m5_strap_spacing 0.072
 set m5_strap_pitch 4.32
 
 # Routing
-set min_routing_layer M1
+# The detailed route starts at M2 and reaches M1 pins through vias. A wire that the router
+# laid on M1 ended past a gate contact and broke V0.M1.AUX.3.
+set min_routing_layer M2
 set max_routing_layer M5
 
 # Scan

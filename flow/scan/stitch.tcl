@@ -56,10 +56,40 @@ proc remove_dead_drivers {net} {
   }
 }
 
+# Find the clock port that drives a flop, through clock gates and buffers
+proc flop_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set next [$driver findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$driver findITerm A]
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set net [$next getNet]
+  }
+  error "scan stitch: no clock port found for [$inst getName]"
+}
+
 # Stitch the scan flops into one chain per port pair, by location
 # The flops are cut into vertical strips of equal count. Each chain climbs the west half of its
 # strip and comes down the east half in bands, so both of its ends lie near the south edge.
-proc stitch_scan_chains {in_ports out_ports exclude_patterns {band_height 5.4}} {
+# With a clock port given, only the flops of that clock join these chains.
+proc stitch_scan_chains {in_ports out_ports exclude_patterns {clock_port ""} {band_height 5.4}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set band [expr {round($band_height * $dbu)}]
@@ -77,6 +107,9 @@ proc stitch_scan_chains {in_ports out_ports exclude_patterns {band_height 5.4}} 
       }
     }
     if {$excluded} {
+      continue
+    }
+    if {$clock_port ne "" && [flop_clock_port $inst] ne $clock_port} {
       continue
     }
     if {![$inst isPlaced]} {

@@ -16,6 +16,7 @@ foreach corner {slow fast} lane_lib [list $::env(LANE_SLOW_LIB) $::env(LANE_FAST
 }
 read_db $::env(RESULTS_DIR)/5_place.odb
 read_sdc $::env(TOP_SDC)
+skip_noise_repair
 set_layer_parasitics
 set_dont_use $dont_use_cells
 foreach vt [lrange $vt_flavors 1 end] {

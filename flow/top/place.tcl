@@ -24,6 +24,40 @@ set reports $::env(REPORTS_DIR)
 # The lanes are timed through their views, and the derates of the constraints apply.
 global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
 
+# Leave out the repairs against coupling noise
+# No limit asks for them, and over the lanes they buffer thousands of nets.
+skip_noise_repair
+
+# Buffer the inputs that reach logic
+# Sign-off wants a buffer or a register right behind every port that switches. The read-data
+# ID goes straight into the outstanding-table lookup, so it needs one.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  set net [get_nets -of_objects $port]
+  if {$name in {clk clk_reg} || [llength $net] == 0} {
+    continue
+  }
+  set logic 0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $load]]
+    if {![get_property $cell is_buffer] && (![get_property $cell is_sequential] || [get_property $cell is_clock_gate])} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    regsub -all {[][]} $name _ base
+    insert_buffer -buffer_cell $port_buffer -net $net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${base}buffer -net_name ${base}buffer
+    puts "place: buffered input $name"
+  }
+}
+
 # Repair slew, load and fanout
 # The functional constraints hold scan_en at 0, and the repair leaves a constant net alone.
 # Free it for the repair so that its net, which reaches every spine flop, gets a buffer tree.

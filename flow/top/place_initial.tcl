@@ -23,7 +23,9 @@ if {$seeded > 0} {
   global_placement -density $place_density
 }
 
-# Stitch the spine's chains
+# Stitch the spine's chains, one clock to a chain
+# The two clocks reach their flops through trees of unlike insertion, so a scan hop from
+# one domain to the other missed hold in shift by 252 ps. The last chain holds the clk_reg flops.
 set in_ports {}
 set out_ports {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -31,6 +33,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend in_ports "scan_in\[$bit\]"
   lappend out_ports "scan_out\[$bit\]"
 }
-stitch_scan_chains $in_ports $out_ports $scan_exclude
+stitch_scan_chains [lrange $in_ports 0 end-1] [lrange $out_ports 0 end-1] $scan_exclude clk
+stitch_scan_chains [lrange $in_ports end end] [lrange $out_ports end end] $scan_exclude clk_reg
 
 write_db $::env(RESULTS_DIR)/4_stitch.odb

@@ -16,6 +16,7 @@ foreach corner {slow fast} lane_lib [list $::env(LANE_SLOW_LIB) $::env(LANE_FAST
 read_db $::env(RESULTS_DIR)/6_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+skip_noise_repair
 set_layer_parasitics
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells

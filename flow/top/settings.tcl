@@ -78,5 +78,6 @@ set scan_exclude {u_spine.u_core_reset.* u_spine.u_reg_reset.* u_spine.*u_reques
   u_spine.*u_acknowledge_sync.*}
 
 # Placement
+set port_buffer BUFx2_ASAP7_75t_L
 set place_density 0.55
 set timing_corner slow
