@@ -31,12 +31,12 @@ Clocks and resets
        and driven on its rising edge.
    * - ``rst_n``
      - in
-     - Core reset, active low. Asserted asynchronously, released synchronously to
-       ``clk`` inside the unit.
+     - Core reset, active low, asynchronous. A low pulse of 1 ns or longer resets the
+       core. Both edges are synchronized to ``clk`` inside the unit.
    * - ``rst_reg_n``
      - in
-     - Register reset, active low. Asserted asynchronously, released synchronously to
-       ``clk_reg`` inside the unit.
+     - Register reset, active low, asynchronous. A low pulse of 1 ns or longer resets
+       the register side. Both edges are synchronized to ``clk_reg`` inside the unit.
    * - ``scan_en``
      - in
      - Scan shift enable. Hold at 0 in functional operation.
@@ -52,11 +52,35 @@ Clocks and resets
      - out
      - Scan chain outputs, numbered as ``scan_in``.
 
-Every ready, valid and acknowledge output is gated by its domain's internal reset, so it
-falls as soon as the reset pin is asserted, between clock edges if need be, and no
-transfer completes in a cycle in which the reset is asserted. In the first cycle after
-a reset is released the port behaves as described for normal operation, with the
-exceptions given under `Reset behavior`_.
+Each domain has an internal reset that changes only at that domain's rising clock edges,
+and every ready, valid and acknowledge output is gated by it. No transfer completes while
+a domain's internal reset is asserted. Transfers in the cycles between the fall of the pin
+and the assertion of the internal reset complete as normal, and what they carried is then
+dropped by the reset. In the first cycle after an internal reset is released the port
+behaves as described for normal operation, with the exceptions given under
+`Reset behavior`_.
+
+The timing of both internal resets is given below, with edge 1 the first rising edge of
+the domain's clock after the pin falls, and edge R the first rising edge at which the
+pin is sampled high again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Internal reset asserted (ports closed) from
+     - Internal reset released (ports open) from
+   * - Core (``clk``)
+     - Edge 3
+     - Edge R + 67
+   * - Register side (``clk_reg``)
+     - Edge 2
+     - Edge R + 2
+
+The core reset is held for 64 cycles after its synchronized release. This lets the
+register side's handshakes return to idle, and puts every lane in reset before the spine
+leaves it. It requires ``clk_reg`` to run at no less than one twentieth of the frequency
+of ``clk``.
 
 Data formats
 ------------
@@ -181,10 +205,15 @@ last beat of a batch starts a new batch. A batch takes the root, height and batc
 of the configuration in force when its first beat is taken.
 
 ``tready`` is 0 while the core is in reset, while no lane can take another batch, and
-at a batch boundary while ENABLE is 0. Once the first beat of a batch has been taken,
-ENABLE no longer stops that batch. The unit may hold ``tready`` at 0 for other cycles
-(full pipeline stages). Queries of one batch are answered by one lane. Which lane takes a
-batch is free.
+while ENABLE is 0 in the core. The unit may hold ``tready`` at 0 for other cycles (full
+pipeline stages). Queries of one batch are answered by one lane. Which lane takes a batch
+is free.
+
+ENABLE reaches the core only with a commit. When a commit with ENABLE 0 is applied in the
+middle of a batch, the beat taken in that cycle, if any, is the last one taken, and the
+open batch is closed as if that beat had carried ``tlast``. Every query taken is
+answered, so STATUS.BUSY clears once the results have left. Beats that the source holds
+on the port stay there until ENABLE is 1 again, and then start a new batch.
 
 Result stream (``m_axis_result_*``)
 -----------------------------------
@@ -262,7 +291,10 @@ AXI4 read-only master, 512-bit data, one beat per read.
      - Any value but 0 (OKAY) is an error response.
 
 There is no ``rlast``: every read is one beat. The memory may return reads in any order,
-and may hold ``arready`` low for any time. No two outstanding reads share an ID. Two
+and may hold ``arready`` low for any time. While reads are outstanding, the memory must
+not leave 1,024 cycles or more without a read-data beat, including after a core reset of
+the unit. This rule lets the unit see, after a core reset, that every read issued before
+it has returned. No two outstanding reads share an ID. Two
 lanes can read the same node, each with its own request. The order in which lanes are
 granted the read port is free, with one rule: among lanes that have a request waiting,
 the lane whose oldest unfinished batch was dealt first is granted first, so no lane
@@ -384,7 +416,8 @@ starts a commit with the ENABLE just written and the stored ROOT, HEIGHT and BAT
 While COMMIT reads 1, a write with bit 1 set stores ENABLE and starts no new commit, and
 writes to ROOT, HEIGHT and BATCH_SIZE are stored for the next commit and do not change
 the one in progress. The core applies a commit whole, from the next batch whose first
-beat it takes. Batches already taken keep the configuration they started with.
+beat it takes. Batches already taken keep the configuration they started with. A commit
+with ENABLE 0 also closes an open batch, as given for the query stream.
 
 STATUS is copied from the core continuously over the same kind of handshake, so a read
 returns a value at most about ten ``clk_reg`` cycles old. After a register reset STATUS
@@ -402,10 +435,10 @@ Reset behavior
      - Every batch, request and result in the core is dropped. The core returns to its
        reset configuration (ENABLE 0, ROOT 0, HEIGHT 1, BATCH_SIZE 256) and sets
        CONFIG_LOST. STRAY is cleared. The register values are kept, so you write COMMIT
-       again. For 1,024 cycles after the release the unit issues no read and drops every
-       read-data beat without counting it, because reads issued before the reset can
-       still return. A commit that was in progress across the reset is applied when the
-       reset ends.
+       again. After the release the unit issues no read and drops every read-data beat
+       without counting it, until 1,024 cycles in a row have passed without a read-data
+       beat, because reads issued before the reset can still return. A commit that was
+       in progress across the reset is applied when the reset ends.
    * - ``rst_reg_n`` alone
      - Registers return to their reset values and a commit in progress is abandoned. It
        is either applied whole or not at all. The core goes on with its last

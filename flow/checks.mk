@@ -10,9 +10,9 @@ MACRO_MODELS := rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv
 MODEL_FILES := $(sort $(wildcard rtl/models/*.sv))
 CHECK_SCRIPTS := flow/checks/netlist.py
 
-.PHONY: checks check-scan-lane check-scan-top check-reset check-return-latency
+.PHONY: checks check-scan-lane check-scan-top check-reset check-return-latency check-async-reset
 
-checks: check-reset check-return-latency check-scan-lane check-scan-top
+checks: check-reset check-async-reset check-return-latency check-scan-lane check-scan-top
 
 # Shift through every chain of the lane's last netlist, then through a copy with one chain cut
 check-scan-lane: $(LANE_LAST_NETLIST) flow/checks/scan_shift.py $(CHECK_SCRIPTS)
@@ -35,6 +35,15 @@ check-reset: $(RTL_FILES) $(MODEL_FILES) flow/checks/reset_check.py flow/checks/
 	  --simulator '$(SIM_FOURSTATE)' --work $(CHECKS_DIR)/reset
 	python3 -B flow/checks/reset_check.py --rtl $(RTL_FILES) $(MODEL_FILES) \
 	  --simulator '$(SIM_FOURSTATE)' --work $(CHECKS_DIR)/reset --self-test
+
+# Reset pins reach only clear pins and synchronizer inputs, then a case with the old synchronizer is flagged
+ASYNC_RESET_CASE := tests/cases/async_reset
+check-async-reset: $(TOP_NETLIST) $(LANE_NETLIST) flow/checks/async_reset.py $(CHECK_SCRIPTS) \
+  $(ASYNC_RESET_CASE)/old_sync.v $(ASYNC_RESET_CASE)/flagged.txt
+	python3 -B flow/checks/async_reset.py --netlist $(TOP_NETLIST) $(LANE_NETLIST) --top tsu \
+	  --reset rst_n rst_reg_n --liberty $(SLOW_LIBS) --macro-models $(MACRO_MODELS)
+	python3 -B flow/checks/async_reset.py --netlist $(ASYNC_RESET_CASE)/old_sync.v --top reset_case \
+	  --reset rst_n rst_reg_n --liberty $(SLOW_LIBS) --self-test $(ASYNC_RESET_CASE)/flagged.txt
 
 # Register stages from the read-data pins to each lane's node buffer and compare
 check-return-latency: $(TOP_NETLIST) $(LANE_NETLIST) flow/checks/return_latency.py $(CHECK_SCRIPTS)

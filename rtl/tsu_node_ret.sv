@@ -60,10 +60,14 @@ module tsu_node_ret (
   assign m_axi_rready = rst_n;
   assign accept       = m_axi_rvalid & m_axi_rready;
 
-  // Quiet interval: 1,024 cycles after reset without reads, because reads
-  // issued before the reset can still come back with reused IDs.
+  // Quiet interval: no reads after a reset until 1,024 cycles pass without a read-data beat
+  // Reads issued before the reset can still come back with IDs that new reads would reuse.
+  // Each beat dropped in the interval starts the count again, so the interval lasts until
+  // the memory has drained.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      quiet_count <= '0;
+    end else if (quiet && accept) begin
       quiet_count <= '0;
     end else if (!quiet_count[10]) begin
       quiet_count <= quiet_count + 11'd1;

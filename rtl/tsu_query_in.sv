@@ -37,6 +37,8 @@ module tsu_query_in (
   logic [6:0]   beats_left_q;
   logic         final_beat_q;
   logic         taken;
+  logic         close_now;
+  logic         step;
   logic         count_final;
   logic         closes;
   logic [6:0]   next_left;
@@ -76,27 +78,33 @@ module tsu_query_in (
   assign taken = s_axis_query_tvalid & s_axis_query_tready;
   assign claim = taken & boundary_q;
 
+  // Close an open batch once ENABLE has fallen
+  // Intake stops after the beat of the cycle in which ENABLE falls. The open batch is then
+  // closed by one beat of pads, as tlast would close it, so every query taken is answered.
+  assign close_now = ~ready_q & ~boundary_q & ~enable_next;
+  assign step      = taken | close_now;
+
   // Count beats into batches
   assign count_final = boundary_q ? (batch_beats == 7'd1) : final_beat_q;
-  assign closes      = s_axis_query_tlast | count_final;
+  assign closes      = s_axis_query_tlast | count_final | close_now;
   assign next_left   = (boundary_q ? batch_beats : beats_left_q) - 7'd1;
 
-  // Work out tready for the next cycle; mid-batch it stays up because the
+  // Work out tready for the next cycle; mid-batch it stays up while ENABLE is 1 because the
   // pipeline behind never stalls.
   assign open_idle  = enable_next & deal_ready;
   assign open_after = enable_next & deal_ready_after;
 
   always_comb begin
-    if (taken) begin
+    if (step) begin
       if (!closes) begin
-        ready_next = 1'b1;
+        ready_next = enable_next;
       end else if (boundary_q) begin
         ready_next = open_after;
       end else begin
         ready_next = open_idle;
       end
     end else begin
-      ready_next = boundary_q ? open_idle : 1'b1;
+      ready_next = boundary_q ? open_idle : enable_next;
     end
   end
 
@@ -108,7 +116,7 @@ module tsu_query_in (
       final_beat_q <= 1'b0;
     end else begin
       ready_q <= ready_next;
-      if (taken) begin
+      if (step) begin
         boundary_q   <= closes;
         beats_left_q <= next_left;
         final_beat_q <= next_left == 7'd1;
@@ -124,8 +132,8 @@ module tsu_query_in (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .valid_in  (taken),
-    .data_in   ({s_axis_query_tdata, s_axis_query_tkeep, boundary_q, closes, deal_lane,
+    .valid_in  (step),
+    .data_in   ({s_axis_query_tdata, s_axis_query_tkeep & {32{~close_now}}, boundary_q, closes, deal_lane,
                  root_q, height_q}),
     .valid_out (port_valid),
     .data_out  (port_bank)

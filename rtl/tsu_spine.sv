@@ -108,9 +108,12 @@ module tsu_spine (
   // Resets
   // Each port edge takes its own copy of the core reset for the gates on its ready and valid
   // outputs, so that they hang on short nets. The read-data and query units take their copy
-  // whole, because their gates sit inside them.
+  // whole, because their gates sit inside them. The core reset is held for 64 cycles after
+  // its release, because the register side's handshakes need up to three clk_reg cycles to
+  // return to idle and every lane must be in reset before the spine leaves it.
   tsu_reset_sync #(
-    .EDGE_COPIES (1'b1)
+    .EDGE_COPIES (1'b1),
+    .HOLD_CYCLES (64)
   ) u_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),

@@ -89,15 +89,15 @@ reason = "bits 63 to 49 of every query record are ignored by the query format of
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_spine.u_core_reset.first", "u_spine.u_core_reset.second", "u_spine.u_core_reset.g_copies.reset_core", "u_spine.u_core_reset.g_copies.reset_east", "u_spine.u_core_reset.g_copies.reset_west"]
-reason = "the core reset pin is asserted asynchronously and released through the core reset synchronizer and its three edge copies"
+to = ["u_spine.u_core_reset.caught_n"]
+reason = "the core reset pin is caught by one flop with an asynchronous clear, and both of its edges are synchronized to clk by the two flops after it"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_reg_n"]
-to = ["u_spine.u_reg_reset.first", "u_spine.u_reg_reset.second"]
-reason = "the register reset pin is asserted asynchronously and released through the register reset synchronizer"
+to = ["u_spine.u_reg_reset.caught_n"]
+reason = "the register reset pin is caught by one flop with an asynchronous clear, and both of its edges are synchronized to clk_reg by the two flops after it"
 
 [[crossing]]
 scheme = "synchroniser"

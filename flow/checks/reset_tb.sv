@@ -5,8 +5,14 @@
 module reset_tb;
 
   localparam int HOLD_CYCLES    = 300;
-  localparam int RELEASE_CYCLES = 1200;
+  localparam int RELEASE_CYCLES = 1300;
   localparam int ASSERT_CYCLES  = 40;
+
+  // Edges of the internal resets, from edge 1 after the pin falls and from edge R with the pin high
+  localparam int CORE_CLOSED = 3;
+  localparam int CORE_OPEN   = 67;
+  localparam int REG_CLOSED  = 2;
+  localparam int REG_OPEN    = 2;
 
   logic         clk;
   logic         clk_reg;
@@ -92,8 +98,8 @@ module reset_tb;
     "m_axi_arlen", "m_axi_arsize", "scan_out", "m_axi_arid", "m_axi_araddr", "m_axis_result_tkeep"
   };
   string       rules [OUTPUTS] = '{
-    "0 in reset, known after", "0 in reset, known after", "0 in reset, known after",
-    "0 in reset, known after", "0 in reset, known after", "known", "known", "known",
+    "0 while closed, known after", "0 while closed, known after", "0 while closed, known after",
+    "0 while closed, known after", "0 while closed, known after", "known", "known", "known",
     "known with arvalid", "known with arvalid", "known with tvalid"
   };
   int unsigned samples [OUTPUTS];
@@ -101,10 +107,50 @@ module reset_tb;
   int unsigned wrong [OUTPUTS];
   real         first_bad [OUTPUTS];
 
-  bit in_reset;
+  // Count each domain's edges
+  int core_low;
+  int core_high;
+  int reg_low;
+  int reg_high;
+  int core_opened;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      core_low  <= core_low + 1;
+      core_high <= -1;
+    end else if (rst_n === 1'b1 && core_low > 0) begin
+      core_high <= core_high + 1;
+    end
+  end
+
+  always @(posedge clk_reg) begin
+    if (rst_reg_n === 1'b0) begin
+      reg_low  <= reg_low + 1;
+      reg_high <= -1;
+    end else if (rst_reg_n === 1'b1 && reg_low > 0) begin
+      reg_high <= reg_high + 1;
+    end
+  end
+
+  // Judge a domain's outputs once its internal reset has been asserted, as 0 while it is
+  function automatic bit core_judged();
+    return core_low >= CORE_CLOSED;
+  endfunction
+
+  function automatic bit core_closed();
+    return core_low >= CORE_CLOSED && core_high < CORE_OPEN;
+  endfunction
+
+  function automatic bit reg_judged();
+    return reg_low >= REG_CLOSED;
+  endfunction
+
+  function automatic bit reg_closed();
+    return reg_low >= REG_CLOSED && reg_high < REG_OPEN;
+  endfunction
 
   // Judge one sample of one output
-  function automatic void sample(int index, logic [511:0] value, int width, bit qualified, bit zero_in_reset);
+  function automatic void sample(int index, logic [511:0] value, int width, bit qualified, bit closed);
     logic [511:0] mask;
 
     mask = (512'd1 << width) - 512'd1;
@@ -117,7 +163,7 @@ module reset_tb;
       if (first_bad[index] < 0.0) begin
         first_bad[index] = $realtime;
       end
-    end else if (in_reset && zero_in_reset && (value & mask) != '0) begin
+    end else if (closed && (value & mask) != '0) begin
       wrong[index]++;
       if (first_bad[index] < 0.0) begin
         first_bad[index] = $realtime;
@@ -126,17 +172,22 @@ module reset_tb;
   endfunction
 
   task automatic sample_outputs();
-    sample(0, 512'(s_axis_query_tready), 1, 1'b1, 1'b1);
-    sample(1, 512'(m_axis_result_tvalid), 1, 1'b1, 1'b1);
-    sample(2, 512'(m_axi_arvalid), 1, 1'b1, 1'b1);
-    sample(3, 512'(m_axi_rready), 1, 1'b1, 1'b1);
-    sample(4, 512'(reg_ack), 1, 1'b1, 1'b1);
-    sample(5, 512'(m_axi_arlen), 8, 1'b1, 1'b0);
-    sample(6, 512'(m_axi_arsize), 3, 1'b1, 1'b0);
-    sample(7, 512'(scan_out), 40, 1'b1, 1'b0);
-    sample(8, 512'(m_axi_arid), 9, m_axi_arvalid === 1'b1, 1'b0);
-    sample(9, 512'(m_axi_araddr), 38, m_axi_arvalid === 1'b1, 1'b0);
-    sample(10, 512'(m_axis_result_tkeep), 16, m_axis_result_tvalid === 1'b1, 1'b0);
+    sample(0, 512'(s_axis_query_tready), 1, core_judged(), core_closed());
+    sample(1, 512'(m_axis_result_tvalid), 1, core_judged(), core_closed());
+    sample(2, 512'(m_axi_arvalid), 1, core_judged(), core_closed());
+    sample(3, 512'(m_axi_rready), 1, core_judged(), core_closed());
+    sample(4, 512'(reg_ack), 1, reg_judged(), reg_closed());
+    sample(5, 512'(m_axi_arlen), 8, core_judged(), 1'b0);
+    sample(6, 512'(m_axi_arsize), 3, core_judged(), 1'b0);
+    sample(7, 512'(scan_out), 40, core_judged(), 1'b0);
+    sample(8, 512'(m_axi_arid), 9, core_judged() && m_axi_arvalid === 1'b1, 1'b0);
+    sample(9, 512'(m_axi_araddr), 38, core_judged() && m_axi_arvalid === 1'b1, 1'b0);
+    sample(10, 512'(m_axis_result_tkeep), 16, core_judged() && m_axis_result_tvalid === 1'b1, 1'b0);
+
+    // Note the edge at which the read-data port opens
+    if (core_opened < 0 && core_high >= 0 && m_axi_rready === 1'b1) begin
+      core_opened = core_high;
+    end
   endtask
 
   // Run the clocks, asynchronous to each other
@@ -162,7 +213,11 @@ module reset_tb;
     for (int index = 0; index < OUTPUTS; index++) begin
       first_bad[index] = -1.0;
     end
-    in_reset = 1'b0;
+    core_low    = 0;
+    core_high   = -1;
+    reg_low     = 0;
+    reg_high    = -1;
+    core_opened = -1;
 
     // Keep the design's assertions off until the resets have reached every unit, because the
     // lanes' resets come through spine registers that are still unknown at first
@@ -187,8 +242,9 @@ module reset_tb;
     $display("reset: both resets asserted at %0.1f ns, data inputs left unknown", $realtime);
 
     // Sample every core cycle while the resets are held
+    // Each synchronizer has plain flops that start unknown, so a domain's outputs are judged only
+    // from the edge at which its internal reset is asserted.
     #1.0;
-    in_reset = 1'b1;
     for (int cycle = 0; cycle < HOLD_CYCLES; cycle++) begin
       @(posedge clk);
       #0.25;
@@ -201,15 +257,16 @@ module reset_tb;
     #0.1;
     rst_n     = 1'b1;
     rst_reg_n = 1'b1;
-    in_reset  = 1'b0;
     $display("reset: both resets released at %0.1f ns after %0d core cycles", $realtime, HOLD_CYCLES);
+    $display("reset: core ports closed from edge %0d to edge R+%0d, register port from edge %0d to edge R+%0d",
+             CORE_CLOSED, CORE_OPEN, REG_CLOSED, REG_OPEN);
 
     if ($test$plusargs("force_unknown")) begin
       force m_axi_arvalid = 1'bx;
       $display("reset: self-test forces m_axi_arvalid unknown");
     end
 
-    // Sample every core cycle through the quiet interval and beyond
+    // Sample every core cycle through the hold of the core reset, the quiet interval and beyond
     repeat (RELEASE_CYCLES) begin
       @(posedge clk);
       #0.25;
@@ -222,7 +279,7 @@ module reset_tb;
       automatic bit bad = unknown[index] != 0 || wrong[index] != 0;
       failed += bad;
       if (bad) begin
-        $display("reset: %s (%s): %0d samples, %0d unknown, %0d not 0 in reset, first at %0.2f ns: FAIL",
+        $display("reset: %s (%s): %0d samples, %0d unknown, %0d not 0 while closed, first at %0.2f ns: FAIL",
                  names[index], rules[index], samples[index], unknown[index], wrong[index], first_bad[index]);
       end else if (samples[index] == 0) begin
         $display("reset: %s (%s): no samples, its valid never rose", names[index], rules[index]);
@@ -231,7 +288,18 @@ module reset_tb;
                  unknown[index]);
       end
     end
-    $display("reset: result %s, %0d of %0d outputs failed", failed == 0 ? "PASS" : "FAIL", failed, OUTPUTS);
+
+    // Check the edge at which the core reset is released
+    if (core_opened == CORE_OPEN) begin
+      $display("reset: m_axi_rready rose at edge R+%0d, as the core reset is released: PASS", core_opened);
+    end else if (core_opened < 0) begin
+      $display("reset: m_axi_rready never rose after the release: FAIL");
+      failed++;
+    end else begin
+      $display("reset: m_axi_rready rose at edge R+%0d, not at R+%0d: FAIL", core_opened, CORE_OPEN);
+      failed++;
+    end
+    $display("reset: result %s, %0d of %0d checks failed", failed == 0 ? "PASS" : "FAIL", failed, OUTPUTS + 1);
     $finish;
   end
 
