@@ -70,6 +70,8 @@ TOP_SHIFT_SDC := constraints/tsu.shift.sdc
 LANE_LAST_NETLIST ?= $(LANE_NETLIST)
 TOP_LAST_NETLIST ?= $(TOP_NETLIST)
 -include flow/checks.mk
+-include flow/ir.mk
+-include flow/signoff.mk
 # The top is synthesized against the placed lane's views, which are built first
 LANE_VIEWS := $(if $(LANE_LIBERTY),$(LANE_LIBERTY) $(LANE_LEF))
 

@@ -1,4 +1,4 @@
-include = "signoff/tsu.limits.toml"
+include = ["signoff/tsu.limits.toml", "signoff/tsu.bumps.toml"]
 design = "designs/tsu.json"
 
 # The lane's views: those of the routed lane, or those of the placed lane for an early run

@@ -1,0 +1,21 @@
+# Rebuild every level to GDS and sign both off
+
+# Each level is built, then judged, and the scripts that measure what the sign-off command
+# does not run last. A failing step does not stop the rest, so one run lists every miss.
+SIGNOFF_LANE_BUILD := finish-lane views-lane eq-lane
+SIGNOFF_LANE_SCRIPTS := check-floorplan-lane measure-lane measure-lane-self-test
+SIGNOFF_TOP_BUILD := finish-top eq-top
+SIGNOFF_TOP_SCRIPTS := check-floorplan-top taps-top-routed taps-top-self-test flat-timing checks
+SIGNOFF_LAST_SCRIPTS := ir-share ir-share-self-test
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	run() { echo "make signoff: $$*"; "$$@" || failed="$$failed $$1 $${*: -1}"; }; \
+	for step in $(SIGNOFF_LANE_BUILD) $(SIGNOFF_LANE_SCRIPTS); do run $(MAKE) --no-print-directory $$step; done; \
+	run signoff run signoff/tsu_lane.toml; \
+	for step in $(SIGNOFF_TOP_BUILD) $(SIGNOFF_TOP_SCRIPTS); do run $(MAKE) --no-print-directory $$step; done; \
+	run signoff run signoff/tsu.toml; \
+	for step in $(SIGNOFF_LAST_SCRIPTS); do run $(MAKE) --no-print-directory $$step; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: PASS"
