@@ -8,6 +8,17 @@ create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 30 [get_clocks {clk clk_reg}]
 set_clock_uncertainty -hold 8 [get_clocks {clk clk_reg}]
 
+# The configuration and status handshakes still cross between the clocks in this mode: the
+# request and the acknowledge into two-flop synchronizers, and the held word into a register
+# that loads only on the synchronized request. Drop the hold check on those three crossings
+# of each unit alone, where it times no shift path. Scan inputs stay checked, so a chain
+# that hopped between the clocks would still fail.
+foreach unit {u_spine.u_config_sync u_spine.u_status_sync} {
+  set_false_path -hold -from [get_cells $unit.request$*] -to [get_pins $unit.u_request_sync.meta*/D]
+  set_false_path -hold -from [get_cells $unit.held_data*] -to [get_pins $unit.dst_data*/D]
+  set_false_path -hold -from [get_cells $unit.acknowledge$*] -to [get_pins $unit.u_acknowledge_sync.meta*/D]
+}
+
 # Shift is on and the resets are held off for the whole mode. Holding scan_en at 1 also
 # keeps every clock gate open through its test enable.
 set_case_analysis 1 [get_ports scan_en]

@@ -26,15 +26,18 @@ check() {
 }
 
 
-# Model, bench and mutants
+# Model, bench, mutants and coverage
 check model python3 -m pytest -q model
-check signoff-lane-function signoff run signoff/tsu_lane.toml --only lock,design,bench,mutants
-check signoff-top-function signoff run signoff/tsu.toml --only lock,design,bench,mutants
+check signoff-lane-function signoff run signoff/tsu_lane.toml --only lock,design,bench,mutants,coverage \
+  --out build/ci/signoff-lane-function
+check signoff-top-function signoff run signoff/tsu.toml --only lock,design,bench,mutants,coverage \
+  --out build/ci/signoff-top-function
 
 # Lane flow through global placement, its floorplan check and its equivalence with the RTL
 check place-lane make place-lane
 check floorplan-lane make check-floorplan-lane
-check signoff-lane-early signoff run signoff/tsu_lane.toml --early build/tsu_lane/layout/5_place.def
+check signoff-lane-early signoff run signoff/tsu_lane.toml --early build/tsu_lane/layout/5_place.def \
+  --out build/ci/signoff-lane-early
 check equivalence-lane make eq-lane
 
 # Reset and node-return checks of the project's own
@@ -44,7 +47,9 @@ check return-latency make check-return-latency
 # Top constraints on its synthesized netlist, with the lane's placed views
 check abstract-lane make abstract-lane
 check synth-top make synth-top
-check signoff-top-early signoff run signoff/tsu.toml --early build/tsu/synth/tsu.v -D lane_views=build/tsu_lane/layout
+check signoff-top-early signoff run signoff/tsu.toml --early build/tsu/synth/tsu.v -D lane_views=build/tsu_lane/layout \
+  --out build/ci/signoff-top-early
+check async-reset make check-async-reset
 
 if [ "$failed" -gt 0 ]; then
   echo "failed checks: ${failures[*]}"
