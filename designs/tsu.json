@@ -65,14 +65,15 @@
     "plusargs": [
       "+test=workload",
       "+test=lone_lane",
+      "+test=deal",
       "+test=result_rate",
       "+test=short",
       "+test=errors",
       "+test=core_reset",
+      "+test=drain",
+      "+test=pulse",
       "+test=reg_reset",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=random +seed=1 +rounds=3",
       "+test=crosscheck"
     ]
   },

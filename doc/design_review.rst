@@ -4,7 +4,9 @@ Oleaster-TSU design review
 The first plan was reviewed against the requirements before design work began, and
 DR-01 to DR-15 are its findings. DR-16 and DR-17 review work done after the first review
 that changed the architecture (the lane's shape and the spine's result path), and they
-were checked in the same way. Each finding below was shown with a concrete failing case
+were checked in the same way. DR-18 to DR-22 come from a second review of the plan, each
+run as a directed test or check on the design as it then stood. DR-18 held already, and
+DR-19 to DR-22 failed and were fixed. Each finding below was shown with a concrete failing case
 and recomputed against the plan, and each fix is now part of the
 `design plan <plan.rst>`_ and the `interface specification <interface.rst>`_. The last
 column names the testbench run, assertion, script or flow run that keeps the case
@@ -160,3 +162,62 @@ covered.
        would add seven cycles to the node round trip.
      - ``+test=result_rate``, ``+test=workload``, the merge's assertions on beat arrival
        and buffer fill, timing of the placed top
+   * - DR-18
+     - With BATCH_SIZE 4 and tlast on every beat, the dealer can start one batch a cycle.
+       A lane's busy status returns about six cycles after it is dealt a batch, so a
+       dealer that trusted the free flag alone would send a lone free lane more batches
+       than its two batch SRAMs hold, and their tags would never return.
+     - High
+     - None needed. The dealer marks a lane pending when it deals to it and ignores its
+       free flag until that flag has fallen, and counts the lane's unfinished batches.
+       The directed test passed on the design as it stood.
+     - ``+test=deal`` (one-run batches with only one lane able to read, every query
+       answered once), the lane's assertion that no batch is written into a batch SRAM
+       in use
+   * - DR-19
+     - The memory side is not reset with the core. With 512 reads outstanding and one
+       beat every three cycles, 169 old reads were still held when a fixed 1,024-cycle
+       quiet interval ended. A new root read reused an old ID, took the old beat as the
+       root and returned wrong results with no error.
+     - High
+     - The quiet count restarts at every beat dropped in the interval, and the interface
+       bounds the memory's gap between returns while old reads are outstanding at 1,024
+       cycles. The quiet interval then ended 2,555 cycles after the release in the test.
+     - ``+test=drain``, which failed on the earlier RTL with wrong results and a reused
+       read ID, ``+test=core_reset``
+   * - DR-20
+     - The reset pins were asserted asynchronously into flops with synchronous resets.
+       A register reset that falls just before the ``clk_reg`` edge of a commit can
+       reach the request flop and the root flops at different times, and send the core
+       a configuration that was never written. Timing analysis does not check that edge.
+     - High
+     - Each pin is caught by one flop with an asynchronous clear, and both edges pass two
+       plain flops, so every internal reset changes only at its clock's edges. The
+       ports close at edge 3 (core) and edge 2 (register side).
+     - ``make check-async-reset`` (the reset pins reach only clear pins and synchronizer
+       inputs in the netlist; 1,944 other endpoints on the earlier netlist), the
+       four-state reset check, the bench's reset-window checks in every run
+   * - DR-21
+     - A 1 ns core reset pulse kept the spine in reset for about two cycles. The register
+       side, sampling every 10 ns, still held an acknowledge high, which the restarted
+       core took as the answer to its next status request, and the lanes left reset
+       through their column stages after the spine had restarted.
+     - High
+     - The core reset is held 64 ``clk`` cycles after its synchronized release, which
+       requires ``clk_reg`` at no less than a twentieth of ``clk``. The ports open at
+       edge R + 67.
+     - ``+test=pulse`` (100 pulses of 1 ns swept over ten ``clk_reg`` cycles, and pulses
+       just after a STATUS read; CONFIG_LOST must reach software and the core must stay
+       disabled until a commit), the four-state reset check at edge R + 67
+   * - DR-22
+     - The plan did not say when a cleared ENABLE takes effect. With BATCH_SIZE 256 and
+       100 queries sent without tlast, clearing ENABLE either stopped intake with the
+       batch open, so 100 queries got no result and BUSY never cleared, or kept
+       accepting beats from a source that had stopped.
+     - Medium
+     - ENABLE reaches the core only by a commit. A commit with ENABLE 0 ends intake after
+       the beat taken at its edge and closes the open batch as tlast would, and
+       ``tready`` is 0 while ENABLE is 0 in the core. The reference model follows the
+       same rule.
+     - ``+test=short`` (100 queries, then ENABLE 0, with and without beats offered
+       across the commit), the model's tests of the rule

@@ -62,20 +62,25 @@ behaves as described for normal operation, with the exceptions given under
 
 The timing of both internal resets is given below, with edge 1 the first rising edge of
 the domain's clock after the pin falls, and edge R the first rising edge at which the
-pin is sampled high again.
+pin is sampled high again. Each internal reset changes just after the edge that the table
+gives, so a transfer still completes at the edge of the assertion, and the first transfer
+after the reset can complete at the edge after the release.
 
 .. list-table::
    :header-rows: 1
 
    * - Domain
-     - Internal reset asserted (ports closed) from
-     - Internal reset released (ports open) from
+     - Internal reset asserted at
+     - Internal reset released at
+     - Edges with no transfer
    * - Core (``clk``)
      - Edge 3
      - Edge R + 67
+     - 4 to R + 67
    * - Register side (``clk_reg``)
      - Edge 2
      - Edge R + 2
+     - 3 to R + 2
 
 The core reset is held for 64 cycles after its synchronized release. This lets the
 register side's handshakes return to idle, and puts every lane in reset before the spine
@@ -210,8 +215,9 @@ pipeline stages). Queries of one batch are answered by one lane. Which lane take
 is free.
 
 ENABLE reaches the core only with a commit. When a commit with ENABLE 0 is applied in the
-middle of a batch, the beat taken in that cycle, if any, is the last one taken, and the
-open batch is closed as if that beat had carried ``tlast``. Every query taken is
+middle of a batch, a beat taken at the ``clk`` edge at which the core applies it is the
+last one taken, and the open batch is closed as if that beat had carried ``tlast``. That
+edge comes before COMMIT reads 0 again. Every query taken is
 answered, so STATUS.BUSY clears once the results have left. Beats that the source holds
 on the port stay there until ENABLE is 1 again, and then start a new batch.
 
@@ -291,10 +297,10 @@ AXI4 read-only master, 512-bit data, one beat per read.
      - Any value but 0 (OKAY) is an error response.
 
 There is no ``rlast``: every read is one beat. The memory may return reads in any order,
-and may hold ``arready`` low for any time. While reads are outstanding, the memory must
-not leave 1,024 cycles or more without a read-data beat, including after a core reset of
-the unit. This rule lets the unit see, after a core reset, that every read issued before
-it has returned. No two outstanding reads share an ID. Two
+and may hold ``arready`` low for any time. While reads issued before a core reset of the
+unit are outstanding, the memory must not leave 1,024 cycles or more without a read-data
+beat. This rule lets the unit see, after a core reset, that every read issued before it
+has returned. No two outstanding reads share an ID. Two
 lanes can read the same node, each with its own request. The order in which lanes are
 granted the read port is free, with one rule: among lanes that have a request waiting,
 the lane whose oldest unfinished batch was dealt first is granted first, so no lane
@@ -395,7 +401,8 @@ next cycle at the latest. A new request may start once ``reg_ack`` is 0.
      - [1] CONFIG_LOST
      - r
      - 0
-     - The core was reset after the last commit. Cleared when a commit is taken.
+     - The core was reset after the last commit. Cleared when a commit is taken,
+       including a commit that is applied as the reset ends.
    * - 0x0010
      - STATUS
      - [31:16] STRAY
@@ -437,7 +444,10 @@ Reset behavior
        CONFIG_LOST. STRAY is cleared. The register values are kept, so you write COMMIT
        again. After the release the unit issues no read and drops every read-data beat
        without counting it, until 1,024 cycles in a row have passed without a read-data
-       beat, because reads issued before the reset can still return. A commit that was
+       beat, because reads issued before the reset can still return. The first read
+       address can be taken at the 1,025th edge after the release or after the last
+       beat dropped, whichever is later, so a memory that keeps sending beats holds the
+       unit idle. A commit that was
        in progress across the reset is applied when the reset ends.
    * - ``rst_reg_n`` alone
      - Registers return to their reset values and a commit in progress is abandoned. It

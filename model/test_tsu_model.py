@@ -9,10 +9,10 @@ import pytest
 
 from tsu_model import (
     ADDR_BATCH_SIZE, ADDR_CONTROL, ADDR_HEIGHT, ADDR_ROOT, ADDR_STATUS, RESERVED_KEY,
-    Beat, Registers, Result, TreeImage, answer, beat_queries, build_tree, child_index,
-    inner_child_base, inner_keys, leaf_pairs, pack_inner, pack_leaf, parse_result,
-    query_record, result_record, search, search_path, split_batches, stored_batch_size,
-    stored_height)
+    QUIET_CYCLES, Beat, Config, Intake, Registers, Result, TreeImage, answer, beat_queries,
+    build_tree, child_index, inner_child_base, inner_keys, leaf_pairs, pack_inner, pack_leaf,
+    parse_result, query_record, quiet_interval, result_record, search, search_path,
+    split_batches, stored_batch_size, stored_height)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -137,6 +137,123 @@ def test_answer_keeps_duplicate_tags_and_keys():
     data = query_record(1, 7) | (query_record(1, 7) << 64)
     results = answer(image, [Beat(data, last=1)], 0, 1, 256)
     assert results == [Result(7, 10, 1, 0)] * 2
+
+
+def query_beats(first_key, count, last=False):
+    beats = []
+    for b in range(count):
+        data = 0
+        for r in range(4):
+            key = first_key + 4 * b + r
+            data |= query_record(key, key & 0xFFFF) << (64 * r)
+        beats.append(Beat(data, last=int(last and b == count - 1)))
+    return beats
+
+
+def test_intake_matches_split_without_commits():
+    beats = [Beat(query_record(i, i), last=int(i % 5 == 4)) for i in range(23)]
+    intake = Intake(Config(1, 0, 1, 16))
+    for beat in beats:
+        intake.take(beat)
+    assert [queries for _, queries in intake.closed()] == split_batches(beats, 16)[:-1]
+    assert intake.open
+
+
+def test_enable_zero_closes_open_batch():
+    pairs = [(k, 1000 + k) for k in range(1, 400)]
+    image = build_tree(pairs, 3, 10)
+    other = build_tree(pairs, 3, 500)
+    image.nodes.update(other.nodes)
+    regs = Registers()
+    intake = Intake()
+
+    # Take 100 queries of a 256-query batch, then commit ENABLE 0
+    regs.write(ADDR_ROOT, 10)
+    regs.write(ADDR_HEIGHT, 3)
+    regs.write(ADDR_CONTROL, 3)
+    regs.take_commit()
+    intake.apply(regs.core)
+    for beat in query_beats(1, 25):
+        intake.take(beat)
+    assert intake.closed() == []
+    regs.write(ADDR_CONTROL, 2)
+    regs.take_commit()
+    intake.apply(regs.core)
+    assert not intake.ready()
+    assert [len(queries) for _, queries in intake.closed()] == [100]
+    assert intake.answer(image) == [Result(k, 1000 + k, 1, 0) for k in range(1, 101)]
+
+    # A held beat is refused until ENABLE is 1, then starts a batch on the new configuration
+    held = query_beats(101, 1)[0]
+    with pytest.raises(ValueError):
+        intake.take(held)
+    regs.write(ADDR_ROOT, 500)
+    regs.write(ADDR_BATCH_SIZE, 16)
+    regs.write(ADDR_CONTROL, 3)
+    regs.take_commit()
+    intake.apply(regs.core)
+    intake.take(held)
+    for beat in query_beats(105, 2):
+        intake.take(beat)
+    assert len(intake.closed()) == 1
+    intake.take(query_beats(113, 1)[0])
+    assert [(config.root, len(queries)) for config, queries in intake.closed()] == [(10, 100), (500, 16)]
+    assert intake.answer(image)[100:] == [Result(k, 1000 + k, 1, 0) for k in range(101, 117)]
+
+
+def test_enable_zero_at_boundary_closes_nothing():
+    intake = Intake(Config(1, 0, 1, 8))
+    for beat in query_beats(1, 2):
+        intake.take(beat)
+    intake.apply(Config(0, 0, 1, 8))
+    intake.apply(Config(1, 0, 1, 8))
+    for beat in query_beats(9, 2):
+        intake.take(beat)
+    assert [len(queries) for _, queries in intake.closed()] == [8, 8]
+
+
+def test_enable_zero_mid_batch_with_source_offering():
+    # Beats taken up to the cycle of the commit belong to the open batch, and the rest wait
+    pairs = [(k, 2000 + k) for k in range(1, 300)]
+    image = build_tree(pairs, 3, 10)
+    intake = Intake(Config(1, 10, 3, 256))
+    beats = query_beats(1, 61)
+    for beat in beats[:13]:
+        intake.take(beat)
+    intake.apply(Config(0, 10, 3, 256))
+    assert not intake.ready()
+    assert [len(queries) for _, queries in intake.closed()] == [52]
+    intake.apply(Config(1, 10, 3, 64))
+    for beat in beats[13:]:
+        intake.take(beat)
+    assert [len(queries) for _, queries in intake.closed()] == [52, 64, 64, 64]
+    assert intake.answer(image) == [Result(k, 2000 + k, 1, 0) for k in range(1, 245)]
+
+
+# Quiet interval
+
+def test_quiet_interval_without_beats():
+    assert quiet_interval([]) == (QUIET_CYCLES, [])
+
+
+def test_quiet_interval_restarts_at_every_dropped_beat():
+    beats = [3 * n for n in range(512)]
+    end, dropped = quiet_interval(beats)
+    assert dropped == beats
+    assert end == beats[-1] + 1 + QUIET_CYCLES
+    assert end > 1024 + 1000
+
+
+def test_quiet_interval_boundary():
+    # A beat in the last quiet cycle restarts the count, one a cycle later is taken
+    assert quiet_interval([QUIET_CYCLES - 1]) == (2 * QUIET_CYCLES, [QUIET_CYCLES - 1])
+    assert quiet_interval([QUIET_CYCLES, QUIET_CYCLES + 5]) == (QUIET_CYCLES, [])
+    assert quiet_interval([0, 2000]) == (QUIET_CYCLES + 1, [0])
+
+
+def test_quiet_interval_rejects_beat_before_release():
+    with pytest.raises(ValueError):
+        quiet_interval([-1])
 
 
 # Registers

@@ -8,6 +8,7 @@ LEAF_PAIRS = 8
 MAX_HEIGHT = 8
 MAX_BATCH = 256
 MASK32 = 0xFFFFFFFF
+QUIET_CYCLES = 1024
 
 ADDR_CONTROL = 0x0000
 ADDR_ROOT = 0x0004
@@ -285,6 +286,75 @@ class Registers:
 
     def count_stray(self, beats=1):
         self.stray = min(self.stray + beats, 0xFFFF)
+
+
+class Intake:
+    """Batches of the query stream as the core takes them, with commits applied between beats.
+
+    A batch takes the configuration in force when its first beat is taken. No beat is taken
+    while ENABLE is 0 in the core. A commit with ENABLE 0 closes an open batch as if the beat
+    taken last had carried tlast, so every query taken is answered. A beat offered later
+    starts a new batch once a commit with ENABLE 1 has been applied. Apply a commit after the
+    beat taken in its cycle.
+    """
+
+    def __init__(self, config=None):
+        self.config = config or Config()
+        self.batches = []
+        self.open = False
+        self.beats = 0
+
+    def ready(self):
+        return bool(self.config.enable)
+
+    def apply(self, config):
+        self.config = config
+        if not config.enable:
+            self.open = False
+
+    def take(self, beat):
+        if not self.ready():
+            raise ValueError("no beat is taken while ENABLE is 0 in the core")
+        if not self.open:
+            self.batches.append((self.config, []))
+            self.open = True
+            self.beats = 0
+        config, queries = self.batches[-1]
+        queries.extend(beat_queries(beat))
+        self.beats += 1
+        if beat.last or self.beats == config.batch_size // 4:
+            self.open = False
+
+    def closed(self):
+        """(configuration, queries) of every batch that has been closed."""
+        return self.batches[:-1] if self.open else list(self.batches)
+
+    def answer(self, image):
+        """Results of the closed batches, in query order."""
+        return [search(image, config.root, config.height, key, tag)
+                for config, queries in self.closed() for key, tag in queries]
+
+
+# Quiet interval after a core reset
+
+def quiet_interval(beats, quiet=QUIET_CYCLES):
+    """Split the read-data beats after a core reset into dropped and taken ones.
+
+    Cycle 0 is the first cycle after the internal core reset is released, and beats holds
+    the cycles of the read-data beats. Every beat is dropped until quiet cycles in a row have
+    passed without one, so the count restarts at each dropped beat. Returns the first cycle
+    in which a read may be issued and the cycles of the dropped beats.
+    """
+    end = quiet
+    dropped = []
+    for beat in sorted(beats):
+        if beat < 0:
+            raise ValueError(f"beat in cycle {beat} is before the release")
+        if beat >= end:
+            break
+        dropped.append(beat)
+        end = beat + 1 + quiet
+    return end, dropped
 
 
 # Tree builder

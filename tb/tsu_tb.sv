@@ -11,6 +11,15 @@ module tsu_tb;
   localparam int LEVEL_ALLOWANCE = 32;
   localparam int WORKLOAD_LATENCY = 48;
 
+  // Latency of the nodes held back to fill every read slot, within the memory's limit of
+  // 1,024 cycles without a read-data beat
+  localparam int SLOW_LATENCY = 1000;
+
+  // Core reset pulses of 1 ns, one every nanosecond from this time after the first clk_reg
+  // edge that follows the release of a long core reset
+  localparam int PULSE_STEPS = 100;
+  localparam real PULSE_START_NS = 180.0;
+
   // Read-order rounds of three batches, 72 batches in all so that the grants are also seen
   // across a wrap of a 6-bit batch age. Each round waits from the first root request for
   // the last batch to be sorted, and from the root reads for the leaf requests.
@@ -104,6 +113,7 @@ module tsu_tb;
   // Run state
   string test_name = "workload";
   int unsigned seed = 1;
+  int rounds = 1;
   longint cycle = 0;
   int errors = 0;
   bit checks_on = 1'b0;
@@ -141,42 +151,93 @@ module tsu_tb;
   // ---------------------------------------------------------------------------
   // Core reset tracking and port rules
 
-  bit core_in_reset = 1'b1;
+  // The internal reset is modelled from the pin. An edge counts as low when the pin was low
+  // at some time since the edge before, so that a pulse between two edges is caught.
+  bit core_low_seen = 1'b0;
+  logic [CORE_CLOSED_LAST:0] core_low_edges = '0;
+  bit core_closed = 1'b0;
   longint release_cycle = 0;
   bit waiting_first_ready = 1'b0;
   longint first_ready_cycle = 0;
   bit first_cycle_beat = 1'b0;
   int core_resets = 0;
+  longint quiet_end = 0;
+  int quiet_beats = 0;
 
+  always @(negedge rst_n) core_low_seen = 1'b1;
+
+  // Show each kind of port fault once per run and count the resets that repeat it, so that a
+  // run that breaks a reset window still reaches the checks after it
+  typedef enum int {FAULT_CLOSED, FAULT_OPEN, FAULT_QUIET, FAULT_UNKNOWN, FAULT_EARLY, FAULT_WITHDRAWN} port_fault_t;
+  localparam int FAULT_KINDS = 6;
+  bit [FAULT_KINDS-1:0] port_faults = '0;
+  bit [FAULT_KINDS-1:0] faults_this_reset = '0;
+  int fault_resets [FAULT_KINDS] = '{default: 0};
+
+  function automatic void port_fault(port_fault_t kind, string message);
+    if (faults_this_reset[kind]) return;
+    faults_this_reset[kind] = 1'b1;
+    fault_resets[kind]++;
+    if (port_faults[kind]) return;
+    port_faults[kind] = 1'b1;
+    fail({message, " (shown once, counted by core reset at the end)"});
+  endfunction
+
+  function automatic void show_port_faults();
+    string names [FAULT_KINDS] = '{"outputs not 0 in the internal reset", "rready 0 outside it",
+                                   "arvalid in the quiet interval", "unknown ready or valid",
+                                   "rready 0 between edges", "valid withdrawn before the internal reset"};
+    for (int k = 0; k < FAULT_KINDS; k++) begin
+      if (fault_resets[k] > 0) note($sformatf("port fault \"%s\" in %0d of %0d core resets", names[k], fault_resets[k],
+                                              core_resets));
+    end
+  endfunction
+
+  // Follow the internal core reset
   task automatic track_core_reset();
-    if (!rst_n) begin
-      core_in_reset = 1'b1;
-    end else if (core_in_reset) begin
-      core_in_reset = 1'b0;
+    bit was_closed = core_closed;
+    core_low_edges = {core_low_edges[CORE_CLOSED_LAST-1:0], core_low_seen};
+    core_low_seen = !rst_n;
+    core_closed = |core_low_edges[CORE_CLOSED_LAST:CORE_CLOSED_FIRST];
+    if (core_closed && !was_closed) begin
+      core_resets++;
+      faults_this_reset = '0;
+      drop_core_view();
+    end
+    if (!core_closed && was_closed) begin
       release_cycle = cycle;
+      quiet_end = cycle + QUIET_CYCLES;
       waiting_first_ready = 1'b1;
     end
   endtask
 
+  function automatic bit quiet_now();
+    return cycle < quiet_end;
+  endfunction
+
   task automatic check_core_ports();
     if (!checks_on) return;
-    if (!rst_n) begin
+    if (core_closed) begin
       if (s_axis_query_tready !== 1'b0 || m_axis_result_tvalid !== 1'b0 ||
           m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0)
-        fail("a ready or valid output is not 0 at a clk edge during the core reset");
+        port_fault(FAULT_CLOSED, $sformatf("a ready or valid output is not 0 at a clk edge in the internal core reset (tready %b tvalid %b arvalid %b rready %b, %0d edges after rst_n was low)",
+                                           s_axis_query_tready, m_axis_result_tvalid, m_axi_arvalid, m_axi_rready,
+                                           last_low_distance()));
       return;
     end
     if ($isunknown({s_axis_query_tready, m_axis_result_tvalid, m_axi_arvalid, m_axi_rready}))
-      fail("a ready or valid output is unknown");
+      port_fault(FAULT_UNKNOWN, "a ready or valid output is unknown");
     if (m_axis_result_tvalid === 1'b1 && $isunknown({m_axis_result_tdata, m_axis_result_tkeep}))
       fail("result beat with unknown bits");
     if (m_axi_arvalid === 1'b1 && $isunknown({m_axi_araddr, m_axi_arid, m_axi_arlen, m_axi_arsize}))
       fail("read request with unknown bits");
-    if (cycle - release_cycle < QUIET_CYCLES && m_axi_arvalid === 1'b1)
-      fail($sformatf("m_axi_arvalid %0d cycles after the core reset ended", cycle - release_cycle));
-    if (cycle - release_cycle >= 4 && m_axi_rready !== 1'b1)
-      fail("m_axi_rready is 0 outside the core reset");
-    if (waiting_first_ready && m_axi_rready === 1'b1) begin
+    if (quiet_now() && m_axi_arvalid === 1'b1)
+      port_fault(FAULT_QUIET, $sformatf("m_axi_arvalid in the quiet interval, %0d cycles after the core reset ended and %0d cycles before 1,024 cycles without a read-data beat",
+                                        cycle - release_cycle, quiet_end - cycle));
+    if (m_axi_rready !== 1'b1)
+      port_fault(FAULT_OPEN, $sformatf("m_axi_rready is 0 outside the internal core reset (%0d edges after rst_n was low)",
+                                       last_low_distance()));
+    if (waiting_first_ready) begin
       waiting_first_ready = 1'b0;
       first_ready_cycle = cycle;
       first_cycle_beat = m_axi_rvalid;
@@ -184,6 +245,23 @@ module tsu_tb;
         fail("tvalid or arvalid is 1 in the first cycle after the core reset");
     end
   endtask
+
+  // A valid that falls in the edges between the fall of rst_n and the internal reset is a
+  // fault of the reset window
+  function automatic void withdrawn(string message);
+    if (core_low_edges != 0)
+      port_fault(FAULT_WITHDRAWN, $sformatf("%s, %0d edges after rst_n was low", message, last_low_distance()));
+    else
+      fail(message);
+  endfunction
+
+  // Edges since the last edge at which rst_n counted as low, -1 if none is in the window
+  function automatic int last_low_distance();
+    for (int i = 0; i <= CORE_CLOSED_LAST; i++) begin
+      if (core_low_edges[i]) return i;
+    end
+    return -1;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Memory model
@@ -193,10 +271,13 @@ module tsu_tb;
     bit [31:0] node;
     longint due;
     bit stale;
+    bit held;
   } read_t;
 
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF;
+
   read_t reads [$];
-  bit id_busy [512];
+  int id_out [512];
   bit beat_on = 1'b0;
   bit beat_stray = 1'b0;
   read_t beat_read;
@@ -211,6 +292,10 @@ module tsu_tb;
   int stray_pct = 0;
   int stray_burst = 0;
   int stale_spread = 900;
+  int stale_pace = 0;
+  int slow_level = 0;
+  bit [7:0] hold_lanes = '0;
+  longint gap_start = 0;
 
   // Hold arready low for requests to the gated nodes. A test sets the wanted range, which
   // applies from the next clk edge so that it never races the handshake.
@@ -254,8 +339,10 @@ module tsu_tb;
     return beat_on && !beat_stray && beat_read.stale;
   endfunction
 
+  // Answer a read with its own node, also when it was issued before a core reset, so that a
+  // beat taken for the wrong request carries a real node of another walk
   task automatic present_read(read_t r);
-    bit bad = r.stale || store.err_node.exists(r.node);
+    bit bad = store.err_node.exists(r.node);
     beat_read = r;
     beat_on = 1'b1;
     beat_stray = 1'b0;
@@ -263,37 +350,86 @@ module tsu_tb;
     if (bad) m_axi_rdata <= {16{store.random32()}};
     else if (store.mem.exists(r.node)) m_axi_rdata <= store.mem[r.node];
     else m_axi_rdata <= '1;
-    if (r.stale) m_axi_rresp <= 2'(store.random32());
-    else if (store.err_node.exists(r.node)) m_axi_rresp <= 2'(store.urange(1, 3));
-    else m_axi_rresp <= 2'b00;
+    m_axi_rresp <= bad ? 2'(store.urange(1, 3)) : 2'b00;
   endtask
+
+  // Reads of one ID are answered in the order issued, as AXI requires, so that a read that
+  // reuses the ID of an old one gets the old one's beat first
+  function automatic bit first_of_id(int index);
+    if (id_out[reads[index].id] <= 1) return 1'b1;
+    for (int i = 0; i < index; i++) begin
+      if (reads[i].id == reads[index].id) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Return the held reads of the given lanes at the normal latency
+  function automatic void release_lanes(bit [7:0] lanes);
+    hold_lanes &= ~lanes;
+    foreach (reads[i]) begin
+      if (reads[i].held && lanes[reads[i].id[8:6]]) begin
+        reads[i].held = 1'b0;
+        reads[i].due = cycle + store.urange(latency_low, latency_high);
+      end
+    end
+  endfunction
+
+  // Return the reads of a reset core after the release, either spread at random or one
+  // beat every stale_pace cycles with the low slots last
+  function automatic void schedule_stale();
+    int order = 0;
+    if (stale_pace > 0) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        foreach (reads[i]) begin
+          if (reads[i].stale && (reads[i].id[5:0] < 6'd8) == (pass == 1)) begin
+            reads[i].due = cycle + longint'(stale_pace * order);
+            order++;
+          end
+        end
+      end
+      return;
+    end
+    foreach (reads[i]) begin
+      if (reads[i].stale) reads[i].due = cycle + store.urange(1, stale_spread);
+    end
+    if (reads.size() > 0) reads[0].due = cycle;
+  endfunction
 
   task automatic memory_edge();
     int pick = -1;
     bit stray_now = 1'b0;
 
-    // Keep reads of a reset core, and return them after the release
-    if (!rst_n) begin
+    // Keep reads of a reset core, with one beat on the pins for the first cycle after the
+    // release, and return the others after it
+    if (core_closed) begin
+      int first = 0;
+      foreach (reads[i]) begin
+        if (reads[first].id[5:0] < 6'd8 && reads[i].id[5:0] >= 6'd8) first = i;
+      end
       foreach (reads[i]) begin
         reads[i].stale = 1'b1;
-        reads[i].due = 64'h7FFF_FFFF_FFFF;
+        reads[i].held = 1'b0;
+        reads[i].due = i == first && !beat_on ? cycle : NEVER;
       end
       if (beat_on && !beat_stray) beat_read.stale = 1'b1;
     end else if (cycle == release_cycle) begin
-      foreach (reads[i]) begin
-        if (reads[i].stale) reads[i].due = cycle + store.urange(1, stale_spread);
-      end
-      if (reads.size() > 0) reads[0].due = cycle;
+      schedule_stale();
     end
 
-    // Read-data handshake
-    if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1 && rst_n) begin
+    // Read-data handshake, dropped and uncounted in the quiet interval
+    if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1 && !core_closed) begin
+      bit dropped = quiet_now();
+      if (dropped) begin
+        quiet_end = cycle + 1 + QUIET_CYCLES;
+        quiet_beats++;
+      end
       if (beat_stray) begin
-        strays_taken++;
+        if (!dropped) strays_taken++;
       end else begin
-        id_busy[beat_read.id] = 1'b0;
+        id_out[beat_read.id]--;
         if (beat_read.stale) begin
           stale_taken++;
+          if (!dropped) fail("bench: a read issued before the core reset returned after the quiet interval");
         end else begin
           beats_returned++;
           if (log_on) begin
@@ -310,30 +446,33 @@ module tsu_tb;
     end
 
     // Hold a request until it is taken
-    if (request_held && rst_n && core_resets == request_held_resets &&
+    if (request_held && !core_closed && core_resets == request_held_resets &&
         (m_axi_arvalid !== 1'b1 || m_axi_araddr !== request_held_addr || m_axi_arid !== request_held_id))
-      fail("a read request changed or was withdrawn before it was taken");
-    request_held = rst_n && m_axi_arvalid === 1'b1 && m_axi_arready !== 1'b1;
+      withdrawn("a read request changed or was withdrawn before it was taken");
+    request_held = !core_closed && m_axi_arvalid === 1'b1 && m_axi_arready !== 1'b1;
     request_held_resets = core_resets;
     request_held_addr = m_axi_araddr;
     request_held_id = m_axi_arid;
 
     // Read-request handshake
-    if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1 && rst_n) begin
+    if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1 && !core_closed) begin
       read_t r;
       r.id = m_axi_arid;
       r.node = m_axi_araddr[37:6];
       r.stale = 1'b0;
+      r.held = hold_lanes[r.id[8:6]];
       if (m_axi_arlen !== 8'd0 || m_axi_arsize !== 3'd6 || m_axi_araddr[5:0] !== 6'd0)
         fail($sformatf("read request with arlen %0d arsize %0d araddr %h", m_axi_arlen, m_axi_arsize,
                        m_axi_araddr));
-      if (id_busy[r.id]) fail($sformatf("read ID %03h is already outstanding", r.id));
+      if (id_out[r.id] > 0) fail($sformatf("read ID %03h is already outstanding", r.id));
       if (!store.mem.exists(r.node)) fail($sformatf("read of node %08h outside every tree", r.node));
       if (store.below_error.exists(r.node)) fail($sformatf("read of node %08h below an error node", r.node));
       if (mem_latency > 0) r.due = cycle + mem_latency;
       else if (store.chance(long_latency_pct)) r.due = cycle + store.urange(150, 500);
       else r.due = cycle + store.urange(latency_low, latency_high);
-      id_busy[r.id] = 1'b1;
+      if (slow_level > 0 && store.node_level[r.node] >= slow_level) r.due = cycle + SLOW_LATENCY;
+      if (r.held) r.due = NEVER;
+      id_out[r.id]++;
       reads.push_back(r);
       reads_accepted++;
       lane_reads[r.id[8:6]]++;
@@ -349,7 +488,7 @@ module tsu_tb;
     if (!beat_on) begin
       if (mem_latency > 0) begin
         for (int i = 0; i < reads.size(); i++) begin
-          if (reads[i].due <= cycle + 1) begin
+          if (reads[i].due <= cycle + 1 && first_of_id(i)) begin
             pick = i;
             break;
           end
@@ -357,18 +496,18 @@ module tsu_tb;
       end else if (!store.chance(rvalid_gap_pct)) begin
         int due [$];
         for (int i = 0; i < reads.size(); i++) begin
-          if (reads[i].due <= cycle + 1) due.push_back(i);
+          if (reads[i].due <= cycle + 1 && first_of_id(i)) due.push_back(i);
         end
         if (due.size() > 0) pick = due[store.urange(0, due.size() - 1)];
       end
       if (pick >= 0) begin
         present_read(reads[pick]);
         reads.delete(pick);
-      end else if (rst_n && cycle - release_cycle > QUIET_CYCLES + 64 &&
+      end else if (!core_closed && cycle > quiet_end + 64 &&
                    (stray_burst > 0 || (stray_pct > 0 && store.chance(stray_pct)))) begin
         bit [8:0] id = 9'(store.random32());
-        for (int tries = 0; tries < 64 && id_busy[id]; tries++) id = 9'(store.random32());
-        if (!id_busy[id]) begin
+        for (int tries = 0; tries < 64 && id_out[id] > 0; tries++) id = 9'(store.random32());
+        if (id_out[id] == 0) begin
           beat_on = 1'b1;
           beat_stray = 1'b1;
           stray_now = 1'b1;
@@ -380,6 +519,15 @@ module tsu_tb;
       end
     end
     m_axi_rvalid <= beat_on;
+
+    // Keep to the memory's own rule: while reads are outstanding, a read-data beat comes
+    // within 1,024 cycles, also after a core reset
+    if (core_closed || m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1 || (reads.size() == 0 && !beat_on)) begin
+      gap_start = cycle;
+    end else if (cycle - gap_start == QUIET_CYCLES) begin
+      fail($sformatf("bench: the memory left %0d cycles without a read-data beat with %0d reads outstanding",
+                     QUIET_CYCLES, reads.size()));
+    end
 
     // Drive arready, low while a stray beat is out so that its ID is not reused at once
     if (arready_stall > 0) arready_stall--;
@@ -399,6 +547,7 @@ module tsu_tb;
   int results_taken = 0;
   int batch_choice [int];
   bit keep_answers = 1'b0;
+  bit dropped_tags [int];
   bit [15:0] answer_tags [$];
   answer_t answer_log [$];
 
@@ -451,17 +600,31 @@ module tsu_tb;
                      answer_text(expected[tag][0].primary)));
       return;
     end
-    fail($sformatf("result for tag %04h (%s) matches no query", tag, answer_text(got)));
+    if (dropped_tags.exists(tag))
+      fail($sformatf("result for tag %04h (%s) of a query taken before the last core reset came after it", tag,
+                     answer_text(got)));
+    else
+      fail($sformatf("result for tag %04h (%s) matches no query", tag, answer_text(got)));
   endfunction
 
-  function automatic void show_missing();
+  function automatic void show_missing(int first_batch = 0);
     int shown = 0;
     foreach (expected[tag]) begin
       for (int i = 0; i < expected[tag].size(); i++) begin
-        if (shown++ < 8) $display("  missing: tag %04h of batch %0d, %s", tag, expected[tag][i].batch,
-                                  answer_text(expected[tag][i].primary));
+        if (expected[tag][i].batch < first_batch) continue;
+        if (shown < 8) $display("  missing: tag %04h of batch %0d, %s", tag, expected[tag][i].batch,
+                                answer_text(expected[tag][i].primary));
+        shown++;
       end
     end
+  endfunction
+
+  function automatic int pending_from(int first_batch);
+    int count = 0;
+    foreach (expected[tag]) begin
+      for (int i = 0; i < expected[tag].size(); i++) count += int'(expected[tag][i].batch >= first_batch);
+    end
+    return count;
   endfunction
 
   // Check that batches of an uncertain commit took one configuration whole and in order
@@ -497,14 +660,14 @@ module tsu_tb;
   int pending_low = 0;
 
   task automatic result_edge();
-    if (result_held && rst_n && core_resets == result_held_resets) begin
+    if (result_held && !core_closed && core_resets == result_held_resets) begin
       if (m_axis_result_tvalid !== 1'b1 || m_axis_result_tdata !== result_held_data ||
           m_axis_result_tkeep !== result_held_keep)
-        fail("a result beat changed or was withdrawn before it was taken");
+        withdrawn("a result beat changed or was withdrawn before it was taken");
     end
     result_held = 1'b0;
     if (pending < pending_low) pending_low = pending;
-    if (rst_n && m_axis_result_tvalid === 1'b1) begin
+    if (!core_closed && m_axis_result_tvalid === 1'b1) begin
       if (m_axis_result_tready !== 1'b1) begin
         result_held = 1'b1;
         result_held_resets = core_resets;
@@ -541,6 +704,7 @@ module tsu_tb;
 
   // Configuration in force in the core, as far as the bench knows it
   bit cfg_enable = 1'b0;
+  bit enable_falling = 1'b0;
   bit [31:0] cfg_root = 0;
   int cfg_height = 1;
   int cfg_batch = 256;
@@ -561,8 +725,8 @@ module tsu_tb;
   longint last_beat_cycle = 0;
 
   function automatic void take_beat(beat_t b);
+    if (!cfg_enable && !enable_falling) fail("a beat was taken while ENABLE is 0 in the core");
     if (!in_batch) begin
-      if (!cfg_enable) fail("a beat was taken at a batch boundary while ENABLE is 0 in the core");
       in_batch = 1'b1;
       batch_beats = 0;
       batch_number++;
@@ -593,7 +757,7 @@ module tsu_tb;
   endfunction
 
   task automatic query_edge();
-    if (!rst_n) begin
+    if (core_closed) begin
       query_on = 1'b0;
       in_batch = 1'b0;
     end else begin
@@ -631,21 +795,40 @@ module tsu_tb;
 
   bit reg_ack_last = 1'b0;
   bit reg_idle_last = 1'b0;
+  bit reg_low_seen = 1'b0;
+  logic [REG_CLOSED_LAST:0] reg_low_edges = '0;
+  bit reg_closed = 1'b0;
+  longint reg_edge_release = -1;
+  realtime reg_edge_after_release = 0.0;
+
+  always @(negedge rst_reg_n) reg_low_seen = 1'b1;
 
   always @(posedge clk_reg) begin
+    if (cycle > release_cycle && reg_edge_release != release_cycle) begin
+      reg_edge_release = release_cycle;
+      reg_edge_after_release = $realtime;
+    end
+    reg_low_edges = {reg_low_edges[REG_CLOSED_LAST-1:0], reg_low_seen};
+    reg_low_seen = !rst_reg_n;
+    reg_closed = |reg_low_edges[REG_CLOSED_LAST:REG_CLOSED_FIRST];
     if (checks_on) begin
-      if (!rst_reg_n && reg_ack !== 1'b0) fail("reg_ack is not 0 at a clk_reg edge during the register reset");
-      if (rst_reg_n && $isunknown(reg_ack)) fail("reg_ack is unknown");
-      if (rst_reg_n && reg_ack === 1'b1 && !reg_req) begin
+      if (reg_closed && reg_ack !== 1'b0) fail("reg_ack is not 0 at a clk_reg edge in the internal register reset");
+      if (!reg_closed && $isunknown(reg_ack)) fail("reg_ack is unknown");
+      if (!reg_closed && reg_ack === 1'b1 && !reg_req) begin
         if (reg_idle_last) fail("reg_ack stayed 1 for two cycles after reg_req fell");
         if (!reg_ack_last) fail("reg_ack rose without a request");
       end
-      if (rst_reg_n && reg_ack === 1'b1 && !reg_write && $isunknown(reg_rdata))
+      if (!reg_closed && reg_ack === 1'b1 && !reg_write && $isunknown(reg_rdata))
         fail("reg_rdata is unknown during a read");
     end
     reg_idle_last = reg_ack === 1'b1 && !reg_req;
     reg_ack_last = reg_ack === 1'b1;
   end
+
+  // Wait until the internal register reset has asserted
+  task automatic wait_reg_closed();
+    while (!reg_closed) @(posedge clk_reg);
+  endtask
 
   typedef struct {
     bit write;
@@ -755,11 +938,17 @@ module tsu_tb;
     reg_write_word(ADDR_HEIGHT, height);
     reg_write_word(ADDR_BATCH_SIZE, batch);
 
-    // A beat held at a boundary can only be taken under the new configuration
+    // A beat held while ENABLE is 0 can only be taken under the new configuration, and beats
+    // go on being taken until a commit with ENABLE 0 is applied
     if (!cfg_enable) set_config(root, height, batch, enable);
+    enable_falling = cfg_enable && !enable;
     reg_write_word(ADDR_CONTROL, {30'd0, 1'b1, enable});
     wait_commit();
     set_config(root, height, batch, enable);
+
+    // Close an open batch with ENABLE 0
+    if (!enable) in_batch = 1'b0;
+    enable_falling = 1'b0;
     note($sformatf("committed root %08h height %0d batch size %0d enable %0d", root, cfg_height, cfg_batch,
                    enable));
   endtask
@@ -772,6 +961,28 @@ module tsu_tb;
   task automatic status_expect(input logic [31:0] mask, input logic [31:0] value, input string what);
     repeat (15) @(posedge clk_reg);
     reg_expect(ADDR_STATUS, mask, value, what);
+  endtask
+
+  // Poll STATUS.BUSY until it clears, then every result must be in
+  task automatic wait_busy_clear(input string what);
+    logic [31:0] status;
+    int reads = 0;
+    do begin
+      repeat (4) @(posedge clk_reg);
+      reg_read_word(ADDR_STATUS, status);
+      reads++;
+    end while (status[0] && reads < 200);
+    if (status[0]) begin
+      fail($sformatf("%s: STATUS.BUSY still reads 1 after %0d reads, with %0d results missing", what, reads, pending));
+      show_missing();
+      return;
+    end
+    wait_cycles(20);
+    if (pending != 0) begin
+      fail($sformatf("%s: STATUS.BUSY reads 0 with %0d results missing", what, pending));
+      show_missing();
+    end
+    note($sformatf("%s: BUSY cleared after %0d reads of STATUS", what, reads));
   endtask
 
   function automatic void queue_batch(int t, int beats, bit last, mix_t m);
@@ -802,7 +1013,7 @@ module tsu_tb;
   endtask
 
   // Wait for every expected result, then watch for extra ones
-  task automatic wait_results(input int limit);
+  task automatic wait_results(input int limit, input int tail = 200);
     int waited = 0;
     int last_pending = pending;
     wait_stream(limit);
@@ -816,7 +1027,7 @@ module tsu_tb;
         finish_bench();
       end
     end
-    wait_cycles(200);
+    wait_cycles(tail);
   endtask
 
   task automatic wait_reads(input int outstanding);
@@ -831,42 +1042,49 @@ module tsu_tb;
   endtask
 
   task automatic wait_quiet_interval();
-    while (cycle - release_cycle < QUIET_CYCLES + 16) @(posedge clk);
+    while (core_closed || cycle < quiet_end + 16) @(posedge clk);
+  endtask
+
+  task automatic wait_core_open();
+    while (core_closed || core_low_edges != 0) @(posedge clk);
   endtask
 
   // ---------------------------------------------------------------------------
   // Resets
 
   function automatic void drop_core_view();
+    dropped_tags.delete();
+    foreach (expected[tag]) dropped_tags[tag] = 1'b1;
     beat_queue.delete();
     expected.delete();
     pending = 0;
     in_batch = 1'b0;
     cfg_enable = 1'b0;
+    enable_falling = 1'b0;
     cfg_root = 0;
     cfg_height = 1;
     cfg_batch = 256;
     cfg_has_other = 1'b0;
   endfunction
 
+  // Lower rst_n between edges and wait for the internal reset. The ports must not change
+  // before the next edge, since the internal reset changes only at clk edges.
   task automatic assert_core_reset(input real fraction, input bit with_reg);
     @(posedge clk);
     #(period_ns * fraction);
     rst_n = 1'b0;
     if (with_reg) rst_reg_n = 1'b0;
-    core_resets++;
     #(period_ns * 0.05);
-    if (s_axis_query_tready !== 1'b0 || m_axis_result_tvalid !== 1'b0 || m_axi_arvalid !== 1'b0 ||
-        m_axi_rready !== 1'b0)
-      fail("a ready or valid output did not fall when rst_n was asserted between edges");
-    if (with_reg && reg_ack !== 1'b0) fail("reg_ack did not fall when rst_reg_n was asserted");
-    drop_core_view();
+    if (m_axi_rready !== 1'b1) port_fault(FAULT_EARLY, "m_axi_rready fell between clk edges when rst_n was asserted");
+    while (!core_closed) @(posedge clk);
+    if (with_reg) wait_reg_closed();
   endtask
 
   task automatic release_core_reset(input real fraction);
     @(posedge clk);
     #(period_ns * fraction);
     rst_n = 1'b1;
+    wait_core_open();
   endtask
 
   task automatic power_on_reset();
@@ -879,7 +1097,7 @@ module tsu_tb;
     rst_reg_n = 1'b1;
     repeat (2) @(posedge clk_reg);
     release_core_reset(0.3);
-    wait_cycles(20);
+    wait_core_open();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1327,19 +1545,41 @@ module tsu_tb;
     queue_batch(tall, 34, 1'b1, '{70, 10, 0, 0, 0, 90});
     wait_results(20000);
 
-    // ENABLE 0 stops only at a batch boundary
-    commit_tree(other, 64, 1'b1);
-    queue_batch(other, 8, 1'b0, plain_mix(80));
-    wait_stream(20000);
-    commit_tree(other, 64, 1'b0);
-    queue_batch(other, 8, 1'b0, plain_mix(80));
-    wait_stream(2000);
-    queue_batch(other, 4, 1'b1, plain_mix(80));
-    wait_cycles(400);
-    if (beat_queue.size() != 3) fail("beats were taken at a batch boundary with ENABLE 0");
-    commit_tree(other, 64, 1'b1);
-    wait_results(20000);
+    enable_cases(other, tall);
     status_expect(32'hFFFF_0003, 32'h0, "STATUS after the batch cases");
+  endtask
+
+  // Commits with ENABLE 0 in the middle of a batch, with the source idle and with a beat held
+  // on the port across the commit
+  task automatic enable_cases(input int first, input int second);
+    int taken_then;
+    int gap = tvalid_gap_pct;
+
+    // A commit with ENABLE 0 closes an open batch of 100 queries while the source is idle
+    commit_tree(first, 256, 1'b1);
+    queue_batch(first, 25, 1'b0, plain_mix(80));
+    wait_stream(2000);
+    commit_tree(first, 256, 1'b0);
+    wait_busy_clear("a batch of 100 queries closed by ENABLE 0");
+
+    // The same with the source offering beats across the commit. The beat held on the port
+    // starts a new batch once ENABLE is 1 again, under the configuration of that commit.
+    commit_tree(first, 256, 1'b1);
+    taken_then = beats_taken;
+    tvalid_gap_pct = 90;
+    queue_batch(first, 60, 1'b0, plain_mix(80));
+    while (beats_taken < taken_then + 12) @(posedge clk);
+    commit_tree(first, 256, 1'b0);
+    taken_then = beats_taken;
+    note($sformatf("ENABLE 0 applied after %0d beats of the batch", batch_beats));
+    wait_cycles(400);
+    if (beats_taken != taken_then) fail($sformatf("%0d beats were taken with ENABLE 0", beats_taken - taken_then));
+    if (s_axis_query_tvalid !== 1'b1) fail("bench: no beat was held on the port across the commit");
+    wait_busy_clear("a batch closed by ENABLE 0 with a beat held on the port");
+    tvalid_gap_pct = gap;
+    commit_tree(second, 64, 1'b1);
+    queue_batch(second, 1, 1'b1, plain_mix(80));
+    wait_results(20000);
   endtask
 
   // Error responses and stray beats
@@ -1458,8 +1698,6 @@ module tsu_tb;
     cfg_batch = 64;
     for (int b = 0; b < 6; b++) queue_batch(third, 16, 1'b0, '{80, 5, 5, 5, 0, 5});
     release_core_reset(0.2);
-    wait_cycles(2);
-    while (waiting_first_ready) @(posedge clk);
     while (last_beat_cycle < release_cycle) @(posedge clk);
     beat_cycle = last_beat_cycle;
     note($sformatf("first beat taken %0d cycles after m_axi_rready rose", beat_cycle - first_ready_cycle));
@@ -1484,6 +1722,174 @@ module tsu_tb;
     queue_batch(fifth, 40, 1'b1, '{80, 5, 5, 5, 5, 5});
     wait_quiet_interval();
     wait_results(20000);
+    status_expect(32'hFFFF_0003, 32'h0, "STATUS after both resets");
+  endtask
+
+  // Core reset with every read slot outstanding at a memory that is not reset and returns
+  // one beat every three cycles after the release, so that old beats still come more than
+  // 1,024 cycles later. The old beats of the low slots come last, so that a read issued too
+  // early would reuse an ID that an old read still holds. The batch after the reset walks
+  // another tree, so that an old node taken for one of its reads gives a wrong result.
+  task automatic run_drain();
+    int wide;
+    int other;
+    int stale_held = 0;
+    int low_held = 0;
+    int waited = 0;
+    int outstanding;
+    set_clean_traffic();
+    mem_latency = 20;
+    slow_level = 3;
+    wide = store.build_tree(3, 16, 16, 256, 8, 8, 1'b0, 1'b0);
+    other = store.build_tree(3, 4, 8, 120, 4, 8, 1'b0, 1'b0);
+    commit_tree(wide, 256, 1'b1);
+    wait_quiet_interval();
+
+    // Fill the read slots with leaf reads that the memory holds back
+    for (int b = 0; b < 8; b++) queue_batch(wide, 64, 1'b0, plain_mix(100));
+    while (reads.size() < 512 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    outstanding = reads.size();
+    note($sformatf("core reset with %0d reads outstanding, returned one beat every 3 cycles after the release",
+                   outstanding));
+    if (outstanding < 448) fail($sformatf("bench: only %0d reads were outstanding at the reset", outstanding));
+    slow_level = 0;
+    stale_pace = 3;
+    assert_core_reset(0.4, 1'b0);
+    release_core_reset(0.4);
+
+    // Commit at once and send one run on the other tree
+    commit_tree(other, 4, 1'b1);
+    queue_batch(other, 1, 1'b1, plain_mix(100));
+
+    // A quiet interval of a fixed 1,024 cycles would end with these reads still held
+    while (cycle < release_cycle + QUIET_CYCLES) @(posedge clk);
+    foreach (reads[i]) begin
+      stale_held += int'(reads[i].stale);
+      low_held += int'(reads[i].stale && reads[i].id[5:0] < 6'd8);
+    end
+    note($sformatf("%0d cycles after the release, %0d old reads are still held, %0d of them in slots 0 to 7",
+                   QUIET_CYCLES, stale_held, low_held));
+    if (low_held == 0) fail("bench: no old read of slots 0 to 7 was held 1,024 cycles after the release");
+    wait_results(20000);
+    note($sformatf("quiet interval ended %0d cycles after the release, after %0d dropped beats",
+                   quiet_end - release_cycle, quiet_beats));
+    if (stale_taken != outstanding) fail($sformatf("bench: %0d of %0d old reads returned", stale_taken, outstanding));
+    stale_pace = 0;
+    status_expect(32'hFFFF_0003, 32'h0, "STATUS after the drained reset");
+
+    // Full batches on the other tree once the port is open
+    for (int b = 0; b < 4; b++) queue_batch(other, 64, 1'b0, plain_mix(90));
+    wait_results(20000);
+    status_expect(32'hFFFF_0003, 32'h0, "STATUS after the batches that follow");
+  endtask
+
+  // Lower rst_n for 1 ns, which is less than a clk period
+  task automatic core_pulse();
+    rst_n = 1'b0;
+    #1.0;
+    rst_n = 1'b1;
+  endtask
+
+  // Commit the stored registers again after a core reset alone, which keeps them
+  task automatic recommit(input int t);
+    set_config(store.tree_root[t], store.tree_height[t], 32'd64, 1'b1);
+    reg_write_word(ADDR_CONTROL, 32'h3);
+    wait_commit();
+  endtask
+
+  // After a core reset alone the core stays disabled until a commit, STATUS reads
+  // CONFIG_LOST alone and the stored registers are kept. The beats offered in the meantime
+  // are taken after the commit.
+  task automatic check_after_pulse(input int t, input mix_t m, input bit full, input string what);
+    int taken;
+    wait_core_open();
+    queue_batch(t, 2, 1'b1, m);
+    taken = beats_taken;
+    status_expect('1, 32'h2, $sformatf("STATUS %s", what));
+    reg_expect(ADDR_CONTROL, '1, 32'h1, $sformatf("CONTROL %s", what));
+    if (s_axis_query_tvalid !== 1'b1) fail($sformatf("bench: no beat was offered %s", what));
+    if (beats_taken != taken) fail($sformatf("a beat was taken before the commit %s", what));
+    if (full) begin
+      reg_expect(ADDR_ROOT, '1, store.tree_root[t], $sformatf("ROOT %s", what));
+      reg_expect(ADDR_HEIGHT, '1, store.tree_height[t], $sformatf("HEIGHT %s", what));
+      reg_expect(ADDR_BATCH_SIZE, '1, 32'd64, $sformatf("BATCH_SIZE %s", what));
+    end
+    recommit(t);
+    if (full) status_expect(32'h2, 32'h0, $sformatf("CONFIG_LOST after the commit that follows a pulse %s", what));
+  endtask
+
+  // Core resets of 1 ns, shorter than a clk period, in mid-traffic
+  task automatic run_pulse();
+    int t;
+    mix_t reserved = '{0, 100, 5, 5, 0, 0};
+    set_random_traffic(10);
+    latency_low = 10;
+    latency_high = 60;
+    stale_spread = 150;
+    t = store.build_tree(3, 3, 10, 100, 2, 8, 1'b1, 1'b0);
+
+    // Sweep the pulse in 1 ns steps over ten clk_reg cycles from the release of a long core
+    // reset. The release is placed at a fixed time after a clk_reg edge, and the register
+    // side's handshakes are idle by then, so the status handshake starts in the same phase in
+    // every trial and the pulse meets each of its states up to ten clk_reg cycles long.
+    // Reserved keys give results in flight without a read, which the quiet interval would
+    // hold back.
+    commit_tree(t, 64, 1'b1);
+    for (int k = 0; k < PULSE_STEPS; k++) begin
+      realtime at;
+      int in_flight;
+      assert_core_reset(0.3, 1'b0);
+      wait_cycles(10);
+      @(posedge clk_reg);
+      #0.4;
+      rst_n = 1'b1;
+      wait_core_open();
+      recommit(t);
+      for (int b = 0; b < 24; b++) queue_batch(t, int'(store.urange(2, 16)), 1'b1, reserved);
+      at = reg_edge_after_release + PULSE_START_NS + 1.0 * k + 0.6;
+      if ($realtime > at) fail($sformatf("bench: pulse %0d is due %.1f ns before the setup ended", k, $realtime - at));
+      else #(at - $realtime);
+      in_flight = pending;
+      core_pulse();
+      if (in_flight == 0) fail($sformatf("bench: pulse %0d came with no result pending (%0d beats queued, %0d taken, cfg_enable %0d)", k, beat_queue.size(), beats_taken, cfg_enable));
+      check_after_pulse(t, reserved, 1'b0, $sformatf("after pulse %0d", k));
+
+      // An extra result is still caught in the next trial, so skip the usual watch for one
+      wait_results(20000, 0);
+    end
+    note($sformatf("%0d pulses swept over %0d ns", PULSE_STEPS, PULSE_STEPS));
+
+    // Pulses just after a read of STATUS is acknowledged, with reads outstanding
+    set_random_traffic(10);
+    for (int k = 0; k < 8; k++) begin
+      wait_quiet_interval();
+      for (int b = 0; b < 6; b++) queue_batch(t, int'(store.urange(4, 16)), 1'b1, '{75, 15, 5, 5, 0, 0});
+      wait_reads(8);
+      @(posedge clk_reg);
+      reg_drive(1'b1, 1'b0, ADDR_STATUS, 32'h0);
+      reg_wait_ack(5);
+      if (reg_ack !== 1'b1) fail("no reg_ack for a read of STATUS");
+      else if (reg_rdata[1] !== 1'b0) fail($sformatf("STATUS reads %08h before pulse %0d after a commit", reg_rdata, k));
+      fork
+        begin
+          #(REG_DRIVE_NS);
+          reg_req = 1'b0;
+        end
+        begin
+          #(0.3 + 1.2 * k);
+          core_pulse();
+        end
+      join
+      check_after_pulse(t, plain_mix(80), 1'b1, $sformatf("after pulse %0d that follows a STATUS read", k));
+      wait_results(20000);
+    end
+
+    // Normal traffic after the last pulse
+    for (int b = 0; b < 3; b++) queue_batch(t, 16, 1'b0, plain_mix(85));
+    wait_results(20000);
     status_expect(32'hFFFF_0003, 32'h0, "STATUS at the end");
   endtask
 
@@ -1505,7 +1911,9 @@ module tsu_tb;
     #3.7;
     rst_reg_n = 1'b0;
     #0.1;
-    if (reg_ack !== 1'b0) fail("reg_ack did not fall when rst_reg_n was asserted between edges");
+    if (reg_ack !== 1'b1) fail("reg_ack fell between clk_reg edges when rst_reg_n was asserted");
+    wait_reg_closed();
+    #(REG_DRIVE_NS);
     reg_addr = ADDR_HEIGHT;
     repeat (3) @(posedge clk_reg);
     #2.0;
@@ -1544,7 +1952,7 @@ module tsu_tb;
     repeat (2) @(posedge clk_reg);
     #7.0;
     rst_reg_n = 1'b1;
-    @(posedge clk_reg);
+    repeat (REG_CLOSED_LAST + 1) @(posedge clk_reg);
     reg_drive(1'b1, 1'b1, ADDR_ROOT, 32'h1357_9BDF);
     reg_wait_ack(9);
     if (reg_ack !== 1'b1) fail("a write in the first cycle after the register reset was not served");
@@ -1568,6 +1976,8 @@ module tsu_tb;
     repeat (store.urange(1, 3)) @(posedge clk_reg);
     #(store.urange(2, 9) * 1.0);
     rst_reg_n = 1'b0;
+    wait_reg_closed();
+    #(REG_DRIVE_NS);
     reg_req = 1'b0;
     repeat (3) @(posedge clk_reg);
     rst_reg_n = 1'b1;
@@ -1596,6 +2006,129 @@ module tsu_tb;
     wait_results(20000);
     check_choices(first_uncertain, batch_number);
     status_expect(32'hFFFF_0003, 32'h0, "STATUS at the end");
+  endtask
+
+  // One-run batches with tlast on every beat for a lone free lane. Every lane is first filled
+  // with batches whose reads the memory holds, then the reads of one lane are returned, so
+  // that each batch after it waits for that lane to come free again. A dealer that sent a
+  // batch on a free flag from before its last deal would lose the batch.
+  task automatic deal_to_lone_lane(input int held_tree, input int fast_tree);
+    int idle = 0;
+    int taken;
+    int held_beats;
+    int lone;
+    int fast_first;
+    int waited = 0;
+    int left;
+    int other_reads = 0;
+    bit [7:0] lanes_seen = '0;
+    longint fill_start;
+    longint fast_start;
+
+    // Fill every lane while the memory holds every read
+    commit_tree(held_tree, 4, 1'b1);
+    wait_quiet_interval();
+    clear_logs();
+    log_on = 1'b1;
+    hold_lanes = 8'hFF;
+    taken = beats_taken;
+    fill_start = cycle;
+    while (idle < 200) begin
+      int then = beats_taken;
+      if (beat_queue.size() == 0 && !query_on) queue_batch(held_tree, 1, 1'b1, plain_mix(100));
+      @(posedge clk);
+      idle = beats_taken == then ? idle + 1 : 0;
+    end
+    held_beats = beats_taken - taken;
+    foreach (ar_log_lane[i]) lanes_seen[ar_log_lane[i]] = 1'b1;
+    note($sformatf("%0d one-run batches filled the lanes (lanes %08b reading) in %0d cycles, then tready stayed 0",
+                   held_beats, lanes_seen, cycle - fill_start));
+    if (lanes_seen != 8'hFF) fail($sformatf("bench: only lanes %08b had batches when tready stayed 0", lanes_seen));
+    if (ar_log_lane.size() == 0) begin
+      release_lanes(8'hFF);
+      return;
+    end
+
+    // Switch trees with every lane full, so that no batch can start during the commit
+    taken = beats_taken;
+    commit_tree(fast_tree, 4, 1'b1);
+    if (beats_taken != taken) fail("bench: a beat was taken during the commit with every lane full");
+
+    // Free one lane and deal it one-run batches, one after the other
+    lone = ar_log_lane[0];
+    fast_first = batch_number + 1;
+    fast_start = cycle;
+    clear_logs();
+    release_lanes(8'(1) << lone);
+    for (int b = 0; b < 48; b++) queue_batch(fast_tree, 1, 1'b1, '{85, 10, 5, 0, 0, 0});
+    left = 1;
+    while (beat_queue.size() > 0 || query_on || left > 0) begin
+      int left_then = left;
+      @(posedge clk);
+      left = pending_from(fast_first);
+      waited = left == left_then && beats_taken == taken ? waited + 1 : 0;
+      taken = beats_taken;
+      if (waited > 600) begin
+        fail($sformatf("%0d results of the one-run batches dealt to lone lane %0d are missing after %0d cycles without progress",
+                       left, lone, waited));
+        show_missing(fast_first);
+        break;
+      end
+    end
+    foreach (ar_log_node[i]) begin
+      if (ar_log_lane[i] != lone && store.node_level.exists(ar_log_node[i]) &&
+          ar_log_node[i] >= store.tree_root[fast_tree] &&
+          ar_log_node[i] < store.tree_root[fast_tree] + 32'(store.tree_nodes[fast_tree]))
+        other_reads++;
+    end
+    note($sformatf("lone lane %0d took %0d one-run batches in %0d cycles", lone, batch_number - fast_first + 1,
+                   cycle - fast_start));
+    if (other_reads > 0)
+      fail($sformatf("bench: %0d reads of the one-run batches came from lanes other than lone lane %0d", other_reads, lone));
+
+    // Return the held reads
+    log_on = 1'b0;
+    release_lanes(8'hFF);
+    wait_results(20000);
+  endtask
+
+  // Batches dealt back to back while every lane is busy, so that lanes come free one at a
+  // time: one-run batches of BATCH_SIZE 4, then of BATCH_SIZE 256 closed by tlast
+  task automatic run_deal();
+    int deep;
+    int held;
+    int fast;
+    int stalls = 0;
+    set_clean_traffic();
+    mem_latency = 0;
+    latency_low = 4;
+    latency_high = 40;
+    long_latency_pct = 0;
+    held = store.build_tree(3, 2, 4, 40, 4, 8, 1'b0, 1'b0);
+    fast = store.build_tree(2, 4, 8, 40, 4, 8, 1'b0, 1'b0);
+    deal_to_lone_lane(held, fast);
+
+    deep = store.build_tree(7, 2, 3, 300, 4, 8, 1'b0, 1'b0);
+    commit_tree(deep, 4, 1'b1);
+    for (int pass = 0; pass < 2; pass++) begin
+      int taken = beats_taken;
+      int batches = batch_number;
+      for (int b = 0; b < 320; b++) queue_batch(deep, 1, pass == 1, '{85, 10, 5, 0, 0, 0});
+      while (beat_queue.size() > 0 || query_on) begin
+        @(posedge clk);
+        stalls += int'(s_axis_query_tvalid === 1'b1 && s_axis_query_tready !== 1'b1);
+      end
+      wait_results(20000);
+      note($sformatf("%0d one-run batches of BATCH_SIZE %0d, tready 0 for %0d cycles with a beat offered",
+                     batch_number - batches, cfg_batch, stalls));
+      if (batch_number - batches != beats_taken - taken) fail("bench: the batches were not one run each");
+      if (stalls < 1000) fail("bench: the lanes were never all busy");
+      stalls = 0;
+      if (pass == 0) commit_tree(deep, 256, 1'b1);
+    end
+    note($sformatf("reads by lane: %0d %0d %0d %0d %0d %0d %0d %0d", lane_reads[0], lane_reads[1], lane_reads[2],
+                   lane_reads[3], lane_reads[4], lane_reads[5], lane_reads[6], lane_reads[7]));
+    status_expect(32'hFFFF_0003, 32'h0, "STATUS after the one-run batches");
   endtask
 
   // Tree, queries and results written by the reference model
@@ -1651,11 +2184,12 @@ module tsu_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rounds=%d", rounds));
     void'($value$plusargs("period_ns=%f", period_ns));
     store.seed(seed);
     $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
 
-    if (test_name == "errors") watchdog_us = 400.0;
+    if (test_name == "errors" || test_name == "pulse") watchdog_us = 400.0;
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       begin
@@ -1674,15 +2208,24 @@ module tsu_tb;
       "workload": run_workload();
       "lone_lane": run_lone_lane();
       "result_rate": run_result_rate();
-      "random": run_random();
+      "random": begin
+        for (int round = 0; round < rounds; round++) begin
+          if (round > 0) store.seed(seed + round);
+          run_random();
+        end
+      end
       "short": run_short();
       "errors": run_errors();
       "core_reset": run_core_reset();
       "reg_reset": run_reg_reset();
       "crosscheck": run_crosscheck();
+      "deal": run_deal();
+      "drain": run_drain();
+      "pulse": run_pulse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (pending != 0) fail($sformatf("%0d results never came", pending));
+    show_port_faults();
     note($sformatf("%0d beats taken, %0d results, %0d reads, %0d stray and %0d stale beats",
                    beats_taken, results_taken, reads_accepted, strays_taken, stale_taken));
     finish_bench();

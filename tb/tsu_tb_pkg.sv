@@ -12,6 +12,15 @@ package tsu_tb_pkg;
 
   localparam int QUIET_CYCLES = 1024;
 
+  // Internal reset windows. An edge at which the pin counts as low closes the domain's ports
+  // at the edges from FIRST to LAST edges later. The internal reset changes at the edge before
+  // each end, which gives edge 3 and edge R + 67 for the core, edge 2 and edge R + 2 for the
+  // register side.
+  localparam int CORE_CLOSED_FIRST = 3;
+  localparam int CORE_CLOSED_LAST = 67;
+  localparam int REG_CLOSED_FIRST = 2;
+  localparam int REG_CLOSED_LAST = 2;
+
   typedef logic [511:0] node_t;
 
   typedef struct packed {
