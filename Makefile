@@ -152,5 +152,5 @@ PICTURE = FLOW_ROOT=$(CURDIR)/flow QT_QPA_PLATFORM=offscreen openroad -no_init -
 picture-lane: $(BUILD)/tsu_lane/layout/8_final.def
 	EXTRA_LEFS="" DEF=$< RESOLUTION=0.4 PNG=$(CURDIR)/runs/lane.png $(PICTURE)
 
-picture-top: $(BUILD)/tsu/layout/5_place.def $(LANE_LEF)
+picture-top: $(BUILD)/tsu/layout/8_final.def $(LANE_LEF)
 	EXTRA_LEFS="$(CURDIR)/$(LANE_LEF)" DEF=$< RESOLUTION=1.2 PNG=$(CURDIR)/runs/top.png $(PICTURE)

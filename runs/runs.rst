@@ -150,3 +150,43 @@ estimates as well.
      - n/a
      - not recorded
      - 733.104 x 367.200 um
+   * - `lane-route-2 <lane-route-2.rst>`_
+     - ebbdbb2
+     - tsu_lane
+     - routed from M2, filled, GDS and views
+     - +72.0
+     - 0
+     - +3.2
+     - 2 tracks at global route
+     - 0
+     - 174.528 x 129.600 um, 58.5% placed
+   * - `top-route-2 <top-route-2.rst>`_
+     - ebbdbb2 (RTL of ff1f65e)
+     - tsu
+     - routed, filled, GDS
+     - +27.0
+     - 0
+     - +16.1 (SS), +8.3 (FF)
+     - 663 tracks at global route
+     - 0
+     - 733.104 x 367.200 um
+   * - `top-route-3 <top-route-3.rst>`_
+     - 118d3f8
+     - tsu
+     - routed, filled, GDS
+     - +33.5
+     - 0
+     - +21.7 (SS), +6.3 (FF)
+     - 444 tracks at global route
+     - 0
+     - 733.104 x 367.200 um, 25,183 spine cells
+   * - `flat-2 <flat-2.rst>`_
+     - 41b7934
+     - tsu with eight lane netlists
+     - flat timing, both modes
+     - +50.6 (func SS)
+     - 0
+     - +2.5 (SS), +3.2 (FF), both modes
+     - n/a
+     - n/a
+     - 330,995 cells
