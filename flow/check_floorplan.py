@@ -23,6 +23,9 @@ DEF_ORIENT = {"R0": "N", "R180": "S", "R90": "W", "R270": "E",
               "MY": "FN", "MX": "FS", "MXR90": "FW", "MYR90": "FE"}
 OPPOSITE = {"left": "right", "right": "left", "bottom": "top", "top": "bottom"}
 
+# The specification asks for an outline of about 2:1
+OUTLINE_TOLERANCE = 0.05
+
 
 def tcl_split(text):
     """Split a Tcl list into its words."""
@@ -234,6 +237,7 @@ class Rules:
         self.scan_exclude = []
         self.max_layer = ""
         self.channel_max = None
+        self.outline_aspect = None
         self.lane_master = ""
 
 
@@ -273,6 +277,7 @@ def top_rules(settings):
     rules.scan_exclude = tcl_split(settings["scan_exclude"])
     rules.max_layer = settings["max_routing_layer"]
     rules.channel_max = float(settings["channel_max"])
+    rules.outline_aspect = float(settings["outline_aspect"])
     rules.lane_master = settings["lane_master"]
     return rules
 
@@ -308,6 +313,18 @@ class Checker:
         llx, lly, urx, ury = self.design.die
         margin_x, margin_y = self.rules.core_margins
         return (llx + margin_x, lly + margin_y, urx - margin_x, ury - margin_y)
+
+    # Outline, about 2:1 and wider than tall
+    def check_outline(self):
+        if self.rules.outline_aspect is None:
+            return
+        llx, lly, urx, ury = self.design.die
+        width, height = urx - llx, ury - lly
+        aspect = width / height if height > 0 else 0.0
+        planned = self.rules.outline_aspect
+        self.report("outline", abs(aspect / planned - 1.0) <= OUTLINE_TOLERANCE,
+                    f"die {width:.3f} x {height:.3f} um, {width * height:,.1f} um2, aspect {aspect:.3f}, "
+                    f"planned {planned:g} within {100 * OUTLINE_TOLERANCE:.0f}%")
 
     # Utilization
     def check_utilization(self):
@@ -553,6 +570,7 @@ class Checker:
                     else f"above {supply_top}: {', '.join(above)}")
 
     def run(self):
+        self.check_outline()
         self.check_utilization()
         self.check_macros()
         self.check_pins()
@@ -599,6 +617,12 @@ def broken_copies(text, rules, masters, layers):
     pin = re.search(r"(- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER )(\S+)", text)
     above = layers[layers.index(rules.max_layer) + 1]
     yield ("pins", f"a pin on {above}", text.replace(pin.group(0), pin.group(1) + above, 1))
+
+    if rules.outline_aspect is not None:
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        taller = int(die.group(2)) + (int(die.group(4)) - int(die.group(2))) * 3 // 2
+        yield ("outline", "a die half as tall again",
+               text.replace(die.group(0), f"DIEAREA ( {die.group(1)} {die.group(2)} ) ( {die.group(3)} {taller} )", 1))
 
     link = re.search(r"\( (\S+) SI \)", text)
     yield ("scan chains", "a flop cut out of its chain", text.replace(link.group(0), "", 1))
