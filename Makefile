@@ -14,6 +14,8 @@ SIGNOFF_DIR ?= /opt/signoff
 # ASAP7 kit, slow corner, LVT ahead of SLVT
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# The layout scripts read both from the environment
+export FLOW_HOME PLATFORM_DIR
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 SLOW_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
