@@ -56,8 +56,10 @@ Each domain has an internal reset that changes only at that domain's rising cloc
 and every ready, valid and acknowledge output is gated by it. No transfer completes while
 a domain's internal reset is asserted. Transfers in the cycles between the fall of the pin
 and the assertion of the internal reset complete as normal, and what they carried is then
-dropped by the reset. In the first cycle after an internal reset is released the port
-behaves as described for normal operation, with the exceptions given under
+dropped by the reset. At power-on the state of the unit is unknown until the internal
+resets are asserted, so its outputs are undefined up to that edge and the other side must
+ignore every transfer before it. In the first cycle after an internal reset is released
+the port behaves as described for normal operation, with the exceptions given under
 `Reset behavior`_.
 
 The timing of both internal resets is given below, with edge 1 the first rising edge of

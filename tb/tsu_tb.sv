@@ -156,6 +156,7 @@ module tsu_tb;
   bit core_low_seen = 1'b0;
   logic [CORE_CLOSED_LAST:0] core_low_edges = '0;
   bit core_closed = 1'b0;
+  bit core_reset_seen = 1'b0;
   longint release_cycle = 0;
   bit waiting_first_ready = 1'b0;
   longint first_ready_cycle = 0;
@@ -200,6 +201,7 @@ module tsu_tb;
     core_low_seen = !rst_n;
     core_closed = |core_low_edges[CORE_CLOSED_LAST:CORE_CLOSED_FIRST];
     if (core_closed && !was_closed) begin
+      core_reset_seen = 1'b1;
       core_resets++;
       faults_this_reset = '0;
       drop_core_view();
@@ -211,12 +213,18 @@ module tsu_tb;
     end
   endtask
 
+  // Ignore the core ports until the first internal reset, since the unit's state is unknown
+  // from power-on up to that edge
+  function automatic bit core_open();
+    return core_reset_seen && !core_closed;
+  endfunction
+
   function automatic bit quiet_now();
     return cycle < quiet_end;
   endfunction
 
   task automatic check_core_ports();
-    if (!checks_on) return;
+    if (!checks_on || !core_reset_seen) return;
     if (core_closed) begin
       if (s_axis_query_tready !== 1'b0 || m_axis_result_tvalid !== 1'b0 ||
           m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0)
@@ -417,7 +425,7 @@ module tsu_tb;
     end
 
     // Read-data handshake, dropped and uncounted in the quiet interval
-    if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1 && !core_closed) begin
+    if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1 && core_open()) begin
       bit dropped = quiet_now();
       if (dropped) begin
         quiet_end = cycle + 1 + QUIET_CYCLES;
@@ -446,16 +454,16 @@ module tsu_tb;
     end
 
     // Hold a request until it is taken
-    if (request_held && !core_closed && core_resets == request_held_resets &&
+    if (request_held && core_open() && core_resets == request_held_resets &&
         (m_axi_arvalid !== 1'b1 || m_axi_araddr !== request_held_addr || m_axi_arid !== request_held_id))
       withdrawn("a read request changed or was withdrawn before it was taken");
-    request_held = !core_closed && m_axi_arvalid === 1'b1 && m_axi_arready !== 1'b1;
+    request_held = core_open() && m_axi_arvalid === 1'b1 && m_axi_arready !== 1'b1;
     request_held_resets = core_resets;
     request_held_addr = m_axi_araddr;
     request_held_id = m_axi_arid;
 
     // Read-request handshake
-    if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1 && !core_closed) begin
+    if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1 && core_open()) begin
       read_t r;
       r.id = m_axi_arid;
       r.node = m_axi_araddr[37:6];
@@ -660,14 +668,14 @@ module tsu_tb;
   int pending_low = 0;
 
   task automatic result_edge();
-    if (result_held && !core_closed && core_resets == result_held_resets) begin
+    if (result_held && core_open() && core_resets == result_held_resets) begin
       if (m_axis_result_tvalid !== 1'b1 || m_axis_result_tdata !== result_held_data ||
           m_axis_result_tkeep !== result_held_keep)
         withdrawn("a result beat changed or was withdrawn before it was taken");
     end
     result_held = 1'b0;
     if (pending < pending_low) pending_low = pending;
-    if (!core_closed && m_axis_result_tvalid === 1'b1) begin
+    if (core_open() && m_axis_result_tvalid === 1'b1) begin
       if (m_axis_result_tready !== 1'b1) begin
         result_held = 1'b1;
         result_held_resets = core_resets;
@@ -757,7 +765,7 @@ module tsu_tb;
   endfunction
 
   task automatic query_edge();
-    if (core_closed) begin
+    if (!core_open()) begin
       query_on = 1'b0;
       in_batch = 1'b0;
     end else begin
@@ -798,6 +806,7 @@ module tsu_tb;
   bit reg_low_seen = 1'b0;
   logic [REG_CLOSED_LAST:0] reg_low_edges = '0;
   bit reg_closed = 1'b0;
+  bit reg_reset_seen = 1'b0;
   longint reg_edge_release = -1;
   realtime reg_edge_after_release = 0.0;
 
@@ -811,7 +820,10 @@ module tsu_tb;
     reg_low_edges = {reg_low_edges[REG_CLOSED_LAST-1:0], reg_low_seen};
     reg_low_seen = !rst_reg_n;
     reg_closed = |reg_low_edges[REG_CLOSED_LAST:REG_CLOSED_FIRST];
-    if (checks_on) begin
+
+    // Skip every check until the first internal register reset, as for the core
+    reg_reset_seen |= reg_closed;
+    if (checks_on && reg_reset_seen) begin
       if (reg_closed && reg_ack !== 1'b0) fail("reg_ack is not 0 at a clk_reg edge in the internal register reset");
       if (!reg_closed && $isunknown(reg_ack)) fail("reg_ack is unknown");
       if (!reg_closed && reg_ack === 1'b1 && !reg_req) begin
