@@ -553,10 +553,11 @@ simulator, which also checks that no control output is unknown after reset.
        gives the power for the IR analysis.
    * - ``+test=random``
      - Random trees of heights 1 to 8 and random batch sizes, with a reordering memory of
-       random latency and backpressure on all channels.
+       random latency and backpressure on all channels, in three rounds of seeds 1 to 3.
    * - ``+test=short``
      - Batches closed early by ``tlast``, single-beat batches, partial beats, reserved
-       keys, duplicate tags and keys, and BATCH_SIZE and HEIGHT writes out of range.
+       keys, duplicate tags and keys, BATCH_SIZE and HEIGHT writes out of range, and a
+       commit with ENABLE 0 after 100 queries of a 256-query batch.
    * - ``+test=errors``
      - Error responses and stray beats, with STATUS.STRAY.
    * - ``+test=core_reset``
@@ -572,6 +573,20 @@ simulator, which also checks that no control output is unknown after reset.
        plus the nodes fetched.
    * - ``+test=result_rate``
      - One lane has results. Checks that the result stream carries two a cycle.
+   * - ``+test=deal``
+     - One-run batches with ``tlast`` on every beat while only one lane can read, so that
+       the dealer meets a lane whose busy status has not yet returned. Every query must be
+       answered once.
+   * - ``+test=drain``
+     - Core reset with 512 reads outstanding and a memory that returns one beat every
+       three cycles with each read's own data, then a commit and a one-run batch at once.
+   * - ``+test=pulse``
+     - Core reset pulses of 1 ns swept over ten ``clk_reg`` cycles and placed just after a
+       STATUS read. CONFIG_LOST must reach software and the core must stay disabled until
+       a commit.
+   * - ``+test=crosscheck``
+     - Compares the testbench's reference search with the reference model on one set of
+       trees and queries.
 
 The RTL carries assertions on the node-return stage count of each lane, on the cycle in
 which each granted result beat reaches the merge, and on the fill of the result buffers.
@@ -590,6 +605,9 @@ Scripts in the project measure what the sign-off command does not:
   scan chains and routing layers (the floorplan check)
 * node-return latency per lane on the netlist
 * flat timing across both levels with each level's extracted parasitics
+* the IR drop of each level against its share of the 2% (see `IR drop`_)
+* that the reset pins reach only asynchronous clears and synchronizer inputs in the
+  netlist
 
 The sign-off command runs on the lane first and then on the top, with the limits kept in
 ``signoff/``. Each landing runs ``signoff run --only lock,design,bench`` (mutants from the
@@ -600,6 +618,36 @@ rebuilds both levels from a clean checkout to GDS outside CI and runs the comman
 scripts. A target that is not yet met stands in ``signoff/pending`` with its figure. The
 design is signed off when one such run gives SIGNOFF PASS at both levels and the scripts
 pass.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 118d3f8, the last commit that changed ``rtl/``. Coverage runs
+in CI from then on. A later change to the function is made as an ECO: the frozen RTL and
+scripts stay as they are, the change is a patch in ``eco/`` that the Makefile applies to a
+copy, and a script works on the routed database under a sign-off configuration of its
+own.
+
+The measured outline at freeze, from 53% lane utilization (52.9% at the floorplan), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (µm)
+     - Die area (µm²)
+     - Core area (µm²)
+   * - Lane ``tsu_lane``
+     - 174.528 x 129.600
+     - 22,618.8
+     - 21,729.6
+   * - Block ``tsu``
+     - 733.104 x 367.200
+     - 269,195.8
+     - 269,195.8
+
+The block has no core margin, since the lanes sit flush with its west, east and north
+edges.
 
 Sizes and margins
 -----------------
