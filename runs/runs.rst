@@ -190,3 +190,23 @@ estimates as well.
      - n/a
      - n/a
      - 330,995 cells
+   * - `lane-signoff-2 <lane-signoff-2.rst>`_
+     - 5153220
+     - tsu_lane
+     - whole sign-off run
+     - +93.8 (SS)
+     - 0
+     - +3.6 (FF)
+     - n/a
+     - 0 judged
+     - SIGNOFF FAIL on gatesim (all-ones start)
+   * - `lane-signoff-3 <lane-signoff-3.rst>`_
+     - bb85ec0
+     - tsu_lane
+     - whole sign-off run
+     - +93.8 (SS)
+     - 0
+     - +3.6 (FF)
+     - n/a
+     - 0 judged
+     - SIGNOFF PASS

@@ -1,5 +1,5 @@
 name,figure,value
-tsu_lane,bench_cycles,34798
+tsu_lane,bench_cycles,34866
 tsu_lane,bench_port_busy_pct,93
 tsu_lane,cell_area_um2,5006.07
 tsu_lane,core_area_um2,21729.6
@@ -8,7 +8,7 @@ tsu_lane,excepted_endpoints,0
 tsu_lane,exceptions,2
 tsu_lane,hold_slack_ns,0.003637
 tsu_lane,period_ns,1
-tsu_lane,power_mw,45.4566
+tsu_lane,power_mw,45.4525
 tsu_lane,setup_slack_ns,0.093753
 tsu_lane,synth_cells,24158
 tsu_lane,timed_endpoints,32944
