@@ -90,3 +90,24 @@ taps-top-routed: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef
 	  TAP_REPORT=$(CURDIR)/$(TOP_DIR)/reports/taps_routed.txt \
 	  $(PNR) flow/scripts/tap_arrivals.tcl > $(TOP_DIR)/logs/taps_routed.log 2>&1; status=$$?; \
 	  grep -E '^(taps|tap |u_|clock_|insertion|skew)' $(TOP_DIR)/logs/taps_routed.log; exit $$status
+
+# Hold buffers per tap and the SLVT share of the routed top, judged over the top's own cells
+HOLD_LIMIT_TOO_TIGHT := 1
+.PHONY: hold-top-routed hold-top-self-test
+hold-top-routed: $(TOP_DIR)/8_final.odb
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@$(TOP_CLOCK_ENV) HOLD_DB=$(CURDIR)/$< $(PNR) flow/scripts/tap_hold.tcl > $(TOP_DIR)/logs/hold_routed.log 2>&1; \
+	  status=$$?; grep -E '^(hold|tap |u_|clock_|other)' $(TOP_DIR)/logs/hold_routed.log | tee $(TOP_DIR)/reports/hold_routed.txt; \
+	  exit $$status
+
+# See the hold-buffer and SLVT checks fail on limits that no layout meets
+SLVT_LIMIT_TOO_TIGHT := 0.01
+hold-top-self-test: $(TOP_DIR)/8_final.odb
+	@$(TOP_CLOCK_ENV) HOLD_DB=$(CURDIR)/$< HOLD_LIMIT=$(HOLD_LIMIT_TOO_TIGHT) SLVT_LIMIT=$(SLVT_LIMIT_TOO_TIGHT) \
+	  $(PNR) flow/scripts/tap_hold.tcl > $(TOP_DIR)/logs/hold_self_test.log 2>&1; status=$$?; \
+	  grep -E '^hold' $(TOP_DIR)/logs/hold_self_test.log | grep -v '^hold: /'; \
+	  if [ $$status -ne 0 ] && grep -qE '^hold buffers: .*limit under $(HOLD_LIMIT_TOO_TIGHT)%: FAIL' \
+	    $(TOP_DIR)/logs/hold_self_test.log && grep -qE '^hold: SLVT .*limit $(SLVT_LIMIT_TOO_TIGHT)%: FAIL' \
+	    $(TOP_DIR)/logs/hold_self_test.log; then \
+	    echo "self-test: hold buffers and SLVT failed with limits of $(HOLD_LIMIT_TOO_TIGHT)% and $(SLVT_LIMIT_TOO_TIGHT)%, as they must"; \
+	  else echo "self-test: hold buffers or SLVT did not fail on too tight a limit"; exit 1; fi
