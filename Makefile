@@ -69,6 +69,7 @@ TOP_SHIFT_SDC := constraints/tsu.shift.sdc
 -include flow/top.mk
 -include flow/top_clock.mk
 -include flow/flat.mk
+-include flow/handoff.mk
 LANE_LAST_NETLIST ?= $(LANE_NETLIST)
 TOP_LAST_NETLIST ?= $(TOP_NETLIST)
 -include flow/checks.mk

@@ -1,0 +1,56 @@
+# Block views and the hand-off folder
+
+TOP_VIEW_DIR := $(TOP_DIR)/views
+TOP_VIEWS := $(TOP_VIEW_DIR)/tsu.lef $(TOP_VIEW_DIR)/tsu_slow.lib $(TOP_VIEW_DIR)/tsu_fast.lib \
+  $(TOP_VIEW_DIR)/tsu_typical.lib
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: views-top handoff
+
+views-top: $(TOP_VIEWS)
+
+# Write one corner a session, with the lane's view of that corner
+# $(call top_view,CORNER,LANE_LIB)
+define top_view
+	@mkdir -p $(TOP_DIR)/logs $(TOP_VIEW_DIR)
+	@echo "top: views at the $1 corner"
+	@FLOW_ROOT=$(CURDIR)/flow RESULTS_DIR=$(CURDIR)/$(TOP_DIR) VIEWS_DIR=$(CURDIR)/$(TOP_VIEW_DIR) \
+	  TOP_SDC=$(CURDIR)/$(TOP_SDC) VIEW_CORNER=$1 LANE_VIEW_LIB=$(CURDIR)/$2 \
+	  $(PNR) flow/top/views.tcl > $(TOP_DIR)/logs/9_views_$1.log 2>&1 || \
+	  { tail -20 $(TOP_DIR)/logs/9_views_$1.log; echo "top: views at the $1 corner failed"; exit 1; }
+	@grep '^views:' $(TOP_DIR)/logs/9_views_$1.log
+endef
+
+$(TOP_VIEW_DIR)/tsu.lef $(TOP_VIEW_DIR)/tsu_slow.lib &: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef \
+  $(LANE_VIEW_DIR)/tsu_lane_slow.lib flow/top/views.tcl $(TOP_SDC)
+	$(call top_view,slow,$(LANE_VIEW_DIR)/tsu_lane_slow.lib)
+
+$(TOP_VIEW_DIR)/tsu_fast.lib: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef $(LANE_VIEW_DIR)/tsu_lane_fast.lib \
+  flow/top/views.tcl $(TOP_SDC)
+	$(call top_view,fast,$(LANE_VIEW_DIR)/tsu_lane_fast.lib)
+
+$(TOP_VIEW_DIR)/tsu_typical.lib: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef $(LANE_VIEW_DIR)/tsu_lane_typical.lib \
+  flow/top/views.tcl $(TOP_SDC)
+	$(call top_view,typical,$(LANE_VIEW_DIR)/tsu_lane_typical.lib)
+
+# Collect what chip integration takes: GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of the
+# block and of the lane, the H-tree script and the tap-arrival table
+handoff: $(TOP_VIEWS) $(LANE_VIEWS_FINAL) $(TOP_GDS) $(LANE_GDS) taps-top-routed
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/tsu $(HANDOFF_DIR)/tsu_lane
+	cp $(TOP_GDS) $(HANDOFF_DIR)/tsu/tsu.gds
+	cp $(TOP_VIEWS) $(HANDOFF_DIR)/tsu/
+	cp $(TOP_DIR)/8_final.v $(HANDOFF_DIR)/tsu/tsu.v
+	cp $(TOP_DIR)/8_final.spef $(HANDOFF_DIR)/tsu/tsu.spef
+	cp $(TOP_DIR)/8_final.def $(HANDOFF_DIR)/tsu/tsu.def
+	cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF_DIR)/tsu/
+	cp flow/top/htree.tcl $(HANDOFF_DIR)/tsu/
+	cp $(TOP_DIR)/reports/taps_routed.txt $(HANDOFF_DIR)/tsu/tap_arrivals.txt
+	cp $(LANE_GDS) $(HANDOFF_DIR)/tsu_lane/tsu_lane.gds
+	cp $(LANE_VIEWS_FINAL) $(HANDOFF_DIR)/tsu_lane/
+	cp $(LANE_DIR)/8_final.v $(HANDOFF_DIR)/tsu_lane/tsu_lane.v
+	cp $(LANE_DIR)/8_final.spef $(HANDOFF_DIR)/tsu_lane/tsu_lane.spef
+	cp $(LANE_DIR)/8_final.def $(HANDOFF_DIR)/tsu_lane/tsu_lane.def
+	cp $(LANE_SDC) $(LANE_SHIFT_SDC) $(HANDOFF_DIR)/tsu_lane/
+	@if [ -f $(BUILD)/flat/summary.tsv ]; then cp $(BUILD)/flat/summary.tsv $(HANDOFF_DIR)/tsu/flat_timing.tsv; \
+	  else echo "handoff: no flat timing summary, run make flat-timing"; exit 1; fi
+	@echo "handoff: $(HANDOFF_DIR)"; ls -R $(HANDOFF_DIR)
