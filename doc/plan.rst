@@ -105,7 +105,8 @@ end and the query and result streams are at its east end.
        four-phase handshake with two-flop synchronizers (``tsu_sync2``). Both sides reset
        to idle.
    * - ``tsu_reset_sync``
-     - Asserts each domain's reset asynchronously and releases it synchronously.
+     - Catches each domain's reset pin and synchronizes both of its edges, and holds the
+       core reset for 64 cycles.
        ``test_mode`` holds it inactive in scan shift. The core's copy ends in a third rank
        of three flops, one for the core and one for each port edge.
 
@@ -121,9 +122,13 @@ hop then spans at most two lane columns and their channels, 2 x (174.528 + 11.66
 372.4 µm. The request credits, the result grants and counts, the lanes' free flags, the
 batch ages and the lane reset travel through the same stages.
 
-The core reset reaches the spine's port edges through a third rank of the synchronizer.
-Its three flops (``reset_core``, ``reset_west`` and ``reset_east``) all take the second
-rank's output, so they assert together from the pin and release on the same edge. The
+Each reset pin is caught by one flop with an asynchronous clear, and two plain flops
+bring both of its edges into the clock domain, so the internal reset changes only at clock
+edges. The core reset is then held for 64 cycles by a counter, so that the register
+side's handshakes return to idle and every lane is in reset before the spine leaves it.
+It reaches the spine's port edges through a third rank. Its three flops (``reset_core``,
+``reset_west`` and ``reset_east``) all take the held reset, so they change on the same
+edge. The
 west and east copies are placed at their edges, where each gates that edge's ready and
 valid outputs over a short net. With one copy for the whole strip, the gate on
 ``m_axi_arvalid`` was the spine's worst path at synthesis, with 1.0 ps of slack (run
