@@ -83,8 +83,19 @@ set_output_delay {*}$register -min 0 $register_out
 
 # Scan chains
 # Nothing uses the scan pins in functional operation. They get nearly the whole cycle, which
-# the routes to and from any lane meet without effort, so they need no exception.
-set_input_delay {*}$core -max 100 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# the routes to and from any lane meet without effort, so they need no exception. Chain 39
+# holds the clk_reg flops, so its pins are timed on that clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 100 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 100 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$register -max 1000 [get_ports {scan_in[39]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$register -max 1000 [get_ports {scan_out[39]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[39]}]

@@ -102,7 +102,8 @@ reason = "the register reset pin is caught by one flop with an asynchronous clea
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_spine.u_config_sync.request", "u_spine.u_config_sync.acknowledge", "u_spine.u_status_sync.request", "u_spine.u_status_sync.acknowledge"]
-reason = "the four-phase request and acknowledge of the commit and status handshakes, each through a two-flop synchronizer"
+gated_by = ["u_spine.u_core_reset.g_copies.reset_core"]
+reason = "the four-phase request and acknowledge of the commit and status handshakes, each through a two-flop synchronizer; the core-side synchronizers are cleared by the synchronized core reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -321,6 +321,14 @@ check_placement
 # Constrain the ports against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+
+# Repair input hold against an earlier clock reference
+# Flat timing takes the mean clock arrival over the lanes' registers too. It lies about 30 ps
+# earlier than over the spine's alone, and the read-data inputs into the node return's late
+# banks missed hold flat by 21.9 ps at SS (run flat-3), so the flow repairs their hold
+# against a minimum input delay 40 ps below the constraints'.
+set input_hold_margin 40
+set_input_delay {*}$core -min -$input_hold_margin [concat $read_in $query_in [get_ports m_axis_result_tready]]
 estimate_parasitics -placement
 
 # Repair slew, load and fanout

@@ -16,6 +16,14 @@ foreach corner {slow fast} lane_lib [list $::env(LANE_SLOW_LIB) $::env(LANE_FAST
 read_db $::env(RESULTS_DIR)/6_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+
+# Repair input hold against an earlier clock reference
+# Flat timing takes the mean clock arrival over the lanes' registers too. It lies about 30 ps
+# earlier than over the spine's alone, and the read-data inputs into the node return's late
+# banks missed hold flat by 21.9 ps at SS (run flat-3), so the flow repairs their hold
+# against a minimum input delay 40 ps below the constraints'.
+set input_hold_margin 40
+set_input_delay {*}$core -min -$input_hold_margin [concat $read_in $query_in [get_ports m_axis_result_tready]]
 skip_noise_repair
 set_layer_parasitics
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
