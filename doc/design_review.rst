@@ -170,7 +170,8 @@ covered.
      - High
      - None needed. The dealer marks a lane pending when it deals to it and ignores its
        free flag until that flag has fallen, and counts the lane's unfinished batches.
-       The directed test passed on the design as it stood.
+       The directed test passed on the design as it stood, and failed on a scratch copy
+       whose dealer ignored its pending flags.
      - ``+test=deal`` (one-run batches with only one lane able to read, every query
        answered once), the lane's assertion that no batch is written into a batch SRAM
        in use

@@ -210,3 +210,33 @@ estimates as well.
      - n/a
      - 0 judged
      - SIGNOFF PASS
+   * - `flat-3 <flat-3.rst>`_
+     - 2b613d4 (first rebuild without the margin)
+     - tsu with eight lane netlists
+     - flat timing, both modes
+     - +64.4 (func SS)
+     - 0
+     - -21.9 (SS), 0.0 (FF)
+     - n/a
+     - n/a
+     - fail on read-port input hold
+   * - `top-route-4 <top-route-4.rst>`_
+     - 2b613d4
+     - tsu
+     - routed, filled, GDS and views
+     - +42.9
+     - 0
+     - +27.1 (SS), +8.8 (FF)
+     - 464 tracks at global route
+     - 0
+     - 733.104 x 367.200 um, hold buffers 8.08%
+   * - `flat-3 <flat-3.rst>`_
+     - 2b613d4
+     - tsu with eight lane netlists
+     - flat timing, both modes
+     - +67.6 (func SS)
+     - 0
+     - +19.2 (SS), +3.2 (FF), both modes
+     - n/a
+     - n/a
+     - pass
