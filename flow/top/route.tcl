@@ -74,7 +74,14 @@ puts "route: global route overflow $first_overflow tracks"
 # Repair timing on the global routes at both corners
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+
+# Repair slew, load and fanout on the global routes, scan_en's tree among them
+# scan_en is constant in the functional constraints, so repair would leave its tree alone,
+# and its routed wires broke the 320 ps slew limit at two pins by up to 4.9 ps (run
+# top-signoff-2). The margin covers the step from global to detailed routes.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
