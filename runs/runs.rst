@@ -240,3 +240,13 @@ estimates as well.
      - n/a
      - n/a
      - pass
+   * - `top-signoff-2 <top-signoff-2.rst>`_
+     - 2b613d4
+     - tsu
+     - whole sign-off run, stopped in drc
+     - met at all corners
+     - 0
+     - met at all corners
+     - n/a
+     - not finished
+     - fails electrical (2 slew pins) and ir (12.7%)
