@@ -250,3 +250,13 @@ estimates as well.
      - n/a
      - not finished
      - fails electrical (2 slew pins) and ir (12.7%)
+   * - `ir-1 <ir-1.rst>`_
+     - 53f581e, M9 changed in a scratch copy
+     - tsu
+     - power and IR drop only
+     - +39.0 (flow)
+     - 0
+     - n/a
+     - 616 tracks at global route
+     - 0
+     - IR 6.44% (VDD), 5.25% (VSS) against 1.4%
