@@ -929,7 +929,11 @@ current of all eight lanes over the whole block, down from M8 and M9. A lane's s
 take 22 mW for the analysis (31 mA at 0.7 V), and the eight lanes 176 mW, before the
 logic's power from the workload run.
 
-No IR analysis has run yet at either level. Its figures follow in the run records.
+The lane's drop, fed over its M5 pins, is 0.31% (run signoff-1). The top is fed at assumed
+bumps on a 50 µm checkerboard with 16 µm pads on M9 (``make bump-sources`` writes them
+from the routed grid), and its drop of 12.7% misses the share by far (runs signoff-1 and
+ir-1). The M8 and M9 straps of 1.6 µm at a 21.6 µm pitch are too thin and sparse for
+point feeds, and the grid above M5 must be redesigned.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~

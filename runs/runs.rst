@@ -260,3 +260,13 @@ estimates as well.
      - 616 tracks at global route
      - 0
      - IR 6.44% (VDD), 5.25% (VSS) against 1.4%
+   * - `signoff-1 <signoff-1.rst>`_
+     - 53f581e (layout of e343a9a)
+     - tsu_lane and tsu
+     - make signoff from a clean checkout
+     - +93.8 (lane), +64.8 (top), SS
+     - 0
+     - +3.6 (lane), +7.9 (top), FF
+     - 2 (lane), 475 (top) tracks at global route
+     - 0 (lane), 735 judged (top)
+     - lane SIGNOFF PASS; top SIGNOFF FAIL on drc and electrical, ir open
