@@ -20,10 +20,10 @@ needs in [doc/integration.rst](doc/integration.rst). The run records are in
 **Status: not signed off. The lane is signed off; the top is not.** The RTL is frozen at
 commit 118d3f8 (outline 733.104 x 367.200 um, 269,195.8 um2, from 53% lane utilization).
 `make signoff` ran whole from a clean checkout at commit 53f581e (run signoff-1). The lane
-partition `tsu_lane` gave SIGNOFF PASS, and every script of the project passed: floorplan,
+partition `tsu_lane` gave SIGNOFF PASS, and every script of the project but one passed: floorplan,
 tap arrivals, hold buffers and Vt mix, flat timing across both levels in both modes at SS
 and FF, scan shift through all 40 chains, the four-state reset check, the reset-pin check
-and the node-return latency. The top `tsu` passed 26 of its checks, timing and LVS among
+and the node-return latency. The IR-share script fails on the top's drop. The top `tsu` passed 26 of its checks, timing and LVS among
 them, and fails three: slew at six pins (up to 367.6 ps against 320 ps), DRC (733 markers
 of M6.W.2 at the power via stacks and 2 of M4.S.2), and its share of the static IR drop
 (12.7% against 1.4%, open). Each miss is in `signoff/pending` with its figure and cause.
