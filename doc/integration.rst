@@ -54,8 +54,8 @@ to M7 and closes them over its whole area, so you route over it on M8 and M9 onl
 The supplies are ``VDD`` and ``VSS`` on M9 straps. The IR analysis assumes bumps on a
 50 µm grid centred on the block, ``VDD`` and ``VSS`` in a checkerboard, each with a 16 µm
 pad on M9 over a strap of its rail. If your bump map differs, rerun ``make bump-sources``
-on it and the IR check. The drop budget of 2% per rail is shared as 0.6% inside a lane and
-1.4% in the block's grid, so the chip's grid above the bumps is not part of it.
+on it and the IR check. The drop budget of 2% per rail is shared as 0.5% inside a lane and
+1.5% in the block's grid, so the chip's grid above the bumps is not part of it.
 
 Clocks
 ------

@@ -521,7 +521,7 @@ OCV and extracted parasitics, flat across both levels.
      - Lanes M1 to M5, top M1 to M7, M8 and M9 for power
      - Floorplan check, sign-off routing
    * - Static IR drop
-     - 2% per rail, 0.6% in a lane and 1.4% at the top
+     - 2% per rail, 0.5% in a lane and 1.5% at the top
      - Sign-off IR at each level
    * - SRAM power for IR
      - 3 mW per 256x64 macro, 4 mW per 64x256 macro
@@ -923,8 +923,8 @@ IR drop
 ~~~~~~~
 
 The drop inside a lane adds to the drop of the top's grid at the lane's M5 straps. The 2%
-limit is therefore shared between the levels, 0.6% in a lane and 1.4% at the top. At 0.7 V
-that is 4.2 mV and 9.8 mV. The top gets the larger share because its grid carries the
+limit is therefore shared between the levels, 0.5% in a lane and 1.5% at the top. At 0.7 V
+that is 3.5 mV and 10.5 mV. The top gets the larger share because its grid carries the
 current of all eight lanes over the whole block, down from M8 and M9. A lane's six SRAMs
 take 22 mW for the analysis (31 mA at 0.7 V), and the eight lanes 176 mW, before the
 logic's power from the workload run.

@@ -25,7 +25,7 @@ ir-share-self-test: flow/scripts/ir_share.py $(IR_CASES)/pass/report.json $(IR_C
 	@status=0; python3 -B flow/scripts/ir_share.py --lane $(IR_CASES)/pass/report.json \
 	  --top $(IR_CASES)/fail/report.json > $(IR_SELF_TEST)/fail.log 2>&1 || status=$$?; \
 	  cat $(IR_SELF_TEST)/fail.log; \
-	  if [ $$status -eq 1 ] && grep -q '^ir share: VSS top drop 1.652% is over 1.4%' $(IR_SELF_TEST)/fail.log; then \
+	  if [ $$status -eq 1 ] && grep -q '^ir share: VSS top drop 1.652% is over 1.5%' $(IR_SELF_TEST)/fail.log; then \
 	    echo "self-test: ir share failed on the over-share top, as it must"; \
 	  else echo "self-test: ir share did not fail on the over-share top"; exit 1; fi
 	@status=0; python3 -B flow/scripts/ir_share.py --lane $(IR_CASES)/pass/report.json \
