@@ -33,10 +33,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M4 M5}
 
 # Reach the SRAM supply pins
-# Their VDD and VSS bars run across each macro on M4, under the core's M5 straps.
+# Their VDD and VSS bars run across each macro on M4, under the core's M5 straps. One cut a
+# crossing keeps the M4 pad as narrow as the strap: a two-cut pad at the end of a bar of the
+# west level SRAM stood 36 nm from its addr_in and rd_out pins (M4.S.2 wants 40), which only
+# the top's GDS shows, because there the SRAM is an empty cell and its bar no longer covers the pad.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
   -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M4 M5} -max_columns 1
 
 pdngen
 
