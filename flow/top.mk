@@ -65,3 +65,31 @@ $(TOP_DIR)/6_global_route.odb: $(TOP_DIR)/stamps/congestion $(TOP_DIR)/5_place.o
 check-floorplan-top: $(TOP_DIR)/5_place.def $(LANE_LEF)
 	python3 flow/check_floorplan.py --level top --def $< --lef $(LANE_LEF)
 	python3 flow/check_floorplan.py --level top --def $< --lef $(LANE_LEF) --self-test
+
+# Routing ECO of the finished top on sign-off's parasitics
+# TOP_ECO_PARASITICS is the folder of a sign-off run's SS.spef and FF.spef.
+TOP_ECO_PARASITICS ?= $(BUILD)/signoff/tsu/parasitics
+TOP_ECO_SPEFS := $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef
+TOP_ECO_GDS := $(TOP_DIR)/8_1_eco.gds
+
+.PHONY: eco-top
+
+eco-top: $(TOP_ECO_GDS)
+
+$(TOP_DIR)/stamps/eco: $(TOP_DIR)/stamps/finish $(TOP_ECO_SPEFS) FORCE
+	$(call stamp,$@,flow/top/eco.tcl flow/scripts/merge_gds.py $(TOP_COMMON) $(TOP_SDC) $(TOP_ECO_SPEFS) $<,$(TOOL_VERSIONS))
+
+$(TOP_DIR)/8_1_eco.odb $(TOP_DIR)/8_1_eco.def $(TOP_DIR)/8_1_eco.v $(TOP_DIR)/8_1_eco.spef $(TOP_ECO_GDS) &: \
+  $(TOP_DIR)/stamps/eco $(TOP_DIR)/8_final.odb $(LANE_GDS)
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@echo "top: eco"
+	@$(TOP_CLOCK_ENV) ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)) $(PNR) flow/top/eco.tcl \
+	  > $(TOP_DIR)/logs/8_1_eco.log 2>&1 || \
+	  { tail -20 $(TOP_DIR)/logs/8_1_eco.log; echo "top: eco failed, see $(TOP_DIR)/logs/8_1_eco.log"; exit 1; }
+	@grep '^eco:' $(TOP_DIR)/logs/8_1_eco.log
+	@$(PYTHON_EXE) flow/scripts/merge_gds.py --def $(TOP_DIR)/8_1_eco.def --tech $(LAYOUT_TECH) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE_VIEW_DIR)/tsu_lane.lef) \
+	  $(addprefix --gds ,$(CELL_GDS) $(LANE_GDS)) --blackbox 'fakeram*' --out $(TOP_ECO_GDS) \
+	  > $(TOP_DIR)/logs/8_1_gds.log 2>&1 || \
+	  { cat $(TOP_DIR)/logs/8_1_gds.log; echo "top: GDS merge of the ECO failed"; exit 1; }
+	@grep '^merge:' $(TOP_DIR)/logs/8_1_gds.log

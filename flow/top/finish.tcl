@@ -47,7 +47,9 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -
   -digits 1 > $reports/final_setup.rpt
 report_checks -path_delay min -scenes slow -group_path_count 10 -sort_by_slack -digits 1 > $reports/final_hold_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/final_hold_fast.rpt
+unset_case_analysis [get_ports $test_controls]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
+set_case_analysis 0 [get_ports $test_controls]
 report_design_area > $reports/final_area.rpt
 
 # Sum up the figures

@@ -75,13 +75,14 @@ puts "route: global route overflow $first_overflow tracks"
 estimate_parasitics -global_routing
 global_route -start_incremental
 
-# Repair slew, load and fanout on the global routes, scan_en's tree among them
-# scan_en is constant in the functional constraints, so repair would leave its tree alone,
-# and its routed wires broke the 320 ps slew limit at two pins by up to 4.9 ps (run
-# top-signoff-2). The margin covers the step from global to detailed routes.
-unset_case_analysis [get_ports scan_en]
+# Repair slew, load and fanout on the global routes, the test controls' trees among them
+# The timer sees no switching on a net under case analysis, so repair would leave these trees
+# alone. Sign-off still judges them: scan_en's wires broke the 320 ps limit at two pins by up
+# to 4.9 ps (run top-signoff-2), and the inverter _26621_ on test_mode drove six pins to
+# 367.6 ps (run signoff-1). The margin covers the step from global to detailed routes.
+unset_case_analysis [get_ports $test_controls]
 repair_design -slew_margin 10
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports $test_controls]
 repair_timing -setup
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
@@ -186,7 +187,9 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -
   -digits 1 > $reports/route_setup.rpt
 report_checks -path_delay min -scenes slow -group_path_count 10 -sort_by_slack -digits 1 > $reports/route_hold_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/route_hold_fast.rpt
+unset_case_analysis [get_ports $test_controls]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_limits.rpt
+set_case_analysis 0 [get_ports $test_controls]
 report_design_area > $reports/route_area.rpt
 set figures [timing_figures]
 dict set figures overflow $repair_overflow

@@ -76,6 +76,9 @@ set scan_chain_count 8
 set scan_chain_first 32
 set scan_exclude {u_spine.u_core_reset.* u_spine.u_reg_reset.* u_spine.*u_request_sync.*
   u_spine.*u_acknowledge_sync.*}
+# Each mode's constraints hold the test controls constant. Repair and the limit reports free
+# them, because sign-off still judges the slew of their nets.
+set test_controls {scan_en test_mode}
 
 # Placement
 set port_buffer BUFx2_ASAP7_75t_L

@@ -1,0 +1,211 @@
+# Top routing ECO
+
+source $::env(FLOW_ROOT)/common/platform.tcl
+source $::env(FLOW_ROOT)/top/settings.tcl
+set_thread_count $thread_count
+
+# Load the slow and fast corners
+define_corners slow fast
+foreach corner {slow fast} lane_lib [list $::env(LANE_SLOW_LIB) $::env(LANE_FAST_LIB)] {
+  foreach lib [concat [liberty_files $corner] $lane_lib] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(RESULTS_DIR)/8_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_layer_parasitics
+set_dont_use $dont_use_cells
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+
+# Read sign-off's parasitics, one file a corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/$corner_process($corner).spef
+}
+
+# Report the limits with the test controls free, as sign-off judges them
+proc limit_violations {file} {
+  global test_controls
+  unset_case_analysis [get_ports $test_controls]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $file
+  set_case_analysis 0 [get_ports $test_controls]
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set worst "none"
+  regexp -line {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $text -> pin limit value
+  if {[info exists pin]} {
+    set worst "$pin at $value against $limit"
+  }
+  return [list [regexp -all {\(VIOLATED\)} $text] $worst]
+}
+
+# Report setup at SS and hold at SS and FF
+proc worst_slack_at {delay scene} {
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0]
+  return [sta::time_sta_ui [$path slack]]
+}
+proc timing_figures {prefix} {
+  global reports
+  report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
+    -digits 1 > $reports/${prefix}_setup.rpt
+  report_checks -path_delay min -scenes slow -group_path_count 10 -sort_by_slack -digits 1 > $reports/${prefix}_hold_slow.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/${prefix}_hold_fast.rpt
+  return [dict create \
+    worst_slack_ps [worst_slack_at max slow] \
+    tns_ps [sta::total_negative_slack -max] \
+    worst_hold_slow_ps [worst_slack_at min slow] \
+    worst_hold_fast_ps [worst_slack_at min fast]]
+}
+proc print_timing {when figures} {
+  puts [format "eco: %s, worst slack %.1f ps, TNS %.1f ps, worst hold %.1f ps at SS and %.1f ps at FF" $when \
+    [dict get $figures worst_slack_ps] [dict get $figures tns_ps] \
+    [dict get $figures worst_hold_slow_ps] [dict get $figures worst_hold_fast_ps]]
+}
+
+# Report the routed top on sign-off's wires
+lassign [limit_violations $reports/eco_before_limits.rpt] limits_before worst_before
+puts "eco: before, $limits_before limit violations on sign-off's wires, worst $worst_before"
+set before [timing_figures eco_before]
+print_timing "before, on sign-off's wires" $before
+
+# Note the placed cells and each net's pins
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Repair slew, load and fanout on sign-off's wires
+# The margin covers the new wires, which sign-off extracts afresh.
+remove_fillers
+set clock_layers M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -start_incremental
+set eco_slew_margin 10
+unset_case_analysis [get_ports $test_controls]
+repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 [get_ports $test_controls]
+
+# Legalize the new and resized cells alone
+# Unchanged cells are locked for the detailed placement and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+      && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Collect the changed cells and the nets to reroute
+# A net is rerouted where its pins changed or one of its cells is new, resized or moved.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {![dict exists $placed $name]
+      || [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed $name
+  }
+}
+set eco_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    lappend eco_nets $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] in $changed} {
+      lappend eco_nets $net
+      break
+    }
+  }
+}
+puts "eco: [llength $changed] cells new, resized or moved, [llength $eco_nets] nets to reroute"
+foreach name $changed {
+  puts "eco: cell $name ([[[$block findInst $name] getMaster] getName])"
+}
+
+# Take away the nets' wires and route them again
+proc drc_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+foreach net $eco_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $reports/eco_drc.rpt -verbose 1
+set violations [drc_count $reports/eco_drc.rpt]
+puts "eco: $violations DRC violations after rerouting [llength $eco_nets] nets"
+
+# Fill the rows
+filler_placement $filler_masters
+check_placement
+global_connect
+
+# Check the routing with the fill in place
+drt::check_drc -output_file $reports/eco_final_drc.rpt
+set violations [drc_count $reports/eco_final_drc.rpt]
+puts "eco: $violations DRC violations with fill"
+
+# Write the database, the DEF and the routed netlist
+write_db $::env(RESULTS_DIR)/8_1_eco.odb
+write_def $::env(RESULTS_DIR)/8_1_eco.def
+write_verilog -remove_cells $filler_masters $::env(RESULTS_DIR)/8_1_eco.v
+
+# Extract the wires and report them at both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/8_1_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/8_1_eco.spef
+}
+lassign [limit_violations $reports/eco_limits.rpt] limits_after worst_after
+puts "eco: after, $limits_after limit violations on extracted wires, worst $worst_after"
+set after [timing_figures eco]
+print_timing "after, on extracted wires" $after
+
+# Sum up the figures
+set summary [open $reports/eco_summary.txt w]
+dict for {name value} $before {
+  puts $summary "before_$name $value"
+}
+dict for {name value} $after {
+  puts $summary "$name $value"
+}
+puts $summary "limit_violations_before $limits_before\nlimit_violations $limits_after"
+puts $summary "changed_cells [llength $changed]\nrerouted_nets [llength $eco_nets]\ndrc_violations $violations"
+close $summary
