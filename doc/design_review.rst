@@ -203,13 +203,28 @@ covered.
        side, sampling every 10 ns, still held an acknowledge high, which the restarted
        core took as the answer to its next status request, and the lanes left reset
        through their column stages after the spine had restarted.
+
+       The lost status word cannot give software a wrong STATUS. The status crossing sends
+       the core's whole status again in every round of its handshake (60 ns), and from the
+       reset to the next commit that status stays 0x2, so the lost word equals the next
+       one and only delays the copy by one round. On a copy of the RTL with HOLD_CYCLES 0,
+       a probe of the crossing saw the word lost after 47 of the 100 swept pulses, and
+       STATUS still passed the checks below. It read 0x2 at most 80.4 ns after the pulse
+       (50.4 ns without a lost word), against 110.4 ns on the fixed RTL, where no word is
+       lost. That run failed the reset-window check, and it stopped in its later pulses at
+       the stage assertion in ``tsu_node_ret``, whose two-cycle history spans a one-cycle
+       reset.
      - High
      - The core reset is held 64 ``clk`` cycles after its synchronized release, which
        requires ``clk_reg`` at no less than a twentieth of ``clk``. The ports open at
-       edge R + 67.
-     - ``+test=pulse`` (100 pulses of 1 ns swept over ten ``clk_reg`` cycles, and pulses
-       just after a STATUS read; CONFIG_LOST must reach software and the core must stay
-       disabled until a commit), the four-state reset check at edge R + 67
+       edge R + 67, after the register side has lowered its acknowledge.
+     - ``+test=pulse`` with 100 pulses of 1 ns in 1 ns steps over ten ``clk_reg`` cycles,
+       which cover the status handshake's round of six. STATUS is read back to back from
+       each pulse. It must give the copy from before the pulse or 0x2, keep 0x2 once it
+       has read it, and read 0x2 from the tenth ``clk_reg`` edge after the internal reset
+       ends. Further pulses follow just after a STATUS read. CONFIG_LOST must reach
+       software and the core must stay disabled until a commit. The four-state reset check
+       at edge R + 67 also covers the case.
    * - DR-22
      - The plan did not say when a cleared ENABLE takes effect. With BATCH_SIZE 256 and
        100 queries sent without tlast, clearing ENABLE either stopped intake with the

@@ -29,6 +29,7 @@ module tsu_tb;
 
   // Register inputs change this long after a clk_reg edge, never on it
   localparam real REG_DRIVE_NS = 1.0;
+  localparam real REG_PERIOD_NS = 10.0;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -116,7 +117,6 @@ module tsu_tb;
   int rounds = 1;
   longint cycle = 0;
   int errors = 0;
-  bit checks_on = 1'b0;
   real watchdog_us = 200.0;
   tsu_tb_store store = new();
 
@@ -224,7 +224,7 @@ module tsu_tb;
   endfunction
 
   task automatic check_core_ports();
-    if (!checks_on || !core_reset_seen) return;
+    if (!core_reset_seen) return;
     if (core_closed) begin
       if (s_axis_query_tready !== 1'b0 || m_axis_result_tvalid !== 1'b0 ||
           m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0)
@@ -823,7 +823,7 @@ module tsu_tb;
 
     // Skip every check until the first internal register reset, as for the core
     reg_reset_seen |= reg_closed;
-    if (checks_on && reg_reset_seen) begin
+    if (reg_reset_seen) begin
       if (reg_closed && reg_ack !== 1'b0) fail("reg_ack is not 0 at a clk_reg edge in the internal register reset");
       if (!reg_closed && $isunknown(reg_ack)) fail("reg_ack is unknown");
       if (!reg_closed && reg_ack === 1'b1 && !reg_req) begin
@@ -1104,7 +1104,6 @@ module tsu_tb;
     rst_n = 1'b0;
     rst_reg_n = 1'b0;
     repeat (4) @(posedge clk_reg);
-    checks_on = 1'b1;
     #2.0;
     rst_reg_n = 1'b1;
     repeat (2) @(posedge clk_reg);
@@ -1833,6 +1832,66 @@ module tsu_tb;
     if (full) status_expect(32'h2, 32'h0, $sformatf("CONFIG_LOST after the commit that follows a pulse %s", what));
   endtask
 
+  // Read STATUS back to back from the first clk_reg edge after a pulse. Each read gives the
+  // copy from before the pulse or the reset value 0x2, and 0x2 stays once it is read, because
+  // the core's status does not change again before the commit. From the STATUS_AGE_CYCLES-th
+  // clk_reg edge after the internal core reset ends, 0x2 is due.
+  int status_trials = 0;
+  int status_old_first = 0;
+  realtime status_latest_ns = 0.0;
+
+  task automatic follow_status(input realtime pulse_at, input int resets_before, input string what);
+    logic [31:0] data;
+    realtime access;
+    realtime due = 0.0;
+    bit fresh = 1'b0;
+    int reads = 0;
+
+    @(posedge clk_reg);
+    forever begin
+      reg_drive(1'b1, 1'b0, ADDR_STATUS, 32'h0);
+      @(posedge clk_reg);
+      access = $realtime;
+      reg_wait_ack(4);
+      data = reg_rdata;
+      reg_drive(1'b0, 1'b0, ADDR_STATUS, 32'h0);
+      reads++;
+      if (reg_ack !== 1'b1) begin
+        fail($sformatf("no reg_ack for a read of STATUS %s", what));
+        break;
+      end
+
+      // Place the deadline once the bench has seen the internal reset end
+      if (due == 0.0 && core_resets > resets_before && !core_closed && reg_edge_release == release_cycle)
+        due = reg_edge_after_release + (STATUS_AGE_CYCLES - 1) * REG_PERIOD_NS;
+
+      // Check the value against the copies the core can have sent
+      if (reads == 1 && data[1] !== 1'b1) status_old_first++;
+      if (data[31:2] !== 30'd0)
+        fail($sformatf("STATUS reads %08h %.1f ns %s, with STRAY or an unused bit set and no stray beat sent",
+                       data, access - pulse_at, what));
+      else if (data === 32'h2 && !fresh) begin
+        fresh = 1'b1;
+        if (access - pulse_at > status_latest_ns) status_latest_ns = access - pulse_at;
+      end else if (data !== 32'h2 && fresh)
+        fail($sformatf("STATUS reads %08h %.1f ns %s, after it had read the reset value 0x2", data,
+                       access - pulse_at, what));
+      if (due > 0.0 && access >= due) begin
+        if (data !== 32'h2)
+          fail($sformatf("STATUS reads %08h %.1f ns %s, %0d clk_reg cycles after the internal core reset ended, expected 00000002",
+                         data, access - pulse_at, what, STATUS_AGE_CYCLES));
+        break;
+      end
+      if (reads >= 20) begin
+        fail($sformatf("bench: the internal core reset did not end within 20 reads of STATUS %s", what));
+        break;
+      end
+      @(posedge clk_reg);
+    end
+    status_trials++;
+    @(posedge clk_reg);
+  endtask
+
   // Core resets of 1 ns, shorter than a clk period, in mid-traffic
   task automatic run_pulse();
     int t;
@@ -1853,6 +1912,7 @@ module tsu_tb;
     for (int k = 0; k < PULSE_STEPS; k++) begin
       realtime at;
       int in_flight;
+      int resets_then;
       assert_core_reset(0.3, 1'b0);
       wait_cycles(10);
       @(posedge clk_reg);
@@ -1865,14 +1925,18 @@ module tsu_tb;
       if ($realtime > at) fail($sformatf("bench: pulse %0d is due %.1f ns before the setup ended", k, $realtime - at));
       else #(at - $realtime);
       in_flight = pending;
+      resets_then = core_resets;
       core_pulse();
       if (in_flight == 0) fail($sformatf("bench: pulse %0d came with no result pending (%0d beats queued, %0d taken, cfg_enable %0d)", k, beat_queue.size(), beats_taken, cfg_enable));
+      follow_status(at, resets_then, $sformatf("after pulse %0d", k));
       check_after_pulse(t, reserved, 1'b0, $sformatf("after pulse %0d", k));
 
       // An extra result is still caught in the next trial, so skip the usual watch for one
       wait_results(20000, 0);
     end
     note($sformatf("%0d pulses swept over %0d ns", PULSE_STEPS, PULSE_STEPS));
+    note($sformatf("STATUS after %0d pulses: 0x2 read at most %.1f ns after the pulse, the copy from before it read first in %0d",
+                   status_trials, status_latest_ns, status_old_first));
 
     // Pulses just after a read of STATUS is acknowledged, with reads outstanding
     set_random_traffic(10);
@@ -2206,7 +2270,7 @@ module tsu_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #3.3;
-        forever #5.0 clk_reg = ~clk_reg;
+        forever #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
       end
       begin
         #(watchdog_us * 1000.0);

@@ -21,6 +21,9 @@ package tsu_tb_pkg;
   localparam int REG_CLOSED_FIRST = 2;
   localparam int REG_CLOSED_LAST = 2;
 
+  // A read of STATUS returns a copy at most this many clk_reg cycles old
+  localparam int STATUS_AGE_CYCLES = 10;
+
   typedef logic [511:0] node_t;
 
   typedef struct packed {
