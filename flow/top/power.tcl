@@ -7,6 +7,7 @@ set_thread_count $thread_count
 
 read_db $::env(RESULTS_DIR)/2_scan_swap.odb
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set geometry [lane_geometry]
@@ -57,14 +58,46 @@ add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing $upper_st
   -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # Drop onto the lane straps
+# A stack lands on every lane pin under each M8 strap of its rail. Its rows of cuts are
+# limited, so that its M6 and M7 pads stay within their maximum width.
 set halo_x [expr {[microns [dict get $geometry channel]] / 2}]
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master \
   -halo [list $halo_x 0 $halo_x 0]
-add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_rows
+
+# Add M7 straps over the lanes
+# They run between the lane's pin pairs, VDD and VSS centred in each gap, clear of the
+# stacks' M7 pads, and carry current north and south beside the M9 straps.
+if {$lane_m7_strap_width > 0} {
+  set pins {}
+  foreach terminal [[$db findMaster $lane_master] getMTerms] {
+    if {[$terminal getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$terminal getMPins] {
+      foreach box [$pin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M5"} {
+          lappend pins [$box xMin] [$box xMax]
+        }
+      }
+    }
+  }
+  set pins [lsort -integer $pins]
+  set pair_right [lindex $pins 3]
+  set next_left [lindex $pins 4]
+  set pair_pitch [expr {$next_left - [lindex $pins 0]}]
+  set gap_centre [microns [expr {($pair_right + $next_left) / 2}]]
+  set strap_step [expr {$lane_m7_strap_width + $lane_m7_strap_spacing}]
+  puts [format "power: lane pin pairs every %.3f um, M7 straps centred at %.3f um in each lane" \
+    [microns $pair_pitch] $gap_centre]
+  add_pdn_stripe -grid lanes -layer M7 -width $lane_m7_strap_width -spacing $lane_m7_strap_spacing \
+    -pitch [microns $pair_pitch] -offset [expr {$gap_centre - $strap_step / 2}] -starts_with POWER
+  add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch $stack_cut_pitch
+}
 
 pdngen
 

@@ -54,15 +54,21 @@ set spine_guides {
 }
 
 # Power grid
+# doc/plan.rst derives the straps above M5 from the current. M8 and M9 keep the deck's
+# minimum spacing of 1.0 um between wide straps. Five rows of cuts give M6 pads of 0.51 um,
+# within the deck's maximum of 0.64 um.
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 8.64
 set upper_strap_width 1.6
-set upper_strap_spacing 1.6
-set m8_strap_pitch 21.6
-set m9_strap_pitch 21.6
+set upper_strap_spacing 1.0
+set m8_strap_pitch 5.2
+set m9_strap_pitch 5.2
 set stack_cut_pitch 0.114
+set stack_rows 5
+set lane_m7_strap_width 0.544
+set lane_m7_strap_spacing 0.956
 
 # Routing
 # M1 carries the cells' pins only.
