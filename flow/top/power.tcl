@@ -91,15 +91,120 @@ if {$lane_m7_strap_width > 0} {
   set next_left [lindex $pins 4]
   set pair_pitch [expr {$next_left - [lindex $pins 0]}]
   set gap_centre [microns [expr {($pair_right + $next_left) / 2}]]
-  set strap_step [expr {$lane_m7_strap_width + $lane_m7_strap_spacing}]
-  puts [format "power: lane pin pairs every %.3f um, M7 straps centred at %.3f um in each lane" \
-    [microns $pair_pitch] $gap_centre]
-  add_pdn_stripe -grid lanes -layer M7 -width $lane_m7_strap_width -spacing $lane_m7_strap_spacing \
-    -pitch [microns $pair_pitch] -offset [expr {$gap_centre - $strap_step / 2}] -starts_with POWER
+  set group [expr {2 * $lane_m7_strap_pairs * $lane_m7_strap_width + \
+    (2 * $lane_m7_strap_pairs - 1) * $lane_m7_strap_spacing}]
+  set first [expr {$gap_centre - $group / 2 + $lane_m7_strap_width / 2}]
+  puts [format "power: lane pin pairs every %.3f um, %d M7 straps from %.3f um in each gap" \
+    [microns $pair_pitch] [expr {2 * $lane_m7_strap_pairs}] $first]
+  for {set pair 0} {$pair < $lane_m7_strap_pairs} {incr pair} {
+    set offset [expr {$first + 2 * $pair * ($lane_m7_strap_width + $lane_m7_strap_spacing)}]
+    add_pdn_stripe -grid lanes -layer M7 -width $lane_m7_strap_width -spacing $lane_m7_strap_spacing \
+      -pitch [microns $pair_pitch] -offset $offset -starts_with POWER
+  }
   add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch $stack_cut_pitch
 }
 
 pdngen
+
+# Keep the lanes' M7 straps inside the lanes
+# pdngen runs them on across the strip and over the lanes' edges, where they met the M7 pads of
+# the spine's own stacks. Each strap keeps its parts over the lanes, less a margin at the edges,
+# and its vias elsewhere go.
+if {$lane_m7_strap_width > 0} {
+  set m7 [$tech findLayer M7]
+  set strap [ord::microns_to_dbu $lane_m7_strap_width]
+  set margin [ord::microns_to_dbu $lane_m7_edge_margin]
+  set outlines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lane_master} {
+      set outline [$inst getBBox]
+      lappend outlines [list [$outline xMin] [expr {[$outline yMin] + $margin}] [$outline xMax] \
+        [expr {[$outline yMax] - $margin}]]
+    }
+  }
+  set pieces 0
+  set dropped 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getDX] != $strap} {
+          continue
+        }
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL" || [$via getBottomLayer] ne $m7} {
+            continue
+          }
+        } elseif {[$box getTechLayer] ne $m7} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set inside 0
+        foreach outline $outlines {
+          lassign $outline left low right high
+          if {$x < $left || $x > $right} {
+            continue
+          }
+          if {[$box yMin] >= $low && [$box yMax] <= $high} {
+            set inside 1
+            break
+          }
+          set y1 [expr {max([$box yMin], $low)}]
+          set y2 [expr {min([$box yMax], $high)}]
+          if {![$box isVia] && $y2 > $y1} {
+            odb::dbSBox_create $swire $m7 [$box xMin] $y1 [$box xMax] $y2 STRIPE
+            incr pieces
+          }
+        }
+        if {!$inside} {
+          odb::dbSBox_destroy $box
+          incr dropped
+        }
+      }
+    }
+  }
+
+  # Drop the pins that pdngen left where the straps met the die's edge
+  set pins 0
+  foreach net_name {VDD VSS} {
+    foreach port [[$block findNet $net_name] getBTerms] {
+      foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[$box getTechLayer] eq $m7} {
+            odb::dbBox_destroy $box
+            incr pins
+          }
+        }
+      }
+    }
+  }
+  puts "power: lane M7 straps cut into $pieces pieces inside the lanes, $dropped straps and vias and $pins pin shapes removed"
+}
+
+# Trim the supply wires below M8 to the die
+# pdngen lets straps run 9 nm past the die's edges. The M8 and M9 straps keep their length,
+# since the grid's pins on them end there too.
+set die [$block getDieArea]
+set trimmed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] in {M8 M9}} {
+        continue
+      }
+      if {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && \
+          [$box yMax] <= [$die yMax]} {
+        continue
+      }
+      odb::dbSBox_create $swire [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
+        [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
+        [expr {min([$box yMax], [$die yMax])}] [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr trimmed
+    }
+  }
+}
+puts "power: $trimmed supply wires trimmed to the die"
 
 foreach blockage $band_blockages {
   odb::dbObstruction_destroy $blockage

@@ -68,7 +68,9 @@ set m9_strap_pitch 5.2
 set stack_cut_pitch 0.114
 set stack_rows 5
 set lane_m7_strap_width 0.544
-set lane_m7_strap_spacing 0.956
+set lane_m7_strap_spacing 0.2
+set lane_m7_strap_pairs 2
+set lane_m7_edge_margin 0.3
 
 # Routing
 # M1 carries the cells' pins only.
