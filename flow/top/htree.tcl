@@ -117,6 +117,24 @@ if {$row_above eq {} || $row_below eq {}} {
   error "htree: no rows at the strip centre"
 }
 
+# Find the row for the level-1 repeaters
+# A repeater falls at the middle of its arm, which is the x of column 1 or 2. It takes the next
+# row up, so that the column buffer and spine tap of those columns sit at their column as they
+# do in columns 0 and 3. Sharing the centre row pushed them 1.2 um apart, and the spine taps of
+# columns 1 and 2 arrived 4.5 ps after those of columns 0 and 3.
+set row_repeater {}
+set repeater_y [[$row_above getBBox] yMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == $repeater_y && [$box xMin] <= [lindex $branch_xs 0] &&
+      [$box xMax] >= [lindex $branch_xs 1]} {
+    set row_repeater $row
+  }
+}
+if {$row_repeater eq {}} {
+  error "htree: no row for the repeaters above the strip centre"
+}
+
 # Collect the fixed cells near the tree points
 # Taps and end caps stand in the rows, so a buffer slides along its row to the nearest free
 # sites. The tree cells are fixed, and the legalizer moves the placed logic aside.
@@ -188,7 +206,7 @@ foreach side {west east} x $branch_xs {
   set input $root_net
   if {abs($x - $root_x) > [units_of $htree_arm_limit]} {
     set input [add_tree_buffer clock_repeater_$side $htree_repeater_cell \
-      [expr {($x + $root_x) / 2}] $row_above $root_net]
+      [expr {($x + $root_x) / 2}] $row_repeater $root_net]
     lappend repeater_nets $input
   }
   lappend branch_nets [add_tree_buffer clock_branch_$side $htree_branch_cell $x $row_above $input]
@@ -248,7 +266,18 @@ global_connect
 
 # Open the corridors to the tree
 # The floorplan blocked M6 and M7 along the tree's paths to keep the grid's via stacks and
-# other wires away. The tree's own nets need those tracks now, so the blockages go.
+# other wires away. Each M7 corridor carries one tree net and is opened whole. The M6 corridor
+# carries up to four nets side by side and is opened only on slots of three tracks. A tree net
+# takes the middle track of a slot and its spacing shuts the slot to other nets, which then run
+# beside the H only in slots that the tree leaves free. With the whole corridor open, signal and
+# spine clock nets ran beside the western arms at the least spacing, and the western level-2
+# net carried 4.5 fF more than the eastern one.
+set htree_slots {-2 -1 0 1 2}
+set htree_slot_step 5
+set htree_slot_half 0.12
+set m6_grid [$block findTrackGrid [$tech findLayer M6]]
+set m6_pitch [expr {[lindex [$m6_grid getGridY] 1] - [lindex [$m6_grid getGridY] 0]}]
+set slot_ys [lmap slot $htree_slots {expr {$centre_y + $slot * $htree_slot_step * $m6_pitch}}]
 set segments [list \
   M7 [list $root_x $centre_y $root_x $port_y] \
   M6 [list [lindex $tap_xs 0] $centre_y [lindex $tap_xs 3] $centre_y]]
@@ -256,6 +285,7 @@ foreach x $tap_xs {
   lappend segments M7 [list $x $strip_bottom $x $strip_top]
 }
 set opened 0
+set m6_corridors {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   set layer [[$box getTechLayer] getName]
@@ -263,17 +293,42 @@ foreach obstruction [$block getObstructions] {
     lassign $segment x1 y1 x2 y2
     if {$layer eq $segment_layer && [$box xMin] <= max($x1, $x2) && [$box xMax] >= min($x1, $x2) &&
         [$box yMin] <= max($y1, $y2) && [$box yMax] >= min($y1, $y2)} {
+      if {$layer eq "M6"} {
+        lappend m6_corridors [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
       odb::dbObstruction_destroy $obstruction
       incr opened
       break
     }
   }
 }
-puts "htree: $opened corridor blockages opened"
+
+# Block the M6 corridor again between the slots
+set strips 0
+foreach corridor $m6_corridors {
+  lassign $corridor x1 y1 x2 y2
+  set low $y1
+  foreach y $slot_ys {
+    set high [expr {$y - [units_of $htree_slot_half]}]
+    if {$high > $low} {
+      odb::dbObstruction_create $block [$tech findLayer M6] $x1 $low $x2 $high
+      incr strips
+    }
+    set low [expr {$y + [units_of $htree_slot_half]}]
+  }
+  if {$low < $y2} {
+    odb::dbObstruction_create $block [$tech findLayer M6] $x1 $low $x2 $y2
+    incr strips
+  }
+}
+puts "htree: $opened corridor blockages opened, M6 slots at y\
+  [join [lmap y $slot_ys {format %.3f [microns_of $y]}] " "] um, $strips strips kept"
 
 # Give the tree nets their rule and layers
-# The rule doubles width and spacing on M6 and M7. The arms of a level are equal by their
-# points, and each runs straight along its corridor.
+# The rule doubles width and spacing on M6 and M7, which prices the tree for the estimates
+# ahead of routing. The route stage turns it into the least width with triple spacing, which
+# fits the middle track of a slot and no other. The arms of a level are equal by their points,
+# and each runs straight along its corridor.
 create_ndr -name clock_htree -width {M6:M7 *2} -spacing {M6:M7 *2}
 set tree_nets {}
 dict for {level nets} $level_nets {

@@ -54,6 +54,21 @@ if {[llength $tree_nets] == 0} {
 keep_net_layers $htree_layers [get_nets $tree_nets]
 puts "route: [llength $tree_nets] H-tree nets on $htree_layers"
 
+# Route the tree at the least width with triple spacing
+# The rule's double width prices the tree for the estimates before routing, 266 ps at the lane
+# pins at SS where the least width gives 319 ps, against 240 to 255 ps extracted. The router
+# keeps no such width, because the width tables of M6 and M7 skip it, and then drops the rule's
+# spacing as well, so that other nets ran beside the tree at the least spacing.
+set htree_spacing 3
+set rule [$block findNonDefaultRule $htree_rule]
+foreach layer_rule [$rule getLayerRules] {
+  set layer [$layer_rule getLayer]
+  if {[$layer getName] in {M6 M7}} {
+    $layer_rule setWidth [$layer getWidth]
+    $layer_rule setSpacing [expr {$htree_spacing * [$layer getSpacing]}]
+  }
+}
+
 # Route globally
 # The lanes' abstracts block everything below M6 over the lanes, so only M6 and M7 cross them.
 set clock_layers M4-$max_routing_layer
