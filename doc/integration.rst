@@ -51,11 +51,16 @@ M6. ``clk`` is on M7 at the centre of the north edge, and ``clk_reg``, the reset
 ``reg_*`` and the scan ports are on M3, M5 and M7 beside it. The block routes signals on M1
 to M7 and closes them over its whole area, so you route over it on M8 and M9 only.
 
-The supplies are ``VDD`` and ``VSS`` on M9 straps. The IR analysis assumes bumps on a
-50 µm grid centred on the block, ``VDD`` and ``VSS`` in a checkerboard, each with a 16 µm
-pad on M9 over a strap of its rail. If your bump map differs, rerun ``make bump-sources``
-on it and the IR check. The drop budget of 2% per rail is shared as 0.5% inside a lane and
-1.5% in the block's grid, so the chip's grid above the bumps is not part of it.
+The supplies are ``VDD`` and ``VSS`` on M9 straps of 1.6 µm, a pair every 5.2 µm, over M8
+straps of the same size. The IR analysis assumes bumps on a 50 µm grid centred on the
+block, ``VDD`` and ``VSS`` in a checkerboard, each with a 16 µm pad on M9 that covers
+three straps of its rail, and feeds the grid at the M8 to M9 vias under each pad. If your
+bump map differs, rerun ``make bump-sources`` on it, then the sign-off IR check and
+``make ir-spread``. The drop budget of 2% per rail is shared as 0.5% inside a lane and
+1.5% in the block's grid, so the chip's grid above the bumps is not part of it. The
+block's drop is judged by ``make ir-spread``, which draws each lane's power over the via
+stacks on its pins, because the sign-off check draws it at one node (see the plan's
+section on IR drop).
 
 Clocks
 ------

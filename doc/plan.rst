@@ -320,9 +320,14 @@ The tree is laid out as follows:
 
 The lane clock pin sits near the middle of the lane's south edge. In both orientations it
 keeps its x position, and the three taps of a column therefore lie on one vertical line.
-All branches have the same cells and the same wire length (the spine tap gets a short
-detour in the strip to match the lane arms). Matching by structure rather than by tuning
-at one corner keeps the taps matched at both SS and FF.
+All branches down to the column buffers have the same cells and the same wire length, and
+each column's buffer sits on its column, with the level-1 repeaters one row above the
+strip's centre row. Matching by structure rather than by tuning at one corner keeps the taps
+matched at both SS and FF. The tree is routed at the least width with three times the
+spacing, and only slots of three M6 tracks in its corridor are opened, so that no other net
+runs beside it. The spine tap is a buffer and a lane's pin sits at the end of a wire, which
+leaves the spine taps 8.6 ps late at SS and 6.2 ps early at FF against their column's lanes,
+the main part of the remaining spread.
 
 Below a spine tap, ordinary clock tree synthesis builds the spine's local trees, with all
 gated nets listed, balanced to the lane's internal insertion delay as the lane's timing
@@ -467,8 +472,8 @@ result streams on M4 and M6 along its east edge. ``clk``, ``clk_reg``, the reset
 ``reg_*`` and the scan ports are on M3, M5 and M7 at the centre of the north edge (``clk``
 on M7) and reach the spine down the channel between ``u_lane1`` and ``u_lane2``.
 
-The top routes signals on M1 to M7. Its power straps on M8 and M9 are stacked down to the
-lanes' M5 straps.
+The top routes signals on M1 to M7. Its power straps on M8 and M9, with M7 straps over the
+lanes, are stacked down to the lanes' M5 pins (see `IR drop`_).
 
 The spine is placed west to east in data-flow order. The node return and the arbiter are
 at the west end, the register block and the configuration crossing are in the middle below
@@ -929,11 +934,65 @@ current of all eight lanes over the whole block, down from M8 and M9. A lane's s
 take 22 mW for the analysis (31 mA at 0.7 V), and the eight lanes 176 mW, before the
 logic's power from the workload run.
 
-The lane's drop, fed over its M5 pins, is 0.31% (run signoff-1). The top is fed at assumed
-bumps on a 50 µm checkerboard with 16 µm pads on M9 (``make bump-sources`` writes them
-from the routed grid), and its drop of 12.7% misses the share by far (runs signoff-1 and
-ir-1). The M8 and M9 straps of 1.6 µm at a 21.6 µm pitch are too thin and sparse for
-point feeds, and the grid above M5 must be redesigned.
+The lane's drop, fed over its M5 pins, is 0.31% (run signoff-1).
+
+The top's grid is sized from the current it carries. At 389.5 mW (run signoff-1) each rail
+carries 556 mA at 0.7 V: 64.9 mA for each lane (45.45 mW in its own run) and 36.9 mA for
+the spine's 25.8 mW. The block is taken to sit under the chip's bump array of
+`integration notes <integration.rst>`_, 15 x 7 bumps at a 50 µm pitch, 53 of ``VDD`` and
+52 of ``VSS``, so a bump carries 10.5 mA on average and each bump of a rail serves
+5,000 µm². The drop budget of 10.5 mV has to cover the spread of each bump's current
+through the straps under its pad and the way down to the lane pins and the spine's rows.
+
+The check's resistances are 0.463 Ω a square on M5, 0.38 on M6 and 0.401 on M7 to M9, and
+11.8 Ω a cut for V5, 8.2 for V6 and V7 and 6.3 for V8. The straps above M5 follow from
+these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Choice
+     - Reason
+   * - M8 (east-west) and M9 (north-south)
+     - 1.6 µm straps at a pitch of 5.2 µm for each pair of rails
+     - The deck wants 1.0 µm between wide straps and allows at most 2.0 µm, so a rail can
+       cover at most a third of a layer. At 31% each layer reads 1.30 Ω a square for a
+       rail. The first-order spreading drop of one bump,
+       I·R/(2π)·(ln(b/a) − ½) with b = 40 µm and a pad half-width a = 8 µm, is then
+       2.4 mV in the interior, and each 16 µm pad lies over two or three straps of its rail
+       on each layer.
+   * - Stacks from M8 to the lane pins
+     - One on each lane pin under each M8 strap of its rail, five rows of cuts
+     - A lane gets 520 to 760 stacks a rail (outside the bus bands), so each carries about
+       0.1 mA. Five rows keep the M6 and M7 pads at 0.51 µm, inside the deck's maximum of
+       0.64 µm, and the stack reads about 1.9 Ω, 0.2 mV at that current.
+   * - M7 over the lanes
+     - Two straps of each rail, 0.544 µm (the widest in M7's width table), in each 4 µm gap
+       between a lane's pin pairs
+     - The outer bump rows stand 33.6 µm from the north and south edges, and the lane
+       current at those edges flows north or south to them. At 25% of M7 a rail adds
+       1.6 Ω a square beside M9's 1.30, 0.72 together. The straps stay 0.6 µm clear of the
+       stacks' pads and 0.3 µm inside each lane, away from the bands' and the tree's M6
+       and M7 tracks in the strip.
+   * - Spine rows
+     - M1 and M2 rails, M5 straps every 8.64 µm, stacks to every M8 strap
+     - The M8 pitch of 5.2 µm also leaves at most 2.6 µm of M5 between a spine cell's rail
+       and a stack.
+
+The spreading estimate is first-order only. The solver gives the real figure, and it puts
+the worst drop at the north and south edges of the lanes, beyond the outer bump rows. On
+the routed top of run signoff-1, re-gridded in a scratch session and judged with each lane's
+power spread over its stacks, ``VDD`` dropped 1.71% with M8 and M9 alone, 1.44% with one M7
+strap of each rail a gap and 1.27% with two, and the spine's cells 1.0% (see run ir-2).
+
+The sign-off check draws each lane's current at one node, which it ties to the middle of
+each of the lane's 40 M5 pins of the rail. Each pin then carries 1.6 mA from its nearest
+stacks to its middle, on 0.12 µm of M5 at 3.86 Ω/µm, which costs 6.3 mV (0.9%) for every
+micrometre to a stack fed from one side, whatever the grid above. The check's figure is
+therefore listed as a fault of the check, and ``make ir-spread`` judges the top's grid: the
+same solver, bumps, resistances and cell power, with each lane's power drawn in equal parts
+at the stacks that land on its pins.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~

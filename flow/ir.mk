@@ -15,8 +15,10 @@ bump-sources: flow/scripts/bump_sources.py
 	python3 -B flow/scripts/bump_sources.py --def $(IR_TOP_DEF) --out signoff/tsu.bumps.toml
 
 # Check both levels' drops against their shares
+# The top's drop is the spread check's, because the sign-off check draws each lane at one node
+# (see ir-spread below).
 ir-share: flow/scripts/ir_share.py
-	python3 -B flow/scripts/ir_share.py --lane $(IR_LANE_REPORT) --top $(IR_TOP_REPORT)
+	python3 -B flow/scripts/ir_share.py --lane $(IR_LANE_REPORT) --top-spread $(BUILD)/checks/ir_spread
 
 # Pass on the passing case, then fail on an over-share top and on a missing report
 ir-share-self-test: flow/scripts/ir_share.py $(IR_CASES)/pass/report.json $(IR_CASES)/fail/report.json
@@ -34,3 +36,48 @@ ir-share-self-test: flow/scripts/ir_share.py $(IR_CASES)/pass/report.json $(IR_C
 	  if [ $$status -eq 1 ] && grep -q '^ir share: FAIL: .*absent.json' $(IR_SELF_TEST)/absent.log; then \
 	    echo "self-test: ir share failed on a missing report, as it must"; \
 	  else echo "self-test: ir share did not fail on a missing report"; exit 1; fi
+
+# Static drop of the top with each lane's current spread over its via stacks
+# The sign-off check draws a lane's current at one node, which it ties to the middle of each
+# of the lane's M5 pins (see doc/plan.rst). This check solves the same grid with the same
+# solver, bumps, resistances and cell power, and draws each lane's power in equal parts at the
+# stacks that land on its pins. It reads the power report of a sign-off run of the top.
+IR_SPREAD_DIR := $(BUILD)/checks/ir_spread
+IR_SPREAD_DEF ?= $(BUILD)/tsu/layout/8_final.def
+IR_SPREAD_SOURCES ?= signoff/tsu.bumps.toml
+IR_SPREAD_POWER ?= $(BUILD)/signoff/tsu/power/instances.tsv
+IR_SPREAD_LANE_REPORT ?= $(IR_LANE_REPORT)
+IR_SPREAD_MODEL ?= spread
+IR_SPREAD_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE_VIEW_DIR)/tsu_lane.lef
+IR_SPREAD_CASES := tests/cases/ir_spread
+IR_SPREAD_ENV = IR_VOLTS=0.7 IR_LANE_MASTER=tsu_lane IR_LANE_MODEL=$(IR_SPREAD_MODEL) \
+  IR_LIMIT_PCT=$$(sed -n 's/^ir_drop_pct *= *//p' signoff/tsu.limits.toml) \
+  IR_LANE_MW=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(IR_SPREAD_LANE_REPORT)) \
+  IR_LEFS="$(IR_SPREAD_LEFS)" IR_DEF=$(IR_SPREAD_DEF) IR_POWER=$(IR_SPREAD_POWER)
+
+.PHONY: ir-spread ir-spread-self-test
+
+# Solve both rails side by side, and fail if either misses the top's share
+ir-spread: flow/scripts/ir_spread.tcl
+	@mkdir -p $(IR_SPREAD_DIR)
+	@test -s $(IR_SPREAD_POWER) || { echo "ir spread: no power report $(IR_SPREAD_POWER); run the top's sign-off power check first"; exit 1; }
+	@for net in VDD VSS; do \
+	  $(IR_SPREAD_ENV) IR_NET=$$net IR_SOURCES=$(IR_SPREAD_SOURCES) IR_OUT=$(IR_SPREAD_DIR)/$$net \
+	    openroad -no_splash -no_init -threads 1 -exit flow/scripts/ir_spread.tcl \
+	    > $(IR_SPREAD_DIR)/$$net.log 2>&1 & \
+	done; wait
+	@status=0; for net in VDD VSS; do \
+	  grep -E '^ir spread: (.* over [0-9]+ stacks|.*worst|.*limit)' $(IR_SPREAD_DIR)/$$net.log; \
+	  grep -qE "^ir spread: $$net drop .*: PASS$$" $(IR_SPREAD_DIR)/$$net.log || status=1; \
+	done; exit $$status
+
+# See the check fail when each rail is fed at one bump only
+ir-spread-self-test: flow/scripts/ir_spread.tcl $(IR_SPREAD_CASES)/one_bump.toml
+	@mkdir -p $(IR_SPREAD_DIR)
+	@status=0; $(IR_SPREAD_ENV) IR_NET=VDD IR_SOURCES=$(IR_SPREAD_CASES)/one_bump.toml \
+	  IR_OUT=$(IR_SPREAD_DIR)/self_test openroad -no_splash -no_init -threads 1 -exit \
+	  flow/scripts/ir_spread.tcl > $(IR_SPREAD_DIR)/self_test.log 2>&1 || status=$$?; \
+	  grep -E '^ir spread: .*limit' $(IR_SPREAD_DIR)/self_test.log; \
+	  if [ $$status -eq 1 ] && grep -qE '^ir spread: VDD drop .*: FAIL$$' $(IR_SPREAD_DIR)/self_test.log; then \
+	    echo "self-test: ir spread failed with one bump a rail, as it must"; \
+	  else echo "self-test: ir spread did not fail with one bump a rail"; exit 1; fi

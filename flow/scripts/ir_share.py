@@ -59,10 +59,34 @@ def read_drops(path):
     return drops
 
 
+SPREAD = re.compile(r"^ir spread: (\S+) drop ([0-9.]+)% \(.*\), lanes spread, limit")
+
+
+def read_spread(folder, nets):
+    """{net: drop in %} from the logs of the spread check, one log a net."""
+    drops = {}
+    for net in nets:
+        path = os.path.join(folder, f"{net}.log")
+        print(f"ir share: reading {path}")
+        try:
+            with open(path) as stream:
+                found = [SPREAD.match(line) for line in stream]
+        except OSError as error:
+            fail(f"{path}: {error}")
+        found = [match for match in found if match and match[1] == net]
+        if len(found) != 1:
+            fail(f"{path} gives no single drop of {net} with the lanes spread")
+        drops[net] = float(found[0][2])
+    print(f"ir share:   the top's drops come from the spread check in {folder}")
+    return drops
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the lane's and the top's static IR drop against their shares.")
     parser.add_argument("--lane", default="build/signoff/tsu_lane/report.json")
     parser.add_argument("--top", default="build/signoff/tsu/report.json")
+    parser.add_argument("--top-spread", metavar="FOLDER",
+                        help="take the top's drops from the spread check's logs in FOLDER, not from --top")
     parser.add_argument("--lane-limits", default="signoff/tsu_lane.limits.toml")
     parser.add_argument("--top-limits", default="signoff/tsu.limits.toml")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
@@ -74,7 +98,8 @@ def main():
     print(f"ir share: shares {lane_share:g}% in a lane and {top_share:g}% at the top, {BUDGET_PCT:g}% per rail")
     if lane_share + top_share > BUDGET_PCT + 1e-9:
         fail(f"the shares add up to {lane_share + top_share:g}%, more than {BUDGET_PCT:g}%")
-    lane, top = read_drops(args.lane), read_drops(args.top)
+    lane = read_drops(args.lane)
+    top = read_spread(args.top_spread, args.nets) if args.top_spread else read_drops(args.top)
 
     # Judge each rail
     misses = []
