@@ -964,9 +964,9 @@ these:
        on each layer.
    * - Stacks from M8 to the lane pins
      - One on each lane pin under each M8 strap of its rail, five rows of cuts
-     - A lane gets 520 to 760 stacks a rail (outside the bus bands), so each carries about
-       0.1 mA. Five rows keep the M6 and M7 pads at 0.51 µm, inside the deck's maximum of
-       0.64 µm, and the stack reads about 1.9 Ω, 0.2 mV at that current.
+     - A lane gets 680 to 1,000 stacks a rail (outside the bus bands), so each carries
+       about 0.08 mA. Five rows keep the M6 and M7 pads at 0.51 µm, inside the deck's
+       maximum of 0.64 µm, and the stack reads about 1.9 Ω, 0.15 mV at that current.
    * - M7 over the lanes
      - Two straps of each rail, 0.544 µm (the widest in M7's width table), in each 4 µm gap
        between a lane's pin pairs
@@ -985,6 +985,9 @@ the worst drop at the north and south edges of the lanes, beyond the outer bump 
 the routed top of run signoff-1, re-gridded in a scratch session and judged with each lane's
 power spread over its stacks, ``VDD`` dropped 1.71% with M8 and M9 alone, 1.44% with one M7
 strap of each rail a gap and 1.27% with two, and the spine's cells 1.0% (see run ir-2).
+Built and routed, where every pad lies over three straps of its rail on each layer, the grid
+without M7 straps read 1.04% on ``VDD`` and 1.28% on ``VSS`` (run ir-2), and the grid above
+0.81% and 0.99% (run signoff-2), with the worst point at a spine clock buffer.
 
 The sign-off check draws each lane's current at one node, which it ties to the middle of
 each of the lane's 40 M5 pins of the rail. Each pin then carries 1.6 mA from its nearest
