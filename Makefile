@@ -156,4 +156,5 @@ picture-lane: $(BUILD)/tsu_lane/layout/8_final.def
 	EXTRA_LEFS="" DEF=$< RESOLUTION=0.4 PNG=$(CURDIR)/runs/lane.png $(PICTURE)
 
 picture-top: $(BUILD)/tsu/layout/8_final.def $(LANE_LEF)
-	EXTRA_LEFS="$(CURDIR)/$(LANE_LEF)" DEF=$< RESOLUTION=1.2 PNG=$(CURDIR)/runs/top.png $(PICTURE)
+	EXTRA_LEFS="$(CURDIR)/$(LANE_LEF)" DEF=$< RESOLUTION=1.2 HIDE_LAYERS="M8 V8 M9" PNG=$(CURDIR)/runs/top.png \
+	  $(PICTURE)

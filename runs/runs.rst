@@ -270,3 +270,43 @@ estimates as well.
      - 2 (lane), 475 (top) tracks at global route
      - 0 (lane), 735 judged (top)
      - lane SIGNOFF PASS; top SIGNOFF FAIL on drc and electrical, ir open
+   * - `slew-1 <slew-1.rst>`_
+     - cac82b3
+     - tsu
+     - routing ECO on a copy of the routed top of signoff-1
+     - +45.0 (flow), +52.1 (sign-off extraction)
+     - 0
+     - +8.6 (FF)
+     - n/a
+     - 0
+     - slew misses 6 to 0 on sign-off's extraction
+   * - `taps-1 <taps-1.rst>`_
+     - fc6f48f
+     - tsu
+     - tree rebuilt and routed on a copy of the top of signoff-1
+     - +36.5
+     - 0
+     - +8.9 (FF)
+     - 664 tracks at global route
+     - 0
+     - tap spread 13.4 ps (SS), 10.3 ps (FF)
+   * - `ir-2 <ir-2.rst>`_
+     - 99d23c6
+     - tsu
+     - routed, sign-off power and IR only
+     - +25.8
+     - 0
+     - +5.9 (FF)
+     - 639 tracks at global route
+     - 0
+     - IR 2.51% (VDD), 2.66% (VSS) in sign-off; 1.04% and 1.28% spread
+   * - `signoff-2 <signoff-2.rst>`_
+     - 10ac23d (lane), 05661ed (top layout)
+     - tsu_lane and tsu
+     - sign-off and every script, level by level in the working checkout
+     - +93.8 (lane), +26.2 (top), SS
+     - 0
+     - +3.6 (lane), +7.8 (top), FF
+     - 785 tracks at global route (top)
+     - 0 (lane), 0 judged (top)
+     - lane SIGNOFF PASS; top SIGNOFF OPEN on the IR check's 'tool:' rows; IR 0.81% and 0.99% spread

@@ -1,19 +1,19 @@
 name,figure,value
 tsu,bench_cycles,34866
 tsu,bench_port_busy_pct,93
-tsu,cell_area_um2,7850.51
+tsu,cell_area_um2,7917.45
 tsu,core_area_um2,77591.7
 tsu,die_area_um2,269196
 tsu,excepted_endpoints,206
 tsu,exceptions,19
-tsu,hold_slack_ns,0.00791
+tsu,hold_slack_ns,0.007817
 tsu,max_delays_ns,11
 tsu,period_ns,1
-tsu,power_mw,389.456
-tsu,setup_slack_ns,0.064781
+tsu,power_mw,389.402
+tsu,setup_slack_ns,0.026202
 tsu,synth_cells,25183
 tsu,timed_endpoints,51932
-tsu,wire_length_um,1.76277e+06
+tsu,wire_length_um,1.76379e+06
 tsu_lane,bench_cycles,34866
 tsu_lane,bench_port_busy_pct,93
 tsu_lane,cell_area_um2,5006.07

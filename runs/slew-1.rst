@@ -65,5 +65,8 @@ resized ``_26621_`` to SLVT and added one buffer (three nets rerouted, 0 router 
      - +52.1, +29.2, +7.9 ps
 
 With the route stage changed, the rebuilt top of run signoff-2 had no slew miss in sign-off,
-so the ECO stage is not part of ``make signoff``. It was not run on that top, and no sign-off
-run judged its output.
+so the ECO stage is not part of ``make signoff``. Run on that top with its sign-off
+parasitics, the stage found no miss on sign-off's wires but still added six buffers, and the
+flow's own extraction of the result showed one pin at 320.4 ps against the limit of 320 ps.
+No sign-off run judged that output, and the stage should leave a design without misses
+alone.

@@ -8,5 +8,12 @@ foreach lef [split [string trim $::env(EXTRA_LEFS)]] {
 read_def $::env(DEF)
 
 # Draw the whole die at the given microns per pixel
-save_image -resolution $::env(RESOLUTION) $::env(PNG)
+# Layers named in HIDE_LAYERS are left out, so that dense power straps do not cover the floorplan.
+set options {}
+if {[info exists ::env(HIDE_LAYERS)]} {
+  foreach layer [split [string trim $::env(HIDE_LAYERS)]] {
+    lappend options -display_option [list Layers/$layer false]
+  }
+}
+save_image -resolution $::env(RESOLUTION) {*}$options $::env(PNG)
 puts "picture: $::env(PNG)"
