@@ -67,7 +67,7 @@ set m8_strap_pitch 5.2
 set m9_strap_pitch 5.2
 set stack_cut_pitch 0.114
 set stack_rows 5
-set lane_m7_strap_width 0.544
+set lane_m7_strap_width 0
 set lane_m7_strap_spacing 0.956
 
 # Routing
