@@ -310,3 +310,13 @@ estimates as well.
      - 785 tracks at global route (top)
      - 0 (lane), 0 judged (top)
      - lane SIGNOFF PASS; top SIGNOFF OPEN on the IR check's 'tool:' rows; IR 0.81% and 0.99% spread
+   * - `drc-1 <drc-1.rst>`_
+     - 641fdce
+     - tsu_lane and tsu
+     - drc alone with further seeds on the final GDS of each level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged (lane, seeds 2 and 3; top, seed 2)
+     - lane 89 of 234 windows over three seeds; top 848 of 2,738 over two seeds
