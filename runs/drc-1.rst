@@ -64,16 +64,21 @@ so the pad is 46 nm wide and 65 nm from the pin.
      - 548 of 2,738
      - 301
      - 0
+   * - drc seed 3
+     - tsu
+     - 3
+     - 548 of 2,738
+     - 242
+     - 0
 
 Each row ran ``signoff run`` with ``--only drc`` (or the whole run) on the level's final GDS,
 and "new windows" counts the 10 µm squares of the final GDS that no earlier row of the level
 had judged, found from each window's clip (one of signoff-2's 548 top windows could not be
 placed that way).
 
-Over the final GDS the lane's three runs judged 89 of its 234 windows and the top's two runs
-848 of its 2,738, all without a judged marker. The windows of a seed overlap those of
-another more than a uniform draw would, so the union grows slowly. A third seed at the top
-was started at the end of the session and is not part of this record.
+Over the final GDS the lane's three runs judged 89 of its 234 windows and the top's three runs
+1,090 of its 2,738, all without a judged marker. The windows of a seed overlap those of
+another more than a uniform draw would, so the union grows slowly.
 
 As a diagnostic beside these runs, the deck's own lines for M4.S.2, M6.W.2 and M7.W.2 were run
 over the whole top GDS in a scratch session: on the GDS of signoff-1 they marked the nine M4.S.2

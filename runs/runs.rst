@@ -318,5 +318,5 @@ estimates as well.
      - n/a
      - n/a
      - n/a
-     - 0 judged (lane, seeds 2 and 3; top, seed 2)
-     - lane 89 of 234 windows over three seeds; top 848 of 2,738 over two seeds
+     - 0 judged (seeds 2 and 3 at each level)
+     - lane 89 of 234 windows over three seeds; top 1,090 of 2,738 over three seeds

@@ -62,7 +62,7 @@ typical-only Liberty are estimates.
 | Static IR drop | 2% per rail: 0.5% in a lane and 1.5% at the top | 0.31% in the lane (sign-off); 0.81% (VDD) and 0.99% (VSS) at the top by `make ir-spread`; the sign-off check reads 2.25% and 2.31%, open as a fault of the check | signoff-2, ir-2 |
 | Node return | write at most 5 cycles after the pins | edge 5 for the farthest lanes, edge 3 for the nearest | `make check-return-latency` |
 | DRC, lane | no error beyond a stock block's | 0 judged markers in 89 of 234 windows over three seeds | signoff-2, drc-1 |
-| DRC, top | no error beyond a stock block's | 0 judged markers in 848 of 2,738 windows over two seeds | signoff-2, drc-1 |
+| DRC, top | no error beyond a stock block's | 0 judged markers in 1,090 of 2,738 windows over three seeds | signoff-2, drc-1 |
 | Slew, top | Liberty's 320 ps | no pin over | signoff-2, slew-1 |
 | LVS | pass | pass at both levels | signoff-2 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff-2 |
