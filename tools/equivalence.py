@@ -41,7 +41,7 @@ def main():
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
 
-    # Work in the real folder, with every input one folder below it
+    # Work in the real folder, with all inputs one folder below it
     work = os.path.realpath(args.work)
     inputs = os.path.join(work, "inputs")
     passed = os.path.join(work, "equivalent")

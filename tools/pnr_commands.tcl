@@ -1,8 +1,8 @@
 # Router commands of the place-and-route tool
 
-# laypnr keeps a net's routing layers only through its own set_net_routing, and routes
-# named nets first through detailed_route -first_nets; neither is an OpenROAD command.
-# The flow scripts call these procedures instead.
+# laypnr sets the routing layers of a net only through set_net_routing, and routes named
+# nets first through detailed_route -first_nets. Neither is an OpenROAD command, and the
+# flow scripts call these procedures instead.
 
 # Keep nets on a range of layers, such as "M6-M7"
 proc keep_net_layers {layers nets} {
@@ -15,11 +15,11 @@ proc detailed_route_first {first_nets args} {
 }
 
 # Leave out the repairs against coupling noise
-# laypnr's repair_design buffers nets over hardened blocks against switching neighbours by
-# default (messages RSZ-9972 and RSZ-9976), which no limit of the specification asks for. On
-# the top's global routes it added 16,755 buffers and raised the overflow from 747 to 1,100
-# tracks. set_signoff_parts -noise_cures 0 turns those cures off, and the setting is kept in
-# the database for the later stages.
+# By default, repair_design in laypnr buffers nets over hardened blocks against switching
+# neighbours (messages RSZ-9972 and RSZ-9976), which no project limit requires. On the top
+# global routes it added 16,755 buffers and raised the overflow from 747 to 1,100 tracks.
+# set_signoff_parts -noise_cures 0 turns this repair off, and the setting is kept in the
+# database for the later stages.
 proc skip_noise_repair {} {
   set_signoff_parts -noise_cures 0
 }

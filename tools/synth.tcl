@@ -35,7 +35,7 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 }
 read_rtl {*}$options {*}$::env(SYNTH_FILES)
 
-# Keep every register of the RTL under its own name and polarity
+# Keep RTL register names and polarity
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -84,7 +84,7 @@ if {$share > $::env(SYNTH_SLVT_MAX_PCT)} {
   lappend failures [format "SLVT share %.1f%% over %s%%" $share $::env(SYNTH_SLVT_MAX_PCT)]
 }
 
-# Check that every flop has a scan twin
+# Check that each flop has a scan twin
 foreach cell $flops {
   set master [get_property $cell ref_name]
   if {![regexp {^(DFFHQNx[123]|DFFLQNx[123]|DFFASRHQNx1)_} $master]} {

@@ -31,5 +31,5 @@ define prove
 endef
 
 # Place and route
-# The layout scripts in flow/ take OpenROAD's commands and run in one session a stage.
+# The layout scripts in flow/ use OpenROAD commands and run one session per stage.
 PNR := laypnr -no_init -no_splash -exit -threads $(THREADS)
