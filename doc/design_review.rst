@@ -1,16 +1,15 @@
 Oleaster-TSU design review
 ==========================
 
-The first plan was reviewed against the requirements before design work began, and
-DR-01 to DR-15 are its findings. DR-16 and DR-17 review work done after the first review
-that changed the architecture (the lane's shape and the spine's result path), and they
-were checked in the same way. DR-18 to DR-22 come from a second review of the plan, each
-run as a directed test or check on the design as it then stood. DR-18 held already, and
-DR-19 to DR-22 failed and were fixed. Each finding below was shown with a concrete failing case
-and recomputed against the plan, and each fix is now part of the
+DR-01 to DR-15 are the findings on the first plan, made against the specification before
+design work began. DR-16 and DR-17 concern later work that changed the architecture (the
+lane's shape and the spine's result path) and were examined in the same way. DR-18 to DR-22
+come from a second pass over the plan, each run as a directed test or check on the design
+as it then stood. DR-18 held already, and DR-19 to DR-22 failed and were fixed. Each
+finding below states a concrete failing case (for DR-18, the case that the dealer would
+fail without its pending flags), and each fix is now part of the
 `design plan <plan.rst>`_ and the `interface specification <interface.rst>`_. The last
-column names the testbench run, assertion, script or flow run that keeps the case
-covered.
+column names the testbench run, assertion, script or flow run that checks the case.
 
 .. list-table::
    :header-rows: 1
@@ -20,14 +19,14 @@ covered.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Checked by
    * - DR-01
      - With a register stage at each lane column, a node for ``u_lane3`` was captured at
        edges 1 to 4 by the port register and the column stages, at edge 5 by the lane's
        input register, and written at edge 6, one cycle over the limit of five.
      - High
-     - Bus stages only at the column 1 and 2 boundary and at column 3, so the farthest
-       write is at edge 5.
+     - Bus stages only at the column 1 and 2 boundary and at column 3, which puts the farthest
+       write at edge 5.
      - RTL assertions on the stage count of each lane, the node-return latency script on
        the netlist
    * - DR-02
@@ -49,8 +48,8 @@ covered.
        ``+test=workload``
    * - DR-04
      - With BATCH_SIZE 256 and ``tlast`` on beat 25, the lane waited for 39 runs that
-       never came. After eight such batches no lane was free and the query stream stalled
-       for good.
+       did not come. After eight such batches no lane was free and the query stream stalled
+       permanently.
      - High
      - The last run carries a last flag, from which the lane takes the batch length, and
        the merge accepts 1 to 64 runs.
@@ -131,14 +130,14 @@ covered.
      - Insertion, skew and tap-arrival scripts at SS and FF at the first clock tree run
    * - DR-15
      - The node buffer's round trip had no budget. The request and return stages add about
-       14 cycles to the memory latency, so 64 slots keep a lone lane busy only up to about
+       14 cycles to the memory latency. The 64 slots therefore keep a lone lane busy only up to about
        50 cycles of memory latency.
      - Medium
      - The plan counts the stages, and the workload runs at a memory latency of 48 cycles.
      - ``FIGURE port_busy_pct`` of ``+test=workload`` (goal at least 90)
    * - DR-16
      - With the first lane, 157.248 x 142.560 µm, the 2:1 block left a spine strip of
-       46.44 µm. The spine's own wiring, about 1.45 m of the 1.8 m of horizontal net span,
+       46.44 µm. The spine's local wiring, about 1.45 m of the 1.8 m of horizontal net span,
        overflowed the global route by 641,559 to 1,284,113 tracks, with 11.8 to 22.6% of
        the die over capacity (run top-place-1 and a later placement of the same outline).
      - High
@@ -156,7 +155,7 @@ covered.
        after placement (run top-place-1).
      - High
      - The spine pulls results. Each lane reports the beats it holds and whether results
-       are pending, the merge grants one lane a cycle, and every granted beat reaches a
+       are pending, the merge grants one lane a cycle, and each granted beat reaches a
        9-entry buffer seven cycles later on one shared 101-bit path. The spine fell to
        24,482 cells and 9,786 flops. Requests keep their credits, because pulling them
        would add seven cycles to the node round trip.
@@ -164,9 +163,9 @@ covered.
        and buffer fill, timing of the placed top
    * - DR-18
      - With BATCH_SIZE 4 and tlast on every beat, the dealer can start one batch a cycle.
-       A lane's busy status returns about six cycles after it is dealt a batch, so a
-       dealer that trusted the free flag alone would send a lone free lane more batches
-       than its two batch SRAMs hold, and their tags would never return.
+       A lane's busy status returns about six cycles after it is dealt a batch. A
+       dealer that trusted the free flag alone would therefore send a lone free lane more
+       batches than its two batch SRAMs hold, and their tags would not return.
      - High
      - None needed. The dealer marks a lane pending when it deals to it and ignores its
        free flag until that flag has fallen, and counts the lane's unfinished batches.
@@ -181,7 +180,7 @@ covered.
        quiet interval ended. A new root read reused an old ID, took the old beat as the
        root and returned wrong results with no error.
      - High
-     - The quiet count restarts at every beat dropped in the interval, and the interface
+     - The quiet count restarts at each beat dropped in the interval, and the interface
        bounds the memory's gap between returns while old reads are outstanding at 1,024
        cycles. The quiet interval then ended 2,555 cycles after the release in the test.
      - ``+test=drain``, which failed on the earlier RTL with wrong results and a reused
@@ -190,14 +189,14 @@ covered.
      - The reset pins were asserted asynchronously into flops with synchronous resets.
        A register reset that falls just before the ``clk_reg`` edge of a commit can
        reach the request flop and the root flops at different times, and send the core
-       a configuration that was never written. Timing analysis does not check that edge.
+       a configuration that was not written. Timing analysis does not check that edge.
      - High
      - Each pin is caught by one flop with an asynchronous clear, and both edges pass two
-       plain flops, so every internal reset changes only at its clock's edges. The
+       plain flops. Each internal reset therefore changes only at its clock's edges. The
        ports close at edge 3 (core) and edge 2 (register side).
      - ``make check-async-reset`` (the reset pins reach only clear pins and synchronizer
        inputs in the netlist; 1,944 other endpoints on the earlier netlist), the
-       four-state reset check, the bench's reset-window checks in every run
+       four-state reset check, the testbench's reset-window checks in all runs
    * - DR-21
      - A 1 ns core reset pulse kept the spine in reset for about two cycles. The register
        side, sampling every 10 ns, still held an acknowledge high, which the restarted
@@ -205,9 +204,9 @@ covered.
        through their column stages after the spine had restarted.
 
        The lost status word cannot give software a wrong STATUS. The status crossing sends
-       the core's whole status again in every round of its handshake (60 ns), and from the
-       reset to the next commit that status stays 0x2, so the lost word equals the next
-       one and only delays the copy by one round. On a copy of the RTL with HOLD_CYCLES 0,
+       the core's whole status again in each round of its handshake (60 ns), and from the
+       reset to the next commit that status stays 0x2. The lost word therefore equals the
+       next one and only delays the copy by one round. On a copy of the RTL with HOLD_CYCLES 0,
        a probe of the crossing saw the word lost after 47 of the 100 swept pulses, and
        STATUS still passed the checks below. It read 0x2 at most 80.4 ns after the pulse
        (50.4 ns without a lost word), against 110.4 ns on the fixed RTL, where no word is
@@ -228,7 +227,7 @@ covered.
    * - DR-22
      - The plan did not say when a cleared ENABLE takes effect. With BATCH_SIZE 256 and
        100 queries sent without tlast, clearing ENABLE either stopped intake with the
-       batch open, so 100 queries got no result and BUSY never cleared, or kept
+       batch open, which left 100 queries without a result and BUSY set, or kept
        accepting beats from a source that had stopped.
      - Medium
      - ENABLE reaches the core only by a commit. A commit with ENABLE 0 ends intake after

@@ -4,12 +4,12 @@ Oleaster-TSU interface
 Oleaster-TSU answers batches of B+tree lookups. You send queries (a 32-bit key and a
 16-bit tag) on the query stream, four per cycle. The unit sorts them, deals each batch
 to one of eight search lanes, walks the tree that you hold in memory through its AXI4
-read port, and returns exactly one tagged result per query on the result stream, two
+read port, and returns one tagged result per query on the result stream, two
 per cycle. Configuration and status are on a request and acknowledge register port with
-its own clock.
+a separate clock.
 
-This page gives everything that is seen at the ports and registers of the top level
-``tsu`` and of the lane partition ``tsu_lane``. The order of results is free. Wherever
+The ports and registers of the top level ``tsu`` and of the lane partition ``tsu_lane``
+are specified below. The order of results is free. Wherever
 else two requests can meet, the outcome is given below or the order is stated to be free.
 
 Clocks and resets
@@ -23,7 +23,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 1.0 GHz. Every port except ``reg_*`` is sampled and driven on its
+     - Core clock, 1.0 GHz. All ports except ``reg_*`` are sampled and driven on its
        rising edge.
    * - ``clk_reg``
      - in
@@ -53,19 +53,19 @@ Clocks and resets
      - Scan chain outputs, numbered as ``scan_in``.
 
 Each domain has an internal reset that changes only at that domain's rising clock edges,
-and every ready, valid and acknowledge output is gated by it. No transfer completes while
+and each ready, valid and acknowledge output is gated by it. No transfer completes while
 a domain's internal reset is asserted. Transfers in the cycles between the fall of the pin
 and the assertion of the internal reset complete as normal, and what they carried is then
 dropped by the reset. At power-on the state of the unit is unknown until the internal
-resets are asserted, so its outputs are undefined up to that edge and the other side must
-ignore every transfer before it. In the first cycle after an internal reset is released
+resets are asserted. Its outputs are therefore undefined up to that edge, and the other
+side must ignore all transfers before it. In the first cycle after an internal reset is released
 the port behaves as described for normal operation, with the exceptions given under
 `Reset behavior`_.
 
 The timing of both internal resets is given below, with edge 1 the first rising edge of
 the domain's clock after the pin falls, and edge R the first rising edge at which the
 pin is sampled high again. Each internal reset changes just after the edge that the table
-gives, so a transfer still completes at the edge of the assertion, and the first transfer
+gives. A transfer therefore still completes at the edge of the assertion, and the first transfer
 after the reset can complete at the edge after the release.
 
 .. list-table::
@@ -85,7 +85,7 @@ after the reset can complete at the edge after the release.
      - 3 to R + 2
 
 The core reset is held for 64 cycles after its synchronized release. This lets the
-register side's handshakes return to idle, and puts every lane in reset before the spine
+register side's handshakes return to idle, and puts all lanes in reset before the spine
 leaves it. It requires ``clk_reg`` to run at no less than one twentieth of the frequency
 of ``clk``.
 
@@ -161,8 +161,8 @@ data beat, bit 0 being bit 0 of byte 0.
      - [64j+63:64j+32], j = 0 to 7
      - value j
 
-The root is at level 1 and the leaves are at level HEIGHT, so with HEIGHT 1 the root is
-a leaf. Every node above level HEIGHT is an inner node.
+The root is at level 1 and the leaves are at level HEIGHT, and with HEIGHT 1 the root is
+a leaf. All nodes above level HEIGHT are inner nodes.
 
 At an inner node a query goes to child c, the number of keys i for which key i is less
 than or equal to the query's key (0 to 15), at node index child base + c, wrapping
@@ -171,7 +171,7 @@ modulo 2^32.
 At a leaf the query is found when some pair's key equals the query's key. Where several
 pairs match, the value of the lowest j is returned.
 
-A query with key 0xFFFFFFFF is never walked. It gets a result with found 0, error 0 and
+A query with key 0xFFFFFFFF is not walked. It gets a result with found 0, error 0 and
 value 0, and causes no read.
 
 Query stream (``s_axis_query_*``)
@@ -219,8 +219,8 @@ is free.
 ENABLE reaches the core only with a commit. When a commit with ENABLE 0 is applied in the
 middle of a batch, a beat taken at the ``clk`` edge at which the core applies it is the
 last one taken, and the open batch is closed as if that beat had carried ``tlast``. That
-edge comes before COMMIT reads 0 again. Every query taken is
-answered, so STATUS.BUSY clears once the results have left. Beats that the source holds
+edge comes before COMMIT reads 0 again. STATUS.BUSY clears once the results have left,
+because all queries taken are answered. Beats that the source holds
 on the port stay there until ENABLE is 1 again, and then start a new batch.
 
 Result stream (``m_axis_result_*``)
@@ -248,10 +248,10 @@ AXI4-Stream master, 128 bits, two result records per beat.
      - 0x00FF for a beat with record 0 only, 0xFFFF for two records. A single result is
        always in record 0.
 
-Every query record that is present, has valid 1 and is taken by the unit gets exactly
-one result. Results of one batch, and of different batches, come in any order, and two
+Each query record that is present, has valid 1 and is taken by the unit gets one result
+and no more. Results of one batch, and of different batches, come in any order, and two
 records of one beat can be of different batches. Two queries with the same tag, or with
-the same key, each get their own result.
+the same key, each get a separate result.
 
 Read port (``m_axi_*``)
 -----------------------
@@ -287,7 +287,7 @@ AXI4 read-only master, 512-bit data, one beat per read.
      - Read data valid.
    * - ``m_axi_rready``
      - out
-     - 1 in every cycle outside reset.
+     - 1 in all cycles outside reset.
    * - ``m_axi_rdata[511:0]``
      - in
      - The node.
@@ -298,18 +298,18 @@ AXI4 read-only master, 512-bit data, one beat per read.
      - in
      - Any value but 0 (OKAY) is an error response.
 
-There is no ``rlast``: every read is one beat. The memory may return reads in any order,
+Each read is one beat, and there is no ``rlast``. The memory may return reads in any order,
 and may hold ``arready`` low for any time. While reads issued before a core reset of the
 unit are outstanding, the memory must not leave 1,024 cycles or more without a read-data
-beat. This rule lets the unit see, after a core reset, that every read issued before it
-has returned. No two outstanding reads share an ID. Two
-lanes can read the same node, each with its own request. The order in which lanes are
+beat. This rule lets the unit see, after a core reset, that all reads issued before it
+have returned. No two outstanding reads share an ID. Two
+lanes can read the same node, each with a separate request. The order in which lanes are
 granted the read port is free, with one rule: among lanes that have a request waiting,
-the lane whose oldest unfinished batch was dealt first is granted first, so no lane
+the lane whose oldest unfinished batch was dealt first is granted first, and no lane
 starves.
 
 A read-data beat whose ID is not outstanding is a stray beat. It is dropped, counted in
-STATUS.STRAY and causes nothing else. An error response ends the walk of every query
+STATUS.STRAY and causes nothing else. An error response ends the walk of all queries
 whose path reaches that node. Each of them gets a result with error 1.
 
 The node in a read-data beat is written into its lane's node buffer, or taken by its
@@ -417,7 +417,8 @@ Writes to STATUS are ignored.
 
 Values are stored as follows. A HEIGHT write of 0 stores 1 and a write above 8 stores 8.
 A BATCH_SIZE write stores the value with bits [1:0] cleared, then raised to 4 if smaller
-and lowered to 256 if larger, so a write of 6 stores 4 and a write of 300 stores 256.
+and lowered to 256 if larger. For example, a write of 6 stores 4 and a write of 300
+stores 256.
 A read returns the stored value.
 
 A write to CONTROL stores ENABLE. When it also has bit 1 set and COMMIT reads 0, it
@@ -428,8 +429,8 @@ the one in progress. The core applies a commit whole, from the next batch whose 
 beat it takes. Batches already taken keep the configuration they started with. A commit
 with ENABLE 0 also closes an open batch, as given for the query stream.
 
-STATUS is copied from the core continuously over the same kind of handshake, so a read
-returns a value at most about ten ``clk_reg`` cycles old. After a register reset STATUS
+STATUS is copied from the core continuously over the same kind of handshake. A read
+therefore returns a value at most about ten ``clk_reg`` cycles old. After a register reset STATUS
 reads 0 until its first copy arrives, within about ten ``clk_reg`` cycles.
 
 Reset behavior
@@ -441,20 +442,19 @@ Reset behavior
    * - Reset
      - Outcome
    * - ``rst_n`` alone
-     - Every batch, request and result in the core is dropped. The core returns to its
+     - All batches, requests and results in the core are dropped. The core returns to its
        reset configuration (ENABLE 0, ROOT 0, HEIGHT 1, BATCH_SIZE 256) and sets
-       CONFIG_LOST. STRAY is cleared. The register values are kept, so you write COMMIT
-       again. After the release the unit issues no read and drops every read-data beat
-       without counting it, until 1,024 cycles in a row have passed without a read-data
+       CONFIG_LOST. STRAY is cleared. The register values are kept, and you must write COMMIT
+       again. After the release the unit issues no read and drops all read-data beats
+       without counting them, until 1,024 cycles in a row have passed without a read-data
        beat, because reads issued before the reset can still return. The first read
        address can be taken at the 1,025th edge after the release or after the last
-       beat dropped, whichever is later, so a memory that keeps sending beats holds the
-       unit idle. A commit that was
-       in progress across the reset is applied when the reset ends.
+       beat dropped, whichever is later. A memory that keeps sending beats therefore holds
+       the unit idle. A commit that was in progress across the reset is applied when the reset ends.
    * - ``rst_reg_n`` alone
      - Registers return to their reset values and a commit in progress is abandoned. It
        is either applied whole or not at all. The core goes on with its last
-       configuration and every batch in flight completes.
+       configuration and all batches in flight complete.
    * - both
      - Both of the above. CONFIG_LOST is set.
 
@@ -471,8 +471,8 @@ Lane partition ``tsu_lane``
 ---------------------------
 
 The eight lanes are instances of one hardened partition. A lane's ports are its only
-connection to the spine. Every input is captured by a register next to its pin, and
-every output comes from a register. ``rst_n`` is a synchronous, active-low reset driven
+connection to the spine. Each input is captured by a register next to its pin, and
+each output comes from a register. ``rst_n`` is a synchronous, active-low reset driven
 by a spine register.
 
 .. list-table::
@@ -573,15 +573,15 @@ Lane rules, which the spine relies on:
   cycle n is answered in cycle n+2, with the lane's oldest beat on ``res_valid``,
   ``res_keep`` and ``res_data``, or with ``res_valid`` at 0 when the lane holds no beat.
   The spine relies on this fixed delay, because the beats of all lanes share one path to
-  the result stream. A grant may come in every cycle, and may come while ``res_count`` is 0.
+  the result stream. A grant may come in any cycle, and may come while ``res_count`` is 0.
 * A beat carries two records when the lane holds two. A lone record is sent only when no
   more results are on the way, and otherwise waits for a second record.
 * ``res_count`` counts the beats that the lane can give by these rules. It changes in the
-  same cycle as ``res_valid``, so in cycle n+2 it no longer counts the beat given for a
+  same cycle as ``res_valid``. In cycle n+2 it therefore no longer counts the beat given for a
   grant in cycle n. It falls only by the beats given, except that a lone record stops
   counting when more results are on the way again. After reset ``res_count`` and
   ``res_pending`` are 0.
-* A lane never has two outstanding requests on one slot. Every ``ret_valid`` that the
+* A lane does not have two outstanding requests on one slot. Each ``ret_valid`` that the
   spine sends is for an outstanding slot of that lane (the spine drops stray beats).
 * The lane walks its batches in the order in which they were dealt, and gives a batch's
   results before any of the next batch's.

@@ -5,7 +5,7 @@ Oleaster-TSU is the batched B+tree search unit of the analytics accelerator. The
 accelerator carries 32 of them, one per HBM3 channel, and each runs at 1.0 GHz in ASAP7.
 A unit takes queries (a 32-bit key and a 16-bit tag) at four per cycle, sorts each batch
 of up to 256 queries by key, and walks a B+tree held in memory one level at a time
-through a single 512-bit AXI4 read port. Every query leaves as one tagged result.
+through a single 512-bit AXI4 read port. Each query leaves as one tagged result.
 
 The design has two levels. The top ``tsu`` holds the spine as flat logic and eight
 placements of one hardened partition, the search lane ``tsu_lane``. The planned size is
@@ -15,7 +15,7 @@ synthesized, a lane has 24,158 cells and the spine 24,482, about 218,000 in all.
 Sorting is what makes the walk cheap. Within a sorted batch the queries that reach one
 node form a contiguous range. Each level then costs one read per distinct node rather than
 one per query. The ports, registers, data formats and reset behavior are specified in
-`Oleaster-TSU interface <interface.rst>`_, and this page does not repeat them.
+`Oleaster-TSU interface <interface.rst>`_.
 
 Normal operation
 ----------------
@@ -26,7 +26,7 @@ taken the new configuration and applies it from its next batch. You then send qu
 on the query stream, four records to a beat. A batch closes after BATCH_SIZE / 4 beats or
 at ``tlast``. Its results come back on the result stream, two to a beat and in any order,
 and you match them to queries by tag. STATUS.BUSY is 1 while a batch in the core still
-owes results.
+has results to give.
 
 To search another tree you write the new ROOT and HEIGHT and commit again. Batches that
 the unit has already taken finish on the tree they started with. You do not need to drain
@@ -123,13 +123,12 @@ hop then spans at most two lane columns and their channels, 2 x (174.528 + 11.66
 batch ages and the lane reset travel through the same stages.
 
 Each reset pin is caught by one flop with an asynchronous clear, and two plain flops
-bring both of its edges into the clock domain, so the internal reset changes only at clock
-edges. The core reset is then held for 64 cycles by a counter, so that the register
-side's handshakes return to idle and every lane is in reset before the spine leaves it.
+bring both of its edges into the clock domain. The internal reset therefore changes only at
+clock edges. The core reset is then held for 64 cycles by a counter, so that the register
+side's handshakes return to idle and all lanes are in reset before the spine leaves it.
 It reaches the spine's port edges through a third rank. Its three flops (``reset_core``,
-``reset_west`` and ``reset_east``) all take the held reset, so they change on the same
-edge. The
-west and east copies are placed at their edges, where each gates that edge's ready and
+``reset_west`` and ``reset_east``) all take the held reset and change on the same
+edge. The west and east copies are placed at their edges, where each gates that edge's ready and
 valid outputs over a short net. With one copy for the whole strip, the gate on
 ``m_axi_arvalid`` was the spine's worst path at synthesis, with 1.0 ps of slack (run
 synth-1).
@@ -141,7 +140,7 @@ Results stay in their lane until the spine asks for them. Each lane reports on
 ``res_count`` the beats that it can give and on ``res_pending`` whether results are still
 in its compare. The merge grants one lane a cycle on ``res_grant``, in turn among the
 lanes that have beats, and the lane answers two cycles after the grant reaches its pin.
-Grants and beats are pipelined so that every lane's answer reaches the merge's buffer
+Grants and beats are pipelined so that the answer of each lane reaches the merge's buffer
 seven cycles after the grant. No two beats then meet at a stage in one cycle, and all
 lanes share one 101-bit path east (two 50-bit records and a flag for the second).
 
@@ -170,10 +169,10 @@ lanes share one 101-bit path east (two 50-bit records and a flag for the second)
      - 7
 
 The hold registers are one bit wide and stand in for the bus stages that a nearer lane's
-beat skips. The counts come east through the same stages as the beats, so the merge sees
+beat skips. The counts come east through the same stages as the beats, and the merge sees
 each lane's count seven cycles late. It treats a lane as sure to have a beat while the
 count exceeds the lane's grants still in flight. When no lane is sure, it grants a lane
-that reported a beat or pending results. A lone lane is then granted every cycle, and a
+that reported a beat or pending results. A lone lane is then granted in each cycle, and a
 grant that finds it empty costs a cycle that no other lane could have used.
 
 The buffer has nine entries, for the seven beats in flight, the beat that leaves in the
@@ -190,7 +189,7 @@ flops.
 Lane
 ~~~~
 
-A lane has no identity, which lets one database serve all eight places. Each lane port is
+Nothing in a lane depends on its place, which lets one database serve all eight places. Each lane port is
 registered inside the lane next to its pin.
 
 .. list-table::
@@ -231,7 +230,7 @@ ready, and into the node buffer otherwise. The compare reads the buffer only in 
 with no returning node, and takes buffered nodes in the order in which they arrived. The
 single-port buffer then does not halve the node rate. A returning node can go ahead of
 nodes that wait in the buffer, because strict arrival order let a stream of returns hold
-up every buffered node (a leaf level of 246 nodes took 571 cycles that way, against 316
+up all buffered nodes (a leaf level of 246 nodes took 571 cycles that way, against 316
 for 256 nodes now).
 
 A level entry is written at most once per compare cycle, that is at most once per batch
@@ -240,14 +239,14 @@ positions the child index, a start flag and a membership bit. A row whose querie
 continue the open child, with no child starting and not the node's last row, writes no
 entry. The next entry then carries a gap flag and a half-row bit in bits 63 and 62, and
 the walk extends the open child up to that entry's first position. The walk expands each
-entry into child requests at one a cycle, so a child that spans many rows is requested as
-soon as its end is known rather than after one entry per row has been read. A walk range
+entry into child requests at one a cycle. A child that spans many rows is therefore requested
+as soon as its end is known rather than after one entry per row has been read. A walk range
 ends at the first record with key 0xFFFFFFFF, and an error response ends the walk of that
 node's queries with an error result for each.
 
 ``COMPARE_WIDTH`` is 4. Trial synthesis gave 24,019 cells at width 4 and 20,431 at width
-2, both with positive estimated slack (run synth-1). Width 2 would save about 3,600 cells
-and halve the compare rate, so the lane keeps width 4. With the fix for the root level and
+2, both with positive estimated slack (run synth-1). The lane keeps width 4, because width 2
+would save only about 3,600 cells and halve the compare rate. With the fix for the root level and
 the new result port, the lane synthesizes to 24,158 cells.
 
 Memories
@@ -288,7 +287,7 @@ A level needs at most 256 entries, because each entry holds at least one of the 
 Choices made in the implementation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan left three points open, and the RTL settles them as follows.
+Three points were left to the implementation and are settled in the RTL as follows.
 
 * Each lane starts with 8 request credits, and the arbiter holds an 8-entry request
   queue for each lane. The depth follows from the credit loop (see `Credits and FIFOs`_).
@@ -359,7 +358,7 @@ therefore delayed with inserted buffers after the tree is built, before timing r
      - 50 to 60 ps
      - at least 30 ps
 
-The FF figures take the kit's buffer delays at FF as 0.57 of those at SS. A clock gate
+The FF figures take the PDK's buffer delays at FF as 0.57 of those at SS. A clock gate
 adds 46 to 76 ps at SS, which must fit inside the 250 ps below its tap. Skew is the
 spread of arrival at flops, which is how the sign-off command measures it. The SRAM clock
 pins are early on purpose, and their lead is budgeted separately below.
@@ -369,7 +368,7 @@ SRAM early branch
 
 Each lane's SRAM clock pins hang on an early branch of the lane tree, 50 to 60 ps at SS
 ahead of the flops that drive them. The reason is hold at FF. An SRAM input needs 50 ps of
-hold at every corner, while a flop's clock-to-output at FF is only 31 to 38 ps. With the 8
+hold at all corners, while a flop's clock-to-output at FF is only 31 to 38 ps. With the 8
 ps hold uncertainty an SRAM input that shares the flops' clock misses hold by 20 to 27 ps
 before OCV. Fixing that with buffers takes up to five per input once skew and OCV are
 counted (see `Hold-buffer area`_), which alone would use up the lane's hold-buffer
@@ -383,7 +382,7 @@ goes to the path behind the SRAM's clock-to-output of about 240 ps (218 ps derat
 10%).
 
 The routed lane has leads of 54 to 57 ps at SS and 30 to 37 ps at FF. These are estimates,
-like every lane figure that rests on the SRAMs, because their Liberty is typical only.
+like all lane figures that rest on the SRAMs, because their Liberty is typical only.
 
 Register clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,19 +402,19 @@ The lane is 174.528 x 129.600 µm (see `Lane area`_). Its height is set by an as
 
 Each of the two SRAM columns, at the west and east edges, holds two 64x256 macros, the
 node buffer lowest next to the ``ret_`` pins and the batch SRAM above it. Their pin edges
-face the middle, so the west column is mirrored. The two 256x64 level SRAMs sit at the
+face the middle, and the west column is mirrored. The two 256x64 level SRAMs sit at the
 north edge between the columns, with their pin edges facing each other across a
 12.96 µm channel. The compare sits between the node buffers, the merge between the batch
 SRAMs and the walk in the channel between the level SRAMs. Macro rows start on a 2.16 µm
-step so that the pins of every macro lie on M4 tracks, and each macro has a 2 µm halo.
+step so that the pins of all macros lie on M4 tracks, and each macro has a 2 µm halo.
 
 The first lane stacked all three macros of a side in one column, 137.04 µm tall, which
 made the lane nearly square. Moving the level SRAMs out of the columns leaves columns of
 94.32 µm, and the lane can be as flat as the top's strip needs.
 
 All 1,004 pins, the clock included, are on the south edge between the halos of the two
-node buffers (x 35.79 to 143.91 µm), on M3 and M5 in turn and about 0.108 µm apart. The
-macros block M1 to M4 where they meet the edge, so no pin is placed beside them. The pin
+node buffers (x 35.79 to 143.91 µm), on M3 and M5 in turn and about 0.108 µm apart. No
+pin is placed beside the macros, because they block M1 to M4 where they meet the edge. The pin
 order follows the data flow from west to east. The low half of ``ret_data`` is next to
 ``u_lo``, then come the result, request and return control pins, the run control, scan
 and clock pins near the middle, ``run_data``, and the high half of ``ret_data`` next to
@@ -461,7 +460,7 @@ down to 352 tracks (see `Strip width and wires`_).
 
 About 1,200 to 1,350 wires cross each column boundary (see `Strip width and wires`_). The
 512-bit return bus runs east on M6 over the top lane row, and the run bus runs west on M6
-over the bottom row, to leave the strip's tracks to the spine's own wiring. Their tracks
+over the bottom row, to leave the strip's tracks to the spine's local wiring. Their tracks
 are reserved before routing, 600 M6 tracks for the return bus from the west edge to the
 middle of column 3 and 360 for the run bus from the middle of column 1 to the east
 edge. The bands are kept clear of the H-tree and of the power via stacks, and each
@@ -585,11 +584,11 @@ simulator, which also checks that no control output is unknown after reset.
      - One lane has results. Checks that the result stream carries two a cycle.
    * - ``+test=deal``
      - One-run batches with ``tlast`` on every beat while only one lane can read, so that
-       the dealer meets a lane whose busy status has not yet returned. Every query must be
+       the dealer meets a lane whose busy status has not yet returned. Each query must be
        answered once.
    * - ``+test=drain``
      - Core reset with 512 reads outstanding and a memory that returns one beat every
-       three cycles with each read's own data, then a commit and a one-run batch at once.
+       three cycles with the data of each read, then a commit and a one-run batch at once.
    * - ``+test=pulse``
      - Core reset pulses of 1 ns swept over ten ``clk_reg`` cycles and placed just after a
        STATUS read. CONFIG_LOST must reach software and the core must stay disabled until
@@ -602,7 +601,7 @@ The RTL carries assertions on the node-return stage count of each lane, on the c
 which each granted result beat reaches the merge, and on the fill of the result buffers.
 The testbench must
 cover 90% of the RTL's lines and branches and catch the mutants that the sign-off command
-plants. A scan shift simulation shifts a pattern through all 40 chains. The kit's scan
+plants. A scan shift simulation shifts a pattern through all 40 chains. The PDK's scan
 flop has only an inverted output. A chain can therefore invert what it shifts, and the
 simulation expects each chain's polarity.
 
@@ -633,10 +632,9 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 118d3f8, the last commit that changed ``rtl/``. Coverage runs
-in CI from then on. A later change to the function is made as an ECO: the frozen RTL and
+in CI from then on. A later change to the function is made as an ECO. The frozen RTL and
 scripts stay as they are, the change is a patch in ``eco/`` that the Makefile applies to a
-copy, and a script works on the routed database under a sign-off configuration of its
-own.
+copy, and a script works on the routed database under a separate sign-off configuration.
 
 The measured outline at freeze, from 53% lane utilization (52.9% at the floorplan), is:
 
@@ -673,11 +671,11 @@ cells at 53% utilization, cells and macros over the core, the core is
 
 At the aspect of 1.43 that core would be 123.1 µm tall, and the die 127.4 µm with 2.16 µm
 margins. That lies midway between two 4.32 µm die steps. With 3,862 µm² of cells it rounds
-up, so the lane is 129.60 µm tall and its core 125.28 µm. The core is then
+up, which makes the lane 129.60 µm tall and its core 125.28 µm. The core is then
 21,681 / 125.28 = 173.1 µm wide, and with 0.54 µm side margins on the 1.728 µm die step
 the lane is 174.528 µm wide. Its core of 173.448 x 125.280 µm holds cells and macros at
 52.9%. A node buffer and a batch SRAM stack to 94.32 µm, and the level SRAMs
-stand 42.0 µm tall against the north edge, so both fit the core with their halos. The
+stand 42.0 µm tall against the north edge, and both fit the core with their halos. The
 pins have 108.12 µm of the south edge between the node buffers' halos.
 
 Note that the height lies at the edge of the rounding. A lane with less than about
@@ -699,7 +697,7 @@ area, each micron taken off the lane's height widens it by 1.43 µm and adds abo
 to the strip.
 
 The first plan sized the strip for the wires that cross the column boundaries. The
-spine's own wiring turned out to set it instead. In the 46.44 µm strip of the first top it
+spine's local wiring turned out to set it instead. In the 46.44 µm strip of the first top it
 made up about 1.45 m of the 1.8 m of horizontal net span, and the global route overflowed
 (run top-place-1). Trials in that run with lanes of other aspects cut the overflow to 0.3
 to 2.1% of the die with strips of about 100 to 130 µm, and the aspect of 1.43 lies between
@@ -779,7 +777,7 @@ grants, the lane reset and the 56 bits of batch age that the dealer sends to the
      - 488
 
 The return bus runs over the top lane row at every boundary. The run bus's band starts at
-the middle of column 1, so between columns 0 and 1 it stays in the strip. The strip has
+the middle of column 1, and between columns 0 and 1 it stays in the strip. The strip has
 2,632 M4 tracks and 1,974 M6 tracks, 4,606 in all, and the busiest boundary leaves 811
 wires in it (18%). Over the lane rows the return bus's band of 600 tracks takes 31% of the
 1,957 M6 tracks of the top row, and the run bus's 360 tracks take 18% of the bottom row's.
@@ -863,7 +861,7 @@ one for the handshake, the memory's latency, five for the return and about three
 compare to take the node and free the slot. That is the memory's latency plus about 14
 cycles. A lone lane that keeps the port busy needs one slot per cycle of round trip. The
 64 slots therefore cover a memory of up to about 50 cycles. The workload run uses 48
-cycles, which leaves two slots in hand.
+cycles, which leaves two slots to spare.
 
 Credits and FIFOs
 ~~~~~~~~~~~~~~~~~
@@ -872,8 +870,8 @@ A request credit goes around a loop of about eight cycles for a lane in column 3
 request passes the lane's output register, the two column stages and the arbiter queue,
 and the credit comes back through the two stages and the lane's input register before the
 lane can spend it again. Eight credits let that lane issue a request each cycle. A queue
-in the arbiter cannot hold more entries than its lane has credits, and each has eight,
-2,432 flops for the eight lanes.
+in the arbiter cannot hold more entries than its lane has credits, and each lane has eight.
+The queues of the eight lanes take 2,432 flops.
 
 Requests keep their credits because of the node round trip. Pulling them the way results
 are pulled would add the seven cycles of a grant's flight to it, which makes about 69
@@ -903,8 +901,8 @@ of the 250 ps instead of inside it.
 
 The routed lane has an insertion delay of 238.0 ps at SS, 12 ps inside its 250 ps, and
 143.9 ps at FF, with 16.8 ps of skew at SS and 15.2 ps at FF (run lane-route-1). It has no
-DRC errors. Its figures are estimates where they rest on the SRAMs. The H-tree and the spine's trees have no figures yet. They
-follow in the run records once the top's clock tree is built.
+DRC errors. Its figures are estimates where they rest on the SRAMs. The figures of the H-tree and the spine's trees are in the run
+records from run top-cts-1 on.
 
 Hold-buffer area
 ~~~~~~~~~~~~~~~~
@@ -922,7 +920,7 @@ column.
 
 In the routed lane the hold buffers take 7.2% of the cell area (run lane-route-1). That figure is an
 estimate, because hold at the SRAM pins rests on their typical Liberty. The top's share
-follows in the run records once its clock tree is built.
+is in the run records from run top-cts-1 on.
 
 IR drop
 ~~~~~~~
@@ -937,11 +935,11 @@ logic's power from the workload run.
 The lane's drop, fed over its M5 pins, is 0.31% (run signoff-1).
 
 The top's grid is sized from the current it carries. At 389.5 mW (run signoff-1) each rail
-carries 556 mA at 0.7 V: 64.9 mA for each lane (45.45 mW in its own run) and 36.9 mA for
+carries 556 mA at 0.7 V: 64.9 mA for each lane (45.45 mW in the lane's run) and 36.9 mA for
 the spine's 25.8 mW. The block is taken to sit under the chip's bump array of
 `integration notes <integration.rst>`_, 15 x 7 bumps at a 50 µm pitch, 53 of ``VDD`` and
-52 of ``VSS``, so a bump carries 10.5 mA on average and each bump of a rail serves
-5,000 µm². The drop budget of 10.5 mV has to cover the spread of each bump's current
+52 of ``VSS``. A bump therefore carries 10.5 mA on average, and each bump of a rail serves
+5,000 µm². The drop budget of 10.5 mV must cover the spread of each bump's current
 through the straps under its pad and the way down to the lane pins and the spine's rows.
 
 The check's resistances are 0.463 Ω a square on M5, 0.38 on M6 and 0.401 on M7 to M9, and
@@ -956,15 +954,15 @@ these:
      - Reason
    * - M8 (east-west) and M9 (north-south)
      - 1.6 µm straps at a pitch of 5.2 µm for each pair of rails
-     - The deck wants 1.0 µm between wide straps and allows at most 2.0 µm, so a rail can
-       cover at most a third of a layer. At 31% each layer reads 1.30 Ω a square for a
+     - The deck wants 1.0 µm between wide straps and allows at most 2.0 µm, which limits a rail
+       to a third of a layer. At 31% each layer reads 1.30 Ω a square for a
        rail. The first-order spreading drop of one bump,
        I·R/(2π)·(ln(b/a) − ½) with b = 40 µm and a pad half-width a = 8 µm, is then
        2.4 mV in the interior, and each 16 µm pad lies over two or three straps of its rail
        on each layer.
    * - Stacks from M8 to the lane pins
      - One on each lane pin under each M8 strap of its rail, five rows of cuts
-     - A lane gets 680 to 1,000 stacks a rail (outside the bus bands), so each carries
+     - A lane gets 680 to 1,000 stacks a rail (outside the bus bands), and each carries
        about 0.08 mA. Five rows keep the M6 and M7 pads at 0.51 µm, inside the deck's
        maximum of 0.64 µm, and the stack reads about 1.9 Ω, 0.15 mV at that current.
    * - M7 over the lanes
@@ -985,13 +983,13 @@ the worst drop at the north and south edges of the lanes, beyond the outer bump 
 the routed top of run signoff-1, re-gridded in a scratch session and judged with each lane's
 power spread over its stacks, ``VDD`` dropped 1.71% with M8 and M9 alone, 1.44% with one M7
 strap of each rail a gap and 1.27% with two, and the spine's cells 1.0% (see run ir-2).
-Built and routed, where every pad lies over three straps of its rail on each layer, the grid
+Built and routed, where each pad lies over three straps of its rail on each layer, the grid
 without M7 straps read 1.04% on ``VDD`` and 1.28% on ``VSS`` (run ir-2), and the grid above
 0.81% and 0.99% (run signoff-2), with the worst point at a spine clock buffer.
 
 The sign-off check draws each lane's current at one node, which it ties to the middle of
 each of the lane's 40 M5 pins of the rail. Each pin then carries 1.6 mA from its nearest
-stacks to its middle, on 0.12 µm of M5 at 3.86 Ω/µm, which costs 6.3 mV (0.9%) for every
+stacks to its middle, on 0.12 µm of M5 at 3.86 Ω/µm, which costs 6.3 mV (0.9%) for each
 micrometre to a stack fed from one side, whatever the grid above. The check's figure is
 therefore listed as a fault of the check, and ``make ir-spread`` judges the top's grid: the
 same solver, bumps, resistances and cell power, with each lane's power drawn in equal parts
@@ -1002,7 +1000,7 @@ Lane port budgets
 
 Each lane port is registered next to its pin, and the spine register at the other end is
 at most one bus hop away. The budgets below count from the mean clock arrival at the
-lane's registers, and the lane's constraints apply them to every functional port in both
+lane's registers, and the lane's constraints apply them to all functional ports in both
 modes. The hop is modelled as M5 with two BUFx4 repeaters, which takes 218 ps for 330 µm
 at SS and about 245 ps for the 372 µm hop of the current outline. The spine flop's clock-to-output is
 56 ps at SS and 29 ps at FF, its setup 23 ps at SS and its hold 9 ps at FF.

@@ -14,10 +14,10 @@ via of the lane's grid, where an M5 strap crosses the last 124 nm of a VDD bar o
 level SRAM (``u_walk.u_level_0.u_macro``), had a two-cut M4 pad 36 nm from the SRAM's
 ``addr_in[5]`` pin wire (40 nm required). Each lane holds nine such pairs (``addr_in[5]`` and
 eight ``rd_out`` pins), 72 on the die, and the sampled windows of signoff-1 met one of them.
-The lane's own DRC does not see them, because there the SRAM's LEF bar is drawn over the pad;
-at the top the SRAM is an empty cell. The mirrored placement and the die edge play no part.
+The lane's DRC does not see them, because there the SRAM's LEF bar is drawn over the pad.
+At the top the SRAM is an empty cell. The mirrored placement and the die edge play no part.
 The lane's power stage now joins the SRAM bars with one cut a crossing (``-max_columns 1``),
-so the pad is 46 nm wide and 65 nm from the pin.
+which makes the pad 46 nm wide and puts it 65 nm from the pin.
 
 .. list-table::
    :header-rows: 1
@@ -78,9 +78,10 @@ placed that way).
 
 Over the final GDS the lane's three runs judged 89 of its 234 windows and the top's three runs
 1,090 of its 2,738, all without a judged marker. The windows of a seed overlap those of
-another more than a uniform draw would, so the union grows slowly.
+another more than a uniform draw would, and the union therefore grows slowly. The
+remaining windows were not judged.
 
-As a diagnostic beside these runs, the deck's own lines for M4.S.2, M6.W.2 and M7.W.2 were run
-over the whole top GDS in a scratch session: on the GDS of signoff-1 they marked the nine M4.S.2
+As a diagnostic beside these runs, the deck's rules for M4.S.2, M6.W.2 and M7.W.2 were run
+over the whole top GDS in a scratch session. On the GDS of signoff-1 they marked the nine M4.S.2
 pairs of the lane cell and 3,910 M6.W.2 shapes, and on the GDS of signoff-2 none of the three rules marked
-anything. That run is not part of the project and covers those three rules only.
+anything. That run is not part of the project and checks those three rules only.

@@ -1,12 +1,12 @@
 flat-2: timing across both levels on the routed top of run top-route-3
 ======================================================================
 
-``make flat-timing`` on the routed top of run top-route-3 with the routed lane of run
-lane-route-2 linked into all eight places, 330,995 cells, each mode and corner in a
-session of its own, about 35 seconds a session.
+``make flat-timing`` ran on the routed top of run top-route-3 with the routed lane of run
+lane-route-2 linked into all eight places, 330,995 cells, with each mode and corner in a
+separate session of about 35 seconds.
 
 The first run, at commit f573e95, failed shift-mode hold by 195.9 ps at SS and 134.7 ps
-at FF. Every failing path was a handshake crossing between the two clocks, which shift
+at FF. All failing paths were handshake crossings between the two clocks, which shift
 mode times in phase: the request and acknowledge of each handshake unit into its
 two-flop synchronizer, and its held word into the register that loads on the
 synchronized request. The scan hops between the clocks of run flat-1 were gone, because
@@ -18,8 +18,8 @@ the chains now keep to one clock.
    -185.6 u_spine.u_config_sync.request$_DFFE_PP_ -> u_spine.u_config_sync.u_request_sync.meta$_DFF_P_
    -162.5 u_spine.u_config_sync.held_data[32]$_DFFE_PP_ -> u_spine.u_config_sync.dst_data[32]$_DFFE_PP_
 
-The shift constraints now drop the hold check on exactly those three crossings of each
-unit and keep every scan input checked. The run at commit 41b7934:
+The shift constraints now drop the hold check on only those three crossings of each
+unit and keep all scan inputs checked. The run at commit 41b7934:
 
 .. code-block:: text
 
@@ -41,6 +41,6 @@ Worst paths across the lane boundary, functional mode:
 
 The worst setup path of the whole design is a read-port input into the node return
 (``m_axi_rid[5]`` to ``u_spine.u_node_ret.beat_stray``, +50.6 ps at SS), and the worst
-hold is inside a lane, from ``u_compare.next_node[79]`` to ``ret_data_q[46]`` (+3.2 ps at FF); at SS the worst hold is the read-data input
+hold is inside a lane, from ``u_compare.next_node[79]`` to ``ret_data_q[46]`` (+3.2 ps at FF). At SS the worst hold is the read-data input
 ``m_axi_rdata[44]`` into the node return (+2.5 ps). Timing rests on the SRAMs'
-typical-only Liberty with a 10% derate, so SRAM paths are estimates.
+typical-only Liberty with a 10% derate, and SRAM paths are therefore estimates.

@@ -17,10 +17,10 @@ commit 2b613d4, flow without the input-hold margin) failed functional hold at SS
     -1.1 m_axi_rdata[126] -> u_spine.u_node_ret.beat_bank[126]$_DFF_P_
 
 The input delay counts from the mean clock arrival at the registers. Flat, that mean
-takes in the lanes' 60,320 registers and lay at 422.8 ps; the top's flow, which sees the
+takes in the lanes' 60,320 registers and lay at 422.8 ps. The top's flow, which sees the
 lanes as blocks, takes the spine's registers alone, about 30 ps later. The node return's
-banks at the west end are the latest sinks of the tree (540 ps at SS), so a read-data
-input reached them 21.9 ps before the hold edge flat, where the flow had seen +8.1 ps. The
+banks at the west end are the latest sinks of the tree (540 ps at SS). A read-data
+input therefore reached them 21.9 ps before the hold edge flat, where the flow had seen +8.1 ps. The
 top's tree and route stages now repair the read-port and stream inputs' hold against a
 minimum input delay 40 ps below the constraints', which only the flow sees.
 
@@ -47,4 +47,4 @@ Worst paths across the lane boundary, functional mode:
 The worst setup path of the design is the core reset's east copy to
 ``s_axis_query_tready`` (+67.6 ps at SS). The worst hold at both corners is inside a
 lane, from ``u_compare.next_node[79]`` to ``ret_data_q[46]`` (+19.2 ps at SS, +3.2 ps at
-FF), as in the lane's own sign-off (+3.6 ps at FF).
+FF), as in the lane's sign-off (+3.6 ps at FF).

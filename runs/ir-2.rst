@@ -2,9 +2,9 @@ ir-2 and ir-3: the top's grid above M5 from the current
 =======================================================
 
 Run signoff-1 read 12.663% of static drop on ``VDD`` and 12.039% on ``VSS`` at the top,
-against the top's share of 1.5%. This record first reads how the sign-off check draws a
-lane's current, then judges two grids built from the derivation in the plan (`IR drop
-<../doc/plan.rst>`_), each on a routed top of its own.
+against the top's share of 1.5%. Two grids built from the derivation in the design plan
+(`IR drop <../doc/plan.rst>`_) were judged, each on a separate routed top, together with
+the way in which the sign-off check draws a lane's current.
 
 How a lane's current enters the grid
 ------------------------------------
@@ -22,7 +22,7 @@ lane current is therefore drawn at the pins' midpoints, at y 302.4 µm in the to
    u_lane0   M1 (87.132, 302.400)  0.6420    160       157   66.46       1.098  (158.412, 289.343)
    u_lane6   M1 (459.516, 65.880)  0.6114    200       199   67.65       1.001  (418.476, 73.343)
 
-So 157 of ``u_lane0``'s 160 stacks carry current (over 10 µA), the largest 1.098 mA, and
+Of the 160 stacks of ``u_lane0``, 157 carry current (over 10 µA), the largest 1.098 mA, and
 the sum of their currents is 66.5 mA for the lane's 64.9 mA. The stacks stand in four rows,
 at y 289.3, 310.9, 332.5 and 354.1 µm, since the rows below lie in the return bus band. On
 the pin at x 84.972 µm the check's network has 47.7 Ω of M5 from the stack row at 290.0 µm
@@ -30,16 +30,16 @@ to the midpoint and 30.3 Ω from the row at 310.3 µm, carrying 0.848 and 0.893 
 40.5 and 27.1 mV of the 58 mV drop at the lane's terminal.
 
 The pins are 0.12 µm of M5, 3.86 Ω/µm with the check's 0.463 Ω a square, and each carries
-1.6 mA to its midpoint. Every micrometre between the midpoint and the nearest stack costs
+1.6 mA to its midpoint. Each micrometre between the midpoint and the nearest stack costs
 6.3 mV, 0.9% of the supply, when the stack feeds it from one side, and half of that from
-two. No grid of straps above M5 takes that away, short of a stack at the middle of every pin
+two. No grid of straps above M5 takes that away, short of a stack at the middle of each pin
 of both rails, which is a place where the real lane draws no more current than anywhere
 else along its pins. The item stands in ``signoff/pending`` as a fault of the check, and
-``make ir-spread`` stands in for it: the same solver (OpenROAD's ``analyze_power_grid``),
-bumps, resistances and cell power from the check's own power report, with each lane's power
-drawn in equal parts at the stacks that land on its pins. On the layout and power of run
+``make ir-spread`` stands in for it. It uses the same solver (OpenROAD's
+``analyze_power_grid``), bumps, resistances and cell power from the check's power report,
+with each lane's power drawn in equal parts at the stacks that land on its pins. On the layout and power of run
 signoff-1, with the lanes drawn as the check draws them, it reads 12.663% on ``VDD`` at
-``u_lane6``, the check's own figure, and 9.811% with the lanes spread.
+``u_lane6``, the same as the check, and 9.811% with the lanes spread.
 
 Attempts
 --------
@@ -83,15 +83,15 @@ fall under each pad. M7 straps over the lanes, which carry the edge current nort
 beside M9, gave the most.
 
 Two of these grids were then built through routing and judged with
-``signoff run signoff/tsu.toml --only power,ir`` on a folder of their own, and with
+``signoff run signoff/tsu.toml --only power,ir`` each in a separate folder, and with
 ``make ir-spread`` on that run's power report.
 
 ir-2 has M8 and M9 of 1.6 µm at 5.2 µm and stacks of five rows, with no M7 straps (branch
-commit 99d23c6). ir-3 adds two M7 straps of each rail in every gap between a lane's pin
-pairs; it is the layout of run signoff-2. Both were judged with the lane's own run of
-45.45 mW. The routed grids put three straps of each rail under every pad, nine feed points
-a bump, where the scratch re-grids above had two to six, so their figures are lower than
-the scratch ones:
+commit 99d23c6). ir-3 adds two M7 straps of each rail in each gap between a lane's pin
+pairs, and is the layout of run signoff-2. Both were judged with the lane run's
+45.45 mW. The routed grids put three straps of each rail under each pad, nine feed points
+a bump, where the scratch re-grids above had two to six, and their figures are therefore
+lower than the scratch ones:
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ the scratch ones:
      - 0.987%
      - 0, +23.6 ps, +8.3 ps
 
-In ir-3 the check's own files show the same pattern. ``u_lane2``'s terminal reads
+In ir-3 the check's output files show the same pattern. ``u_lane2``'s terminal reads
 0.6842 V (15.8 mV, the check's worst), and of its 680 stacks the largest carries 0.740 mA
 at y 300.243 µm, in the stack row 2.16 µm below the pin midpoints at 302.4 µm. In the bottom
 row a stack row lies 0.32 µm from the midpoints at 65.88 µm, and those lanes' terminals read
@@ -130,11 +130,11 @@ row a stack row lies 0.32 µm from the midpoints at 65.88 µm, and those lanes' 
 is 0.807% on ``VDD``.
 
 Building ir-3 took two more rounds. pdngen ran the lanes' M7 straps across the strip and
-over the lanes' edges, where they met the M7 pads of the spine's own stacks (196 router
+over the lanes' edges, where they met the M7 pads of the spine's stacks (196 router
 markers), and it ran M5 ends 9 nm past the die. The power stage now cuts the straps back
-0.3 µm inside each lane with their vias and pins, and trims the M5 ends; trimming M8 and M9
-as well broke the grid's pins (282 markers), so those keep their length.
+0.3 µm inside each lane with their vias and pins, and trims the M5 ends. Trimming M8 and M9
+as well broke the grid's pins (282 markers), and those keep their length.
 
 What was not checked: the spread model's figure at each lane rests on the lanes drawing
-their current evenly over their stacks, which the lane's own grid (0.31% in run
+their current evenly over their stacks, which the lane's grid (0.31% in run
 signoff-1, fed over the same pins) makes plausible but does not prove.

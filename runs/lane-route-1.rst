@@ -24,16 +24,16 @@ measurements, in about six minutes (eight threads from the clock tree on).
    SLVT: 376 of 31327 cells, 1.20%, limit 35%: PASS
    utilization: 58.5% of 21730 um2, sized for 53%, allowed 52 to 59%: PASS
 
-The SRAM clock pins hang on branches of their own from the clock port, trimmed at
+The SRAM clock pins hang on separate branches from the clock port, trimmed at
 placement, at global route and again on the extracted routed wires, so that each leads
 the flops that drive its inputs by 50 to 60 ps at SS and by at least 30 ps at FF. The
 SRAM inputs then need no hold buffers. Most of the 7.2% of hold buffers sit on the input
 port registers, whose minimum input delay is 5 ps, and on scan hops between branches.
 
 The global route of the lane left 1 to 2 tracks over capacity where M4 crosses the M5
-straps' via stacks; the stage allows 2 and leaves the detailed route's own check to
-decide, and it ended with 0 violations. That departs from the rule of starting detailed
+straps' via stacks. The stage allows 2 and leaves the decision to the detailed route's
+check, which ended with 0 violations. That departs from the rule of starting detailed
 routing with no overflow, and the cause is in the grid, not the placement.
 
-Timing and the SRAM figures rest on the SRAMs' typical-only Liberty with a 10% derate, so
-they are estimates. Not run here: the sign-off command's whole run, power and IR drop.
+Timing and the SRAM figures rest on the SRAMs' typical-only Liberty with a 10% derate, and
+are therefore estimates. Not run here: the sign-off command's whole run, power and IR drop.

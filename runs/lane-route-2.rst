@@ -1,15 +1,15 @@
 lane-route-2: the lane routed from M2
 =====================================
 
-Run lane-signoff-1 found one DRC marker in the lane (V0.M1.AUX.3 at 47.60, 53.87 µm): a
-V0 cut under a short M1 wire that the router had laid past a gate contact, so the cut
-and its wire differed in width. The router's own check does not hold that rule. The
+Run lane-signoff-1 found one DRC marker in the lane (V0.M1.AUX.3 at 47.60, 53.87 µm). It was a
+V0 cut under a short M1 wire that the router had laid past a gate contact, and the cut
+and its wire differed in width. The router's check does not apply that rule. The
 detailed route now starts at M2 (``min_routing_layer`` in the lane's settings) and
-reaches M1 pins through vias only, which removes every router-laid M1 wire.
+reaches M1 pins through vias only, which removes all M1 wires laid by the router.
 
-``make finish-lane views-lane eq-lane check-floorplan-lane measure-lane`` at commit
-ebbdbb2, eight threads, about four and a half minutes from synthesis to views. The same
-command on the lane's unchanged RTL at commit 118d3f8 gave every figure below again.
+``make finish-lane views-lane eq-lane check-floorplan-lane measure-lane`` ran at commit
+ebbdbb2 on eight threads, in about four and a half minutes from synthesis to views. The
+same command on the lane's unchanged RTL at commit 118d3f8 reproduced all figures below.
 
 .. list-table::
    :header-rows: 1

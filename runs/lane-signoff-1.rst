@@ -1,9 +1,9 @@
 lane-signoff-1: first whole sign-off run of the lane
 ====================================================
 
-``signoff run signoff/tsu_lane.toml -j 6`` on the routed lane of run lane-route-1 (commit
+``signoff run signoff/tsu_lane.toml -j 6`` ran on the routed lane of run lane-route-1 (commit
 2d1b0cf for the design, the configuration as at commit 7173308 less its constant-output
-list), 40 minutes.
+list) and took 40 minutes.
 
 .. code-block:: text
 
@@ -64,11 +64,11 @@ Causes and what followed:
 - structure: the result records' bits 63 to 50 are zero by the format, so 28 lane outputs
   are constant. They are now listed under [[allow]] with that reason.
 - drc: one via on M1 is narrower or wider than its wire. The deck ran on 47 of 234
-  windows, so the rest of the die may hold more. A scripted ECO stage on the routed
-  database is the fix; until it lands the item stands in signoff/pending.
+  windows, and the rest of the die may hold more. A scripted ECO stage on the routed
+  database is the fix. Until it lands, the item stands in signoff/pending.
 - record: runs/signoff.csv does not exist yet. It is written by a run with --record once
   the figures settle.
 
 The timing, power and IR figures rest on the SRAMs' typical-only Liberty and the
-specification's SRAM power figures, so they are estimates. Six mutants survived (the bars
-were met); each is being given a better test.
+specification's SRAM power figures, and are therefore estimates. Six mutants survived
+(both mutant thresholds were met), and each is being given a better test.

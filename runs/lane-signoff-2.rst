@@ -2,17 +2,17 @@ lane-signoff-2: whole sign-off of the lane routed from M2
 =========================================================
 
 Two whole runs of ``signoff run signoff/tsu_lane.toml --record`` were made on the lane of
-run lane-route-2 before this one passed or failed on its own account.
+run lane-route-2.
 
-The first, at commit 118d3f8 with the bench of commit ebbdbb2, was stopped after its drc
-check. The RTL's new reset timing made every bench run fail ("m_axi_rready is 0 outside
-the core reset"), because that bench still expected the previous windows. Its drc check
+The first, at commit 118d3f8 with the testbench of commit ebbdbb2, was stopped after its drc
+check. The RTL's new reset timing made all testbench runs fail ("m_axi_rready is 0 outside
+the core reset"), because that testbench still expected the previous windows. Its drc check
 found nothing under the pending row for V0.M1.AUX.3 ("nothing fails under the pending row
-... remove the row"), so routing from M2 cleared the marker of run lane-signoff-1, and the
+... remove the row"). Routing from M2 had therefore cleared the marker of run lane-signoff-1, and the
 row was removed.
 
-The second, at commit 5153220 with the bench of the second review, eight jobs, 32
-minutes (the CI run shared the machine):
+The second ran at commit 5153220 with the testbench that added the tests of design-review
+findings DR-18 to DR-22, on eight jobs, and took 32 minutes (the CI run shared the machine):
 
 .. code-block:: text
 
@@ -45,12 +45,12 @@ minutes (the CI run shared the machine):
    PASS  mutants      2 of 2 items passed
    SIGNOFF FAIL tsu_lane (not signed off): 26 passed; failed: gatesim
 
-Every gate-level run failed from the start state with all flops at 1 ("ERROR in cycle 1:
+All gate-level runs failed from the start state with all flops at 1 ("ERROR in cycle 1:
 read of node ffffffff outside every tree") and passed from the three random states. With
 both reset edges synchronized, the internal reset is asserted only at edge 3, and until
 then the outputs come from the unknown power-on state. The specification now says that
-the outputs are undefined until the first internal reset, and the bench ignores every
-transfer before it (commit 9da47d8). Run lane-signoff-3 follows.
+the outputs are undefined until the first internal reset, and the testbench ignores all
+transfers before it (commit 9da47d8). Run lane-signoff-3 follows.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +80,6 @@ transfer before it (commit 9da47d8). Run lane-signoff-3 follows.
      - 100% / 100%, 90%
      - 100% / 100%, 90%
 
-The IR drop is fed over the lane's own M5 pins; the top's share is judged at the top.
-Timing at the SRAM pins rests on their typical-only Liberty with a 10% derate, so those
-figures are estimates.
+The IR drop is fed over the lane's M5 pins. The top's share is judged at the top.
+Timing at the SRAM pins rests on their typical-only Liberty with a 10% derate, and those
+figures are therefore estimates.

@@ -2,7 +2,7 @@ lane-signoff-3: the lane signs off
 ==================================
 
 ``signoff run signoff/tsu_lane.toml -j 8 --record`` at commit bb85ec0, on the lane of run
-lane-route-2 with the bench of commit 9da47d8 (power-on transfers ignored until the first
+lane-route-2 with the testbench of commit 9da47d8 (power-on transfers ignored until the first
 internal reset), 26 minutes. It wrote the lane's figures to ``runs/signoff.csv``.
 
 .. code-block:: text
@@ -68,6 +68,6 @@ internal reset), 26 minutes. It wrote the lane's figures to ``runs/signoff.csv``
      - 22 of 22, from three random start states and from all ones
 
 Not judged by this run: the drc check's deck ran on 47 of the lane's 234 windows, as the
-command samples them, so a marker in another window would not show. The SRAMs have no
-layout and are taken as their LEF pins, and their power and timing rest on their
-typical-only views, so the power, IR and SRAM timing figures are estimates.
+command samples them, and a marker in another window would not show. The SRAMs have no
+layout and are taken as their LEF pins. Their power and timing rest on their typical-only
+views, and the power, IR and SRAM timing figures are therefore estimates.

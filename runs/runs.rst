@@ -1,10 +1,10 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Timing is at the slow corner
-(SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and the specification's
-uncertainty. Until the clock tree is built, clocks are ideal and wires are estimated, so
-placed figures are estimates. Figures that rest on the SRAMs' typical-only Liberty are
+The table has one row for each run that reached a stage worth recording. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and the specification's
+uncertainty. Until the clock tree is built, clocks are ideal and wires are estimated, and
+placed figures are therefore estimates. Figures that rest on the SRAMs' typical-only Liberty are
 estimates as well.
 
 .. list-table::

@@ -3,8 +3,8 @@ signoff-1: make signoff from a clean checkout
 
 ``make signoff SIGNOFF_OPTIONS="-j 12 --record"`` in a new clone of commit 53f581e with an
 empty build folder. The lane and top builds of the same clone had been made first, by
-their own targets at commit e343a9a, whose later commits change only the sign-off
-options and ``signoff/pending``; ``make signoff`` found them current and went on. The
+their separate targets at commit e343a9a, whose later commits change only the sign-off
+options and ``signoff/pending``. ``make signoff`` found them current and went on. The
 lane's sign-off took about 22 minutes, the top's about 66, some 40 of them in its drc
 check.
 
@@ -89,7 +89,7 @@ The top's checks:
    * - Clock latency SS, skew, clock slew, port skew
      - 484.5 ps (mean), 70.5 ps, 35.2 ps, 48.3 ps
    * - Power on the workload
-     - 389.5 mW, each lane at its own run's 45.45 mW
+     - 389.5 mW, each lane at the lane run's 45.45 mW
    * - Static IR drop
      - 12.663% (VDD), 12.039% (VSS), open
    * - Judged DRC markers
@@ -99,16 +99,16 @@ Causes:
 
 - Slew: the inverter ``_26621_`` (INVx1) drives five loads, one of them a buffer that the
   route stage's repair added, and the sign-off extraction gives its net 361 to 368 ps. A slew
-  report of the router on the routed top, with its own extraction and ``scan_en`` free,
+  report of the router on the routed top, with its extraction and ``scan_en`` free,
   listed no pin over the limit. The two ``scan_en`` pins of run top-signoff-2 are gone. An ECO round
   on the routed top, with the sign-off command's parasitics read back, is the fix.
 - M6.W.2: at (125.28, 178.20) and the other markers the M5 straps of the strip meet the
   1.6 µm M8 straps, and the M5 to M8 via stack lands on M6 with a pad as tall as the M8
-  strap, over the deck's 0.64 µm maximum width for M6. The router's check does not hold
+  strap, over the deck's 0.64 µm maximum width for M6. The router's check does not apply
   that rule. The stacks need arrays of at most 0.64 µm on M6, or narrower M8 straps.
 - M4.S.2: two markers inside ``u_lane6``, the mirrored lane in the third column of the
   bottom row, were not diagnosed.
-- IR drop: as in run top-signoff-2; run ir-1 tried a stronger M9.
+- IR drop: as in run top-signoff-2. Run ir-1 tried a stronger M9.
 
-The run wrote the top's figures to ``runs/signoff.csv``. Every miss is in
+The run wrote the top's figures to ``runs/signoff.csv``. All misses are in
 ``signoff/pending``.

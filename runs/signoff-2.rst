@@ -1,5 +1,5 @@
-signoff-2: both levels after the grid, slew, tap and bench work
-===============================================================
+signoff-2: both levels after the grid, slew, tap and testbench work
+====================================================================
 
 This run judged the lane rebuilt with one cut at each SRAM bar crossing (commit 10ac23d) and
 the top rebuilt with the new grid above M5, the freed test controls and the matched H-tree
@@ -8,7 +8,7 @@ sign-off configuration of commit 77b0ebd, and not as one ``make signoff`` from a
 checkout. The steps were ``make finish-lane views-lane``, ``make eq-lane
 check-floorplan-lane measure-lane``, ``signoff run signoff/tsu_lane.toml``, ``make
 finish-top``, ``make bump-sources``, ``signoff run signoff/tsu.toml --record``, and then
-every script of ``make signoff``: the top's floorplan, tap and hold checks with their
+all scripts of ``make signoff``: the top's floorplan, tap and hold checks with their
 self-tests, ``make eq-top flat-timing checks``, ``make ir-spread ir-spread-self-test``,
 and ``make ir-share``.
 
@@ -65,7 +65,7 @@ and ``make ir-share``.
 The scan shift through all 40 chains, the four-state reset check, the reset-pin check, the
 node-return latency (farthest write at edge 5) and equivalence of the routed top with the
 RTL passed. The setup slack at the top fell by 38.6 ps, on input-port paths into the query
-port; the denser grid leaves fewer M6 and M7 tracks in the strip, and the hold buffers rose
+port. The denser grid leaves fewer M6 and M7 tracks in the strip, and the hold buffers rose
 to 9.01% of cell area. The stock-class markers that the drc check does not judge rose from
 177,212 to 395,574, nearly all of them V7.M8.AUX.2 (9,444 to 228,201) at the 32 nm V7 cuts
 under the 1.6 µm M8 straps of the denser stacks and the new M7 straps.

@@ -1,12 +1,12 @@
 slew-1: the slew misses on the net of ``_26621_``
-===============================================
+=================================================
 
 Run signoff-1 failed slew at SS in both modes: six pins over the 320 ps limit, the worst
 ``max_cap35218/A`` at 367.6 ps, all on the net ``_11291_`` that the inverter ``_26621_``
-(INVx1) drives. The flow's own limit report of the routed top listed none.
+(INVx1) drives. The flow's limit report of the routed top listed none.
 
 The two extractions were compared on that net first, on the routed top of run signoff-1.
-The flow extracts with the kit's rules and the same cut resistances as sign-off, and its wire
+The flow extracts with the PDK's rules and the same cut resistances as sign-off, and its wire
 is the heavier one:
 
 .. list-table::
@@ -32,15 +32,15 @@ is the heavier one:
      - 367.4 ps
 
 The extractions are not the cause. ``_26621_`` inverts ``test_mode``, which both modes'
-constraints hold constant, so the flow's timer saw no transition on the net, and neither
-repair nor the flow's limit report looked at it. Sign-off's timer reports the slew of such a
+constraints hold constant. The flow's timer therefore saw no transition on the net, and
+neither repair nor the flow's limit report looked at it. Sign-off's timer reports the slew of such a
 net all the same. The top's route stage already freed ``scan_en`` for repair after run
 top-signoff-2. It now frees both test controls (``test_controls`` in the top's settings)
 for ``repair_design`` at global route and for the limit reports of the route and finish
 stages. A slew margin could not have reached the net, since the timer saw no slew there.
 
-A scripted ECO stage, ``make eco-top``, was written for what the flow might still leave:
-it reads the routed top with sign-off's parasitics of each corner, repairs slew, load and
+A scripted ECO stage, ``make eco-top``, was written for what the flow might still leave.
+It reads the routed top with sign-off's parasitics of each corner, repairs slew, load and
 fanout with the test controls free, legalizes only the changed cells, reroutes the touched
 nets and writes ``8_1_eco`` with its GDS. On a copy of the routed top of run signoff-1 it
 resized ``_26621_`` to SLVT and added one buffer (three nets rerouted, 0 router DRC):
@@ -65,8 +65,8 @@ resized ``_26621_`` to SLVT and added one buffer (three nets rerouted, 0 router 
      - +52.1, +29.2, +7.9 ps
 
 With the route stage changed, the rebuilt top of run signoff-2 had no slew miss in sign-off,
-so the ECO stage is not part of ``make signoff``. Run on that top with its sign-off
+and the ECO stage is therefore not part of ``make signoff``. Run on that top with its sign-off
 parasitics, the stage found no miss on sign-off's wires but still added six buffers, and the
-flow's own extraction of the result showed one pin at 320.4 ps against the limit of 320 ps.
+flow's extraction of the result showed one pin at 320.4 ps against the limit of 320 ps.
 No sign-off run judged that output, and the stage should leave a design without misses
 alone.

@@ -3,7 +3,7 @@ synth-1: first synthesis of both levels
 
 The whole design at full size was synthesized at commit ae5759b with ``make synth`` (and
 ``make synth-lane COMPARE_WIDTH=2`` for the trial), at the slow corner with LVT cells
-first and SLVT where timing needs them, scan-capable flops only, and every register kept.
+first and SLVT where timing needs them, scan-capable flops only, and all registers kept.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ estimate did not count: a result queue of eight 130-bit beats and a request queu
 eight 38-bit entries for each lane, which keep a lone lane at the full port and stream
 rates across the column stages (about 10,800 flops), the outstanding-read table (512 flops)
 and the 512-bit return bus stages. Nothing was cut or padded. About a third of the cells at
-both levels are inverters, because the kit's flops have only an inverted output and every
+both levels are inverters, because the PDK's flops have only an inverted output and each
 register keeps its polarity for equivalence.
 
 Worst estimated paths:

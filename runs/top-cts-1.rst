@@ -1,9 +1,9 @@
 top-cts-1: the H-tree and the top's clock tree
 ==============================================
 
-``make cts-top taps-top`` at commit f74f70e, on the placed top of run top-place-2 and
-the routed lane's views of run lane-route-1, four threads, about 45 seconds. Wires are
-placement estimates, so every figure here is an estimate until the top is routed.
+``make cts-top taps-top`` ran at commit f74f70e, on the placed top of run top-place-2 and
+the routed lane's views of run lane-route-1, on four threads in about 45 seconds. Wires are
+placement estimates, and all figures here are estimates until the top is routed.
 
 .. code-block:: text
 
@@ -43,12 +43,12 @@ Tap arrivals (mean of the early and late edges):
 
 A spine tap is measured at its buffer's output, where the spine's tree starts.
 
-The spine's trees are balanced to the lane's own insertion, 218.4 ps at SS as the lane's
+The spine's trees are balanced to the lane's internal insertion, 218.4 ps at SS as the lane's
 view gives it, by delaying early leaves after the tree in five rounds. The latest sink is
 a bank of the node-return port register behind one clock gate whose registers spread
-over several columns; it ends 265 ps below its tap, 15 ps over the 250 ps planned, and
+over several columns. It ends 265 ps below its tap, 15 ps over the 250 ps planned, and
 leaves 19 ps of the 595 ps limit. A copy of that gate for each column gave 554 ps in a
-trial, but equivalence could not pair the copied gates, so the copies were left out; a
+trial, but equivalence could not pair the copied gates, and the copies were left out. A
 gate per column in the RTL is the clean fix.
 
 Not yet measured: the routed top's arrivals with extracted wires, sign-off's port-register

@@ -25,9 +25,9 @@ outline and then ran a global route of the whole block.
    * - WNS on the global routes
      - -841 ps
 
-Cause. The strip holds the whole spine, about 34,000 cells, and its own wiring is about
-1.45 m of the 1.8 m of horizontal net span. The return and run buses, which use their
-own M6 bands over the lane rows, are a small part. A 46 um strip can't carry the spine's
+Cause. The strip holds the whole spine, about 34,000 cells, and its local wiring is about
+1.45 m of the 1.8 m of horizontal net span. The return and run buses, which use separate
+M6 bands over the lane rows, are a small part. A 46 um strip cannot carry the spine's
 local wiring on M1 to M5. The worst placed path is inside the result merge
 (``u_result_merge.waiting`` to the outgoing beat register), which selects among eight
 per-lane queues in one cycle.

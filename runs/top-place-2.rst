@@ -1,8 +1,8 @@
 top-place-2: the top with the flat lane and the pulled result path
 ==================================================================
 
-``make place-top congestion-top`` at commit 2d1b0cf, on the placed lane's views, four
-threads.
+``make place-top congestion-top`` ran at commit 2d1b0cf, on the placed lane's views and
+four threads.
 
 .. code-block:: text
 
@@ -43,6 +43,6 @@ threads.
 
 The 15 flops left unswapped are the reset synchronizers and the register-domain
 crossing's synchronizers. The remaining placed violator is the node arbiter's queue
-select, which moved between -36 and +56 ps over trial placements of the same netlist;
-it is within the 50 ps that the placement stage is held to, and the clock tree stage
+select, which moved between -36 and +56 ps over trial placements of the same netlist.
+It is within the 50 ps that the placement stage is held to, and the clock tree stage
 repairs it with real clocks.

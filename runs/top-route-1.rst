@@ -1,8 +1,8 @@
 top-route-1: the top routed, filled and streamed
 ================================================
 
-``make route-top finish-top`` at commit ff1f65e on the clock tree of run top-cts-1,
-eight threads: the route stage takes about two minutes (detailed route 80 s), the finish
+``make route-top finish-top`` at commit ff1f65e ran on the clock tree of run top-cts-1
+with eight threads. The route stage takes about two minutes (detailed route 80 s), the finish
 stage 12 s and the GDS merge 20 s.
 
 .. list-table::
@@ -38,8 +38,8 @@ On extracted wires the taps agree within 19.0 ps at SS (limit 20) and 12.1 ps at
 latest sink is 536.3 ps from the pin at SS and 329.2 ps at FF, and skew is 70.2 ps at SS.
 The four western lanes' pins arrive about 9 ps after the eastern ones at SS, because each
 column repeater's output runs beside the branch back to its column and the router put the
-western pair closer together; moving the repeaters off the column lines is the next step.
+western pair closer together. Moving the repeaters off the column lines is the next step.
 
 The global route started the detailed route with 707 tracks over capacity, below the
-stage's stop limit of 1,000; the detailed route ended with no violation. The GDS holds the
+stage's stop limit of 1,000, and the detailed route ended with no violation. The GDS holds the
 top cell ``tsu`` with eight instances of the routed lane's layout.

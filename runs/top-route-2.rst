@@ -6,14 +6,14 @@ RTL of commit ff1f65e with the flow of commit ebbdbb2, eight threads.
 
 The first attempt at this run kept the router's default repairs at global route. The
 router then also buffered nets against coupling noise, which no limit of the
-specification asks for: 16,755 buffers went into the spine strip, and the global route's
+specification asks for. It put 16,755 buffers into the spine strip, and the global route's
 overflow rose from 747 to about 1,100 tracks. The stop was made before detailed routing.
 The top's placement, clock tree and routing stages now turn those repairs off, and keep
 the repairs of slew, capacitance, fanout, setup and hold.
 
-The spine's scan chains are now stitched within one clock: chains 32 to 38 hold the
+The spine's scan chains are now stitched within one clock. Chains 32 to 38 hold the
 ``clk`` flops and chain 39 the 143 ``clk_reg`` flops, and the shift constraints put
-chain 39's pins on the register clock. Placement puts a buffer on every input that reaches
+chain 39's pins on the register clock. Placement puts a buffer on each input that reaches
 logic.
 
 .. list-table::

@@ -1,5 +1,5 @@
-top-route-3: the top on the RTL of the second review
-====================================================
+top-route-3: the top on the RTL with the reset and ENABLE fixes
+===============================================================
 
 ``make finish-top taps-top-routed check-floorplan-top`` at commit 118d3f8 (both reset
 edges synchronized, the core reset held 64 cycles, the quiet interval restarted by
@@ -48,7 +48,7 @@ of run lane-route-2, eight threads, 4 minutes from synthesis to the tap table.
 
 The placed miss is an arbiter path (``u_spine.u_node_arb.waiting[4]`` to
 ``out_entry_q[24]``, 1,007 ps of logic and repeaters against 947.5 ps) that the RTL change
-did not touch: synthesis laid out the netlist differently, and the repair after the clock
+did not touch. Synthesis laid out the netlist differently, and the repair after the clock
 tree closed it. The latest sinks are the node-return banks at the west end of the strip
 (``u_spine.u_node_ret.beat_bank[40]``, 541.3 ps at SS against the 595 ps limit).
 

@@ -10,7 +10,7 @@ was timed on ``clk`` in functional mode, and the core-side synchronizers of the 
 handshakes are cleared by the synchronized core reset, which their ``[[crossing]]`` entry
 did not name. The functional constraints put ``scan_in[39]`` and ``scan_out[39]`` on
 ``clk_reg``, and the entry names the reset under ``gated_by``. Because the constraints
-feed every stage, the layout changed. Flat timing of that layout then failed hold at the
+feed all stages, the layout changed. Flat timing of that layout then failed hold at the
 read port (run flat-3).
 
 The second added the flow's 40 ps margin on input hold at the read port and the query
@@ -102,10 +102,10 @@ Tap arrivals and insertion per tap on extracted wires (``make taps-top-routed``)
    insertion SS: 554.3 ps late at u_spine.u_node_ret.beat_bank[84]$_DFF_P_/CLK, limit 595 ps: PASS
 
 Hold buffers per tap (``make hold-top-routed``): 4,870 below spine tap 0 (345.9 µm²),
-194 below tap 1, 69 below tap 2 and 4,044 below tap 3 (271.2 µm²), none at a lane pin;
-9,177 in all, 634.1 µm², 8.08% of 7,850.3 µm² of the top's cells (limit under 10%). Most
+194 below tap 1, 69 below tap 2 and 4,044 below tap 3 (271.2 µm²), none at a lane pin,
+and 9,177 in all, 634.1 µm², 8.08% of 7,850.3 µm² of the top's cells (limit under 10%). Most
 of them sit on scan hops and on the read port's inputs. The lanes' rows of that table
-are 0 because the lanes' own hold buffers are inside the lane (7.20%, run lane-route-2).
+are 0 because the lanes' hold buffers are inside the lane (7.20%, run lane-route-2).
 
 The tap spread came to 18.5 ps at SS against the limit of 20 ps, with spine taps 0 and 1
 latest. It has little margin, and a change to the strip's placement can cross it.

@@ -4,7 +4,7 @@ top-signoff-1: first whole sign-off run of the top
 ``signoff run signoff/tsu.toml -j 8`` on the routed top of run top-route-1 (commit
 ff1f65e, the configuration of that commit), started at 10:53. The report lines below are
 those it had printed when this record was written. Its mutant check then passed (2 of 2
-items); its drc check was still running, and its result is not recorded here.
+items). Its drc check was still running, and its result is not recorded here.
 
 .. code-block:: text
 
@@ -46,21 +46,21 @@ Causes and what followed:
 
 - structure: the low six address bits are 0 because nodes are 64-byte aligned, record 0
   of a result beat is always present, and bits 63 to 49 of a query record are ignored by
-  the format. They are now listed under [[allow]] with those reasons; a run of
+  the format. They are now listed under [[allow]] with those reasons. A run of
   ``--only structure,crossings`` at commit 0184451 then passed both checks (53 constant
   outputs and 60 unread inputs listed, 6 of 6 crossing items).
 - crossings: the two reset synchronizers, the commit and status handshakes and their
-  held data are now listed, as reset, synchroniser and qualified crossings.
+  held data are now listed, as reset, synchronizer and qualified crossings.
 - gatesim: the lanes, simulated as RTL, start from random or all-ones state, and their
-  reset arrives through the spine's stages a few cycles after the pin, so the result
-  FIFO's overflow assertion fired before any reset. The RTL assertions now wait until the
-  reset has been seen once (commit 0184451); ``--only gatesim`` then passed 22 of 22.
+  reset arrives through the spine's stages a few cycles after the pin. The result
+  FIFO's overflow assertion therefore fired before any reset. The RTL assertions now wait until the
+  reset has been seen once (commit 0184451). A run of ``--only gatesim`` then passed 22 of 22.
 - slack, shift mode: the spine's scan chains, stitched by location alone, hop between
-  register-clock and core-clock flops; the two trees differ by about 250 ps, so those hops
+  register-clock and core-clock flops. The two trees differ by about 250 ps, and those hops
   fail hold in shift. The stitch must keep each chain within one clock domain. Open.
 - electrical: seven read-port inputs reach logic without an input buffer. The top's
-  placement stage must buffer every input. Open.
+  placement stage must buffer each input. Open.
 
 The IR check fed the top's grid over its 34 M9 pin shapes and counted the lanes' power
-only as their views give it, so the top's drop is an estimate, and the feed is more
-generous than bumps would be.
+only as their views give it. The top's drop is therefore an estimate, and the feed is
+more generous than bumps would be.
