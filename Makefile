@@ -38,8 +38,8 @@ include tools/sim.mk
 
 all: synth eq
 
-# Rewrite a stamp only when the hash of its inputs changes, so that a stage reruns on new
-# content and not on new dates
+# Rewrite a stamp only when the hash of its inputs changes. A stage then reruns on new
+# content and not on new dates.
 # $(call stamp,FILE,INPUT_FILES,WORDS)
 define stamp
 	@mkdir -p $(dir $1)
@@ -48,7 +48,7 @@ define stamp
 endef
 
 # Results of synthesis
-# COMPARE_WIDTH=2 builds a trial lane in a folder of its own.
+# COMPARE_WIDTH=2 builds a trial lane in a separate folder.
 LANE_SYNTH := $(BUILD)/tsu_lane/synth$(if $(COMPARE_WIDTH),-cw$(COMPARE_WIDTH))
 LANE_NETLIST := $(LANE_SYNTH)/tsu_lane.v
 LANE_PARAMETERS := $(if $(COMPARE_WIDTH),COMPARE_WIDTH=$(COMPARE_WIDTH))
@@ -64,30 +64,19 @@ TOP_SHIFT_SDC := constraints/tsu.shift.sdc
 # Layout steps
 # flow/lane.mk and flow/top.mk add place-lane and place-top. They may set LANE_LAST_NETLIST
 # and TOP_LAST_NETLIST to the last netlist of their flow, and LANE_LIBERTY and LANE_LEF to
-# the lane's slow view, which the top's synthesis then reads in place of a black box.
--include flow/lane.mk
--include flow/top.mk
--include flow/top_clock.mk
--include flow/flat.mk
--include flow/handoff.mk
+# the slow lane view, which top synthesis then reads in place of a black box.
+include flow/lane.mk
+include flow/top.mk
+include flow/top_clock.mk
+include flow/flat.mk
+include flow/handoff.mk
 LANE_LAST_NETLIST ?= $(LANE_NETLIST)
 TOP_LAST_NETLIST ?= $(TOP_NETLIST)
--include flow/checks.mk
--include flow/ir.mk
--include flow/signoff.mk
+include flow/checks.mk
+include flow/ir.mk
+include flow/signoff.mk
 # The top is synthesized against the placed lane's views, which are built first
 LANE_VIEWS := $(if $(LANE_LIBERTY),$(LANE_LIBERTY) $(LANE_LEF))
-
-ifeq ($(wildcard flow/lane.mk),)
-.PHONY: place-lane
-place-lane:
-	@echo "place-lane: flow/lane.mk is not in this tree yet"; exit 1
-endif
-ifeq ($(wildcard flow/top.mk),)
-.PHONY: place-top
-place-top:
-	@echo "place-top: flow/top.mk is not in this tree yet"; exit 1
-endif
 
 # Synthesis
 synth: synth-lane synth-top

@@ -12,7 +12,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk_reg]
 
 # The two clocks are asynchronous. The configuration and status handshakes cross them through
 # two-flop synchronizers, with the data held stable until the far side has seen the request.
-# Bound every crossing to one core clock period so that the data settles before the
+# Bound each crossing to one core clock period so that the data settles before the
 # synchronized request, and drop the hold check, which has no meaning between them.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
@@ -41,7 +41,7 @@ set register [at_mean_arrival clk_reg]
 
 # Resets
 # Both resets are asserted asynchronously and released through a synchronizer. Each is
-# bounded to one period of its own clock, without a hold check, because the synchronizer
+# bounded to one period of its clock, without a hold check, because the synchronizer
 # takes the release. The input delay only names the clock, and the bound replaces its check.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
@@ -83,7 +83,7 @@ set_output_delay {*}$register -min 0 $register_out
 
 # Scan chains
 # Nothing uses the scan pins in functional operation. They get nearly the whole cycle, which
-# the routes to and from any lane meet without effort, so they need no exception. Chain 39
+# the routes to and from any lane meet easily, and need no exception. Chain 39
 # holds the clk_reg flops, so its pins are timed on that clock.
 set core_scan_in {}
 set core_scan_out {}

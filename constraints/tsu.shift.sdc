@@ -11,8 +11,8 @@ set_clock_uncertainty -hold 8 [get_clocks {clk clk_reg}]
 # The configuration and status handshakes still cross between the clocks in this mode: the
 # request and the acknowledge into two-flop synchronizers, and the held word into a register
 # that loads only on the synchronized request. Drop the hold check on those three crossings
-# of each unit alone, where it times no shift path. Scan inputs stay checked, so a chain
-# that hopped between the clocks would still fail.
+# of each unit alone, where it times no shift path. Scan inputs stay checked, and a chain
+# that crossed between the clocks would still fail.
 foreach unit {u_spine.u_config_sync u_spine.u_status_sync} {
   set_false_path -hold -from [get_cells $unit.request$*] -to [get_pins $unit.u_request_sync.meta*/D]
   set_false_path -hold -from [get_cells $unit.held_data*] -to [get_pins $unit.dst_data*/D]
@@ -20,7 +20,7 @@ foreach unit {u_spine.u_config_sync u_spine.u_status_sync} {
 }
 
 # Shift is on and the resets are held off for the whole mode. Holding scan_en at 1 also
-# keeps every clock gate open through its test enable.
+# keeps all clock gates open through their test enables.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -51,7 +51,7 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # Scan chains
-# Chain 39 holds the clk_reg flops, and every other chain the clk flops.
+# Chain 39 holds the clk_reg flops, and the other chains hold the clk flops.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 39} {incr chain} {

@@ -11,8 +11,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Port loads and drivers
 set_load 5 [all_outputs]
-# The lane's timing views are written without the driver, which would otherwise be counted
-# into every arc from an input.
+# Lane timing views are written without the driver, which would otherwise be counted
+# into each arc from an input.
 if {![info exists ::timing_views] || !$::timing_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
@@ -23,7 +23,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have a typical view only, so they carry twice the derate.
+# The SRAM macros have only a typical view and carry twice the derate.
 set macros [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
@@ -32,7 +32,7 @@ set_timing_derate -late -cell_delay 1.10 $macros
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Every port is registered next to its pin and talks to a spine register one bus hop away.
+# Each port is registered next to its pin and connects to a spine register one bus hop away.
 set input_max 400
 set input_min 5
 set output_max 400
@@ -69,7 +69,7 @@ set_input_delay {*}$core -max $input_max [get_ports res_grant]
 set_input_delay {*}$core -min $input_min [get_ports res_grant]
 
 # Scan chains
-# Nothing samples them in functional operation, so they simply keep the bus-hop budgets.
+# Nothing samples them in functional operation. They keep the bus-hop budgets.
 set_input_delay {*}$core -max $input_max [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min $input_min [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max $output_max [get_ports {scan_out[*]}]

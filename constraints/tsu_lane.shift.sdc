@@ -5,14 +5,14 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift is on for the whole mode. Holding scan_en at 1 also keeps every clock gate open
-# through its test enable.
+# Shift is on for the whole mode. Holding scan_en at 1 also keeps all clock gates open
+# through their test enables.
 set_case_analysis 1 [get_ports scan_en]
 
 # Port loads and drivers
 set_load 5 [all_outputs]
-# The lane's timing views are written without the driver, which would otherwise be counted
-# into every arc from an input.
+# Lane timing views are written without the driver, which would otherwise be counted
+# into each arc from an input.
 if {![info exists ::timing_views] || !$::timing_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
@@ -23,7 +23,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have a typical view only, so they carry twice the derate.
+# The SRAM macros have only a typical view and carry twice the derate.
 set macros [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
@@ -32,7 +32,7 @@ set_timing_derate -late -cell_delay 1.10 $macros
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Scan chains, reached from the top's scan pins without a register on the way
+# Scan chains, reached from the top scan pins without a register on the way
 set_input_delay {*}$core -max 3000 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 5 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]

@@ -23,7 +23,7 @@ DEF_ORIENT = {"R0": "N", "R180": "S", "R90": "W", "R270": "E",
               "MY": "FN", "MX": "FS", "MXR90": "FW", "MYR90": "FE"}
 OPPOSITE = {"left": "right", "right": "left", "bottom": "top", "top": "bottom"}
 
-# The specification asks for an outline of about 2:1
+# Tolerance on the required outline of about 2:1
 OUTLINE_TOLERANCE = 0.05
 
 
@@ -79,7 +79,7 @@ foreach name [lsort [info globals]] {
 
 
 def read_settings(level):
-    """Source the platform and level settings in Tcl and return every variable as text."""
+    """Source the platform and level settings in Tcl and return all variables as text."""
     script = f"set root {{{ROOT}}}\nset level {level}\n" + SETTINGS_DUMP
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
@@ -222,7 +222,7 @@ def read_def(path):
 
 
 class Rules:
-    """What a level's settings ask of its placed design."""
+    """Requirements that the level settings place on the placed design."""
 
     def __init__(self):
         self.design_name = ""

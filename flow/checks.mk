@@ -14,7 +14,7 @@ CHECK_SCRIPTS := flow/checks/netlist.py
 
 checks: check-reset check-async-reset check-return-latency check-scan-lane check-scan-top
 
-# Shift through every chain of the lane's last netlist, then through a copy with one chain cut
+# Shift all chains of the last lane netlist, then a copy with one chain cut
 check-scan-lane: $(LANE_LAST_NETLIST) flow/checks/scan_shift.py $(CHECK_SCRIPTS)
 	python3 -B flow/checks/scan_shift.py --netlist $(LANE_LAST_NETLIST) --top tsu_lane \
 	  --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) --simulator '$(SIM_FOURSTATE)' \
@@ -23,13 +23,13 @@ check-scan-lane: $(LANE_LAST_NETLIST) flow/checks/scan_shift.py $(CHECK_SCRIPTS)
 	  --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) --simulator '$(SIM_FOURSTATE)' \
 	  --work $(CHECKS_DIR)/scan_lane --self-test
 
-# The top's chains 0 to 31 run through the lanes, so the lane's netlist stands in for each lane
+# Top chains 0 to 31 run through the lanes. The lane netlist is read for each lane.
 check-scan-top: $(TOP_LAST_NETLIST) $(LANE_LAST_NETLIST) flow/checks/scan_shift.py $(CHECK_SCRIPTS)
 	python3 -B flow/checks/scan_shift.py --netlist $(TOP_LAST_NETLIST) $(LANE_LAST_NETLIST) --top tsu \
 	  --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) --simulator '$(SIM_FOURSTATE)' \
 	  --work $(CHECKS_DIR)/scan_top
 
-# No control output of the top RTL unknown after both resets, then the same with one forced unknown
+# Check that no top control output is unknown after both resets, then repeat with one forced unknown
 check-reset: $(RTL_FILES) $(MODEL_FILES) flow/checks/reset_check.py flow/checks/reset_tb.sv
 	python3 -B flow/checks/reset_check.py --rtl $(RTL_FILES) $(MODEL_FILES) \
 	  --simulator '$(SIM_FOURSTATE)' --work $(CHECKS_DIR)/reset
@@ -45,7 +45,7 @@ check-async-reset: $(TOP_NETLIST) $(LANE_NETLIST) flow/checks/async_reset.py $(C
 	python3 -B flow/checks/async_reset.py --netlist $(ASYNC_RESET_CASE)/old_sync.v --top reset_case \
 	  --reset rst_n rst_reg_n --liberty $(SLOW_LIBS) --self-test $(ASYNC_RESET_CASE)/flagged.txt
 
-# Register stages from the read-data pins to each lane's node buffer and compare
+# Count register stages from the read-data pins to each lane node buffer and compare
 check-return-latency: $(TOP_NETLIST) $(LANE_NETLIST) flow/checks/return_latency.py $(CHECK_SCRIPTS)
 	python3 -B flow/checks/return_latency.py --top-netlist $(TOP_NETLIST) --lane-netlist $(LANE_NETLIST) \
 	  --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS)

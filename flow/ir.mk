@@ -8,19 +8,19 @@ IR_SELF_TEST := $(BUILD)/checks/ir_share
 
 .PHONY: bump-sources ir-share ir-share-self-test
 
-# Write the top's bump feed points
-# The routed DEF is read as it stands and is no prerequisite, so that this target never
-# starts a layout run. Rerun it after a change to the top's grid.
+# Write the top bump feed points
+# The routed DEF is read as it stands and is not a prerequisite, to keep this target from
+# starting a layout run. Rerun it after a change to the top grid.
 bump-sources: flow/scripts/bump_sources.py
 	python3 -B flow/scripts/bump_sources.py --def $(IR_TOP_DEF) --out signoff/tsu.bumps.toml
 
-# Check both levels' drops against their shares
-# The top's drop is the spread check's, because the sign-off check draws each lane at one node
-# (see ir-spread below).
+# Check the drop of each level against its share
+# The top drop is taken from the spread check, because the sign-off check draws each lane at
+# one node (see ir-spread below).
 ir-share: flow/scripts/ir_share.py
 	python3 -B flow/scripts/ir_share.py --lane $(IR_LANE_REPORT) --top-spread $(BUILD)/checks/ir_spread
 
-# Pass on the passing case, then fail on an over-share top and on a missing report
+# Pass the passing case, then fail an over-share top and a missing report
 ir-share-self-test: flow/scripts/ir_share.py $(IR_CASES)/pass/report.json $(IR_CASES)/fail/report.json
 	@mkdir -p $(IR_SELF_TEST) && rm -f $(IR_SELF_TEST)/absent.json
 	python3 -B flow/scripts/ir_share.py --lane $(IR_CASES)/pass/report.json --top $(IR_CASES)/pass/report.json
@@ -37,11 +37,11 @@ ir-share-self-test: flow/scripts/ir_share.py $(IR_CASES)/pass/report.json $(IR_C
 	    echo "self-test: ir share failed on a missing report, as it must"; \
 	  else echo "self-test: ir share did not fail on a missing report"; exit 1; fi
 
-# Static drop of the top with each lane's current spread over its via stacks
-# The sign-off check draws a lane's current at one node, which it ties to the middle of each
-# of the lane's M5 pins (see doc/plan.rst). This check solves the same grid with the same
-# solver, bumps, resistances and cell power, and draws each lane's power in equal parts at the
-# stacks that land on its pins. It reads the power report of a sign-off run of the top.
+# Static top drop with lane current spread over the via stacks
+# The sign-off check draws the current of a lane at one node, which it ties to the middle of
+# each lane M5 pin (see Oleaster-TSU design plan, "IR drop"). This check solves the same grid
+# with the same solver, bumps, resistances and cell power, and draws the power of each lane in
+# equal parts at the stacks that land on its pins. It reads the power report of a top sign-off run.
 IR_SPREAD_DIR := $(BUILD)/checks/ir_spread
 IR_SPREAD_DEF ?= $(BUILD)/tsu/layout/8_final.def
 IR_SPREAD_SOURCES ?= signoff/tsu.bumps.toml
@@ -57,7 +57,7 @@ IR_SPREAD_ENV = IR_VOLTS=0.7 IR_LANE_MASTER=tsu_lane IR_LANE_MODEL=$(IR_SPREAD_M
 
 .PHONY: ir-spread ir-spread-self-test
 
-# Solve both rails side by side, and fail if either misses the top's share
+# Solve both rails in parallel and fail if either exceeds the top share
 ir-spread: flow/scripts/ir_spread.tcl
 	@mkdir -p $(IR_SPREAD_DIR)
 	@test -s $(IR_SPREAD_POWER) || { echo "ir spread: no power report $(IR_SPREAD_POWER); run the top's sign-off power check first"; exit 1; }
@@ -71,7 +71,7 @@ ir-spread: flow/scripts/ir_spread.tcl
 	  grep -qE "^ir spread: $$net drop .*: PASS$$" $(IR_SPREAD_DIR)/$$net.log || status=1; \
 	done; exit $$status
 
-# See the check fail when each rail is fed at one bump only
+# Check that a rail fed at one bump fails
 ir-spread-self-test: flow/scripts/ir_spread.tcl $(IR_SPREAD_CASES)/one_bump.toml
 	@mkdir -p $(IR_SPREAD_DIR)
 	@status=0; $(IR_SPREAD_ENV) IR_NET=VDD IR_SOURCES=$(IR_SPREAD_CASES)/one_bump.toml \

@@ -13,7 +13,7 @@ LANE_TYPICAL_LIBERTY := $(LANE_DIR)/tsu_lane_typical.lib
 place-lane: $(LANE_DIR)/5_place.odb
 abstract-lane: $(LANE_LEF) $(LANE_LIBERTY) $(LANE_FAST_LIBERTY) $(LANE_TYPICAL_LIBERTY)
 
-# Run one stage of the lane, then show its own progress lines
+# Run one lane stage and show its progress lines
 # $(call lane_stage,SCRIPT,LOG,SETTINGS)
 define lane_stage
 	@test -n "$(PNR)" || { echo "lane: PNR, the place-and-route command, is not set"; exit 1; }
@@ -27,7 +27,8 @@ define lane_stage
 endef
 
 # Stamps
-# Each stage's stamp holds the previous stage's, so a change anywhere reruns what follows it.
+# Each stamp includes the stamp of the previous stage. A change in one stage then reruns all
+# later stages.
 $(LANE_DIR)/stamps/floorplan: $(LANE_NETLIST) FORCE
 	$(call stamp,$@,flow/lane/floorplan.tcl $(LANE_COMMON) $(LANE_NETLIST) $(LANE_SDC),$(TOOL_VERSIONS))
 $(LANE_DIR)/stamps/scan_swap: $(LANE_DIR)/stamps/floorplan FORCE
@@ -58,7 +59,7 @@ $(LANE_DIR)/4_stitch.odb: $(LANE_DIR)/stamps/place_initial $(LANE_DIR)/3_power.o
 $(LANE_DIR)/5_place.odb $(LANE_DIR)/5_place.def $(LANE_DIR)/5_place.v &: $(LANE_DIR)/stamps/place $(LANE_DIR)/4_stitch.odb
 	$(call lane_stage,place,5_place)
 
-# Views for the top, one corner a session
+# Views for the top, one corner per session
 $(LANE_LEF) $(LANE_LIBERTY) &: $(LANE_DIR)/stamps/abstract $(LANE_DIR)/5_place.odb
 	$(call lane_stage,abstract,6_abstract_slow,VIEW_CORNER=slow)
 
@@ -68,7 +69,7 @@ $(LANE_FAST_LIBERTY): $(LANE_DIR)/stamps/abstract $(LANE_DIR)/5_place.odb
 $(LANE_TYPICAL_LIBERTY): $(LANE_DIR)/stamps/abstract $(LANE_DIR)/5_place.odb
 	$(call lane_stage,abstract,6_abstract_typical,VIEW_CORNER=typical)
 
-# Hold the placed lane to its floorplan and scan targets, and see the check fail on broken copies
+# Check the placed lane against floorplan and scan targets, then check that broken copies fail
 check-floorplan-lane: $(LANE_DIR)/5_place.def
 	python3 flow/check_floorplan.py --level lane --def $<
 	python3 flow/check_floorplan.py --level lane --def $< --self-test
@@ -119,7 +120,7 @@ $(LANE_DIR)/8_final.odb $(LANE_DIR)/8_final.def $(LANE_DIR)/8_final.v $(LANE_DIR
 	  { cat $(LANE_DIR)/logs/8_gds.log; echo "lane: GDS merge failed"; exit 1; }
 	@grep '^merge:' $(LANE_DIR)/logs/8_gds.log
 
-# Views of the routed lane, one corner a session
+# Views of the routed lane, one corner per session
 $(LANE_VIEW_DIR)/tsu_lane.lef $(LANE_VIEW_DIR)/tsu_lane_slow.lib &: $(LANE_DIR)/stamps/views $(LANE_DIR)/8_final.odb
 	$(call lane_stage,views,9_views_slow,VIEW_CORNER=slow)
 
@@ -138,13 +139,13 @@ $(LANE_MEASURE_DIR)/arrivals.tsv $(LANE_MEASURE_DIR)/cells.tsv $(LANE_MEASURE_DI
 	  $(PNR) flow/scripts/lane_clock.tcl > $(LANE_DIR)/logs/measure.log 2>&1 || \
 	  { tail -20 $(LANE_DIR)/logs/measure.log; echo "lane: measure failed, see $(LANE_DIR)/logs/measure.log"; exit 1; }
 
-# Measure the routed lane against its targets. Every figure runs, and any failure fails the target.
+# Measure the routed lane against its targets. All figures run, and any failure fails the target.
 measure-lane: $(LANE_MEASURE_DIR)/arrivals.tsv
 	@status=0; for figure in $(LANE_FIGURES); do \
 	  python3 flow/scripts/lane_figures.py --measure $(LANE_MEASURE_DIR) $$figure || status=1; \
 	done; exit $$status
 
-# See each figure fail on a limit that the lane cannot meet
+# Check that each figure fails on a limit the lane cannot meet
 LANE_FIGURES_TOO_TIGHT := insertion:--limit=100 skew:--limit=5 lead:--slow-min=70,--slow-max=80 \
   hold-buffers:--limit=1 slvt:--limit=0.1 utilization:--high=50
 measure-lane-self-test: $(LANE_MEASURE_DIR)/arrivals.tsv

@@ -1,7 +1,7 @@
-# Rebuild every level to GDS and sign both off
+# Rebuild both levels to GDS and sign off
 
-# Each level is built, then judged, and the scripts that measure what the sign-off command
-# does not run last. A failing step does not stop the rest, so one run lists every miss.
+# Each level is built and then signed off. Scripts for measurements outside the sign-off
+# command run last. A failing step does not stop the others, to list all misses in one run.
 SIGNOFF_LANE_BUILD := finish-lane views-lane eq-lane
 SIGNOFF_LANE_SCRIPTS := check-floorplan-lane measure-lane measure-lane-self-test
 SIGNOFF_TOP_BUILD := finish-top eq-top

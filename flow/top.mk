@@ -9,7 +9,7 @@ TOP_LAST_NETLIST := $(TOP_DIR)/5_place.v
 place-top: $(TOP_DIR)/5_place.odb
 congestion-top: $(TOP_DIR)/6_global_route.odb
 
-# Run one stage of the top, then show its own progress lines
+# Run one top stage and show its progress lines
 # $(call top_stage,SCRIPT,LOG)
 define top_stage
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
@@ -23,7 +23,8 @@ define top_stage
 endef
 
 # Stamps
-# Each stage's stamp holds the previous stage's, so a change anywhere reruns what follows it.
+# Each stamp includes the stamp of the previous stage. A change in one stage then reruns all
+# later stages.
 $(TOP_DIR)/stamps/floorplan: $(TOP_NETLIST) $(LANE_LEF) $(LANE_LIBERTY) FORCE
 	$(call stamp,$@,flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF) \
 	  $(LANE_LIBERTY),$(TOOL_VERSIONS))
@@ -60,14 +61,14 @@ $(TOP_DIR)/5_place.odb $(TOP_DIR)/5_place.def $(TOP_DIR)/5_place.v &: $(TOP_DIR)
 $(TOP_DIR)/6_global_route.odb: $(TOP_DIR)/stamps/congestion $(TOP_DIR)/5_place.odb
 	$(call top_stage,congestion,6_global_route)
 
-# Hold the placed top to its floorplan and scan targets, and see the check fail on broken copies
+# Check the placed top against floorplan and scan targets, then check that broken copies fail
 .PHONY: check-floorplan-top
 check-floorplan-top: $(TOP_DIR)/5_place.def $(LANE_LEF)
 	python3 flow/check_floorplan.py --level top --def $< --lef $(LANE_LEF)
 	python3 flow/check_floorplan.py --level top --def $< --lef $(LANE_LEF) --self-test
 
-# Routing ECO of the finished top on sign-off's parasitics
-# TOP_ECO_PARASITICS is the folder of a sign-off run's SS.spef and FF.spef.
+# Routing ECO of the finished top on sign-off parasitics
+# TOP_ECO_PARASITICS is the folder holding SS.spef and FF.spef from a sign-off run.
 TOP_ECO_PARASITICS ?= $(BUILD)/signoff/tsu/parasitics
 TOP_ECO_SPEFS := $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef
 TOP_ECO_GDS := $(TOP_DIR)/8_1_eco.gds

@@ -245,7 +245,7 @@ def test_quiet_interval_restarts_at_every_dropped_beat():
 
 
 def test_quiet_interval_boundary():
-    # A beat in the last quiet cycle restarts the count, one a cycle later is taken
+    # A beat in the last quiet cycle restarts the count, and a beat one cycle later is taken
     assert quiet_interval([QUIET_CYCLES - 1]) == (2 * QUIET_CYCLES, [QUIET_CYCLES - 1])
     assert quiet_interval([QUIET_CYCLES, QUIET_CYCLES + 5]) == (QUIET_CYCLES, [])
     assert quiet_interval([0, 2000]) == (QUIET_CYCLES + 1, [0])

@@ -293,7 +293,7 @@ class Intake:
 
     A batch takes the configuration in force when its first beat is taken. No beat is taken
     while ENABLE is 0 in the core. A commit with ENABLE 0 closes an open batch as if the beat
-    taken last had carried tlast, so every query taken is answered. A beat offered later
+    taken last had carried tlast, and all queries taken are answered. A beat offered later
     starts a new batch once a commit with ENABLE 1 has been applied. Apply a commit after the
     beat taken in its cycle.
     """
@@ -326,7 +326,7 @@ class Intake:
             self.open = False
 
     def closed(self):
-        """(configuration, queries) of every batch that has been closed."""
+        """(configuration, queries) of each batch that has been closed."""
         return self.batches[:-1] if self.open else list(self.batches)
 
     def answer(self, image):
@@ -341,8 +341,8 @@ def quiet_interval(beats, quiet=QUIET_CYCLES):
     """Split the read-data beats after a core reset into dropped and taken ones.
 
     Cycle 0 is the first cycle after the internal core reset is released, and beats holds
-    the cycles of the read-data beats. Every beat is dropped until quiet cycles in a row have
-    passed without one, so the count restarts at each dropped beat. Returns the first cycle
+    the cycles of the read-data beats. Beats are dropped until quiet cycles in a row have
+    passed without one, and the count restarts at each dropped beat. Returns the first cycle
     in which a read may be issued and the cycles of the dropped beats.
     """
     end = quiet

@@ -33,18 +33,18 @@ check signoff-lane-function signoff run signoff/tsu_lane.toml --only lock,design
 check signoff-top-function signoff run signoff/tsu.toml --only lock,design,bench,mutants,coverage \
   --out build/ci/signoff-top-function
 
-# Lane flow through global placement, its floorplan check and its equivalence with the RTL
+# Lane flow to global placement, floorplan check and RTL equivalence
 check place-lane make place-lane
 check floorplan-lane make check-floorplan-lane
 check signoff-lane-early signoff run signoff/tsu_lane.toml --early build/tsu_lane/layout/5_place.def \
   --out build/ci/signoff-lane-early
 check equivalence-lane make eq-lane
 
-# Reset and node-return checks of the project's own
+# Project reset and node-return checks
 check reset-x make check-reset
 check return-latency make check-return-latency
 
-# Top constraints on its synthesized netlist, with the lane's placed views
+# Top constraints on the synthesized netlist with placed lane views
 check abstract-lane make abstract-lane
 check synth-top make synth-top
 check signoff-top-early signoff run signoff/tsu.toml --early build/tsu/synth/tsu.v -D lane_views=build/tsu_lane/layout \

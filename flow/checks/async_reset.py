@@ -57,7 +57,7 @@ class LibraryCell:
 
 
 def read_liberty(paths):
-    """Describe every cell of the libraries by the roles of its pins."""
+    """Describe all cells of the libraries by the roles of their pins."""
     cells = {}
     for path in paths:
         opener = gzip.open if str(path).endswith(".gz") else open
@@ -123,13 +123,13 @@ class Tracer:
         return name
 
     def role(self, cell):
-        """Describe a cell by its own library, or by another flavor of it when that library is not read."""
+        """Describe a cell by its library, or by another flavor of it when that library is not read."""
         if cell in self.library:
             return self.library[cell]
         return self.flavors.get(FLAVOR.sub("", cell))
 
     def trace(self, port):
-        """Return every endpoint reached from the port, and the path to each state."""
+        """Return all endpoints reached from the port, and the path to each state."""
         top = self.design(self.top)
         start = ((), top.find(port), True)
         before = {start: None}
@@ -231,7 +231,7 @@ def path_to(before, reach):
 
 
 def check(tracer, ports, show):
-    """Trace every port and print its endpoints. Return the flagged endpoints by port and the counts."""
+    """Trace each port and print its endpoints. Return the flagged endpoints by port and the counts."""
     flagged = {}
     counts = {}
     for port in ports:

@@ -214,7 +214,7 @@ class Cell:
 
 
 def kit_model_texts(kit_dir):
-    """Return the kit's primitives and its cell modules, with their texts."""
+    """Return the kit primitives and cell modules, with their texts."""
     primitives, modules = {}, {}
     for path in sorted(Path(kit_dir).glob("asap7sc7p5t_*.v")):
         text = path.read_text()
@@ -230,7 +230,7 @@ def kit_model_texts(kit_dir):
 
 
 def write_kit_models(kit_dir, out_path, clock_to_output="0.05"):
-    """Write a run-time copy of the kit's cell models in every flavor, without timing blocks.
+    """Write a run-time copy of the kit cell models in all flavors, without timing blocks.
 
     The delayed_ copies of the inputs, which only the timing checks drive, are assigned from the
     inputs. Flop outputs get a small delay, because a gated clock arrives some delta cycles after the
@@ -263,7 +263,7 @@ def write_kit_models(kit_dir, out_path, clock_to_output="0.05"):
 
 
 def kit_cells(kit_dir):
-    """Describe every kit cell by its pins and kind (comb, flop or latch), in every flavor."""
+    """Describe each kit cell by its pins and kind (comb, flop or latch), in all flavors."""
     _, modules = kit_model_texts(kit_dir)
     cells = {}
     for base, text in modules.items():
@@ -284,7 +284,7 @@ def kit_cells(kit_dir):
 
 
 def macro_cells(paths):
-    """Describe SRAM models by their ANSI port lists. Every macro is a storage element."""
+    """Describe SRAM models by their ANSI port lists. Each macro is a storage element."""
     cells = {}
     port = re.compile(r"\b(input|output)\s+(?:logic|wire)?\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(\w+)")
     for path in paths:

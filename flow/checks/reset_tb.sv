@@ -107,7 +107,7 @@ module reset_tb;
   int unsigned wrong [OUTPUTS];
   real         first_bad [OUTPUTS];
 
-  // Count each domain's edges
+  // Count the edges of each domain
   int core_low;
   int core_high;
   int reg_low;
@@ -132,7 +132,7 @@ module reset_tb;
     end
   end
 
-  // Judge a domain's outputs once its internal reset has been asserted, as 0 while it is
+  // Check the outputs of a domain once its internal reset has been asserted, and require 0 while it is held
   function automatic bit core_judged();
     return core_low >= CORE_CLOSED;
   endfunction
@@ -149,7 +149,7 @@ module reset_tb;
     return reg_low >= REG_CLOSED && reg_high < REG_OPEN;
   endfunction
 
-  // Judge one sample of one output
+  // Check one sample of one output
   function automatic void sample(int index, logic [511:0] value, int width, bit qualified, bit closed);
     logic [511:0] mask;
 
@@ -219,8 +219,8 @@ module reset_tb;
     reg_high    = -1;
     core_opened = -1;
 
-    // Keep the design's assertions off until the resets have reached every unit, because the
-    // lanes' resets come through spine registers that are still unknown at first
+    // Keep the design assertions off until the resets have reached all units, because the
+    // lane resets come through spine registers that are still unknown at first
     $assertoff(0, dut);
     {rst_n, rst_reg_n, scan_en, test_mode, scan_in} = 'x;
     {s_axis_query_tvalid, s_axis_query_tdata, s_axis_query_tkeep, s_axis_query_tlast} = 'x;
@@ -241,9 +241,9 @@ module reset_tb;
     reg_req              = 1'b0;
     $display("reset: both resets asserted at %0.1f ns, data inputs left unknown", $realtime);
 
-    // Sample every core cycle while the resets are held
-    // Each synchronizer has plain flops that start unknown, so a domain's outputs are judged only
-    // from the edge at which its internal reset is asserted.
+    // Sample each core cycle while the resets are held
+    // Each synchronizer has plain flops that start unknown. The outputs of a domain are checked
+    // only from the edge at which its internal reset is asserted.
     #1.0;
     for (int cycle = 0; cycle < HOLD_CYCLES; cycle++) begin
       @(posedge clk);
@@ -266,7 +266,7 @@ module reset_tb;
       $display("reset: self-test forces m_axi_arvalid unknown");
     end
 
-    // Sample every core cycle through the hold of the core reset, the quiet interval and beyond
+    // Sample each core cycle through the hold of the core reset, the quiet interval and beyond
     repeat (RELEASE_CYCLES) begin
       @(posedge clk);
       #0.25;

@@ -103,7 +103,7 @@ class Graph:
         return {net: best[net] for net in targets if net in best and best[net] >= 0}
 
     def shortest(self, arrivals):
-        """Fewest flops on any path from the arrival nets to every net."""
+        """Fewest flops on any path from the arrival nets to each net."""
         best = dict(arrivals)
         pending = deque(sorted(arrivals, key=arrivals.get))
         while pending:
@@ -136,7 +136,7 @@ def at_pins(graph, values, select):
 
 
 def measure(modules, cells, node_register):
-    """Return one row a lane: spine flops, buffer write, write strobe and compare edges, and names."""
+    """Return one row per lane: spine flops, buffer write, write strobe and compare edges, and names."""
 
     # Follow the beat from the pins to the lane ports
     top = netlist.Design(modules["tsu"], cells, modules)
@@ -159,7 +159,7 @@ def measure(modules, cells, node_register):
         print("latency: no node-buffer SRAM or compare register found in tsu_lane")
         return None
 
-    # Show the node register proper, which loads from the hold register, without judging it
+    # Show the node register, which loads from the hold register, without checking it
     node_graph = Graph(lane, lambda instance: instance.name.startswith(node_register))
     node_pins = [net for net, pins in node_graph.endpoints.items()
                  if any(name.startswith(node_register) and pin == "D" for name, pin in pins)]
@@ -202,7 +202,7 @@ def measure(modules, cells, node_register):
 
 
 def report(rows, limit, label, node_register):
-    """Print the table of one lane a row against the limit and return whether every lane meets it."""
+    """Print the table, one row per lane, against the limit and return whether all lanes meet it."""
     print(f"latency: {label}: limit edge {limit}, the beat on m_axi_rdata in cycle 0")
     print(f"latency: {label}: lane column  spine flops  buffer write  write strobe  compare take  "
           f"{node_register}  compare register")
@@ -224,7 +224,7 @@ def report(rows, limit, label, node_register):
 
 
 def add_return_stage(module):
-    """Put one more flop between each ret_data pin and the lane's input register, in place."""
+    """Put one more flop between each ret_data pin and the lane input register, in place."""
     added = 0
     for instance in list(module.instances):
         net = instance.pins.get("D", [None])[0]
@@ -277,7 +277,7 @@ def main():
         print(f"latency tsu: {'PASS' if ok else 'FAIL'}")
         return 0 if ok else 1
 
-    # Judge the same netlists against a tighter limit, then a lane with an extra stage
+    # Check the same netlists against a tighter limit, then a lane with an extra stage
     tight = report(rows, args.limit - 1, "self-test", args.node_register)
     added = add_return_stage(modules["tsu_lane"])
     print(f"latency: self-test: {added} flops added ahead of the lane's ret_data register", flush=True)

@@ -61,7 +61,7 @@ def trace_chain(design, designs, start):
     """Walk one chain from an input to a scan output port.
 
     Return its flops, its inversion parity, the output port and a problem, if any. A chain inside a
-    block is traced once and reused for every instance of the block.
+    block is traced once and reused for each instance of the block.
     """
     if start in design.traced:
         return design.traced[start]
@@ -87,7 +87,7 @@ def trace_chain(design, designs, start):
             design.on_chain.add(target.name)
             flops.append(target.name)
 
-            # Count one inversion a flop, since the kit's scan flops drive QN alone
+            # Count one inversion per flop, because the kit scan flops drive only QN
             net = design.pin_net(target, "QN")
             inversions += 1
             if net is None:
@@ -112,7 +112,7 @@ def trace_chain(design, designs, start):
 
 
 def trace_design(modules, cells, top, selected):
-    """Trace every selected chain of the top and return them in index order, with the designs."""
+    """Trace the selected chains of the top and return them in index order, with the designs."""
     designs = {name: netlist.Design(module, cells, modules) for name, module in modules.items()}
     for design in designs.values():
         design.on_chain = set()
@@ -227,7 +227,7 @@ def write_harness(path, module, chains, cycles, pattern_file, clocks):
 
 
 def simulate(args, work, files, chains, cycles, module, label):
-    """Run the shift. Return the pattern and each cycle's scan outputs, chain 0 first, or None."""
+    """Run the shift. Return the pattern and the scan outputs of each cycle, chain 0 first, or None."""
     rng = random.Random(7)
     pattern = [[rng.randint(0, 1) for _ in chains] for _ in range(cycles)]
     pattern_file = work / "pattern.mem"
@@ -271,7 +271,7 @@ def measure_delay(sent, seen):
 
 
 def judge(chains, pattern, outputs, margin, label):
-    """Compare each chain's output with its input delayed by the chain length and mark the chains."""
+    """Compare the output of each chain with its input delayed by the chain length and mark the chains."""
     for position, chain in enumerate(chains):
         sent = [row[position] for row in pattern]
         seen = [row[position] for row in outputs] if outputs else []
@@ -295,7 +295,7 @@ def judge(chains, pattern, outputs, margin, label):
 
 
 def run_check(args, work, netlist_files, label, expected=None):
-    """Trace and shift every chain. Return the overall result and the chains."""
+    """Trace and shift all chains. Return the overall result and the chains."""
     print(f"scan: {label}: reading {', '.join(map(str, netlist_files))}", flush=True)
     modules = netlist.read_netlist(netlist_files)
     if args.top not in modules:
@@ -316,7 +316,7 @@ def run_check(args, work, netlist_files, label, expected=None):
         print(f"scan: {label}: {args.top} has no scan_in port")
         return False, []
 
-    # Judge a broken copy against the good netlist's chains
+    # Check a broken copy against the chains of the good netlist
     if expected is not None:
         for chain in chains:
             chain["length"], chain["parity"] = expected[chain["index"]]
@@ -341,7 +341,7 @@ def break_chain(netlist_path, flop, out_path):
 
 
 def self_test(args, work, chains):
-    """Tie one scan input low in a copy of the netlist and see both the trace and the shift fail."""
+    """Tie one scan input low in a copy of the netlist and check that the trace and the shift fail."""
     victim = next(chain for chain in chains if chain["length"] > 2 and not chain["problem"])
     flop = victim["flops"][len(victim["flops"]) // 2]
     name = flop.split("/")[-1]
@@ -351,7 +351,7 @@ def self_test(args, work, chains):
     break_chain(owner, name, broken)
     files = [str(broken) if path == owner else path for path in args.netlist]
 
-    # A cut inside a block cuts the same chain of every instance of it
+    # A cut inside a block cuts the same chain of each instance of it
     cut = {chain["index"] for chain in chains
            if any(item.split("/")[-1] == name and ("/" in item) == ("/" in flop) for item in chain["flops"])}
     print(f"scan: self-test: cut at {flop} in a copy, {broken}, which breaks chains "

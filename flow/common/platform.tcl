@@ -1,6 +1,6 @@
 # ASAP7 platform settings
 
-# Load the router's own commands behind their project names
+# Load router commands under project names
 source [file join [file dirname [info script]] .. .. tools pnr_commands.tcl]
 
 if {[info exists ::env(PLATFORM_DIR)]} {
@@ -37,7 +37,7 @@ foreach master $macro_masters {
 }
 
 # Corners
-# The SRAM views are typical only and serve every corner.
+# The SRAM views are typical only and serve all corners.
 array set corner_process {slow SS fast FF typical TT}
 
 proc liberty_files {corner} {
@@ -87,7 +87,7 @@ foreach vt $vt_flavors {
 array set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 
 # Layer RC
-# Estimate clock wires as M5, where the trees are routed, in place of the platform's value for thin layers.
+# Estimate clock wires as M5, where the trees are routed, in place of the platform value for thin layers.
 proc set_layer_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl

@@ -14,12 +14,12 @@ read_sdc $::env(LANE_SDC)
 set_layer_parasitics
 estimate_parasitics -placement
 
-# Count the clock from the lane's pin
+# Count the clock from the lane pin
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design_name}_$corner $::env(RESULTS_DIR)/${design_name}_$corner.lib
 
 # Write the abstract once
-# Every layer that the lane uses is closed over its whole area, so the top routes over it on M6 and up.
+# All layers used by the lane are closed over its whole area. The top then routes over it on M6 and up.
 if {$corner eq $timing_corner} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design_name.lef
 }

@@ -20,7 +20,7 @@ set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 
 # Take the SRAM clock pins off the clock
-# The tree builder would give them a macro tree of their own. They get an early branch instead.
+# The tree builder would give them a separate macro tree. They get an early branch instead.
 set clock_net [$block findNet clk]
 set srams {}
 foreach iterm [$clock_net getITerms] {
@@ -35,11 +35,11 @@ foreach sram $srams {
 puts "cts: [llength $srams] SRAM clock pins taken off clk"
 
 # Build the tree
-# It runs through the clock gates, and every gated net gets a tree of its own.
+# It runs through the clock gates, and each gated net gets a separate tree.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 report_cts -out_file $reports/cts.rpt
 
-# Check that every gated net has a tree
+# Check that each gated net has a tree
 set gate_masters {}
 foreach cell [get_lib_cells */*] {
   if {[get_property $cell is_clock_gate]} {
@@ -67,8 +67,8 @@ foreach inst [$block getInsts] {
 puts "cts: $gated gated nets, each with a tree"
 
 # Estimate wires from the extraction rules from here on
-# The clock wire value above serves the tree builder. The branches and the repairs are judged
-# closer to the routed lane with the rules.
+# The clock wire value above serves the tree builder. The branches and the repairs are timed
+# with the rules, which are closer to the routed lane.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
 # Build an early branch to each SRAM clock pin
@@ -131,7 +131,7 @@ foreach pin [sram_clock_pins] {
 close $branch_report
 
 # Buffer the inputs that reach logic
-# Sign-off wants a buffer or a register right behind every port that switches.
+# Sign-off requires a buffer or a register right behind each switching port.
 foreach port [get_ports -filter "direction == input"] {
   set net [get_nets -of_objects $port]
   if {[get_full_name $port] eq "clk" || [llength $net] == 0} {
@@ -161,7 +161,7 @@ estimate_parasitics -placement
 # Repair setup and hold at both corners
 repair_design
 repair_timing -setup
-# The kit's hold cells are barred from logic repair but give more delay for their area here.
+# The kit hold cells are barred from logic repair but give more delay for their area here.
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use_cells

@@ -21,9 +21,9 @@ set dbu [$block getDbUnitsPerMicron]
 set m1 [[ord::get_db_tech] findLayer M1]
 
 # Gate contacts covered by routing on M1, in um
-# The platform's deck (V0.M1.AUX.3) wants the M1 over a V0 exactly as wide as the V0. The router
-# ran a net on M1 across the input stub of hold3664 (pin A), right over the V0 at the stub's end.
-# The deck finds this one site on the whole die.
+# Rule V0.M1.AUX.3 of the platform deck requires the M1 over a V0 to match the V0 width. The
+# router ran a net on M1 across the input stub of hold3664 (pin A), right over the V0 at the end
+# of the stub. The deck flags only this site on the die.
 set contact_sites {
   {47.601 53.865}
 }
@@ -115,7 +115,7 @@ set eco_nets [lsort -unique $eco_nets]
 # Take out the fill
 remove_fillers
 
-# Take away the nets' wires and route them again from M2 up
+# Remove the wires of these nets and route them again from M2 up
 # The rerouted nets then reach their pins by vias alone and cannot cross a contact on M1.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustments {

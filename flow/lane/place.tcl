@@ -17,7 +17,7 @@ global_placement -timing_driven -density $place_density -skip_initial_place
 
 # Repair slew, load and fanout
 # The functional constraints hold scan_en at 0, and the repair leaves a constant net alone.
-# Free it for the repair so that its net, which reaches every flop, gets a buffer tree.
+# Free it for the repair so that its net, which reaches all flops, gets a buffer tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design

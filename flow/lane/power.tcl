@@ -23,7 +23,7 @@ add_pdn_stripe -grid core -layer M4 -width $m4_strap_width -spacing [expr {$row_
   -pitch $m4_strap_pitch -offset [expr {$m4_strap_pitch / 2 + $row_height / 2}] -snap_to_grid
 
 # Lay the M5 straps over the whole lane, macros included
-# They are the lane's supply pins, which the top reaches from above.
+# They are the lane supply pins, which the top reaches from above.
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 2}] -snap_to_grid
 
@@ -33,10 +33,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M4 M5}
 
 # Reach the SRAM supply pins
-# Their VDD and VSS bars run across each macro on M4, under the core's M5 straps. One cut a
-# crossing keeps the M4 pad as narrow as the strap: a two-cut pad at the end of a bar of the
-# west level SRAM stood 36 nm from its addr_in and rd_out pins (M4.S.2 wants 40), which only
-# the top's GDS shows, because there the SRAM is an empty cell and its bar no longer covers the pad.
+# Their VDD and VSS bars run across each macro on M4, under the core M5 straps. One cut per
+# crossing keeps the M4 pad as narrow as the strap. A two-cut pad at the end of a bar of the
+# west level SRAM stood 36 nm from its addr_in and rd_out pins (M4.S.2 requires 40). Only the
+# top GDS shows this, because there the SRAM is an empty cell and its bar no longer covers the pad.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
   -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5} -max_columns 1

@@ -47,7 +47,7 @@ set first_overflow [overflow $reports/route_congestion.rpt]
 puts "route: global route overflow $first_overflow tracks"
 
 # Trim the SRAM branches on the global routes
-# The global routes foretell the routed lead more closely than the placement did.
+# The global routes predict the routed lead more closely than the placement did.
 estimate_parasitics -global_routing
 global_route -start_incremental
 set branch_report [open $reports/route_sram_branch.txt w]
@@ -110,8 +110,8 @@ set violations [drc_count $reports/route_drc.rpt]
 puts "route: $violations DRC violations after detailed route"
 
 # Route again while violations are left
-# Each round takes away the wires of the nets at the violations and routes them afresh, since
-# a plain further call leaves the same knots in place.
+# Each round removes the wires of the nets at the violations and routes them again, because
+# a plain further call leaves the same violations in place.
 proc violation_nets {report} {
   set names {}
   if {[file exists $report]} {
@@ -137,7 +137,7 @@ for {set round 1} {$violations > 0 && $round <= $route_extra_rounds} {incr round
   puts "route: $violations DRC violations after round $round"
 }
 
-# Write the routed lane before extraction, which drops the router's patches
+# Write the routed lane before extraction, which drops the router patches
 write_db $::env(RESULTS_DIR)/7_route.odb
 
 # Time the routed wires
@@ -150,7 +150,7 @@ proc time_routed_wires {} {
 }
 
 # Size the SRAM branches again on extracted wires
-# Only the resized cells move, and the router mends their wires.
+# Only the resized cells move, and the router repairs their wires.
 time_routed_wires
 set branch_report [open $reports/route_sram_branch_routed.txt w]
 set resized [size_routed_sram_branches $sram_routed_margin $branch_report]

@@ -4,11 +4,11 @@ set design_name tsu_lane
 set thread_count 4
 
 # Floorplan
-# Die steps keep every copy on the site, M3, M4, M5 and M7 grids wherever the top places it.
+# Die steps keep each copy on the site, M3, M4, M5 and M7 grids wherever the top places it.
 set target_utilization 0.53
 # The placed lane may exceed the target by its scan flops, taps and repair buffers.
 set utilization_growth 0.06
-# A flat lane leaves the top's spine strip room for the buses. In a 2:1 block the strip is
+# A flat lane leaves room in the top spine strip for the buses. In a 2:1 block the strip is
 # about 2W - 2H + 17 um high.
 set lane_aspect 1.43
 set die_margin_x 0.54
@@ -28,7 +28,7 @@ set macro_columns {
 set column_orientation {west MY east R0}
 
 # Level SRAMs at the north edge between the columns, west to east
-# Their pin edges face each other across a channel for the walk's cells.
+# Their pin edges face each other across a channel for the walk cells.
 set north_macros {*u_walk*u_level_0* *u_walk*u_level_1*}
 set north_orientation {MY R0}
 set north_channel 12.96
@@ -100,12 +100,12 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set signal_layers M2-$max_routing_layer
 set clock_layers M4-$max_routing_layer
 # Capacity held back from the global route, by layer. M4 carries the traffic between the node
-# buffers and the compare along the south edge, and any reserve there left overflow.
+# buffers and the compare along the south edge, and any reserve there caused overflow.
 set routing_adjustments {M2 0.1 M3 0.1 M4 0.0 M5 0.1}
 set route_extra_rounds 2
-# The grid's via stacks from M2 to M5 under every M5 strap narrow M4 across the strap, and the
+# The grid via stacks from M2 to M5 under each M5 strap narrow M4 across the strap, and the
 # busiest strap crossing can stay one track over in the global route. The detailed route is
-# started with at most this many tracks over, and its own check decides.
+# started with at most this many tracks over, and the detailed route check decides.
 set route_overflow_limit 2
 # The detailed route starts only where setup and hold at global route are no worse than this.
 set route_slack_floor -20

@@ -9,7 +9,7 @@ proc clock_arrival {pin corner} {
   return [expr {($early + $late) / 2}]
 }
 
-# Mean clock arrival of the flops that drive an SRAM's inputs
+# Mean clock arrival of the flops that drive the SRAM inputs
 proc driver_arrival {sram corner} {
   set inputs [get_pins -of_objects $sram -filter "direction == input"]
   set sum 0.0
@@ -79,7 +79,7 @@ proc branch_cells {pin} {
   }
 }
 
-# Size every cell of an SRAM branch for the least miss, one cell at a time, twice over
+# Size each cell of an SRAM branch for the least miss, one cell at a time, in two passes
 # Sizing keeps the wires, so the timer needs no new estimate between tries.
 proc size_sram_branch {pin drivers margin} {
   global sram_delay_cells sram_last_buffers
@@ -104,7 +104,7 @@ proc size_sram_branch {pin drivers margin} {
 }
 
 # Delay an SRAM branch to its leads
-# Delay cells go in front of the branch's last buffer, which keeps a sharp edge at the SRAM.
+# Delay cells go in front of the last buffer of the branch, which keeps a sharp edge at the SRAM.
 # Those of an earlier trim are taken out first, so the branch can also move earlier. A new
 # one stays only if, with the whole branch sized again, it brings the pin nearer its leads.
 proc trim_sram_branch {pin estimate margin} {
@@ -147,7 +147,7 @@ proc trim_sram_branch {pin estimate margin} {
   return "[branch_leads $pin $drivers], with $count delay cells"
 }
 
-# Size the cells of every SRAM branch on a routed lane
+# Size the cells of each SRAM branch on a routed lane
 # Sizing needs no new wires beyond those of the resized cells. Returns the cells that changed.
 proc size_routed_sram_branches {margin report} {
   set changed {}

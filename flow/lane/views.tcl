@@ -6,7 +6,7 @@ set_thread_count $layout_thread_count
 
 # Load one corner only
 # With several corners loaded, a view takes the slow clock-to-output and hides hold at the top.
-# The constraints leave out the input driver, which the model would count into every arc.
+# The constraints leave out the input driver, which the model would count into each arc.
 set corner $::env(VIEW_CORNER)
 set views $::env(RESULTS_DIR)/views
 file mkdir $views
@@ -21,7 +21,7 @@ write_timing_model -library_name ${design_name}_$corner $views/${design_name}_$c
 puts "views: $views/${design_name}_$corner.lib"
 
 # Write the abstract once
-# Every layer that the lane uses is closed over its whole area, so the top routes over it on M6 and up.
+# All layers used by the lane are closed over its whole area. The top then routes over it on M6 and up.
 if {$corner eq $timing_corner} {
   write_abstract_lef -bloat_occupied_layers $views/$design_name.lef
   puts "views: $views/$design_name.lef"

@@ -1,6 +1,6 @@
 # Scan chain stitch
 
-# Give a port a net of its own if it has none
+# Give a port a new net if it has none
 proc scan_port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -15,7 +15,7 @@ proc scan_port_net {name} {
   return $net
 }
 
-# Give an output pin a net of its own if it has none
+# Give an output pin a new net if it has none
 proc scan_output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -87,7 +87,7 @@ proc flop_clock_port {inst} {
 
 # Stitch the scan flops into one chain per port pair, by location
 # The flops are cut into vertical strips of equal count. Each chain climbs the west half of its
-# strip and comes down the east half in bands, so both of its ends lie near the south edge.
+# strip and comes down the east half in bands, which puts both of its ends near the south edge.
 # With a clock port given, only the flops of that clock join these chains.
 proc stitch_scan_chains {in_ports out_ports exclude_patterns {clock_port ""} {band_height 5.4}} {
   set block [ord::get_db_block]

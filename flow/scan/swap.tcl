@@ -1,8 +1,8 @@
 # Scan flop swap
 
 # Replace each plain flop by its scan twin, with SE on the enable port and SI left open
-# The kit's scan flops have extra pins, so the master cannot be swapped in place: each flop
-# is rebuilt under its own name, at its own place, on its own nets.
+# The kit scan flops have extra pins, and the master cannot be swapped in place. Each flop
+# is rebuilt under the same name, at the same place, on the same nets.
 proc swap_scan_flops {enable_port exclude_patterns} {
   global scan_twin
   set db [ord::get_db]
@@ -44,7 +44,7 @@ proc swap_scan_flops {enable_port exclude_patterns} {
       continue
     }
 
-    # Record the flop's nets and place
+    # Record the flop nets and place
     set nets {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -11,9 +11,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 
 NETS = ("VDD", "VSS")
 
-# The block is taken to sit under the chip's micro-bump array: bumps on a 50 um grid
-# centred on the die, VDD and VSS alternating in a checkerboard (the lower left bump is
-# VDD), each with a 16 um square pad on M9. Only pads wholly on the die are placed.
+# The block is assumed to sit under the micro-bump array of the chip. Bumps lie on a 50 um
+# grid centred on the die, with VDD and VSS alternating in a checkerboard (the lower left
+# bump is VDD), each with a 16 um square pad on M9. Only pads wholly on the die are placed.
 BUMP_PITCH_UM = 50.0
 BUMP_PAD_UM = 16.0
 BUMP_LAYER = "M9"
@@ -114,11 +114,11 @@ def place_bumps(die, units, pitch, pad):
     return bumps
 
 
-# A bump feeds each strap of its own rail whose centreline runs under the pad. The points
-# sit at the M8 to M9 vias inside the pad, because the grid's M9 nodes are only there, and
-# at the pad's centre on a strap that has no via inside the pad.
+# A bump feeds each strap of its rail whose centreline runs under the pad. The points
+# sit at the M8 to M9 vias inside the pad, because the M9 nodes of the grid are only there,
+# and at the pad centre on a strap that has no via inside the pad.
 def feed_points(bump, straps, vias, half):
-    """Feed points (x, y) of one bump on its rail's straps."""
+    """Feed points (x, y) of one bump on the straps of its rail."""
     _, _, x, y, rail = bump
     pad = (x - half, y - half, x + half, y + half)
     points = []
@@ -151,7 +151,7 @@ def main():
     args = parser.parse_args()
     os.chdir(ROOT)
 
-    # Read the rails' top straps
+    # Read the top straps of each rail
     if not os.path.exists(args.def_file):
         sys.exit(f"bump sources: {args.def_file} does not exist; route the top first")
     print(f"bump sources: reading {args.def_file}")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Lane current at the top's grid, from the sign-off IR check's files
+# Lane current at the top grid from sign-off IR files
 
 import argparse
 import csv
@@ -15,7 +15,7 @@ CARRYING_A = 1e-5
 
 
 def read_lanes(def_path, lef_path, master):
-    """{instance: (x1, y1, x2, y2)} in um for every copy of the master."""
+    """{instance: (x1, y1, x2, y2)} in um for each copy of the master."""
     with open(lef_path) as stream:
         text = stream.read()
     size = re.search(r"MACRO\s+" + master + r"\b.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", text, re.S)

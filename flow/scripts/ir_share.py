@@ -10,7 +10,7 @@ import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-# The specification's static drop per rail, of which the two shares are parts
+# Static drop limit per rail, split into the lane and top shares
 BUDGET_PCT = 2.0
 
 DROP = re.compile(r"^\s*([0-9.]+(?:[eE][-+]?[0-9]+)?)\s*%")

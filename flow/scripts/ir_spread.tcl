@@ -11,8 +11,8 @@ foreach lef $::env(IR_LEFS) {
   read_lef $lef
 }
 
-# Describe the lane's current sinks
-# A sink is a cell with one pin on M5, which is placed at a stack's landing on a lane pin.
+# Describe the lane current sinks
+# A sink is a cell with one pin on M5, which is placed where a stack lands on a lane pin.
 # It is read as LEF ahead of the layout, so that the timing network knows the cell.
 set sink_side 0.12
 set use [expr {$net_name eq "VSS" ? "GROUND" : "POWER"}]
@@ -30,8 +30,8 @@ set net [$block findNet $net_name]
 set dbu [$block getDbUnitsPerMicron]
 
 # Set the sheet and cut resistances
-# These are the kit's values in ohms a square and ohms a cut, as the sign-off IR check uses
-# them. The platform's LEF gives M8 and M9 none.
+# These are the kit values in ohms per square and ohms per cut, as the sign-off IR check uses
+# them. The platform LEF gives none for M8 and M9.
 set ohms {
   M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
   M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401 V9 6.3 Pad 0.401
@@ -48,7 +48,7 @@ foreach other [$block getNets] {
   }
 }
 
-# Read each cell's power from the sign-off power report
+# Read cell power from the sign-off power report
 # The DEF escapes brackets and dollar signs in names, and the report does not.
 set scene [sta::cmd_scene]
 set watts [dict create]
@@ -75,7 +75,8 @@ foreach inst [$block getInsts] {
   incr cells
   set cell_watts [expr {$cell_watts + $total}]
 }
-# Fill draws nothing, so only a missing cell with power is an error
+# Fail only on missing cells with power
+# Fill draws nothing, and report cells without power may be absent from the DEF.
 set missing [dict filter $watts script {name total} {expr {$total > 0}}]
 if {[dict size $missing] > 0} {
   error "ir spread: [dict size $missing] cells with power in the report are not in $::env(IR_DEF), such as [lindex [dict keys $missing] 0]"
@@ -85,8 +86,8 @@ if {[dict size $watts] > 0} {
 }
 puts [format "ir spread: %d cells at %.3f mW from %s" $cells [expr {$cell_watts * 1e3}] $::env(IR_POWER)]
 
-# Find the stacks that land on each lane's pins
-# A stack's lowest via joins M5 to M6 inside the lane's outline.
+# Find the stacks that land on the lane pins
+# The lowest via of a stack joins M5 to M6 inside the lane outline.
 set m5 [$tech findLayer M5]
 set lane_watts [expr {$::env(IR_LANE_MW) * 1e-3}]
 set lanes {}
@@ -123,8 +124,8 @@ foreach swire [$net getSWires] {
   }
 }
 
-# Draw each lane's current at its landings
-# Each sink takes an equal part of the lane's power. The lane itself then draws nothing, so
+# Draw the lane current at the stack landings
+# Each sink takes an equal part of the lane power. The lane itself then draws nothing, and
 # its pins only carry the current along.
 set sink [$db findMaster IR_SINK]
 set sink_side [expr {round($sink_side * $dbu)}]
@@ -155,7 +156,7 @@ foreach lane $lanes {
 }
 
 # Feed the net at the bumps
-# Each feed point becomes a 1.6 um square on its layer, and the net's own pins become wires.
+# Each feed point becomes a 1.6 um square on its layer, and the existing net pins become wires.
 set stream [open $::env(IR_SOURCES)]
 set text [read $stream]
 close $stream

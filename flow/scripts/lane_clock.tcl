@@ -33,7 +33,7 @@ proc clock_arrival {pin corner} {
 }
 
 # Sort the clock pins into flops and SRAMs
-# Clock gates drive clocks and are no sinks of the tree.
+# Clock gates drive clocks and are not sinks of the tree.
 set block [ord::get_db_block]
 set flops {}
 set srams {}
@@ -55,7 +55,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 puts "measure: [llength $flops] flop and [llength $srams] SRAM clock pins"
 
-# Write each sink's arrival at both corners
+# Write sink arrivals at both corners
 set file [open $out/arrivals.tsv w]
 puts $file "corner\tkind\tpin\tearly_ps\tlate_ps"
 foreach corner {slow fast} {
@@ -70,7 +70,7 @@ foreach corner {slow fast} {
   }
 }
 
-# Write the flops that drive each SRAM's inputs
+# Write the flops that drive the SRAM inputs
 foreach pin $srams {
   set sram [get_cells -of_objects $pin]
   set inputs [get_pins -of_objects $sram -filter "direction == input"]
@@ -83,7 +83,7 @@ foreach pin $srams {
 close $file
 puts "measure: wrote $out/arrivals.tsv"
 
-# Write every instance with its master and area
+# Write all instances with master and area
 set core [$block getCoreArea]
 set file [open $out/cells.tsv w]
 puts $file "instance\tmaster\tclass\tarea_um2"

@@ -20,9 +20,9 @@ def main():
     parser.add_argument("--out", required=True, help="GDS to write")
     args = parser.parse_args()
 
-    # Read the DEF with the platform's layer map
-    # The LEF paths are given whole, because the technology file counts its own from the DEF's
-    # folder and would lose the vias. Macro cells are left empty for the GDS to fill.
+    # Read the DEF with the platform layer map
+    # The LEF paths are given in full, because the technology file resolves its paths from the
+    # DEF folder and would lose the vias. Macro cells are left empty for the GDS to fill.
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
@@ -39,8 +39,8 @@ def main():
     top = tops[0]
 
     # Fill the cells from the libraries
-    # A cell that an earlier library has already filled keeps that layout, so a lane's GDS,
-    # which carries its own copies of the kit cells, adds no second set of shapes to them.
+    # A cell that an earlier library has already filled keeps that layout. A lane GDS, which
+    # carries copies of the kit cells, then adds no second set of shapes to them.
     library_options = db.LoadLayoutOptions()
     library_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     for gds in args.gds:
@@ -53,7 +53,7 @@ def main():
     layout.delete_cells(unused)
     print(f"merge: {len(used) - 1} cells used, {len(unused)} library cells dropped")
 
-    # Every used cell needs a layout, except the named macros
+    # Require a layout for all used cells except the named macros
     empty = []
     boxes = []
     for index in top.called_cells():

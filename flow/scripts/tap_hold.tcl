@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set hold_limit [expr {[info exists ::env(HOLD_LIMIT)] ? $::env(HOLD_LIMIT) : 10.0}]
 puts "hold: $tap_db"
 
-# Map every sink to its tap
+# Map each sink to its tap
 # A spine register belongs to the tap whose tree clocks it, and a lane to the tap at its pin.
 set taps [clock_taps]
 array set sink_tap {}
@@ -36,7 +36,7 @@ foreach tap $taps {
   }
 }
 
-# Measure the top's own cells
+# Measure the top cells
 # Cell area counts the standard cells without the lanes, taps, end caps and fill.
 proc is_hold_buffer {inst} {
   return [regexp {^hold[0-9]+$} [$inst getName]]
@@ -106,7 +106,7 @@ foreach inst [$block getInsts] {
   set total_area [expr {$total_area + $size}]
 }
 
-# Print the table and judge the whole top
+# Print the table and check the whole top
 puts [format "%-22s %8s %10s %9s" tap buffers "area um2" "share %"]
 foreach name [concat [lmap tap $taps {get_full_name $tap}] other] {
   puts [format "%-22s %8d %10.1f %9.2f" $name $count($name) $area($name) [expr {100.0 * $area($name) / $cell_area}]]

@@ -11,7 +11,7 @@ set_layer_parasitics
 set reports $::env(REPORTS_DIR)
 
 # Route on the signal layers
-# The clock corridors stay blocked, so the routes see the capacity that the tree will leave.
+# The clock corridors stay blocked, and the routes see the capacity that the tree will leave.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 tee -variable route_messages [list global_route -congestion_report_file $reports/congestion.rpt \

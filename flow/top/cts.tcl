@@ -42,8 +42,8 @@ foreach inst [$block getInsts] {
 }
 
 # Upsize the gates
-# The RTL's ICGx1 gives a slow edge into the root of its tree, and the larger cell of the same
-# function saves about 20 ps below every gate.
+# The ICGx1 of the RTL gives a slow edge into the root of its tree, and the larger cell of the
+# same function saves about 20 ps below each gate.
 set gate_cell ICGx3_ASAP7_75t_L
 foreach gate $gates {
   $gate swapMaster [[ord::get_db] findMaster $gate_cell]
@@ -97,9 +97,9 @@ proc place_amid {inst loads} {
   $inst setPlacementStatus PLACED
 }
 
-# Hang each gate on the tap of its registers' column
-# A gate goes amid its registers, so that its tree grows from their middle. A bank that spreads
-# over several columns keeps its one gate. Copies per column would shorten the gated trees,
+# Connect each gate to the tap of its register column
+# A gate is placed amid its registers, so that its tree starts from their middle. A bank that
+# spreads over several columns keeps a single gate. Copies per column would shorten the gated trees,
 # but the equivalence check finds no partner in the RTL for a copied gate.
 set gated_nets {}
 foreach gate $gates {
@@ -132,7 +132,7 @@ global_connect
 puts "cts: [llength $gates] clock gates placed amid their registers"
 
 # Group the ungated registers under branch buffers
-# Under a tap, a gated register sits behind the tap's tree, its gate and the gate's own tree. An
+# Under a tap, a gated register sits behind the tap tree, its gate and the gate tree. An
 # ungated register gets the same depth from a branch buffer in place of the gate, one for each
 # stretch of its column.
 set branch_buffer BUFx4_ASAP7_75t_L
@@ -173,8 +173,8 @@ global_connect
 puts "cts: [llength $branch_nets] branch buffers for the ungated registers"
 
 # Let clock cells join the region of the registers that they drive
-# The spine's fenced units keep other cells out, so a gate, branch or tree buffer placed
-# amid a unit's registers would be pushed out of the fence by the legalizer. A cell whose
+# The fenced spine units keep other cells out, and the legalizer would push a gate, branch or
+# tree buffer placed amid the registers of a unit out of the fence. A cell whose
 # clock net reaches only members of one region joins that region, from the leaves upwards.
 proc adopt_clock_cells {} {
   set block [ord::get_db_block]
@@ -222,9 +222,9 @@ adopt_clock_cells
 detailed_placement
 check_placement
 
-# Build the spine's trees and the register clock's tree
-# Only the listed nets get trees, so the H-tree above the taps stays as it is. Every gated net
-# is listed, because a gated net left out gets no tree at all.
+# Build the spine trees and the register clock tree
+# Only the listed nets get trees, and the H-tree above the taps stays as it is. All gated nets
+# are listed, because a gated net left out gets no tree at all.
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 20
@@ -247,9 +247,9 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# Find the target from the lanes' view
-# A lane's registers see its pin's arrival plus the clock tree delay inside the lane, which the
-# view gives against the slew at the pin. The spine's registers aim at the same time.
+# Find the target from the lane view
+# The registers of a lane see the arrival at its pin plus the clock tree delay inside the lane,
+# which the view gives against the slew at the pin. The spine registers aim at the same time.
 set lane_arrivals {}
 set lane_slews {}
 foreach tap [clock_taps] {
@@ -267,9 +267,9 @@ puts [format "cts: lane pins at %.1f ps, slew %.1f ps, %.1f ps inside the lane, 
   $lane_arrival $lane_slew $lane_delay $target]
 
 # Delay the early leaves
-# Gated branches are not balanced against each other by the tree builder, so some leaf nets
+# The tree builder does not balance gated branches against each other, and some leaf nets
 # reach their registers early. Each round puts one more buffer in front of the registers of
-# every leaf net whose mean arrival lies more than pad_threshold before the target.
+# each leaf net whose mean arrival lies more than pad_threshold before the target.
 set pad_cell BUFx8_ASAP7_75t_L
 set pad_threshold 10.0
 set pad_rounds 6
@@ -323,17 +323,17 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
 # Repair input hold against an earlier clock reference
-# Flat timing takes the mean clock arrival over the lanes' registers too. It lies about 30 ps
-# earlier than over the spine's alone, and the read-data inputs into the node return's late
-# banks missed hold flat by 21.9 ps at SS (run flat-3), so the flow repairs their hold
-# against a minimum input delay 40 ps below the constraints'.
+# Flat timing also takes the mean clock arrival over the lane registers. It lies about 30 ps
+# earlier than over the spine registers alone, and the read-data inputs into the late banks of
+# the node return missed hold flat by 21.9 ps at SS (run flat-3). Their hold is therefore
+# repaired against a minimum input delay 40 ps below the one in the constraints.
 set input_hold_margin 40
 set_input_delay {*}$core -min -$input_hold_margin [concat $read_in $query_in [get_ports m_axis_result_tready]]
 estimate_parasitics -placement
 
 # Repair slew, load and fanout
 # The gates moved to their registers, which stretches their enable and scan_en nets. The
-# functional constraints hold scan_en at 0, and repair leaves a constant net alone, so it is
+# functional constraints hold scan_en at 0, and repair leaves a constant net alone. The net is
 # freed for this step.
 unset_case_analysis [get_ports scan_en]
 repair_design
@@ -342,7 +342,7 @@ adopt_new_cells
 detailed_placement
 
 # Repair setup, then hold at both corners
-# The kit's hold cells are barred from logic repair but give more delay for their area.
+# The kit hold cells are barred from logic repair but give more delay for their area.
 set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -setup
@@ -359,7 +359,7 @@ check_placement
 estimate_parasitics -placement
 
 # Measure the hold buffers against the cell area
-# Cell area counts the top's own standard cells, without the lanes, taps and end caps.
+# Cell area counts only the top standard cells, without the lanes, taps and end caps.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0

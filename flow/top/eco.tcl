@@ -19,12 +19,12 @@ set_dont_use $dont_use_cells
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 
-# Read sign-off's parasitics, one file a corner
+# Read sign-off parasitics, one file per corner
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_PARASITICS)/$corner_process($corner).spef
 }
 
-# Report the limits with the test controls free, as sign-off judges them
+# Report the limits with the test controls free, as sign-off checks them
 proc limit_violations {file} {
   global test_controls
   unset_case_analysis [get_ports $test_controls]
@@ -64,13 +64,13 @@ proc print_timing {when figures} {
     [dict get $figures worst_hold_slow_ps] [dict get $figures worst_hold_fast_ps]]
 }
 
-# Report the routed top on sign-off's wires
+# Report the routed top on sign-off wires
 lassign [limit_violations $reports/eco_before_limits.rpt] limits_before worst_before
 puts "eco: before, $limits_before limit violations on sign-off's wires, worst $worst_before"
 set before [timing_figures eco_before]
 print_timing "before, on sign-off's wires" $before
 
-# Note the placed cells and each net's pins
+# Record the placed cells and net pins
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -87,8 +87,8 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair slew, load and fanout on sign-off's wires
-# The margin covers the new wires, which sign-off extracts afresh.
+# Repair slew, load and fanout on sign-off wires
+# The margin covers the new wires, which sign-off extracts again.
 remove_fillers
 set clock_layers M4-$max_routing_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
@@ -151,7 +151,7 @@ foreach name $changed {
   puts "eco: cell $name ([[[$block findInst $name] getMaster] getName])"
 }
 
-# Take away the nets' wires and route them again
+# Remove the wires of these nets and route them again
 proc drc_count {report} {
   if {![file exists $report]} {
     return 0

@@ -37,7 +37,7 @@ write_def $::env(RESULTS_DIR)/8_final.def
 write_verilog -remove_cells $filler_masters $::env(RESULTS_DIR)/8_final.v
 
 # Extract the wires and time them at both corners
-# The SPEF is read back for each corner, so that the fast corner's hold sees the same wires.
+# The SPEF is read back for each corner, so that hold at the fast corner sees the same wires.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/8_final.spef
 foreach corner {slow fast} {

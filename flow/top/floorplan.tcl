@@ -54,7 +54,7 @@ foreach {row spec} $lane_rows {
   dict set rows $row [dict create orientation [dict get $spec orientation] instances $instances]
 }
 
-# Step lanes on the site and on the vertical tracks of the lane's layers
+# Step lanes on the site and on the vertical tracks of the lane layers
 set site_width [units $site_width]
 set row_height [units $row_height]
 set step_x $site_width
@@ -66,7 +66,7 @@ set lane_pitch [expr {(($lane_width + [units $channel_max]) / $step_x) * $step_x
 set channel [expr {$lane_pitch - $lane_width}]
 
 # Size the outline
-# Lanes sit flush with the west, east and north edges. The top row's offset sets the strip.
+# Lanes sit flush with the west, east and north edges. The offset of the top row sets the strip.
 set die_width [expr {3 * $lane_pitch + $lane_width}]
 set die_width [expr {(($die_width + $site_width - 1) / $site_width) * $site_width}]
 set top_row_y [expr {round(($die_width / $outline_aspect - $lane_height) / double($step_y)) * $step_y}]
@@ -77,8 +77,8 @@ initialize_floorplan -site $site_name \
   -core_area [list 0 0 [microns $die_width] [microns $die_height]]
 source $track_script
 
-# Lift the mirrored row until its tracks meet the top's
-# Mirroring maps a lane track at offset o to y0 + H - o, so y0 + H must equal 2o on every
+# Raise the mirrored row until its tracks align with the top tracks
+# Mirroring maps a lane track at offset o to y0 + H - o. y0 + H must therefore equal 2o on each
 # horizontal layer of the lane, and a whole number of rows.
 set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
 set m4_origin [lindex $m4_tracks 0]
@@ -110,8 +110,8 @@ dict for {row spec} $rows {
   }
 }
 
-# Check every lane pin against the top's tracks
-# Both orientations keep the lane's x axis, so a pin's x is the lane's west edge plus its offset.
+# Check each lane pin against the top tracks
+# Both orientations keep the lane x axis. The x of a pin is the lane west edge plus its offset.
 set off_track 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $lane_master} {

@@ -40,7 +40,7 @@ set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 
 # Find the lane clock pins on the clock net
 # Lanes are the blocks on the net. Their pins share x in a column, and the two rows face each
-# other across the spine strip, so a pin on its lane's south edge marks the top row.
+# other across the spine strip, and a pin on the south edge of its lane marks the top row.
 set lane_pins {}
 foreach iterm [$clock_net getITerms] {
   if {[[$iterm getInst] isBlock]} {
@@ -136,7 +136,7 @@ if {$row_repeater eq {}} {
 }
 
 # Collect the fixed cells near the tree points
-# Taps and end caps stand in the rows, so a buffer slides along its row to the nearest free
+# Taps and end caps occupy the rows, and a buffer moves along its row to the nearest free
 # sites. The tree cells are fixed, and the legalizer moves the placed logic aside.
 set reach [units_of 10.0]
 set fixed_boxes {}
@@ -218,8 +218,8 @@ dict set level_nets level2 $branch_nets
 
 # Build the columns
 # Each column buffer drives the two lane pins of its column and a spine tap buffer beside it.
-# The tap buffer's own delay stands in for the wire out to the lane pins, so the spine's tap is
-# the buffer's output, where the spine's trees start as a lane's tree starts at its pin.
+# The delay of the tap buffer stands in for the wire out to the lane pins. The spine tap is
+# the buffer output, where the spine trees start as a lane tree starts at its pin.
 set column_nets {}
 set spine_tap_nets {}
 set spine_tap_pins {}
@@ -248,7 +248,7 @@ proc column_of {x} {
   return $column
 }
 
-# Hand the spine's clock pins to the tap of their column
+# Move the spine clock pins to the tap of their column
 set moved [dict create 0 0 1 0 2 0 3 0]
 set root_input [[lindex $tree_instances 0] findITerm A]
 foreach iterm [$clock_net getITerms] {
@@ -265,7 +265,7 @@ puts "htree: spine clock pins by column [join [dict values $moved] { }]"
 global_connect
 
 # Open the corridors to the tree
-# The floorplan blocked M6 and M7 along the tree's paths to keep the grid's via stacks and
+# The floorplan blocked M6 and M7 along the tree paths to keep the grid via stacks and
 # other wires away. Each M7 corridor carries one tree net and is opened whole. The M6 corridor
 # carries up to four nets side by side and is opened only on slots of three tracks. A tree net
 # takes the middle track of a slot and its spacing shuts the slot to other nets, which then run
@@ -325,7 +325,7 @@ puts "htree: $opened corridor blockages opened, M6 slots at y\
   [join [lmap y $slot_ys {format %.3f [microns_of $y]}] " "] um, $strips strips kept"
 
 # Give the tree nets their rule and layers
-# The rule doubles width and spacing on M6 and M7, which prices the tree for the estimates
+# The rule doubles width and spacing on M6 and M7, which sets the tree delay for the estimates
 # ahead of routing. The route stage turns it into the least width with triple spacing, which
 # fits the middle track of a slot and no other. The arms of a level are equal by their points,
 # and each runs straight along its corridor.
@@ -340,7 +340,7 @@ dict for {level nets} $level_nets {
 keep_net_layers $htree_layers [get_nets $tree_nets]
 
 # Keep the tree as built
-# The spine tap nets stay free, because the spine's trees are built on them.
+# The spine tap nets stay free, because the spine trees are built on them.
 set_dont_touch [get_cells [lmap inst $tree_instances {$inst getName}]]
 set_dont_touch [get_nets $tree_nets]
 puts "htree: [llength $tree_instances] buffers, [llength $tree_nets] nets, taps on\

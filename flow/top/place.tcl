@@ -11,7 +11,7 @@ tee -variable sdc_messages [list read_sdc $::env(TOP_SDC)]
 set_layer_parasitics
 set_dont_use $dont_use_cells
 
-# Keep every flop on the primary flavor
+# Keep all flops on the primary flavor
 # Timing repair would otherwise move the reset synchronizers to another flavor, whose flops
 # synthesis and equivalence do not read.
 foreach vt [lrange $vt_flavors 1 end] {
@@ -29,8 +29,8 @@ global_placement -timing_driven -routability_driven -density $place_density -ski
 skip_noise_repair
 
 # Buffer the inputs that reach logic
-# Sign-off wants a buffer or a register right behind every port that switches. The read-data
-# ID goes straight into the outstanding-table lookup, so it needs one.
+# Sign-off requires a buffer or a register right behind each switching port. The read-data
+# ID goes straight into the outstanding-table lookup and needs one.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 foreach port [get_ports -filter "direction == input"] {
@@ -60,7 +60,7 @@ foreach port [get_ports -filter "direction == input"] {
 
 # Repair slew, load and fanout
 # The functional constraints hold scan_en at 0, and the repair leaves a constant net alone.
-# Free it for the repair so that its net, which reaches every spine flop, gets a buffer tree.
+# Free it for the repair so that its net, which reaches all spine flops, gets a buffer tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design

@@ -12,7 +12,7 @@ read_sdc $::env(TOP_SDC)
 set_layer_parasitics
 
 # Fence and seed the spine units
-# The scan swap rebuilds every flop, so the guides are drawn after it.
+# The scan swap rebuilds all flops, and the guides are drawn after it.
 set seeded [create_spine_guides]
 
 # Place for wire length only
@@ -23,8 +23,8 @@ if {$seeded > 0} {
   global_placement -density $place_density
 }
 
-# Stitch the spine's chains, one clock to a chain
-# The two clocks reach their flops through trees of unlike insertion, so a scan hop from
+# Stitch the spine chains, one clock per chain
+# The two clocks reach their flops through trees of different insertion delay, and a scan hop from
 # one domain to the other missed hold in shift by 252 ps. The last chain holds the clk_reg flops.
 set in_ports {}
 set out_ports {}

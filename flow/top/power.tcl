@@ -16,9 +16,9 @@ proc microns {value} {
 }
 
 # Hold the bus bands while the grid is built
-# These blockages keep the via stacks off the band's M6 tracks, and are removed afterwards so
-# that the buses can route there. The clock corridors of the floorplan stay, and keep the stacks
-# off the tree's tracks in the same way.
+# These blockages keep the via stacks off the M6 tracks of the band, and are removed afterwards
+# so that the buses can route there. The clock corridors of the floorplan stay, and keep the
+# stacks off the tree tracks in the same way.
 set m6 [$tech findLayer M6]
 set m6_pitch [$m6 getPitch]
 set band_blockages {}
@@ -46,7 +46,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
-# The M5 straps serve the spine's rows only, because the lane halo covers the channels.
+# The M5 straps serve only the spine rows, because the lane halo covers the channels.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -62,16 +62,16 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # Drop onto the lane straps
-# A stack lands on every lane pin under each M8 strap of its rail. Its rows of cuts are
-# limited, so that its M6 and M7 pads stay within their maximum width.
+# A stack lands on each lane pin under each M8 strap of its rail. Its rows of cuts are
+# limited to keep its M6 and M7 pads within their maximum width.
 set halo_x [expr {[microns [dict get $geometry channel]] / 2}]
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master \
   -halo [list $halo_x 0 $halo_x 0]
 add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_rows
 
 # Add M7 straps over the lanes
-# They run between the lane's pin pairs, VDD and VSS centred in each gap, clear of the
-# stacks' M7 pads, and carry current north and south beside the M9 straps.
+# They run between the lane pin pairs, with VDD and VSS centred in each gap and clear of the
+# M7 pads of the stacks, and carry current north and south beside the M9 straps.
 if {$lane_m7_strap_width > 0} {
   set pins {}
   foreach terminal [[$db findMaster $lane_master] getMTerms] {
@@ -106,10 +106,10 @@ if {$lane_m7_strap_width > 0} {
 
 pdngen
 
-# Keep the lanes' M7 straps inside the lanes
-# pdngen runs them on across the strip and over the lanes' edges, where they met the M7 pads of
-# the spine's own stacks. Each strap keeps its parts over the lanes, less a margin at the edges,
-# and its vias elsewhere go.
+# Keep the lane M7 straps inside the lanes
+# pdngen extends them across the strip and over the lane edges, where they met the M7 pads of
+# the spine stacks. Each strap keeps its parts over the lanes, less a margin at the edges, and
+# its vias elsewhere are removed.
 if {$lane_m7_strap_width > 0} {
   set m7 [$tech findLayer M7]
   set strap [ord::microns_to_dbu $lane_m7_strap_width]
@@ -164,7 +164,7 @@ if {$lane_m7_strap_width > 0} {
     }
   }
 
-  # Drop the pins that pdngen left where the straps met the die's edge
+  # Drop the pins that pdngen left where the straps met the die edge
   set pins 0
   foreach net_name {VDD VSS} {
     foreach port [[$block findNet $net_name] getBTerms] {
@@ -182,8 +182,8 @@ if {$lane_m7_strap_width > 0} {
 }
 
 # Trim the supply wires below M8 to the die
-# pdngen lets straps run 9 nm past the die's edges. The M8 and M9 straps keep their length,
-# since the grid's pins on them end there too.
+# pdngen lets straps run 9 nm past the die edges. The M8 and M9 straps keep their length,
+# because the grid pins on them end there too.
 set die [$block getDieArea]
 set trimmed 0
 foreach net_name {VDD VSS} {

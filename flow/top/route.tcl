@@ -18,10 +18,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
 # Repair input hold against an earlier clock reference
-# Flat timing takes the mean clock arrival over the lanes' registers too. It lies about 30 ps
-# earlier than over the spine's alone, and the read-data inputs into the node return's late
-# banks missed hold flat by 21.9 ps at SS (run flat-3), so the flow repairs their hold
-# against a minimum input delay 40 ps below the constraints'.
+# Flat timing also takes the mean clock arrival over the lane registers. It lies about 30 ps
+# earlier than over the spine registers alone, and the read-data inputs into the late banks of
+# the node return missed hold flat by 21.9 ps at SS (run flat-3). Their hold is therefore
+# repaired against a minimum input delay 40 ps below the one in the constraints.
 set input_hold_margin 40
 set_input_delay {*}$core -min -$input_hold_margin [concat $read_in $query_in [get_ports m_axis_result_tready]]
 skip_noise_repair
@@ -37,7 +37,7 @@ set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Put the H-tree back on its layers
-# The database keeps the tree's width and spacing rule but not its layer range, so the nets
+# The database keeps the width and spacing rule of the tree but not its layer range. The nets
 # are found by their rule and given M6 and M7 again.
 set htree_rule clock_htree
 set htree_layers M6-M7
@@ -55,10 +55,10 @@ keep_net_layers $htree_layers [get_nets $tree_nets]
 puts "route: [llength $tree_nets] H-tree nets on $htree_layers"
 
 # Route the tree at the least width with triple spacing
-# The rule's double width prices the tree for the estimates before routing, 266 ps at the lane
-# pins at SS where the least width gives 319 ps, against 240 to 255 ps extracted. The router
-# keeps no such width, because the width tables of M6 and M7 skip it, and then drops the rule's
-# spacing as well, so that other nets ran beside the tree at the least spacing.
+# The double width of the rule sets the tree delay for the estimates before routing, 266 ps at
+# the lane pins at SS where the least width gives 319 ps, against 240 to 255 ps extracted. The
+# router keeps no such width, because the width tables of M6 and M7 skip it. It then drops the
+# rule spacing as well, and other nets ran beside the tree at the least spacing.
 set htree_spacing 3
 set rule [$block findNonDefaultRule $htree_rule]
 foreach layer_rule [$rule getLayerRules] {
@@ -70,7 +70,7 @@ foreach layer_rule [$rule getLayerRules] {
 }
 
 # Route globally
-# The lanes' abstracts block everything below M6 over the lanes, so only M6 and M7 cross them.
+# The lane abstracts block all layers below M6 over the lanes. Only M6 and M7 cross them.
 set clock_layers M4-$max_routing_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -90,9 +90,9 @@ puts "route: global route overflow $first_overflow tracks"
 estimate_parasitics -global_routing
 global_route -start_incremental
 
-# Repair slew, load and fanout on the global routes, the test controls' trees among them
-# The timer sees no switching on a net under case analysis, so repair would leave these trees
-# alone. Sign-off still judges them: scan_en's wires broke the 320 ps limit at two pins by up
+# Repair slew, load and fanout on the global routes, including the test control trees
+# The timer sees no switching on a net under case analysis, and repair would leave these trees
+# alone. Sign-off still checks them. The scan_en wires broke the 320 ps limit at two pins by up
 # to 4.9 ps (run top-signoff-2), and the inverter _26621_ on test_mode drove six pins to
 # 367.6 ps (run signoff-1). The margin covers the step from global to detailed routes.
 unset_case_analysis [get_ports $test_controls]
@@ -130,7 +130,7 @@ puts [format "route: at global route, worst slack %.1f ps, TNS %.1f ps, worst ho
 
 # Stop ahead of the detailed route on a crowded route or far-missed timing
 # The placed top already overflowed by some hundred tracks at its busiest channel mouths,
-# which the detailed route can absorb. Far more than that would leave it with knots.
+# which the detailed route can absorb. Far more than that would leave it with unresolved violations.
 set route_overflow_limit 1000
 set route_slack_floor -20
 if {$repair_overflow > $route_overflow_limit} {
@@ -162,7 +162,7 @@ set violations [drc_count $reports/route_drc.rpt]
 puts "route: $violations DRC violations after detailed route, [expr {[clock seconds] - $started}] s"
 
 # Route again while violations are left
-# Each round takes away the wires of the nets at the violations and routes them afresh.
+# Each round removes the wires of the nets at the violations and routes them again.
 proc violation_nets {report} {
   set names {}
   if {[file exists $report]} {
@@ -188,7 +188,7 @@ for {set round 1} {$violations > 0 && $round <= $route_extra_rounds} {incr round
   puts "route: $violations DRC violations after round $round"
 }
 
-# Write the routed top before extraction, which drops the router's patches
+# Write the routed top before extraction, which drops the router patches
 write_db $::env(RESULTS_DIR)/7_route.odb
 
 # Time the extracted wires at both corners

@@ -9,9 +9,9 @@ read_db $::env(RESULTS_DIR)/1_floorplan.odb
 read_libraries $timing_corner [list $::env(LANE_LIB)]
 
 # Let the excluded flops through the twin check
-# The swap looks for a scan twin before it reads the exclusions, and the reset synchronizers'
-# flops have none because their reset is asynchronous. Naming such a flop its own twin lets the
-# exclusion keep it.
+# The swap looks for a scan twin before it reads the exclusions, and the flops of the reset
+# synchronizers have none because their reset is asynchronous. Naming such a flop as its twin
+# lets the exclusion keep it.
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master findMTerm SE] ne "NULL" ||

@@ -54,9 +54,9 @@ set spine_guides {
 }
 
 # Power grid
-# doc/plan.rst derives the straps above M5 from the current. M8 and M9 keep the deck's
-# minimum spacing of 1.0 um between wide straps. Five rows of cuts give M6 pads of 0.51 um,
-# within the deck's maximum of 0.64 um.
+# The straps above M5 are derived from the current in Oleaster-TSU design plan, "IR drop".
+# M8 and M9 keep the deck minimum spacing of 1.0 um between wide straps. Five rows of cuts
+# give M6 pads of 0.51 um, within the deck maximum of 0.64 um.
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
@@ -73,7 +73,7 @@ set lane_m7_strap_pairs 2
 set lane_m7_edge_margin 0.3
 
 # Routing
-# M1 carries the cells' pins only.
+# M1 carries only the cell pins.
 set min_routing_layer M2
 set max_routing_layer M7
 set routing_adjustment 0.25
@@ -84,8 +84,8 @@ set scan_chain_count 8
 set scan_chain_first 32
 set scan_exclude {u_spine.u_core_reset.* u_spine.u_reg_reset.* u_spine.*u_request_sync.*
   u_spine.*u_acknowledge_sync.*}
-# Each mode's constraints hold the test controls constant. Repair and the limit reports free
-# them, because sign-off still judges the slew of their nets.
+# The constraints of each mode hold the test controls constant. Repair and the limit reports
+# free them, because sign-off still checks the slew of their nets.
 set test_controls {scan_en test_mode}
 
 # Placement

@@ -1,6 +1,6 @@
 # Spine strip geometry and placement guides
 
-# Return the lanes' pitch, channel, strip edges and die width in database units
+# Return the lane pitch, channel, strip edges and die width in database units
 proc lane_geometry {} {
   global lane_master
   set block [ord::get_db_block]
@@ -28,18 +28,18 @@ proc lane_geometry {} {
 }
 
 # Map a column coordinate to x
-# Column coordinate u lies u lane pitches east of the west edge, less half a channel, so 2 is
-# the middle of the centre channel and 0 and 4 are the die edges.
+# Column coordinate u lies u lane pitches east of the west edge, less half a channel. 2 is
+# the middle of the centre channel, and 0 and 4 are the die edges.
 proc column_x {geometry u} {
   set x [expr {round($u * [dict get $geometry pitch] - [dict get $geometry channel] / 2.0)}]
   return [expr {min(max($x, 0), [dict get $geometry die_width])}]
 }
 
 # Draw the spine guides
-# A cell goes to the first guide whose pattern it matches. A fence is a region that holds its
-# unit's flops, found by name, and the logic cone that feeds only them, and the placer keeps
-# every other cell out of it. A seed only starts its unit's flops in their stretch of the strip,
-# spread evenly, and the placer then moves them freely.
+# A cell goes to the first guide whose pattern it matches. A fence is a region that holds the
+# flops of its unit, found by name, and the logic cone that feeds only them. The placer keeps
+# all other cells out of it. A seed only starts the flops of its unit in their stretch of the
+# strip, spread evenly, and the placer then moves them freely.
 proc create_spine_guides {} {
   global spine_guides
   set block [ord::get_db_block]
@@ -143,9 +143,9 @@ proc create_spine_guides {} {
 }
 
 # Give repair buffers the region of the cells that they serve
-# Buffers from repair join no group, so the legalizer would push them out of the unit they
-# serve. Buffers and inverters that join each other are taken as one tree, and a tree joins a
-# group when every other cell on its nets is of that group. A tree that reaches a lane, a port
+# Buffers from repair join no group, and the legalizer would push them out of the unit they
+# serve. Connected buffers and inverters are taken as one tree, and a tree joins a group when
+# all other cells on its nets belong to that group. A tree that reaches a lane, a port
 # or another unit stays free, because its buffers belong along the route.
 proc adopt_new_cells {} {
   set block [ord::get_db_block]
@@ -172,7 +172,7 @@ proc adopt_new_cells {} {
     }
   }
 
-  # Grow each tree over its nets and look at what it touches
+  # Extend each tree over its nets and collect the cells it reaches
   set seen {}
   set adopted 0
   dict for {id inst} $buffers {

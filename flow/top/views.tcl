@@ -4,7 +4,7 @@ source $::env(FLOW_ROOT)/common/platform.tcl
 source $::env(FLOW_ROOT)/top/settings.tcl
 set_thread_count 4
 
-# Load one corner only, with the lane's view of the same corner
+# Load one corner only, with the lane view of the same corner
 # With several corners loaded, a view takes the slow clock-to-output and hides hold above it.
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
@@ -14,7 +14,7 @@ read_libraries $corner [list $::env(LANE_VIEW_LIB)]
 set ::clock_tree_built 1
 
 # Read the constraints without the input driver
-# The model would count the driving cell into every arc from an input.
+# The model would count the driving cell into each arc from an input.
 set source [open $::env(TOP_SDC)]
 set kept [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell\M}]
 close $source

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Cross-check case generator
-
-Run it without arguments to rewrite the crosscheck_*.hex files beside it from the
-reference model, or give another folder to write them there.
-"""
+"""Cross-check case generator"""
 
 import random
 import sys
@@ -88,5 +84,6 @@ def write_case(folder):
     print(f"wrote {len(image.nodes)} nodes, {len(beats)} beats, {len(results)} results to {folder}")
 
 
+# Write the crosscheck_*.hex files from the reference model, beside this script or into the given folder
 if __name__ == "__main__":
     write_case(sys.argv[1] if len(sys.argv) > 1 else HERE)
