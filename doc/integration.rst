@@ -1,31 +1,38 @@
 Oleaster-TSU integration notes
 ==============================
 
-Oleaster-TSU is delivered as one hard block, ``tsu``, of 733.104 x 367.200 µm, with eight
-placements of the lane partition ``tsu_lane`` inside it. You place the block next to its
-HBM controller, feed it the channel's clock at its north edge and connect its three
-streams and its register port. This page gives what you need for that. The ports and
-their behavior are specified in `Oleaster-TSU interface <interface.rst>`_, and the way
-the block was planned in the `design plan <plan.rst>`_.
+Oleaster-TSU is delivered as one hard block, ``tsu``, of 733.104 x 367.200 µm. It contains
+eight placements of one lane partition, ``tsu_lane`` (174.528 x 129.600 µm), in two rows
+of four, with the spine between the rows. The bottom row is mirrored so that every lane's
+pins face the spine. You place the block next to its HBM controller, feed it the channel's
+clock at its north edge, and connect its three streams and its register port. The ports
+and their behavior are specified in `Oleaster-TSU interface <interface.rst>`_, and the way
+the block was planned is described in the `design plan <plan.rst>`_.
+
+Unless a section names another run, the figures on this page come from the release run
+``release-1.0`` (see ``runs/release-1.0.rst``).
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views in ``build/handoff`` after the block is built.
+``make handoff`` builds every level to GDS if needed, measures the tap arrivals and the
+flat timing again on the final databases, and collects the views in ``build/handoff``.
+``MANIFEST`` in that folder gives the source commit and a checksum for each file.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
-   * - ``tsu.gds``, ``tsu_lane.gds``
+   * - ``tsu/tsu.gds``, ``tsu_lane/tsu_lane.gds``
      - Layout of the block, with the lane's layout in all eight places, and of the lane
-       alone. The SRAMs are empty boxes, because the kit's SRAM models have no layout.
+       alone. These are the files that sign-off reads. The SRAMs are empty boxes, because
+       the PDK's SRAM models have no layout.
    * - ``tsu.lef``, ``tsu_lane.lef``
      - Abstracts. Every layer that a level uses is closed over its whole area.
    * - ``tsu_slow.lib``, ``tsu_fast.lib``, ``tsu_typical.lib`` and the lane's
-     - Timing views at SS, FF and TT, each written with one corner loaded and without an
-       input driver
+     - Timing views at SS, FF and TT. Each is written with one corner loaded, from the
+       constraints without the input driving cell.
    * - ``tsu.v``, ``tsu_lane.v``
      - Routed netlists, without fill
    * - ``tsu.spef``, ``tsu_lane.spef``
@@ -33,63 +40,269 @@ Hand-off views
    * - ``tsu.def``, ``tsu_lane.def``
      - Routed layouts
    * - ``tsu.func.sdc``, ``tsu.shift.sdc`` and the lane's
-     - Constraints by mode
-   * - ``htree.tcl``, ``tap_arrivals.txt``
-     - The H-tree script and the table of tap arrivals at SS and FF
-   * - ``flat_timing.tsv``
-     - Timing across both levels in both modes at SS and FF
+     - Constraints of the functional and the scan shift mode
+   * - ``htree.tcl``
+     - The H-tree script. Its settings are derived in the plan, under "Clock".
+   * - ``tap_arrivals.txt``
+     - Tap arrivals at SS and FF on extracted wires, with the insertion and skew of the
+       sinks below each tap
+   * - ``flat_timing.txt``, ``flat_timing.tsv``
+     - Timing across both levels in both modes at SS and FF, with the worst path of each
+       lane port group
 
-The timing views rest on the SRAMs' typical-only Liberty with a 10% derate, so paths at
-the SRAM pins are estimates.
+The timing views rest on the SRAMs' typical-only Liberty with a 10% derate, so every figure
+at an SRAM pin is an estimate. This holds for the Liberty views, the flat timing, the
+insertion delay (the SRAM clock pins are sinks) and the SRAM power in the IR analysis.
 
 Placement and pins
 ------------------
 
-The block is about 2:1. The read port is on the west edge, on M4 and M6, for the HBM
-controller that abuts it. The query and result streams are on the east edge, on M4 and
-M6. ``clk`` is on M7 at the centre of the north edge, and ``clk_reg``, the resets,
-``reg_*`` and the scan ports are on M3, M5 and M7 beside it. The block routes signals on M1
-to M7 and closes them over its whole area, so you route over it on M8 and M9 only.
+The block routes signals on M1 to M7 and closes them over its whole area, so you route
+over it on M8 and M9 only, clear of its supply straps. Pins lie on the edges below.
 
-The supplies are ``VDD`` and ``VSS`` on M9 straps of 1.6 µm, a pair every 5.2 µm, over M8
-straps of the same size. The IR analysis assumes bumps on a 50 µm grid centred on the
-block, ``VDD`` and ``VSS`` in a checkerboard, each with a 16 µm pad on M9 that covers
-three straps of its rail, and feeds the grid at the M8 to M9 vias under each pad. If your
-bump map differs, rerun ``make bump-sources`` on it, then the sign-off IR check and
-``make ir-spread``. The drop budget of 2% per rail is shared as 0.5% inside a lane and
-1.5% in the block's grid, so the chip's grid above the bumps is not part of it. The
-block's drop is judged by ``make ir-spread``, which draws each lane's power over the via
-stacks on its pins, because the sign-off check draws it at one node (see the plan's
-section on IR drop).
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - West
+     - Read port (``m_axi_ar*``, ``m_axi_r*``), 585 pins, toward the HBM controller
+     - M4 and M6
+   * - East
+     - Query stream (``s_axis_query_*``) and result stream (``m_axis_result_*``), 437 pins
+     - M4 and M6
+   * - North, centre
+     - ``clk`` and ``clk_reg`` on M7, register port (``reg_*``), ``rst_n``,
+       ``rst_reg_n``, ``scan_en``, ``test_mode``, ``scan_in[39:0]`` and
+       ``scan_out[39:0]``, 169 pins
+     - M3, M5 and M7
+   * - South
+     - None
+     -
+
+The pin counts are taken from ``tsu.def``. Each read and stream port is registered next to
+its pin, so a port drives or loads only a short wire inside the block.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS`` (0.7 V nominal). Their pins are M9 straps of 1.6 µm,
+a pair every 5.2 µm across the whole block, over M8 straps of the same size, and the
+block's grid continues down to M1 through via stacks onto every lane's M5 straps.
+
+The IR analysis assumes micro-bumps on a 50 µm grid centred on the block, ``VDD`` and
+``VSS`` in a checkerboard (the lower left bump is ``VDD``), each with a 16 µm square pad on
+M9 that covers three straps of its rail. Each pad feeds the grid at the M8 to M9 vias under
+it. That is 15 x 7 bumps. The specification allows 2% of static drop per rail, which is
+shared as 0.5% inside a lane and 1.5% in the block's grid. The chip's grid above the bumps
+is not part of it. The SRAMs are taken at 3 mW for each 256x64 macro and 4 mW for each
+64x256 macro.
+
+If your bump map differs, you can rerun the analysis on it:
+
+.. code-block:: sh
+
+   python3 flow/scripts/bump_sources.py --pitch 40 --pad 12 --out signoff/tsu.bumps.toml
+   signoff run signoff/tsu.toml --only power,ir --out build/signoff/ir-bumps
+   make ir-spread IR_SPREAD_POWER=build/signoff/ir-bumps/power/instances.tsv
+
+For a map that is not a regular checkerboard, edit the feed points in
+``signoff/tsu.bumps.toml`` directly. They are layer, x and y in µm on the net's M9 straps.
+
+The sign-off IR check draws each lane's power at one node and ties it to the middle of the
+lane's M5 pins, which reads 2.254% on ``VDD`` and 2.306% on ``VSS`` in run signoff-2.
+``make ir-spread`` solves the same grid with each lane's power spread over the via stacks
+on its pins, and reads 0.813% and 0.987% there. The plan's section on IR drop explains
+both. The block's drop is therefore not signed off by the sign-off command, and the
+README lists it as open.
 
 Clocks
 ------
 
-``clk`` comes from the chip's clock tree at 1.0 GHz. The block's own H-tree takes it on
-M6 and M7 to twelve matched taps, one at each lane's clock pin and four in the spine.
-From the pin, the latest flop or SRAM clock pin is reached after at most 595 ps at SS.
-Balance your tree to the figures in ``tap_arrivals.txt`` and in the README.
+``clk`` comes from the chip's clock tree at 1.0 GHz. The block's H-tree takes it on M6 and
+M7 to twelve matched taps, one at each lane's clock pin and four in the spine. The
+specification allows at most 595 ps from the pin to any flop or SRAM clock pin, to
+balance with the neighbouring units, and 100 ps of skew.
 
-``clk_reg`` is asynchronous to ``clk`` and must run at no less than one twentieth of its
-frequency (50 MHz at a 1.0 GHz ``clk``), because the core reset is held for 64 ``clk``
-cycles and the register side must see it. The design is timed at 100 MHz.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Tap arrival, earliest to latest
+     - 247.0 to 257.8 ps
+     - 157.8 to 166.7 ps
+   * - Latest clock pin (insertion)
+     - 555.3 ps
+     - 332.8 ps
+   * - Mean arrival at the registers
+     - 481.6 ps
+     - 297.0 ps
+   * - Skew
+     - 77.6 ps
+     - 39.1 ps
+
+The insertion is taken on the late edge with the 5% derate. To balance your tree with the
+block, treat ``clk`` as a sink whose registers are reached after the mean arrival above.
+The port budgets below count from that same arrival.
+
+``clk_reg`` is asynchronous to ``clk``. It must run at no less than one twentieth of the
+frequency of ``clk`` (50 MHz at a 1.0 GHz ``clk``), because the core reset is held for 64
+``clk`` cycles and the register side must see it. The block is timed with ``clk_reg`` at
+100 MHz. Its tree is built by the router's clock tree synthesis from a pin next to ``clk``.
 
 Port budgets
 ------------
 
-The constraints give each port's budget from the mean clock arrival at the block's port
-registers. The read port has 400 ps, the query and result streams 500 ps, and the
-register port 4.5 ns, for the external logic on each side. The lane's own budgets are in
-the plan, under "Lane port budgets".
+The block's ports are constrained from the mean clock arrival at their registers. The
+external logic gets the rest of the cycle.
 
-Resets and the memory side
---------------------------
+.. list-table::
+   :header-rows: 1
 
-Both resets are asynchronous and active low, and a pulse of 1 ns or longer is caught.
-The outputs are undefined from power-on until the internal resets are asserted, at the
-third ``clk`` edge and the second ``clk_reg`` edge after the pins fall, so hold your side
-of each port off or ignore it until then. After a core reset the ports open at the
-67th ``clk`` edge after the pin is sampled high.
+   * - Port
+     - Input delay
+     - Output delay
+   * - Read port
+     - 400 ps
+     - 400 ps
+   * - Query and result streams
+     - 500 ps
+     - 500 ps
+   * - Register port (``clk_reg``)
+     - 4.5 ns
+     - 4.5 ns
+   * - Resets
+     - bounded to one period of their clock, released through synchronizers
+     -
+
+Inside the block, each lane port is registered next to its pin, and the spine register at
+the other end is at most one bus hop away. The hop is the distance across the spine strip
+and along it to the lane's column. The widest case of the floorplan is a lane in an outer
+column served from the middle of the strip, about 372 µm. Its delay with two BUFx4
+repeaters on M5 is about 245 ps at SS. Every lane port group has the same budgets, derived
+from that hop in the plan under "Lane port budgets":
+
+- input maximum 400 ps: the spine flop's 56 ps of clock-to-output and the hop with the 5%
+  derate, plus 50 ps for a spine clock that is late;
+- output maximum 400 ps: the hop with the derate and the spine flop's 23 ps of setup, plus
+  50 ps of clock offset;
+- input minimum 5 ps: the spine flop's 29 ps at FF with the early derate, less a spine
+  clock that is early;
+- output minimum -30 ps: the lane's outputs hold for 30 ps after its clock, which covers
+  the spine register's 9 ps of hold and about 21 ps for a late spine clock.
+
+The flat run times both levels together with the real clock arrivals. The table gives, for
+each group, the spine register of the worst setup path, the length of that path's hop
+measured in ``tsu.def``, and the worst slack over the group's pins in all eight lanes, in
+functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins of one lane
+     - Spine end of the worst setup path
+     - Hop
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - Reset in (``rst_n``)
+     - 1
+     - ``u_lane_reset_middle``
+     - 333 µm
+     - 377.2 ps
+     - 206.4 ps
+     - 633.1 ps
+     - 94.9 ps
+   * - Run bus in (``run_*``)
+     - 295
+     - dealer, middle stage
+     - 365 µm
+     - 156.4 ps
+     - 189.3 ps
+     - 506.9 ps
+     - 81.0 ps
+   * - Run free out (``run_free``)
+     - 1
+     - dealer, far column stage
+     - 277 µm
+     - 437.1 ps
+     - 150.2 ps
+     - 642.8 ps
+     - 86.7 ps
+   * - Credit in (``req_credit``)
+     - 1
+     - arbiter, near column stage
+     - 161 µm
+     - 443.6 ps
+     - 210.6 ps
+     - 696.0 ps
+     - 86.9 ps
+   * - Node request out (``req_*``)
+     - 39
+     - arbiter, waiting flags
+     - 73 µm
+     - 259.2 ps
+     - 93.3 ps
+     - 550.6 ps
+     - 52.2 ps
+   * - Node return in (``ret_*``)
+     - 520
+     - node return, beat bank
+     - 212 µm
+     - 153.6 ps
+     - 195.3 ps
+     - 478.3 ps
+     - 83.6 ps
+   * - Grant in (``res_grant``)
+     - 1
+     - result merge, middle grant stage
+     - 321 µm
+     - 398.4 ps
+     - 233.0 ps
+     - 659.0 ps
+     - 97.5 ps
+   * - Result out (``res_*``)
+     - 136
+     - result merge, middle clock gate
+     - 331 µm
+     - 159.9 ps
+     - 119.4 ps
+     - 471.5 ps
+     - 71.3 ps
+   * - Scan in (``scan_en``, ``scan_in[3:0]``)
+     - 5
+     - the block's scan pins
+     - 
+     - 201.4 ps
+     - 310.8 ps
+     - 456.9 ps
+     - 159.6 ps
+   * - Scan out (``scan_out[3:0]``)
+     - 4
+     - the block's scan pins
+     - 
+     - 144.3 ps
+     - 197.7 ps
+     - 449.4 ps
+     - 139.3 ps
+
+``flat_timing.txt`` holds the same table in both modes, with the start and end of each
+worst path. The worst path overall is inside a level, at 37.9 ps of setup at SS and 3.2 ps
+of hold at FF.
+
+Resets
+------
+
+Both resets are asynchronous and active low, and a pulse of 1 ns or longer is caught. The
+outputs are undefined from power-on until the internal resets are asserted, at the third
+``clk`` edge and the second ``clk_reg`` edge after the pins fall, so your side of each port
+must hold off or ignore it until then. After a core reset the ports open at the 67th
+``clk`` edge after the pin is sampled high.
 
 The memory side need not be reset with the block's core. After a core reset the unit
 issues no read and drops returning beats until 1,024 cycles in a row pass without a
@@ -99,9 +312,26 @@ while reads issued before a core reset are outstanding.
 Test
 ----
 
-``scan_en`` shifts 40 chains: chains 0 to 31 in the lanes (four per lane), 32 to 38 in the
-spine's ``clk`` domain, and 39 in its ``clk_reg`` domain. Drive both clocks in phase at
-100 MHz during shift, with ``test_mode`` at 1, which holds both internal resets off. The
-kit's scan flop has only an inverted output, so a chain inverts what it shifts when it
-holds an odd number of flops. The scan shift simulation (``make check-scan-top``) shows
-the polarity of each chain.
+With ``test_mode`` at 1, both internal resets are held off and the clock gates are open.
+``scan_en`` at 1 then shifts 40 chains, from ``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+     - Clock
+   * - 0 to 31
+     - Lanes, four chains a lane of 1,885 flops each
+     - ``clk``
+   * - 32 to 38
+     - Spine
+     - ``clk``
+   * - 39
+     - Spine register side
+     - ``clk_reg``
+
+Drive both clocks in phase at 100 MHz during shift. The PDK's scan flop has only an
+inverted output, so a chain inverts what it shifts when it holds an odd number of flops.
+``make check-scan-top`` simulates a shift through every chain and prints the polarity of
+each.

@@ -6,22 +6,23 @@ FLAT_LANE_DIR ?= $(BUILD)/tsu_lane/layout
 
 .PHONY: flat-timing
 
-# Netlists and parasitics
+# Pick the netlists and parasitics
 # The routed top is timed with its SPEF once it exists. Until then the placed or the
-# synthesized top is timed without parasitics of its own.
+# synthesized top is timed without top parasitics.
 FLAT_TOP_NETLIST ?= $(firstword $(wildcard $(FLAT_TOP_DIR)/8_final.v $(FLAT_TOP_DIR)/5_place.v) $(TOP_NETLIST))
 FLAT_TOP_SPEF ?= $(if $(filter $(FLAT_TOP_DIR)/8_final.v,$(FLAT_TOP_NETLIST)),$(FLAT_TOP_DIR)/8_final.spef)
 FLAT_LANE_NETLIST ?= $(FLAT_LANE_DIR)/8_final.v
 FLAT_LANE_SPEF ?= $(FLAT_LANE_DIR)/8_final.spef
 
-# ASAP7 has one set of extraction rules, so the same SPEF stands for max RC at SS and for
-# min RC at FF.
+# Use one SPEF for both corners
+# ASAP7 has one set of extraction rules. The same SPEF stands for max RC at SS and for min RC
+# at FF.
 FLAT_TOP_SPEF_SLOW ?= $(FLAT_TOP_SPEF)
 FLAT_TOP_SPEF_FAST ?= $(FLAT_TOP_SPEF)
 FLAT_LANE_SPEF_SLOW ?= $(FLAT_LANE_SPEF)
 FLAT_LANE_SPEF_FAST ?= $(FLAT_LANE_SPEF)
 
-# Time one mode at one corner in a session of its own, then show its lines
+# Time one mode at one corner in a separate session and print its lines
 # $(call flat_session,MODE,CORNER,SDC,LANE_SPEF,TOP_SPEF)
 define flat_session
 	@test -n "$(PNR)" || { echo "flat: PNR, the place-and-route command, is not set"; exit 1; }
@@ -37,11 +38,12 @@ define flat_session
 	echo "flat: $1 $2 took $$((SECONDS - start)) s"
 endef
 
-# Time both modes at SS and FF, one after the other, and judge them together
+# Time both modes at SS and FF in turn
+# The four sessions are judged together.
 FLAT_COLUMNS := mode corner wns_ps tns_ps hold_ps spine_to_lane_setup_ps spine_to_lane_hold_ps \
   lane_to_spine_setup_ps lane_to_spine_hold_ps unannotated parasitics verdict
 flat-timing:
-	@rm -f $(FLAT_DIR)/summary.tsv $(FLAT_DIR)/*/summary.tsv
+	@rm -f $(FLAT_DIR)/summary.tsv $(FLAT_DIR)/flat_timing.txt $(FLAT_DIR)/*/summary.tsv $(FLAT_DIR)/*/groups.tsv
 	$(call flat_session,func,slow,$(TOP_SDC),$(FLAT_LANE_SPEF_SLOW),$(FLAT_TOP_SPEF_SLOW))
 	$(call flat_session,func,fast,$(TOP_SDC),$(FLAT_LANE_SPEF_FAST),$(FLAT_TOP_SPEF_FAST))
 	$(call flat_session,shift,slow,$(TOP_SHIFT_SDC),$(FLAT_LANE_SPEF_SLOW),$(FLAT_TOP_SPEF_SLOW))
@@ -49,6 +51,7 @@ flat-timing:
 	@{ echo "$(FLAT_COLUMNS)" | tr ' ' '\t'; cat $(foreach session,func_slow func_fast shift_slow shift_fast,$(FLAT_DIR)/$(session)/summary.tsv); } \
 	  > $(FLAT_DIR)/summary.tsv
 	@column -t $(FLAT_DIR)/summary.tsv
+	@python3 flow/scripts/flat_summary.py --flat $(FLAT_DIR) --output $(FLAT_DIR)/flat_timing.txt
 	@if grep -q 'fail$$' $(FLAT_DIR)/summary.tsv; then echo "flat timing: FAIL"; exit 1; \
 	elif grep -qw lanes $(FLAT_DIR)/summary.tsv; then \
 	  echo "flat timing: PASS on a top without parasitics or clock tree, which is not final"; \

@@ -9,7 +9,8 @@ HANDOFF_DIR := $(BUILD)/handoff
 
 views-top: $(TOP_VIEWS)
 
-# Write one corner a session, with the lane's view of that corner
+# Write the views of one corner
+# Each corner runs in a separate session with the lane view of that corner.
 # $(call top_view,CORNER,LANE_LIB)
 define top_view
 	@mkdir -p $(TOP_DIR)/logs $(TOP_VIEW_DIR)
@@ -33,9 +34,12 @@ $(TOP_VIEW_DIR)/tsu_typical.lib: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef 
   flow/top/views.tcl $(TOP_SDC)
 	$(call top_view,typical,$(LANE_VIEW_DIR)/tsu_lane_typical.lib)
 
-# Collect what chip integration takes: GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of the
-# block and of the lane, the H-tree script and the tap-arrival table
-handoff: $(TOP_VIEWS) $(LANE_VIEWS_FINAL) $(TOP_GDS) $(LANE_GDS) taps-top-routed
+# Collect the hand-off files
+# Chip integration takes the GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of the block and of
+# the lane, the H-tree script, the tap-arrival table and the flat timing summary. The GDS files
+# are the ones that sign-off reads. The tap table and the flat timing are measured again on the
+# final databases.
+handoff: $(TOP_VIEWS) $(LANE_VIEWS_FINAL) $(TOP_GDS) $(LANE_GDS) taps-top-routed flat-timing
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/tsu $(HANDOFF_DIR)/tsu_lane
 	cp $(TOP_GDS) $(HANDOFF_DIR)/tsu/tsu.gds
 	cp $(TOP_VIEWS) $(HANDOFF_DIR)/tsu/
@@ -45,12 +49,16 @@ handoff: $(TOP_VIEWS) $(LANE_VIEWS_FINAL) $(TOP_GDS) $(LANE_GDS) taps-top-routed
 	cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF_DIR)/tsu/
 	cp flow/top/htree.tcl $(HANDOFF_DIR)/tsu/
 	cp $(TOP_DIR)/reports/taps_routed.txt $(HANDOFF_DIR)/tsu/tap_arrivals.txt
+	cp $(BUILD)/flat/flat_timing.txt $(BUILD)/flat/summary.tsv $(HANDOFF_DIR)/tsu/
+	mv $(HANDOFF_DIR)/tsu/summary.tsv $(HANDOFF_DIR)/tsu/flat_timing.tsv
 	cp $(LANE_GDS) $(HANDOFF_DIR)/tsu_lane/tsu_lane.gds
 	cp $(LANE_VIEWS_FINAL) $(HANDOFF_DIR)/tsu_lane/
 	cp $(LANE_DIR)/8_final.v $(HANDOFF_DIR)/tsu_lane/tsu_lane.v
 	cp $(LANE_DIR)/8_final.spef $(HANDOFF_DIR)/tsu_lane/tsu_lane.spef
 	cp $(LANE_DIR)/8_final.def $(HANDOFF_DIR)/tsu_lane/tsu_lane.def
 	cp $(LANE_SDC) $(LANE_SHIFT_SDC) $(HANDOFF_DIR)/tsu_lane/
-	@if [ -f $(BUILD)/flat/summary.tsv ]; then cp $(BUILD)/flat/summary.tsv $(HANDOFF_DIR)/tsu/flat_timing.tsv; \
-	  else echo "handoff: no flat timing summary, run make flat-timing"; exit 1; fi
-	@echo "handoff: $(HANDOFF_DIR)"; ls -R $(HANDOFF_DIR)
+
+	@echo "handoff: listing the files with their checksums"
+	@cd $(HANDOFF_DIR) && { echo "Hand-off of tsu from commit $$(git -C $(CURDIR) rev-parse --short=12 HEAD)$$(git -C $(CURDIR) status --porcelain --untracked-files=no | grep -q . && echo ' with local changes'), written by make handoff"; \
+	  find tsu tsu_lane -type f | sort | xargs sha256sum; } > MANIFEST
+	@echo "handoff: $(HANDOFF_DIR)"; cat $(HANDOFF_DIR)/MANIFEST

@@ -8,17 +8,19 @@ SIGNOFF_TOP_BUILD := finish-top eq-top
 SIGNOFF_TOP_SCRIPTS := check-floorplan-top taps-top-routed taps-top-self-test hold-top-routed hold-top-self-test flat-timing checks
 SIGNOFF_LAST_SCRIPTS := ir-spread ir-spread-self-test ir-share ir-share-self-test
 
-# Options for each sign-off run, such as -j 8 or --record
+# Options for each sign-off run, such as -j 8 or --release, and for one level
 SIGNOFF_OPTIONS ?=
+SIGNOFF_LANE_OPTIONS ?= $(SIGNOFF_OPTIONS)
+SIGNOFF_TOP_OPTIONS ?= $(SIGNOFF_OPTIONS)
 
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	run() { echo "make signoff: $$*"; "$$@" || failed="$$failed $$1 $${*: -1}"; }; \
 	for step in $(SIGNOFF_LANE_BUILD) $(SIGNOFF_LANE_SCRIPTS); do run $(MAKE) --no-print-directory $$step; done; \
-	run signoff run signoff/tsu_lane.toml $(SIGNOFF_OPTIONS); \
+	run signoff run signoff/tsu_lane.toml $(SIGNOFF_LANE_OPTIONS); \
 	for step in $(SIGNOFF_TOP_BUILD) $(SIGNOFF_TOP_SCRIPTS); do run $(MAKE) --no-print-directory $$step; done; \
-	run signoff run signoff/tsu.toml $(SIGNOFF_OPTIONS); \
+	run signoff run signoff/tsu.toml $(SIGNOFF_TOP_OPTIONS); \
 	for step in $(SIGNOFF_LAST_SCRIPTS); do run $(MAKE) --no-print-directory $$step; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"

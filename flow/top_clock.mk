@@ -12,11 +12,13 @@ TAP_LIMIT_TOO_TIGHT := 1
 
 cts-top: $(TOP_DIR)/6_cts.odb
 
-# The stamp holds the placed stage's, so a change anywhere before it reruns the tree.
+# Stamp the clock tree stage
+# The stamp includes the place stamp. A change in any earlier stage then reruns the tree.
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/stamps/place FORCE
 	$(call stamp,$@,$(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) $(TOP_SDC) $(TOP_CLOCK_VIEWS) $<,$(TOOL_VERSIONS))
 
-# H-tree, the spine's trees, timing repair at both corners, and the design with its tree
+# Build the H-tree and spine trees
+# Timing is repaired at both corners, and the design is written with its tree.
 $(TOP_DIR)/6_cts.odb $(TOP_DIR)/6_cts.def $(TOP_DIR)/6_cts.v &: $(TOP_DIR)/stamps/cts $(TOP_DIR)/5_place.odb \
   $(TOP_CLOCK_VIEWS)
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
@@ -25,15 +27,16 @@ $(TOP_DIR)/6_cts.odb $(TOP_DIR)/6_cts.def $(TOP_DIR)/6_cts.v &: $(TOP_DIR)/stamp
 	  { tail -20 $(TOP_DIR)/logs/6_cts.log; echo "top: cts failed, see $(TOP_DIR)/logs/6_cts.log"; exit 1; }
 	@grep -E '^(htree|cts):' $(TOP_DIR)/logs/6_cts.log || true
 
-# Tap arrivals at SS and FF, insertion and skew per tap, judged against the limits
+# Check the tap arrivals
+# Tap arrivals at SS and FF and the insertion and skew per tap are judged against the limits.
 taps-top: $(TOP_DIR)/6_cts.odb
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@$(TOP_CLOCK_ENV) TAP_DB=$(CURDIR)/$< TAP_LIMIT=$(TAP_LIMIT) TAP_REPORT=$(CURDIR)/$(TOP_DIR)/reports/taps.txt \
 	  $(PNR) flow/scripts/tap_arrivals.tcl > $(TOP_DIR)/logs/taps.log 2>&1; status=$$?; \
 	  grep -E '^(taps|tap |u_|clock_|insertion|skew)' $(TOP_DIR)/logs/taps.log; exit $$status
 
-# See the tap check fail on a limit that no tree meets
-# Only a verdict of FAIL on the tap spread counts, so a run that breaks for another reason fails.
+# Test the tap check on a limit that no tree meets
+# Only a FAIL verdict on the tap spread passes. A run that breaks for another reason fails.
 taps-top-self-test: $(TOP_DIR)/6_cts.odb
 	@$(TOP_CLOCK_ENV) TAP_DB=$(CURDIR)/$< TAP_LIMIT=$(TAP_LIMIT_TOO_TIGHT) \
 	  $(PNR) flow/scripts/tap_arrivals.tcl > $(TOP_DIR)/logs/taps_self_test.log 2>&1; status=$$?; \
@@ -43,7 +46,7 @@ taps-top-self-test: $(TOP_DIR)/6_cts.odb
 	    echo "self-test: taps failed with a $(TAP_LIMIT_TOO_TIGHT) ps limit, as they must"; \
 	  else echo "self-test: taps did not fail on their spread with a $(TAP_LIMIT_TOO_TIGHT) ps limit"; exit 1; fi
 
-# Routing and finish
+# Route and finish the top
 TOP_GDS := $(TOP_DIR)/final.gds
 TOP_FINAL := $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.v $(TOP_DIR)/8_final.spef
 
@@ -57,7 +60,7 @@ $(TOP_DIR)/stamps/route: $(TOP_DIR)/stamps/cts FORCE
 $(TOP_DIR)/stamps/finish: $(TOP_DIR)/stamps/route $(LANE_GDS) FORCE
 	$(call stamp,$@,flow/top/finish.tcl flow/scripts/merge_gds.py $(TOP_COMMON) $(TOP_SDC) $(LANE_GDS) $<,$(TOOL_VERSIONS))
 
-# Run one routing stage of the top, then show its own progress lines
+# Run one routing stage of the top and print its progress lines
 # $(call top_route_stage,SCRIPT,LOG)
 define top_route_stage
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
@@ -68,12 +71,14 @@ define top_route_stage
 	@grep -E '^($1):' $(TOP_DIR)/logs/$2.log || true
 endef
 
-# The stage stops ahead of the detailed route where the global route overflows or timing is far off.
+# Route the top
+# The stage stops before detailed routing if the global route overflows or timing is far off.
 $(TOP_DIR)/7_route.odb $(TOP_DIR)/7_route.spef &: $(TOP_DIR)/stamps/route $(TOP_DIR)/6_cts.odb $(TOP_CLOCK_VIEWS)
 	$(call top_route_stage,route,7_route)
 
-# The GDS takes the cells from the kit and the lanes from the routed lane's GDS. The SRAMs
-# inside the lanes have no layout and stay empty boxes.
+# Finish the top and merge the GDS
+# Cells come from the kit GDS and the lanes from the routed lane GDS. The SRAMs inside the
+# lanes have no layout and stay empty boxes.
 $(TOP_FINAL) $(TOP_GDS) &: $(TOP_DIR)/stamps/finish $(TOP_DIR)/7_route.odb $(LANE_GDS)
 	$(call top_route_stage,finish,8_final)
 	@$(PYTHON_EXE) flow/scripts/merge_gds.py --def $(TOP_DIR)/8_final.def --tech $(LAYOUT_TECH) \
@@ -83,7 +88,7 @@ $(TOP_FINAL) $(TOP_GDS) &: $(TOP_DIR)/stamps/finish $(TOP_DIR)/7_route.odb $(LAN
 	  { cat $(TOP_DIR)/logs/8_gds.log; echo "top: GDS merge failed"; exit 1; }
 	@grep '^merge:' $(TOP_DIR)/logs/8_gds.log
 
-# Tap arrivals on the routed top, with its extracted wires
+# Check the routed tap arrivals with extracted wires
 taps-top-routed: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@$(TOP_CLOCK_ENV) TAP_DB=$(CURDIR)/$< TAP_SPEF=$(CURDIR)/$(TOP_DIR)/8_final.spef TAP_LIMIT=$(TAP_LIMIT) \
@@ -91,7 +96,8 @@ taps-top-routed: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef
 	  $(PNR) flow/scripts/tap_arrivals.tcl > $(TOP_DIR)/logs/taps_routed.log 2>&1; status=$$?; \
 	  grep -E '^(taps|tap |u_|clock_|insertion|skew)' $(TOP_DIR)/logs/taps_routed.log; exit $$status
 
-# Hold buffers per tap and the SLVT share of the routed top, judged over the top's own cells
+# Check hold buffers and SLVT share
+# Hold buffers are counted per tap. The SLVT share of the routed top is judged over the top cells only.
 HOLD_LIMIT_TOO_TIGHT := 1
 .PHONY: hold-top-routed hold-top-self-test
 hold-top-routed: $(TOP_DIR)/8_final.odb
@@ -100,7 +106,7 @@ hold-top-routed: $(TOP_DIR)/8_final.odb
 	  status=$$?; grep -E '^(hold|tap |u_|clock_|other)' $(TOP_DIR)/logs/hold_routed.log | tee $(TOP_DIR)/reports/hold_routed.txt; \
 	  exit $$status
 
-# See the hold-buffer and SLVT checks fail on limits that no layout meets
+# Test the hold-buffer and SLVT checks on limits that no layout meets
 SLVT_LIMIT_TOO_TIGHT := 0.01
 hold-top-self-test: $(TOP_DIR)/8_final.odb
 	@$(TOP_CLOCK_ENV) HOLD_DB=$(CURDIR)/$< HOLD_LIMIT=$(HOLD_LIMIT_TOO_TIGHT) SLVT_LIMIT=$(SLVT_LIMIT_TOO_TIGHT) \

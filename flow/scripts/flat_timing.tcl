@@ -7,8 +7,8 @@ set reports $::env(REPORTS_DIR)
 file mkdir $reports
 puts "flat: $mode mode at the $corner corner"
 
-# Stop on a missing input
-# The top's SPEF may be left empty only while the top is not routed.
+# Check the inputs
+# The top SPEF may be left empty only while the top is not routed.
 set top_spef $::env(TOP_SPEF)
 set inputs [list $::env(TOP_NETLIST) $::env(LANE_NETLIST) $::env(LANE_SPEF) $::env(FLAT_SDC)]
 if {$top_spef ne ""} {
@@ -28,7 +28,7 @@ foreach lib [liberty_files $corner] {
   read_liberty $lib
 }
 
-# Link the lane netlist into every lane instance
+# Link the lane netlist into each lane
 read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(LANE_NETLIST)
 link_design -hier tsu
@@ -46,7 +46,7 @@ foreach lane $lanes {
 set leaf_cells [get_cells -hierarchical -filter "is_hierarchical == 0" *]
 puts "flat: [llength $lanes] lanes linked, [llength $leaf_cells] cells in all"
 
-# Read each lane's parasitics at its own instance, then the top's
+# Read lane SPEF per instance, then top SPEF
 proc read_parasitics {} {
   global lanes top_spef
   foreach lane $lanes {
@@ -64,7 +64,7 @@ if {$top_spef eq ""} {
 }
 
 # Read the constraints
-# A routed top has its clock tree, so the port budgets take the mean clock arrival.
+# A routed top has its clock tree. The port budgets then take the mean clock arrival.
 set ::clock_tree_built [expr {$top_spef ne ""}]
 read_sdc $::env(FLAT_SDC)
 
@@ -81,11 +81,11 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
   puts "flat: clocks propagated through the top's tree"
 } else {
-  # Time a top without its tree against the lanes' own trees
-  # Each lane's tree starts at its clock pin, with no wire delay and about the slew that the
-  # lane's own constraints give it (a BUFx4 on the pin), because the top's clock net has no
-  # buffers yet and loads every register. The other registers are taken at the lane flops'
-  # mean arrival, as a balanced top tree would give.
+  # Time against the lane trees alone
+  # The top clock net has no buffers yet and loads all registers. Each lane tree is started at
+  # its clock pin with no wire delay and about the slew that the lane constraints give it (a
+  # BUFx4 on the pin). The other registers are taken at the mean arrival of the lane flops, as a
+  # balanced top tree would give.
   set entries {}
   foreach lane $lanes {
     foreach pin [get_pins -of_objects [get_nets [get_full_name $lane]/clk]] {
@@ -105,7 +105,7 @@ if {$::clock_tree_built} {
   set_assigned_delay -net -from $drivers -to $entries 0
   set_assigned_transition [dict get {slow 60 fast 35} $corner] $entries
 
-  # Average the lane flops' clock arrival
+  # Average the lane flop clock arrival
   set sum 0.0
   set count 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -120,7 +120,7 @@ if {$::clock_tree_built} {
   puts [format "flat: the top has no clock tree yet, so its registers are taken at the lane flops' mean clock arrival, %.1f ps" $mean]
 }
 
-# Names of the nets that a SPEF file describes
+# List the nets in a SPEF file
 proc spef_nets {file} {
   set channel [open $file]
   set text [read $channel]
@@ -139,8 +139,8 @@ proc spef_nets {file} {
   return $nets
 }
 
-# Nets of one level that join two pins or more and that the SPEF leaves out
-# A lane's port counts as one of its net's pins.
+# List nets of one level missing from the SPEF
+# Only nets that join two pins or more are listed. A lane port counts as a pin of the net on it.
 proc unextracted_nets {scope described} {
   set prefix [expr {$scope eq "" ? "" : "$scope/"}]
   set missing {}
@@ -162,18 +162,18 @@ proc unextracted_nets {scope described} {
   return $missing
 }
 
-# Check that each SPEF covers its level
-# The timer's own count below misses a net whose top part is absent while its lane part
-# was read, so the files are checked by name first. The lanes share one netlist and one
-# SPEF, so the first lane stands for all of them here.
+# Check SPEF coverage by net name
+# The annotation report below misses a net whose top part is absent while its lane part was
+# read, and the files are therefore checked by name first. The lanes share one netlist and
+# one SPEF, and the first lane stands for all of them.
 set missing [unextracted_nets [get_full_name [lindex $lanes 0]] [spef_nets $::env(LANE_SPEF)]]
 if {$top_spef ne ""} {
   lappend missing {*}[unextracted_nets "" [spef_nets $top_spef]]
 }
 puts "flat: [llength $missing] nets are missing from their SPEF[expr {[llength $missing] ? ", such as [lindex $missing 0]" : ""}]"
 
-# Check that every driver with a load has parasitics
-# Without the top's SPEF, only nets that stay inside a lane are held to it.
+# Check loaded drivers for parasitics
+# Without the top SPEF, only nets that stay inside a lane are checked.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set file [open $reports/annotation.rpt w]
 puts $file $text
@@ -192,7 +192,8 @@ foreach line [split $text \n] {
   if {![llength $driver]} {
     set driver [get_ports $name]
   }
-  # Leave out the driver's own cell, which the walk enters through arcs such as CON to SN
+  # Skip pins of the driving cell
+  # The fanout walk enters that cell through internal arcs such as CON to SN.
   set cell [string range $name 0 [string last / $name]]
   set loads {}
   foreach pin [get_fanout -from $driver -flat -pin_levels 1] {
@@ -216,7 +217,7 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew 
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/hold.rpt
 
 # Report the worst paths across a lane boundary
-# Paths from the top's ports into a lane count with the spine's.
+# Paths from the top ports into a lane count as spine to lane paths.
 set lane_inputs [get_pins -filter "direction == input && name != clk" [lmap lane $lanes { string cat [get_full_name $lane] /* }]]
 set lane_outputs [get_pins -filter "direction == output" [lmap lane $lanes { string cat [get_full_name $lane] /* }]]
 set crossings {}
@@ -228,14 +229,66 @@ foreach name {spine_to_lane lane_to_spine} pins [list $lane_inputs $lane_outputs
   }
 }
 
-# Sum up the session
+# Report each lane port group
+# The slack of a group is the worst over its pins in all lanes. Pins in no group are listed
+# to avoid a new port going missing from the table unnoticed.
+set port_groups {
+  reset {rst_n}
+  run {run_valid run_data[*] run_first run_last run_root[*] run_height[*] run_free}
+  request {req_valid req_node[*] req_slot[*] req_credit}
+  return {ret_valid ret_slot[*] ret_error ret_data[*]}
+  result {res_valid res_keep[*] res_data[*] res_count[*] res_pending res_grant}
+  scan {scan_en scan_in[*] scan_out[*]}
+}
+set grouped [dict create]
+set file [open $reports/groups.tsv w]
+foreach {group patterns} $port_groups {
+  foreach direction {input output} {
+    set pins {}
+    foreach lane $lanes {
+      foreach pattern $patterns {
+        lappend pins {*}[get_pins -quiet -filter "direction == $direction" [get_full_name $lane]/$pattern]
+      }
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    foreach pin $pins {
+      dict set grouped [get_full_name $pin] $group
+    }
+    set row [list $group $direction [llength $pins]]
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -through $pins] 0]
+      if {$path eq ""} {
+        lappend row untimed - -
+      } else {
+        lappend row [format %.1f [get_property $path slack]] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+      }
+    }
+    puts $file [join [concat $mode $corner $row] \t]
+    puts "flat: lane [format %-8s $group] [format %-6s $direction] [llength $pins] pins, setup [lindex $row 3] ps, hold [lindex $row 6] ps"
+  }
+}
+close $file
+set ungrouped {}
+foreach pin [get_pins -filter "name != clk" [lmap lane $lanes { string cat [get_full_name $lane] /* }]] {
+  if {![dict exists $grouped [get_full_name $pin]]} {
+    lappend ungrouped [get_full_name $pin]
+  }
+}
+if {[llength $ungrouped]} {
+  puts "flat: [llength $ungrouped] lane pins are in no port group, such as [lindex $ungrouped 0]"
+}
+
+# Write the session summary
 tee -variable worst -quiet {report_worst_slack -max -digits 1}
 tee -variable tns -quiet {report_tns -max -digits 1}
 tee -variable hold -quiet {report_worst_slack -min -digits 1}
 set worst [lindex $worst end]
 set tns [lindex $tns end]
 set hold [lindex $hold end]
-set verdict [expr {$worst >= 0 && $hold >= 0 && ![llength $missing] ? "pass" : "fail"}]
+set verdict [expr {$worst >= 0 && $hold >= 0 && ![llength $missing] && ![llength $ungrouped] ? "pass" : "fail"}]
 lassign $crossings in_setup in_hold out_setup out_hold
 puts "flat: $mode $corner worst slack $worst ps, TNS $tns ps, worst hold $hold ps"
 puts "flat: spine to lane setup $in_setup ps, hold $in_hold ps"

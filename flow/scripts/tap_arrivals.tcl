@@ -1,6 +1,7 @@
 # Clock tap arrivals of the top
 
-# Early and late arrival of the core clock's rising edge at a pin, or nothing if it has none
+# Get the core clock rise arrival at a pin
+# The early and late arrivals are returned, or an empty list for a pin without one.
 proc tap_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -9,15 +10,16 @@ proc tap_arrival {pin corner} {
   return [list $early $late]
 }
 
-# Midway between the early and the late arrival, without on-chip variation
+# Average the early and late arrival
+# The midpoint leaves out on-chip variation.
 proc tap_middle {arrival} {
   return [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
 }
 
 # Find the taps of the tree
-# The nets that drive the lane clock pins are the tree's last level. Its loads are the lane pins
-# and the spine tap buffers, and a spine tap is the output of its buffer, where the spine's own
-# tree starts as a lane's starts at its pin.
+# The nets that drive the lane clock pins form the last level of the tree. Their loads are the
+# lane pins and the spine tap buffers. A spine tap is the output of its buffer, where the spine
+# tree starts in the same way as a lane tree starts at its clock pin.
 proc clock_taps {} {
   set lanes {}
   set spine {}
@@ -53,8 +55,9 @@ proc sort_by_name {pins} {
   return [lmap item [lsort -dictionary -index 0 $named] {lindex $item 1}]
 }
 
-# Sinks below a tap: register clock pins and lane clock pins
-# The clock's fanout runs on through buffers and clock gates to the pins that end it.
+# Find the sinks below a tap
+# The sinks are register clock pins and lane clock pins. The clock fanout is followed through
+# buffers and clock gates to its endpoints.
 proc tap_sinks {tap} {
   set sinks {}
   foreach end [get_fanout -from $tap -endpoints_only] {
@@ -66,9 +69,9 @@ proc tap_sinks {tap} {
   return $sinks
 }
 
-# Clock tree delay inside a lane, from its timing view
-# The view gives the delay from the clock pin to the latest (max_clock_tree_path) and earliest
-# (min_clock_tree_path) sink against the slew at the pin. Rising edges are read.
+# Look up the lane clock tree delay in the lane view
+# The view gives the delay from the clock pin to the latest sink (max_clock_tree_path) and the
+# earliest sink (min_clock_tree_path) against the slew at the pin. Rising edges are read.
 proc lane_tree_delay {liberty pin_name type slew} {
   global lane_tree_tables
   if {![info exists lane_tree_tables($liberty,$pin_name,$type)]} {
@@ -97,7 +100,7 @@ proc lane_tree_delay {liberty pin_name type slew} {
   return [expr {$y1 + ($y2 - $y1) * ($slew - $x1) / ($x2 - $x1)}]
 }
 
-# Mean of the early and late rising slew at a pin
+# Average the early and late rise slew at a pin
 proc tap_rise_slew {pin corner} {
   with_output_to_variable text {report_slews -scenes $corner -digits 3 $pin}
   if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -106,11 +109,11 @@ proc tap_rise_slew {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Price the tree's upper nets as they will be routed
-# The estimate takes a net's wider wires from its non-default rule and its layers from
-# keep_net_layers, but only for rules made in the session, and the layers are not kept in the
-# database at all. Every net from the clock port down to the lane pins that carries a rule gets
-# a copy of the rule made here, and the layers that the rule widens.
+# Estimate the upper tree nets with their routing rules
+# Parasitic estimation takes the wider wires of a net from its non-default rule and its layers
+# from keep_net_layers. It does so only for rules made in the session, and the database does not
+# store the layers. Each net from the clock port down to the lane pins that carries a rule is
+# given a copy of the rule made here, with the layers that the rule widens.
 proc price_tree_nets {} {
   set block [ord::get_db_block]
   set nets {}
@@ -166,7 +169,7 @@ proc price_tree_nets {} {
   }
 }
 
-# Measure a saved top database when run on its own
+# Measure a saved top database in a standalone run
 if {[info exists ::env(TAP_DB)]} {
   source $::env(FLOW_ROOT)/common/platform.tcl
   source $::env(FLOW_ROOT)/top/settings.tcl
@@ -203,7 +206,7 @@ if {[info exists ::env(TAP_DB)]} {
   puts "taps: $::env(TAP_DB), wires $parasitics"
 
   # Measure each tap and the sinks below it
-  # A lane's registers are taken at its pin's arrival plus the view's delay to its latest sink.
+  # Lane registers are taken at the lane clock pin arrival plus the view delay to the latest sink.
   set taps [clock_taps]
   set corners {slow fast}
   array set corner_name {slow SS fast FF}
@@ -242,8 +245,8 @@ if {[info exists ::env(TAP_DB)]} {
   }
 
   # Print the tap arrivals
-  # Arrivals lie midway between the early and the late edge. A tap's spread is its distance
-  # from the earliest tap at the same corner, the larger of the two corners.
+  # Arrivals are midway between the early and the late edge. The spread of a tap is its
+  # distance from the earliest tap at the same corner, taking the larger of the two corners.
   lappend lines [format "%-22s %10s %10s %12s" tap "SS (ps)" "FF (ps)" "spread (ps)"]
   foreach corner $corners {
     set earliest($corner) [tcl::mathfunc::min {*}[lmap tap $taps {set at([get_full_name $tap],$corner)}]]
@@ -274,8 +277,9 @@ if {[info exists ::env(TAP_DB)]} {
     lappend lines $row
   }
 
-  # Judge insertion and skew over the whole clock
-  # Insertion is judged on the late edge, with the 5% derate, and skew midway between the edges.
+  # Check insertion and skew over the clock
+  # Insertion is judged on the late edge with the 5% derate. Skew is judged midway between the
+  # edges.
   foreach corner $corners {
     set names [lmap tap $taps {get_full_name $tap}]
     set top [lindex [lsort -real -decreasing -stride 2 -index 1 \
@@ -296,6 +300,10 @@ if {[info exists ::env(TAP_DB)]} {
   }
   if {[info exists ::env(TAP_REPORT)]} {
     set file [open $::env(TAP_REPORT) w]
+    set wires [expr {[string match from* $parasitics] ? "extracted ([file tail $::env(TAP_SPEF)])" : $parasitics}]
+    puts $file "Written by flow/scripts/tap_arrivals.tcl from [file tail $::env(TAP_DB)], wires $wires; do not edit"
+    puts $file "Arrivals from the clock pin in ps, midway between the early and the late edge, 5% OCV"
+    puts $file ""
     puts $file [join $lines \n]
     close $file
   }
