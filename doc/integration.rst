@@ -2,12 +2,12 @@ Oleaster-TSU integration notes
 ==============================
 
 Oleaster-TSU is delivered as one hard block, ``tsu``, of 733.104 x 367.200 µm. It contains
-eight placements of one lane partition, ``tsu_lane`` (174.528 x 129.600 µm), in two rows
-of four, with the spine between the rows. The bottom row is mirrored so that every lane's
-pins face the spine. You place the block next to its HBM controller, feed it the channel's
-clock at its north edge, and connect its three streams and its register port. The ports
-and their behavior are specified in `Oleaster-TSU interface <interface.rst>`_, and the way
-the block was planned is described in the `design plan <plan.rst>`_.
+eight placements of one lane partition, ``tsu_lane`` (174.528 x 129.600 µm), in two rows of
+four, with the spine between the rows. The bottom row is mirrored so that the pins of each
+lane face the spine. You place the block next to the HBM controller, supply the channel
+clock at the north edge, and connect the three streams and the register port. The ports and
+their behavior are specified in `Oleaster-TSU interface <interface.rst>`_, and the way the
+block was planned is described in the `design plan <plan.rst>`_.
 
 Unless a section names another run, the figures on this page come from the release run
 ``release-1.0`` (see ``runs/release-1.0.rst``).
@@ -15,7 +15,7 @@ Unless a section names another run, the figures on this page come from the relea
 Hand-off views
 --------------
 
-``make handoff`` builds every level to GDS if needed, measures the tap arrivals and the
+``make handoff`` builds both levels to GDS if needed, measures the tap arrivals and the
 flat timing again on the final databases, and collects the views in ``build/handoff``.
 ``MANIFEST`` in that folder gives the source commit and a checksum for each file.
 
@@ -25,24 +25,25 @@ flat timing again on the final databases, and collects the views in ``build/hand
    * - File
      - Content
    * - ``tsu/tsu.gds``, ``tsu_lane/tsu_lane.gds``
-     - Layout of the block, with the lane's layout in all eight places, and of the lane
+     - Layout of the block, with the lane layout in all eight places, and of the lane
        alone. These are the files that sign-off reads. The SRAMs are empty boxes, because
-       the PDK's SRAM models have no layout.
+       the SRAM models of the PDK have no layout.
    * - ``tsu.lef``, ``tsu_lane.lef``
-     - Abstracts. Every layer that a level uses is closed over its whole area.
-   * - ``tsu_slow.lib``, ``tsu_fast.lib``, ``tsu_typical.lib`` and the lane's
+     - Abstracts. Each layer that a level uses is covered by an obstruction over the
+       whole area of that level.
+   * - ``tsu_slow.lib``, ``tsu_fast.lib``, ``tsu_typical.lib`` and those of the lane
      - Timing views at SS, FF and TT. Each is written with one corner loaded, from the
        constraints without the input driving cell.
    * - ``tsu.v``, ``tsu_lane.v``
      - Routed netlists, without fill
    * - ``tsu.spef``, ``tsu_lane.spef``
-     - Extracted parasitics of each level's own wires
+     - Extracted parasitics of the wires inside each level
    * - ``tsu.def``, ``tsu_lane.def``
      - Routed layouts
-   * - ``tsu.func.sdc``, ``tsu.shift.sdc`` and the lane's
+   * - ``tsu.func.sdc``, ``tsu.shift.sdc`` and those of the lane
      - Constraints of the functional and the scan shift mode
    * - ``htree.tcl``
-     - The H-tree script. Its settings are derived in the plan, under "Clock".
+     - The H-tree script. Its settings are derived in the design plan, under "Clocking".
    * - ``tap_arrivals.txt``
      - Tap arrivals at SS and FF on extracted wires, with the insertion and skew of the
        sinks below each tap
@@ -50,15 +51,17 @@ flat timing again on the final databases, and collects the views in ``build/hand
      - Timing across both levels in both modes at SS and FF, with the worst path of each
        lane port group
 
-The timing views rest on the SRAMs' typical-only Liberty with a 10% derate, so every figure
-at an SRAM pin is an estimate. This holds for the Liberty views, the flat timing, the
-insertion delay (the SRAM clock pins are sinks) and the SRAM power in the IR analysis.
+Because the timing views rest on the typical-only Liberty of the SRAMs with a 10% derate,
+all figures at an SRAM pin are estimates. This holds for the Liberty views, the flat
+timing, the insertion delay (the SRAM clock pins are sinks) and the SRAM power in the IR
+analysis.
 
 Placement and pins
 ------------------
 
-The block routes signals on M1 to M7 and closes them over its whole area, so you route
-over it on M8 and M9 only, clear of its supply straps. Pins lie on the edges below.
+The block routes signals on M1 to M7, and these layers are obstructed over its whole
+area. You can route over the block on M8 and M9 only, clear of its supply straps. The pins
+are placed on the edges listed below.
 
 .. list-table::
    :header-rows: 1
@@ -81,25 +84,26 @@ over it on M8 and M9 only, clear of its supply straps. Pins lie on the edges bel
      - None
      -
 
-The pin counts are taken from ``tsu.def``. Each read and stream port is registered next to
-its pin, so a port drives or loads only a short wire inside the block.
+The pin counts are taken from ``tsu.def``. Because each read and stream port is registered
+next to its pin, a port drives or loads only a short wire inside the block.
 
 Power
 -----
 
 The supplies are ``VDD`` and ``VSS`` (0.7 V nominal). Their pins are M9 straps of 1.6 µm,
-a pair every 5.2 µm across the whole block, over M8 straps of the same size, and the
-block's grid continues down to M1 through via stacks onto every lane's M5 straps.
+one pair per 5.2 µm pitch across the whole block, over M8 straps of the same size. The
+block grid continues down to M1 through via stacks onto the M5 straps of each lane.
 
 The IR analysis assumes micro-bumps on a 50 µm grid centred on the block, ``VDD`` and
 ``VSS`` in a checkerboard (the lower left bump is ``VDD``), each with a 16 µm square pad on
 M9 that covers three straps of its rail. Each pad feeds the grid at the M8 to M9 vias under
-it. That is 15 x 7 bumps. The specification allows 2% of static drop per rail, which is
-shared as 0.5% inside a lane and 1.5% in the block's grid. The chip's grid above the bumps
-is not part of it. The SRAMs are taken at 3 mW for each 256x64 macro and 4 mW for each
-64x256 macro.
+it. This gives 15 x 7 bumps. The specification allows 2% of static drop per rail, which is
+split into 0.5% inside a lane and 1.5% in the block grid. The chip grid above the bumps is
+not included in the analysis. The SRAMs are taken at 3 mW for each 256x64 macro and 4 mW
+for each 64x256 macro.
 
-If your bump map differs, you can rerun the analysis on it:
+If your bump map differs, you can rerun the analysis on it. This example is for bumps at a
+40 µm pitch with 12 µm pads:
 
 .. code-block:: sh
 
@@ -108,20 +112,21 @@ If your bump map differs, you can rerun the analysis on it:
    make ir-spread IR_SPREAD_POWER=build/signoff/ir-bumps/power/instances.tsv
 
 For a map that is not a regular checkerboard, edit the feed points in
-``signoff/tsu.bumps.toml`` directly. They are layer, x and y in µm on the net's M9 straps.
+``signoff/tsu.bumps.toml`` directly. Each point is given as layer, x and y in µm, on the M9
+straps of its net.
 
-The sign-off IR check draws each lane's power at one node and ties it to the middle of the
-lane's M5 pins, which reads 2.254% on ``VDD`` and 2.306% on ``VSS`` in run signoff-2.
-``make ir-spread`` solves the same grid with each lane's power spread over the via stacks
-on its pins, and reads 0.813% and 0.987% there. The plan's section on IR drop explains
-both. The block's drop is therefore not signed off by the sign-off command, and the
-README lists it as open.
+The sign-off IR check draws the power of each lane at one node, tied to the middle of the
+M5 pins of the lane. In run signoff-2 this gives 2.254% on ``VDD`` and 2.306% on ``VSS``.
+``make ir-spread`` solves the same grid with the power of each lane spread over the via
+stacks on its pins, and gives 0.813% and 0.987%. Both methods are explained in the section
+on IR drop in the design plan. The IR drop of the block is therefore not signed off by the
+sign-off command, and the README lists it as open.
 
 Clocks
 ------
 
-``clk`` comes from the chip's clock tree at 1.0 GHz. The block's H-tree takes it on M6 and
-M7 to twelve matched taps, one at each lane's clock pin and four in the spine. The
+``clk`` comes from the chip clock tree at 1.0 GHz. An H-tree in the block carries it on M6
+and M7 to twelve matched taps, one at the clock pin of each lane and four in the spine. The
 specification allows at most 595 ps from the pin to any flop or SRAM clock pin, to
 balance with the neighbouring units, and 100 ps of skew.
 
@@ -156,8 +161,8 @@ frequency of ``clk`` (50 MHz at a 1.0 GHz ``clk``), because the core reset is he
 Port budgets
 ------------
 
-The block's ports are constrained from the mean clock arrival at their registers. The
-external logic gets the rest of the cycle.
+The ports of the block are constrained from the mean clock arrival at their registers. The
+rest of the cycle is left to the external logic.
 
 .. list-table::
    :header-rows: 1
@@ -174,30 +179,48 @@ external logic gets the rest of the cycle.
    * - Register port (``clk_reg``)
      - 4.5 ns
      - 4.5 ns
-   * - Resets
-     - bounded to one period of their clock, released through synchronizers
+   * - Resets (``rst_n``, ``rst_reg_n``)
+     - Bounded to one period of its clock, because a synchronizer takes the release
      -
 
 Inside the block, each lane port is registered next to its pin, and the spine register at
 the other end is at most one bus hop away. The hop is the distance across the spine strip
-and along it to the lane's column. The widest case of the floorplan is a lane in an outer
-column served from the middle of the strip, about 372 µm. Its delay with two BUFx4
-repeaters on M5 is about 245 ps at SS. Every lane port group has the same budgets, derived
-from that hop in the plan under "Lane port budgets":
+and along it to the column of the lane. The longest hop in the floorplan, about 372 µm,
+serves a lane in an outer column from the middle of the strip. With two BUFx4 repeaters on
+M5 its delay is about 245 ps at SS. All lane port groups have the same budgets, which are
+derived from that hop in the design plan under "Lane port budgets".
 
-- input maximum 400 ps: the spine flop's 56 ps of clock-to-output and the hop with the 5%
-  derate, plus 50 ps for a spine clock that is late;
-- output maximum 400 ps: the hop with the derate and the spine flop's 23 ps of setup, plus
-  50 ps of clock offset;
-- input minimum 5 ps: the spine flop's 29 ps at FF with the early derate, less a spine
-  clock that is early;
-- output minimum -30 ps: the lane's outputs hold for 30 ps after its clock, which covers
-  the spine register's 9 ps of hold and about 21 ps for a late spine clock.
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+     - Derivation
+   * - Input maximum
+     - 400 ps
+     - The clock-to-output of the spine flop (56 ps) and a hop of 250 ps make 321 ps with
+       the 5% derate, and 50 ps for a spine clock that is late makes about 370 ps.
+   * - Output maximum
+     - 400 ps
+     - The hop with the derate and the setup of the spine flop (23 ps), with 50 ps of
+       clock offset, is about 335 ps.
+   * - Input minimum
+     - 5 ps
+     - The clock-to-output of the spine flop at FF is 29 ps, 27.6 ps with the early
+       derate, which leaves about 22 ps for a spine clock that is early.
+   * - Output minimum
+     - -30 ps
+     - The lane outputs hold for 30 ps after the lane clock. This covers the hold of the
+       spine register (9 ps) and about 21 ps for a spine clock that is late.
+   * - Scan pins in scan shift
+     - 3,000 ps
+     - The chains reach the scan pins of the block with no register on the way, in a
+       10 ns cycle.
 
 The flat run times both levels together with the real clock arrivals. The table gives, for
-each group, the spine register of the worst setup path, the length of that path's hop
-measured in ``tsu.def``, and the worst slack over the group's pins in all eight lanes, in
-functional mode.
+each group, the spine register of the worst setup path, the hop length of that path
+measured in ``tsu.def``, and the worst slack over the pins of the group in all eight lanes,
+in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -292,27 +315,27 @@ functional mode.
      - 139.3 ps
 
 ``flat_timing.txt`` holds the same table in both modes, with the start and end of each
-worst path. The worst path overall is inside a level, at 37.9 ps of setup at SS and 3.2 ps
-of hold at FF.
+worst path. The worst paths overall are inside a level, with 37.9 ps of setup slack at SS
+and 3.2 ps of hold slack at FF.
 
 Resets
 ------
 
-Both resets are asynchronous and active low, and a pulse of 1 ns or longer is caught. The
-outputs are undefined from power-on until the internal resets are asserted, at the third
-``clk`` edge and the second ``clk_reg`` edge after the pins fall, so your side of each port
-must hold off or ignore it until then. After a core reset the ports open at the 67th
-``clk`` edge after the pin is sampled high.
+Both resets are asynchronous and active low, and a pulse of 1 ns or longer is recognized.
+The outputs are undefined from power-on until the internal resets are asserted, at the
+third ``clk`` edge and the second ``clk_reg`` edge after the pins fall. Until then, your
+side of each port must hold off or ignore the outputs. After a core reset the ports become
+active at the 67th ``clk`` edge after the pin is sampled high.
 
-The memory side need not be reset with the block's core. After a core reset the unit
-issues no read and drops returning beats until 1,024 cycles in a row pass without a
-read-data beat. Your memory must therefore not leave 1,024 cycles or more without a beat
+The memory side need not be reset with the block core. After a core reset the unit
+issues no reads and discards returning beats until 1,024 consecutive cycles pass without a
+read-data beat. Your memory must therefore not go 1,024 cycles or more without a beat
 while reads issued before a core reset are outstanding.
 
 Test
 ----
 
-With ``test_mode`` at 1, both internal resets are held off and the clock gates are open.
+With ``test_mode`` at 1, both internal resets are held off and the clock gates are enabled.
 ``scan_en`` at 1 then shifts 40 chains, from ``scan_in[n]`` to ``scan_out[n]``.
 
 .. list-table::
@@ -322,16 +345,15 @@ With ``test_mode`` at 1, both internal resets are held off and the clock gates a
      - Registers
      - Clock
    * - 0 to 31
-     - Lanes, four chains a lane of 1,885 flops each
+     - Lanes, four chains per lane, 1,885 flops per chain
      - ``clk``
    * - 32 to 38
-     - Spine
+     - Spine, 1,375 or 1,376 flops per chain
      - ``clk``
    * - 39
-     - Spine register side
+     - Spine register side, 143 flops
      - ``clk_reg``
 
-Drive both clocks in phase at 100 MHz during shift. The PDK's scan flop has only an
-inverted output, so a chain inverts what it shifts when it holds an odd number of flops.
-``make check-scan-top`` simulates a shift through every chain and prints the polarity of
-each.
+Drive both clocks in phase at 100 MHz during shift. Because the scan flop of the PDK has
+only an inverted output, a chain with an odd number of flops inverts the data it shifts.
+``make check-scan-top`` simulates a shift through each chain and prints its polarity.

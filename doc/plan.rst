@@ -328,6 +328,45 @@ runs beside it. The spine tap is a buffer and a lane's pin sits at the end of a 
 leaves the spine taps 8.6 ps late at SS and 6.2 ps early at FF against their column's lanes,
 the main part of the remaining spread.
 
+The script ``flow/top/htree.tcl`` finds the clock pin, the lane clock pins and the
+corridors in the database and builds the tree from them. Its settings follow from the
+floorplan. The lane columns stand 186.192 µm apart (a lane of 174.528 µm and a channel of
+11.664 µm), so the level-1 arms are one column pitch long and the level-2 arms half of it
+(186.208 and 93.088 µm once snapped to the tracks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Layers
+     - M6 and M7
+     - The specification's layers for the tree. The trunk and the columns run north and
+       south on M7, and the H runs on M6.
+   * - Arm limit
+     - 100 µm
+     - Between the level-2 arm (93.1 µm) and the level-1 arm (186.2 µm). Only the level-1
+       arms get a repeater at their middle, and each stage from the root down then drives
+       about 93 µm of wire on each side.
+   * - Repeater, branch and column buffers
+     - BUFx16f
+     - One cell for all matched stages, so that the twelve taps see the same cells and
+       wire at each corner.
+   * - Root buffer
+     - BUFx24
+     - Takes the edge from the 183 µm trunk that the chip's clock drives, the slowest edge
+       in the tree, and drives both level-1 arms.
+   * - Spine tap buffer
+     - BUFx12f
+     - Stands in for the wire from the column buffer out to the lane pins, so that a spine
+       tree starts about where a lane tree starts.
+   * - Symmetry limit
+     - 0.5 µm
+     - The largest difference allowed between the arms of one level, and between the
+       clock pin and the root. Half a micrometre of M6 adds well under 1 ps, a small part
+       of the 20 ps allowed between taps.
+
 Below a spine tap, ordinary clock tree synthesis builds the spine's local trees, with all
 gated nets listed, balanced to the lane's internal insertion delay as the lane's timing
 view gives it. It does not balance gated branches. The ungated leaves under each tap are
