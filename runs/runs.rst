@@ -320,3 +320,13 @@ estimates as well.
      - n/a
      - 0 judged (seeds 2 and 3 at each level)
      - lane 89 of 234 windows over three seeds; top 1,090 of 2,738 over three seeds
+   * - `release-1.0 <release-1.0.rst>`_
+     - 187815a
+     - tsu_lane and tsu
+     - make signoff from a clean checkout (lane at the release bars), make handoff
+     - +93.8 (lane), +26.2 (top), SS
+     - 0
+     - +3.6 (lane), +7.8 (top), FF
+     - 791 tracks at global route, 788 after repair (top)
+     - 0 (lane), 0 judged (top)
+     - lane SIGNOFF PASS with --release; top SIGNOFF OPEN on the IR check's 'tool:' rows; IR 0.813% and 0.987% spread
