@@ -8,12 +8,13 @@ with an empty build folder, and ran
 
    make signoff SIGNOFF_OPTIONS="-j 14" SIGNOFF_LANE_OPTIONS="-j 14 --release"
    make handoff
+   signoff run signoff/tsu.toml --release -j 10 --out build/signoff/tsu-release
 
 ``make signoff`` synthesized and built both levels to GDS, ran all project scripts, and
 ran the sign-off command on the lane with the release criteria and on the top with the
-normal criteria. Because the IR rows of the top are open and a release run cannot pass
-while an item is open, ``signoff run signoff/tsu.toml --release`` was not run. ``make
-signoff`` took 8,863 s (2 h 28 min), and the top's drc check alone took 4,466 s. The last
+normal criteria. The top was then run once more with the release criteria, on the same
+build, in a folder of its own. A release run cannot pass while an item is open, and it
+failed on the two IR rows only, with the other 29 checks passing. ``make signoff`` took 8,863 s (2 h 28 min), and the top's drc check alone took 4,466 s. The last
 line, ``make signoff: PASS``, means only that all steps ran and exited 0. Because an OPEN
 verdict also exits 0, this line does not mean that the block is signed off.
 
@@ -33,6 +34,7 @@ structure. This was not checked further.
    ir spread: VDD drop 0.813% (5.689 mV), lanes spread, limit 1.5%: PASS
    ir spread: VSS drop 0.987% (6.911 mV), lanes spread, limit 1.5%: PASS
    make signoff: PASS
+   SIGNOFF FAIL tsu (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 
 Results
 -------
@@ -45,7 +47,8 @@ Results
      - Top
    * - Sign-off verdict
      - SIGNOFF PASS with the release criteria
-     - SIGNOFF OPEN, open only on the IR rows
+     - SIGNOFF OPEN, open only on the IR rows; with the release criteria SIGNOFF FAIL on
+       the IR rows only
    * - Setup SS, hold SS, hold FF
      - +93.8, +19.8, +3.6 ps
      - +26.2, +27.0, +7.8 ps
@@ -129,10 +132,12 @@ tables are committed in ``runs/release-1.0/``, as written by their scripts.
    insertion FF: 332.8 ps late at u_spine.u_node_ret.u_stage_column3.data_out[448]$_DFF_P_/CLK, limit 595 ps: PASS
    flat timing: PASS
 
-What was not run
-----------------
+What failed or was not run
+--------------------------
 
-- ``signoff run --release`` on the top, for the reason above.
+- The release run of the top took 4,972 s and judged the same 548 DRC windows. It is the
+  only run of this record that failed, on the IR rows, which a release does not accept as
+  open.
 - The DRC check examined the windows of its default seed only (47 of 234 in the lane, 548
   of 2,738 at the top). Runs with seeds 2 and 3 on the GDS of run signoff-2, whose layouts
   are those of this run, are recorded in runs/drc-1.rst.

@@ -329,4 +329,4 @@ estimates as well.
      - +3.6 (lane), +7.8 (top), FF
      - 791 tracks at global route, 788 after repair (top)
      - 0 (lane), 0 judged (top)
-     - lane SIGNOFF PASS with --release; top SIGNOFF OPEN on the IR check's 'tool:' rows; IR 0.813% and 0.987% spread
+     - lane SIGNOFF PASS with --release; top SIGNOFF OPEN on the IR check's 'tool:' rows, and SIGNOFF FAIL on them alone with --release; IR 0.813% and 0.987% spread

@@ -15,13 +15,13 @@ The top is not, and its one open sign-off item is a fault in the sign-off IR che
 
 Release run `release-1.0` ([runs/release-1.0.rst](runs/release-1.0.rst)) ran `make
 signoff` from a clean checkout of commit 187815a, with the sign-off run of the lane using
-the release criteria (`--release`), and then `make handoff`. The RTL is frozen at commit
-118d3f8.
+the release criteria (`--release`), then `make handoff`, and then `signoff run --release`
+on the top. The RTL is frozen at commit 118d3f8.
 
 - `tsu_lane` gave SIGNOFF PASS with `--release` (29 checks passed).
 - `tsu` gave SIGNOFF OPEN. 29 checks passed, among them DRC, LVS, slew and timing, and the
-  IR check is open on its two listed rows. Because a release run cannot pass while an item
-  is open, `signoff run --release` was not run on the top.
+  IR check is open on its two listed rows. With `--release`, which accepts no open item,
+  the top gave SIGNOFF FAIL with the same 29 checks passing and only the IR check failing.
 - All project scripts passed: floorplan, tap arrivals, hold buffers and Vt mix,
   flat timing across both levels in both modes at SS and FF, scan shift through all 40
   chains, the four-state reset check, the reset-pin check, the node-return latency, the IR
