@@ -8,8 +8,10 @@ come from a second pass over the plan, each run as a directed test or check on t
 as it then stood. DR-18 held already, and DR-19 to DR-22 failed and were fixed. Each
 finding below states a concrete failing case (for DR-18, the case that the dealer would
 fail without its pending flags), and each fix is now part of the
-`design plan <plan.rst>`_ and the `interface specification <interface.rst>`_. The last
-column names the testbench run, assertion, script or flow run that checks the case.
+`design plan <plan.rst>`_ and the `interface specification <interface.rst>`_. DR-23 to
+DR-26 come from a review of release 1.0 that followed the lane current's path from the
+bumps to its load points. Their fixes are open where the table says so. The last column
+names the testbench run, assertion, script or flow run that checks the case.
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +238,48 @@ column names the testbench run, assertion, script or flow run that checks the ca
        same rule.
      - ``+test=short`` (100 queries, then ENABLE 0, with and without beats offered
        across the commit), the model's tests of the rule
+   * - DR-23
+     - The top's power stage places no via stack over the return band (600 M6 tracks,
+       38.4 µm, over the pin side of ``u_lane0`` to the west half of ``u_lane3``) or the
+       run band (360 tracks, 23.04 µm, over the east half of ``u_lane5`` to ``u_lane7``).
+       The first stack row lies 39 to 42 µm from the pin edge in the top row and 25 to 28 µm
+       in the bottom row. In ``u_lane2`` the current of the node buffer's lowest supply bar
+       runs on 0.12 µm M5 at 3.86 Ω/µm to that row, about 42 mV (6%) on M5 alone, and 13 to
+       17 mV in the bottom row.
+     - High
+     - Open. Stack rows through each band at a pitch derived from the current near the pin
+       edge, or a lower pin resistance over the lane's SRAM columns.
+     - The lane's own IR check fed at the landing points (DR-24) and the top's IR run, once
+       the fix is in. Until then the top's two IR rows are listed as a design miss.
+   * - DR-24
+     - The lane's own IR check feeds its M5 pins as ideal sources, ``make ir-spread`` draws
+       each lane's current in equal parts at its stack landings, and the sign-off check
+       draws it at the pins' middle. None counts the M5 between a landing and the load, and
+       the IR share script passed at 0.305% + 0.987% while DR-23's 42 mV was in neither
+       figure. The first stack row above the return band carries about 0.55 mA a stack,
+       six times the modelled 0.095 mA.
+     - High
+     - Open. The landing points become a contract in lane coordinates. The lane's sign-off
+       IR is fed there alone, and the top's stand-in draws at each landing the current that
+       the lane's run puts through it.
+     - Not yet checked. To be covered by both levels' IR runs, the floorplan check that
+       every placement lands a stack on every contracted point, and the stand-in seen to
+       fail with one band's rows removed.
+   * - DR-25
+     - The top's two IR rows in ``signoff/pending`` gave as their reason a fault of the
+       check that draws a lane's current at the pins' middle. For ``u_lane2`` the check
+       reads 15.8 mV while M5 alone drops about 42 mV, so the real drop is larger than the
+       check's figure, and the rows, the README and the integration notes' advice to take
+       the block's drop as at most 0.987% were not true as written.
+     - High
+     - The rows are listed as a design miss with the check's figures (2.254% and 2.306%,
+       run release-1.0). The README, the integration notes and the plan say that the
+       figures of ``make ir-spread`` and the lane's check are not a bound.
+     - ``signoff/pending``, checked by the sign-off IR check's run after the fix of DR-23
+   * - DR-26
+     - The plan rated a stack from M8 to a lane pin at 1.9 Ω. A 0.12 µm pin holds one
+       column of at most five V5 cuts, 2.36 Ω for V5 alone.
+     - Low
+     - The plan's IR section gives about 3 to 5.6 Ω a stack, 1.7 to 3.2 mV at the 0.55 mA of
+       a stack next to a band.
+     - The plan's IR section. The routed vias have not yet been read against it.

@@ -115,14 +115,14 @@ For a map that is not a regular checkerboard, edit the feed points in
 ``signoff/tsu.bumps.toml`` directly. Each point is given as layer, x and y in µm, on the M9
 straps of its net.
 
-The sign-off IR check draws the power of each lane at one node, tied to the middle of the
-M5 pins of the lane, and gives 2.254% on ``VDD`` and 2.306% on ``VSS``, over the block's
-share of 1.5%.
-``make ir-spread`` solves the same grid with the power of each lane spread over the via
-stacks on its pins, and gives 0.813% and 0.987%. Both methods are explained in the section
-on IR drop in the design plan. The IR drop of the block is therefore not signed off by the
-sign-off command, and the README lists it as open. Your own analysis of the chip's grid can
-take the block's drop as 0.987% at most, with the lanes' 0.305% on top.
+The sign-off IR check gives 2.254% on ``VDD`` and 2.306% on ``VSS`` at the block level,
+over the block's share of 1.5%, and the block is not signed off on IR. The block's grid
+places no via stack over the two bus bands, so in ``u_lane0`` to ``u_lane3`` and ``u_lane5``
+to ``u_lane7`` the current drawn next to the pin edge reaches the grid only along the lane's
+M5 pins, an estimated 30 to 42 mV in the top row. Neither the lane's own figure of 0.305%,
+which feeds its M5 pins as ideal sources, nor the 0.813% and 0.987% of ``make ir-spread``,
+which draws each lane's current at its stacks, counts that M5, so they are not a bound on
+the block's drop. Do not use them as one in your analysis of the chip's grid.
 
 Clocks
 ------

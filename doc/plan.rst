@@ -1002,8 +1002,10 @@ these:
    * - Stacks from M8 to the lane pins
      - One on each lane pin under each M8 strap of its rail, five rows of cuts
      - A lane gets 680 to 1,000 stacks a rail (outside the bus bands), and each carries
-       about 0.08 mA. Five rows keep the M6 and M7 pads at 0.51 µm, inside the deck's
-       maximum of 0.64 µm, and the stack reads about 1.9 Ω, 0.15 mV at that current.
+       about 0.08 mA on average. Five rows keep the M6 and M7 pads at 0.51 µm, inside the
+       deck's maximum of 0.64 µm. A 0.12 µm pin holds one column of at most five V5 cuts,
+       2.36 Ω for V5 alone, so a stack reads about 3 to 5.6 Ω, 0.24 to 0.45 mV at the mean
+       current and 1.7 to 3.2 mV at the 0.55 mA of a stack next to a bus band.
    * - M7 over the lanes
      - Two straps of each rail, 0.544 µm (the widest in M7's width table), in each 4 µm gap
        between a lane's pin pairs
@@ -1026,13 +1028,20 @@ Built and routed, where each pad lies over three straps of its rail on each laye
 without M7 straps read 1.04% on ``VDD`` and 1.28% on ``VSS`` (run ir-2), and the grid above
 0.81% and 0.99% (run signoff-2), with the worst point at a spine clock buffer.
 
-The sign-off check draws each lane's current at one node, which it ties to the middle of
-each of the lane's 40 M5 pins of the rail. Each pin then carries 1.6 mA from its nearest
-stacks to its middle, on 0.12 µm of M5 at 3.86 Ω/µm, which costs 6.3 mV (0.9%) for each
-micrometre to a stack fed from one side, whatever the grid above. The check's figure is
-therefore listed as a fault of the check, and ``make ir-spread`` judges the top's grid: the
-same solver, bumps, resistances and cell power, with each lane's power drawn in equal parts
-at the stacks that land on its pins.
+None of these figures counts the lane pins' M5 under the bus bands. The power stage keeps
+every stack off the return band (38.4 µm over the pin side of ``u_lane0`` to the west half
+of ``u_lane3``) and the run band (23.04 µm over the east half of ``u_lane5`` to
+``u_lane7``). The first stack row then lies 39 to 42 µm from those lanes' pin edge in the top
+row and 25 to 28 µm in the bottom row. The node buffers and the compare draw their current
+there, about 19 mA a rail within 41.8 µm of the pin edge, and it reaches a stack only along
+the 0.12 µm M5 pins at 3.86 Ω/µm, because the lane's M4 straps and M1 and M2 rails run east
+to west. That is an estimated 30 to 42 mV on M5 alone in the top row and 11 to 17 mV in the
+bottom row. The lane's own check feeds its M5 pins as ideal sources over their whole
+length, ``make ir-spread`` draws each lane's current in equal parts at its stacks, and the
+sign-off check draws it at the middle of the pins, above the bands. None of the three
+counts that M5, so the lane's 0.305% and the 0.813% and 0.987% above are not a bound, and
+the sign-off check's 2.254% (``VDD``) and 2.306% (``VSS``) in run release-1.0 stand as a
+design miss.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~

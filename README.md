@@ -11,7 +11,7 @@ level `tsu` contains the spine as flat logic and eight instances of one hardened
 ![The routed top level without its M8 and M9 straps, showing the eight lanes under their M7 power straps and the spine strip between the rows](runs/top.png)
 
 **Status: release 1.0, not signed off.** The lane is signed off with the release criteria.
-The top is not, and its one open sign-off item is a fault in the sign-off IR check.
+The top is not: its one open sign-off item is its static IR drop, which is a design miss.
 
 Release run `release-1.0` ([runs/release-1.0.rst](runs/release-1.0.rst)) ran `make
 signoff` from a clean checkout of commit 187815a, with the sign-off run of the lane using
@@ -25,13 +25,15 @@ on the top. The RTL is frozen at commit 118d3f8.
 - All project scripts passed: floorplan, tap arrivals, hold buffers and Vt mix,
   flat timing across both levels in both modes at SS and FF, scan shift through all 40
   chains, the four-state reset check, the reset-pin check, the node-return latency, the IR
-  spread check and the IR share (which takes the top's drop from the IR spread check).
+  spread script and the IR share script. The last two do not bound the drop (see below).
 - The sign-off IR check reads 2.254% (VDD) and 2.306% (VSS) at the top against the
-  top-level share of 1.5%, because it draws the power of each lane at one node tied to the
-  middle of the M5 pins of that lane. `make ir-spread` solves the same grid with each
-  lane's power spread over its via stacks and reads 0.813% and 0.987%. The two rows of the
-  check are listed in `signoff/pending` with reasons that start with 'tool:' (see Open
-  items).
+  top-level share of 1.5%. The two rows of the check are listed in `signoff/pending` as a
+  design miss. The top's power grid places no via stack over the two bus bands, so the
+  current of the logic next to the pin edge of `u_lane0` to `u_lane3` and `u_lane5` to
+  `u_lane7` reaches the grid only along the lanes' 0.12 µm M5 pins, an estimated 30 to 42
+  mV (4 to 6%) on M5 alone in the top row. Neither `make ir-spread` (0.813% and 0.987%)
+  nor the lane's own check (0.305%) counts that M5, so their figures are not a bound and
+  the IR share script's pass does not show that the 2% holds (see Open items).
 
 All figures below come from run release-1.0 unless the last column names another run.
 
@@ -59,7 +61,7 @@ typical-only Liberty are estimates.
 | Skew | 100 ps | 77.6 ps at SS, 39.1 ps at FF in the spine, extracted | release-1.0 |
 | Hold buffers | under 10% of cell area | 7.20% in the lane, 9.01% in the top-level cells outside the lanes | release-1.0 |
 | SLVT share | at most 35% of cells | 1.20% in the lane, 12.67% in the top-level cells outside the lanes | release-1.0 |
-| Static IR drop | 2% per rail: 0.5% in a lane and 1.5% at the top | 0.31% in the lane (sign-off); 0.813% (VDD) and 0.987% (VSS) at the top by `make ir-spread`; the sign-off check reads 2.254% and 2.306%, open as a fault of the check | release-1.0, ir-2 |
+| Static IR drop | 2% per rail: 0.5% in a lane and 1.5% at the top | not met at the top: the sign-off check reads 2.254% (VDD) and 2.306% (VSS), a design miss; 0.31% in the lane with ideal M5 pins and 0.813% and 0.987% by `make ir-spread`, neither of which counts the lane pins' M5 under the bus bands | release-1.0 |
 | Node return | write at most 5 cycles after the pins | edge 5 for the farthest lanes | `make check-return-latency`, release-1.0 |
 | DRC, lane | no errors beyond those of a stock block | 0 judged markers in the 47 of 234 windows of the release run; 89 of 234 over three seeds | release-1.0, drc-1 |
 | DRC, top | no errors beyond those of a stock block | 0 judged markers in the 548 of 2,738 windows of the release run; 1,090 of 2,738 over three seeds | release-1.0, drc-1 |
@@ -134,14 +136,16 @@ A stage reruns when the content of its inputs changes, not when their dates chan
 ## Open items
 
 - Top IR drop in sign-off: 2.254% (VDD) and 2.306% (VSS) against the top-level share of
-  1.5% (release-1.0). The check draws the 45.45 mW of each lane at one node tied to the
-  middle of the 40 M5 pins of each rail, and the M5 of the pins between the nearest stack
-  and that node drops 6.3 mV per micrometre. Where the stack row that carries the most
-  current already lies 0.3 to 0.5 um along the pins from their middle (VDD in the bottom
-  row, VSS in the top row), the check still reads 1.63% and 1.80%, because the whole lane current then enters the grid along one row. The
-  rows are listed in `signoff/pending` with reasons that start with 'tool:', and `make
-  ir-spread` checks the top-level grid instead (0.813% and 0.987%). The block is therefore
-  not signed off.
+  1.5% (release-1.0), listed in `signoff/pending` as a design miss. The top's power grid
+  keeps every via stack off the return band (38.4 µm over the pin side of `u_lane0` to the
+  west half of `u_lane3`) and the run band (23.04 µm over the east half of `u_lane5` to
+  `u_lane7`). The first stack row lies 39 to 42 µm from those lanes' pin edge in the top
+  row and 25 to 28 µm in the bottom row. The node buffers and the compare draw their
+  current there, and it reaches a stack only along the lanes' 0.12 µm M5 pins at 3.86
+  Ω/µm, an estimated 30 to 42 mV on M5 alone in the top row and 11 to 17 mV in the bottom
+  row. The lane's own check feeds its M5 pins as ideal sources, and `make ir-spread` draws
+  each lane's current at its stacks, so neither counts that drop. The block is therefore
+  not signed off, and its drop is not known to be inside the 2%.
 - The setup slack of the top is +26.2 ps at SS, down from +64.8 ps before the denser grid
   and the matched tree, and its hold buffers are 9.01% of cell area against the limit of 10%.
 - The spine is 25,183 cells against the estimate of about 16,000. The per-lane request
