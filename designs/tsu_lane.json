@@ -61,7 +61,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=crosscheck"
+      "+test=crosscheck",
+      "+test=crosscheck +verilator+rand+reset+2 +verilator+seed+4"
     ],
     "instance": "dut.u_lane0"
   },

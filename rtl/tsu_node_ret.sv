@@ -25,11 +25,19 @@ module tsu_node_ret (
   output logic [4095:0] lane_ret_data
 );
 
-  // Hold the checks off until the reset has acted once, since the state before it is random
-  bit checks_armed = 1'b0;
+  // Hold the checks off until the first reset has ended, since the state before it is random
+  // The reset arrives through flops that also start random, so a low level counts as the
+  // reset only once it has lasted eight cycles. The core reset lasts at least 64.
+  bit       checks_armed = 1'b0;
+  bit [3:0] reset_cycles = 4'd0;
 
   always_ff @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+    if (rst_n !== 1'b0) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles < 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (rst_n === 1'b1 && reset_cycles == 4'd8) begin
       checks_armed <= 1'b1;
     end
   end
