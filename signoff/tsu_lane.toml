@@ -1,4 +1,4 @@
-include = "signoff/tsu_lane.limits.toml"
+include = ["signoff/tsu_lane.limits.toml", "signoff/tsu_lane.landing.toml"]
 design = "designs/tsu_lane.json"
 
 [files]
