@@ -11,6 +11,8 @@ import tempfile
 import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "flow", "scripts"))
+import landing_points  # noqa: E402
 
 # DEF orientation names, with what each does to x and y of a shape about its origin
 ORIENT = {
@@ -145,6 +147,10 @@ class Design:
         self.nets = {}
         self.wire_layers = set()
         self.supply_layers = set()
+        self.via_bottoms = {}
+        self.via_rects = {}
+        self.supply_vias = {}
+        self.tracks = {}
 
 
 def def_statements(lines):
@@ -171,7 +177,7 @@ def read_def(path):
         words = line.split()
         if not words:
             continue
-        if current is None and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+        if current is None and words[0] in ("VIAS", "COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
             current = words[0]
             sections[current] = []
         elif current is not None and words[:2] == ["END", current]:
@@ -180,6 +186,8 @@ def read_def(path):
             sections[current].append(line)
         elif words[0] == "UNITS":
             design.dbu = int(words[3])
+        elif words[0] == "TRACKS" and len(words) >= 9 and words[1] == "Y":
+            design.tracks[words[8]] = (int(words[2]), int(words[4]), int(words[6]))
         elif words[0] == "DIEAREA":
             numbers = [int(n) for n in re.findall(r"-?\d+", line)]
             design.die = tuple(n / design.dbu for n in numbers[:4])
@@ -216,13 +224,27 @@ def read_def(path):
         design.nets[name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", statement)]
         design.wire_layers.update(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
 
+    for statement in def_statements(sections.get("VIAS", [])):
+        name = statement.split()[1]
+        layers = re.search(r"\+ LAYERS (\S+)", statement)
+        rect = re.search(r"\+ RECT (\S+)", statement)
+        design.via_bottoms[name] = (layers or rect).group(1)
+        design.via_rects[name] = [(layer, *map(int, numbers)) for layer, *numbers in re.findall(
+            r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)]
+
     for statement in def_statements(sections.get("SPECIALNETS", [])):
         design.supply_layers.update(re.findall(r"(?:ROUTED|NEW) (\S+) \d+", statement))
+        net = statement.split()[1]
+        vias = design.supply_vias.setdefault(net, [])
+        for x, y, via in re.findall(r"\( (-?\d+) (-?\d+) \) ([A-Za-z]\S*)", statement):
+            vias.append((via, int(x), int(y)))
     return design
 
 
 class Rules:
     """Requirements that the level settings place on the placed design."""
+    landings = False
+    bands = {}
 
     def __init__(self):
         self.design_name = ""
@@ -279,6 +301,9 @@ def top_rules(settings):
     rules.channel_max = float(settings["channel_max"])
     rules.outline_aspect = float(settings["outline_aspect"])
     rules.lane_master = settings["lane_master"]
+    rules.landings = True
+    rules.bands = {name: tcl_dict(spec) for name, spec in tcl_dict(settings["bus_bands"]).items()}
+    rules.lane_rows = {name: tcl_dict(spec) for name, spec in tcl_dict(settings["lane_rows"]).items()}
     return rules
 
 
@@ -569,6 +594,75 @@ class Checker:
                     f"grid on {', '.join(sorted(supply, key=lambda l: rank.get(l, 0)))}" if not above
                     else f"above {supply_top}: {', '.join(above)}")
 
+    # Stacks on every contracted landing point of every lane
+    def check_landings(self):
+        if not self.rules.landings:
+            return
+        dbu = self.design.dbu
+        lanes = sorted(name for name, (master, *_) in self.design.components.items()
+                       if master == self.rules.lane_master)
+        master = self.masters[self.rules.lane_master]
+        for net in landing_points.RAILS:
+            stacks = {(x, y) for via, x, y in self.design.supply_vias.get(net, [])
+                      if self.design.via_bottoms.get(via) == "M5"}
+            missing = []
+            for lane in lanes:
+                _, x0, y0, orient, _ = self.design.components[lane]
+                for x, y in landing_points.points(net):
+                    dx, dy = ORIENT[orient](x, y)
+                    dx += master.width if dx < 0 else 0
+                    dy += master.height if dy < 0 else 0
+                    point = (round((x0 + dx) * dbu), round((y0 + dy) * dbu))
+                    if point not in stacks:
+                        missing.append(f"{lane} ({x:.3f}, {y:.3f})")
+            count = len(landing_points.points(net))
+            self.report(f"landings {net}", not missing and bool(lanes),
+                        f"{len(lanes)} lanes each with a stack on all {count} contracted points"
+                        if not missing else
+                        f"{len(missing)} contracted points without a stack, such as {', '.join(missing[:3])}")
+
+    # Free M6 tracks over the pin edge of each band's lanes
+    # A track is free where no supply pad on M6 comes within the spacing of a wire on it. The
+    # stack rows cross the whole lane, so one lane of the row stands for all.
+    def check_bands(self):
+        if not self.rules.bands:
+            return
+        dbu = self.design.dbu
+        start, count, step = self.design.tracks.get("M6", (0, 0, 0))
+        # M6 spacing and half its wire width
+        reach = round((0.032 + 0.016) * dbu)
+        master = self.masters[self.rules.lane_master]
+        for name, band in self.rules.bands.items():
+            row = self.rules.lane_rows[band["row"]]
+            lane = tcl_split(row["instances"])[0]
+            _, x0, y0, orient, _ = self.design.components[lane]
+            low, high = round(y0 * dbu), round((y0 + master.height) * dbu)
+            pads = []
+            for net in landing_points.RAILS:
+                for via, x, y in self.design.supply_vias.get(net, []):
+                    if low <= y <= high and x0 * dbu <= x <= (x0 + master.width) * dbu:
+                        for layer, x1, y1, x2, y2 in self.design.via_rects.get(via, []):
+                            if layer == "M6":
+                                pads.append((y + y1 - reach, y + y2 + reach))
+            pads = sorted(set(pads))
+            tracks = [start + i * step for i in range(count) if low <= start + i * step <= high]
+            if orient == "FS":
+                tracks.reverse()
+            edge = tracks[0] if tracks else low
+            wanted = int(band["tracks"])
+            free = 0
+            height = None
+            for track in tracks:
+                if not any(y1 < track < y2 for y1, y2 in pads):
+                    free += 1
+                    if free == wanted:
+                        height = abs(track - edge) / dbu + step / dbu
+                        break
+            self.report(f"band {name}", height is not None,
+                        f"{wanted} free M6 tracks within {height:.2f} um of the pin edge of {lane}, "
+                        f"{len(pads)} rows of stack pads across the lane" if height is not None else
+                        f"only {free} of {wanted} M6 tracks free over {lane}")
+
     def run(self):
         self.check_outline()
         self.check_utilization()
@@ -576,6 +670,8 @@ class Checker:
         self.check_pins()
         self.check_scan()
         self.check_layers()
+        self.check_landings()
+        self.check_bands()
         return not self.failed
 
 
@@ -626,6 +722,19 @@ def broken_copies(text, rules, masters, layers):
 
     link = re.search(r"\( (\S+) SI \)", text)
     yield ("scan chains", "a flop cut out of its chain", text.replace(link.group(0), "", 1))
+
+    # Take out the stacks of one landing row in a mirrored lane
+    if rules.landings:
+        lane = next((c for c in components if c[1] == rules.lane_master and c[4] == "FS"), None)
+        if lane is not None:
+            height = masters[rules.lane_master].height
+            rail = landing_points.RAILS["VDD"]
+            y = round((int(lane[3]) / 1000 + height - rail["row_y"]) * 1000)
+            x1, x2 = int(lane[2]), int(lane[2]) + round(masters[rules.lane_master].width * 1000)
+            pattern = re.compile(r"( NEW M5 \d+ (?:\+ SHAPE \S+ )?\( (-?\d+) " + str(y) + r" \) (VIA\S+))")
+            def drop(match):
+                return "" if x1 < int(match.group(2)) < x2 else match.group(1)
+            yield (f"landings VDD", f"the first VDD stack row of {lane[0]} removed", pattern.sub(drop, text))
 
 
 def self_test(def_path, rules, masters, layers, limits):

@@ -15,29 +15,22 @@ proc microns {value} {
   return [ord::dbu_to_microns $value]
 }
 
-# Hold the bus bands while the grid is built
-# These blockages keep the via stacks off the M6 tracks of the band, and are removed afterwards
-# so that the buses can route there. The clock corridors of the floorplan stay, and keep the
-# stacks off the tree tracks in the same way.
-set m6 [$tech findLayer M6]
-set m6_pitch [$m6 getPitch]
-set band_blockages {}
-foreach {name spec} $bus_bands {
-  lassign [dict get $spec columns] from to
-  set x1 [column_x $geometry $from]
-  set x2 [column_x $geometry $to]
-  set height [expr {[dict get $spec tracks] * $m6_pitch}]
-  if {[dict get $spec row] eq "top"} {
-    set y1 [dict get $geometry strip_top]
-    set y2 [expr {$y1 + $height}]
-  } else {
-    set y2 [dict get $geometry strip_bottom]
-    set y1 [expr {$y2 - $height}]
-  }
-  lappend band_blockages [odb::dbObstruction_create $block $m6 $x1 $y1 $x2 $y2]
-  puts [format "power: %s band %.3f to %.3f um in x, %.3f to %.3f um in y" \
-    $name [microns $x1] [microns $x2] [microns $y1] [microns $y2]]
-}
+# Align the M8 straps with the lane landing contract
+# Each M8 strap lands a stack on every lane pin of its rail that it crosses, and the lane is
+# signed off with its supply fed at those points alone. The strap centres of each rail must
+# therefore meet the contracted rows in both lane rows. The top row fixes the offset, and the
+# mirrored row meets the same rows because of where the floorplan places it.
+set core [$block getCoreArea]
+set pitch [ord::microns_to_dbu $m8_strap_pitch]
+set first_lane [lindex [dict get $lane_rows top instances] 0]
+set lane_y [[[$block findInst $first_lane] getBBox] yMin]
+# The offset places the centre of the first strap, which is VSS, and VDD follows one strap
+# width and spacing above it.
+set vdd_after_vss [ord::microns_to_dbu [expr {$upper_strap_width + $upper_strap_spacing}]]
+set vdd_row [expr {$lane_y + [ord::microns_to_dbu $landing_vdd_row] - [$core yMin] - $vdd_after_vss}]
+set m8_offset [microns [expr {($vdd_row % $pitch + $pitch) % $pitch}]]
+puts [format "power: M8 straps from %.3f um above the core, VDD rows %.2f um above the lane edge" \
+  $m8_offset $landing_vdd_row]
 
 # Connect the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -53,7 +46,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 2}]
 add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -spacing $upper_strap_spacing \
-  -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4}]
+  -pitch $m8_strap_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing $upper_strap_spacing \
   -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
@@ -62,8 +55,8 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # Drop onto the lane straps
-# A stack lands on each lane pin under each M8 strap of its rail. Its rows of cuts are
-# limited to keep its M6 and M7 pads within their maximum width.
+# A stack lands on each lane pin under each M8 strap of its rail, over the bus bands too.
+# Its rows of cuts are limited to keep its M6 and M7 pads within their maximum width.
 set halo_x [expr {[microns [dict get $geometry channel]] / 2}]
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master \
   -halo [list $halo_x 0 $halo_x 0]
@@ -205,10 +198,6 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "power: $trimmed supply wires trimmed to the die"
-
-foreach blockage $band_blockages {
-  odb::dbObstruction_destroy $blockage
-}
 
 write_db $::env(RESULTS_DIR)/3_power.odb
 write_def $::env(RESULTS_DIR)/3_power.def

@@ -33,9 +33,10 @@ set pin_spacing_tracks 2
 set corridor_width 1.28
 set tap_keepout {4.32 2.16}
 
-# Bus bands on M6 over the lane rows, in M6 tracks
+# Bus bands on M6 over the lane rows, in free M6 tracks
 # Column coordinates run from 0 at the west edge to 4 at the east edge, with 2 in the middle of
 # the centre channel. Each band starts at the strip, so that its buses drop straight into it.
+# The stack rows cross the bands, so a band is taller than its tracks by the tracks they take.
 set bus_bands {
   return {row top    columns {0.0 3.5} tracks 600}
   run    {row bottom columns {1.5 4.0} tracks 360}
@@ -67,6 +68,10 @@ set m8_strap_pitch 5.2
 set m9_strap_pitch 5.2
 set stack_cut_pitch 0.114
 set stack_rows 5
+
+# First VDD landing row above the lane's pin edge, from the landing contract
+# (flow/scripts/landing_points.py). The M8 straps are placed to meet it.
+set landing_vdd_row 6.34
 set lane_m7_strap_width 0.544
 set lane_m7_strap_spacing 0.2
 set lane_m7_strap_pairs 2
