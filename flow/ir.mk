@@ -37,47 +37,64 @@ ir-share-self-test: flow/scripts/ir_share.py $(IR_CASES)/pass/report.json $(IR_C
 	    echo "self-test: ir share failed on a missing report, as it must"; \
 	  else echo "self-test: ir share did not fail on a missing report"; exit 1; fi
 
-# Static top drop with lane current spread over the via stacks
+# Static top drop with each lane's current drawn at its landings
 # The sign-off check draws the current of a lane at one node, which it ties to the middle of
 # each lane M5 pin (see Oleaster-TSU design plan, "IR drop"). This check solves the same grid
-# with the same solver, bumps, resistances and cell power, and draws the power of each lane in
-# equal parts at the stacks that land on its pins. It reads the power report of a top sign-off run.
+# with the same solver, bumps, resistances and cell power, and draws at each contracted landing
+# the current that the lane's own sign-off IR run puts through it, scaled to the lane power of
+# the top's run. It reads the power report of a top sign-off run and the lane's IR run.
 IR_SPREAD_DIR := $(BUILD)/checks/ir_spread
 IR_SPREAD_DEF ?= $(BUILD)/tsu/layout/8_final.def
 IR_SPREAD_SOURCES ?= signoff/tsu.bumps.toml
 IR_SPREAD_POWER ?= $(BUILD)/signoff/tsu/power/instances.tsv
 IR_SPREAD_LANE_REPORT ?= $(IR_LANE_REPORT)
+IR_SPREAD_LANE_IR ?= $(dir $(IR_SPREAD_LANE_REPORT))ir
 IR_SPREAD_MODEL ?= spread
 IR_SPREAD_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE_VIEW_DIR)/tsu_lane.lef
 IR_SPREAD_CASES := tests/cases/ir_spread
 IR_SPREAD_ENV = IR_VOLTS=0.7 IR_LANE_MASTER=tsu_lane IR_LANE_MODEL=$(IR_SPREAD_MODEL) \
   IR_LIMIT_PCT=$$(sed -n 's/^ir_drop_pct *= *//p' signoff/tsu.limits.toml) \
   IR_LANE_MW=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(IR_SPREAD_LANE_REPORT)) \
-  IR_LEFS="$(IR_SPREAD_LEFS)" IR_DEF=$(IR_SPREAD_DEF) IR_POWER=$(IR_SPREAD_POWER)
+  IR_LEFS="$(IR_SPREAD_LEFS)" IR_POWER=$(IR_SPREAD_POWER)
 
-.PHONY: ir-spread ir-spread-self-test
+.PHONY: ir-spread ir-spread-self-test ir-landings
+
+# Take each landing's current from the lane's own IR run
+ir-landings: flow/scripts/landing_currents.py flow/scripts/landing_points.py
+	@mkdir -p $(IR_SPREAD_DIR)
+	@for net in VDD VSS; do \
+	  python3 -B flow/scripts/landing_currents.py --net $$net --ir $(IR_SPREAD_LANE_IR) \
+	    --report $(IR_SPREAD_LANE_REPORT) --out $(IR_SPREAD_DIR)/$$net.landings.csv || exit 1; \
+	done
 
 # Solve both rails in parallel and fail if either exceeds the top share
-ir-spread: flow/scripts/ir_spread.tcl
-	@mkdir -p $(IR_SPREAD_DIR)
+ir-spread: flow/scripts/ir_spread.tcl ir-landings
 	@test -s $(IR_SPREAD_POWER) || { echo "ir spread: no power report $(IR_SPREAD_POWER); run the top's sign-off power check first"; exit 1; }
 	@for net in VDD VSS; do \
-	  $(IR_SPREAD_ENV) IR_NET=$$net IR_SOURCES=$(IR_SPREAD_SOURCES) IR_OUT=$(IR_SPREAD_DIR)/$$net \
+	  $(IR_SPREAD_ENV) IR_DEF=$(IR_SPREAD_DEF) IR_NET=$$net IR_SOURCES=$(IR_SPREAD_SOURCES) \
+	    IR_LANDINGS=$(IR_SPREAD_DIR)/$$net.landings.csv IR_OUT=$(IR_SPREAD_DIR)/$$net \
 	    openroad -no_splash -no_init -threads 1 -exit flow/scripts/ir_spread.tcl \
 	    > $(IR_SPREAD_DIR)/$$net.log 2>&1 & \
 	done; wait
 	@status=0; for net in VDD VSS; do \
-	  grep -E '^ir spread: (.* over [0-9]+ stacks|.*worst|.*limit)' $(IR_SPREAD_DIR)/$$net.log; \
+	  grep -E '^ir spread: (.* landings of|.*worst|.*limit)' $(IR_SPREAD_DIR)/$$net.log; \
 	  grep -qE "^ir spread: $$net drop .*: PASS$$" $(IR_SPREAD_DIR)/$$net.log || status=1; \
 	done; exit $$status
 
-# Check that a rail fed at one bump fails
-ir-spread-self-test: flow/scripts/ir_spread.tcl $(IR_SPREAD_CASES)/one_bump.toml
-	@mkdir -p $(IR_SPREAD_DIR)
-	@status=0; $(IR_SPREAD_ENV) IR_NET=VDD IR_SOURCES=$(IR_SPREAD_CASES)/one_bump.toml \
-	  IR_OUT=$(IR_SPREAD_DIR)/self_test openroad -no_splash -no_init -threads 1 -exit \
-	  flow/scripts/ir_spread.tcl > $(IR_SPREAD_DIR)/self_test.log 2>&1 || status=$$?; \
+# Check that a rail fed at one bump fails, and a top without the stacks of the return band
+ir-spread-self-test: flow/scripts/ir_spread.tcl $(IR_SPREAD_CASES)/one_bump.toml $(IR_SPREAD_CASES)/remove_band.py ir-landings
+	@status=0; $(IR_SPREAD_ENV) IR_DEF=$(IR_SPREAD_DEF) IR_NET=VDD IR_SOURCES=$(IR_SPREAD_CASES)/one_bump.toml \
+	  IR_LANDINGS=$(IR_SPREAD_DIR)/VDD.landings.csv IR_OUT=$(IR_SPREAD_DIR)/self_test openroad -no_splash \
+	  -no_init -threads 1 -exit flow/scripts/ir_spread.tcl > $(IR_SPREAD_DIR)/self_test.log 2>&1 || status=$$?; \
 	  grep -E '^ir spread: .*limit' $(IR_SPREAD_DIR)/self_test.log; \
 	  if [ $$status -eq 1 ] && grep -qE '^ir spread: VDD drop .*: FAIL$$' $(IR_SPREAD_DIR)/self_test.log; then \
 	    echo "self-test: ir spread failed with one bump a rail, as it must"; \
 	  else echo "self-test: ir spread did not fail with one bump a rail"; exit 1; fi
+	python3 -B $(IR_SPREAD_CASES)/remove_band.py --def $(IR_SPREAD_DEF) --out $(IR_SPREAD_DIR)/no_band.def
+	@status=0; $(IR_SPREAD_ENV) IR_DEF=$(IR_SPREAD_DIR)/no_band.def IR_NET=VDD IR_SOURCES=$(IR_SPREAD_SOURCES) \
+	  IR_LANDINGS=$(IR_SPREAD_DIR)/VDD.landings.csv IR_OUT=$(IR_SPREAD_DIR)/no_band openroad -no_splash \
+	  -no_init -threads 1 -exit flow/scripts/ir_spread.tcl > $(IR_SPREAD_DIR)/no_band.log 2>&1 || status=$$?; \
+	  grep -E '^ir spread: .*(without a stack|limit)' $(IR_SPREAD_DIR)/no_band.log; \
+	  if [ $$status -eq 1 ] && grep -qE '^ir spread: VDD drop .*: FAIL$$' $(IR_SPREAD_DIR)/no_band.log; then \
+	    echo "self-test: ir spread failed without the stacks of the return band, as it must"; \
+	  else echo "self-test: ir spread did not fail without the stacks of the return band"; exit 1; fi

@@ -1,4 +1,4 @@
-# Top IR drop with the lane current spread over its via stacks
+# Top IR drop with the lane current drawn at its landings
 
 # Read the routed top and its supplies
 set net_name $::env(IR_NET)
@@ -28,6 +28,9 @@ set tech [ord::get_db_tech]
 set db [ord::get_db]
 set net [$block findNet $net_name]
 set dbu [$block getDbUnitsPerMicron]
+proc microns {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
+}
 
 # Set the sheet and cut resistances
 # These are the kit values in ohms per square and ohms per cut, as the sign-off IR check uses
@@ -86,6 +89,27 @@ if {[dict size $watts] > 0} {
 }
 puts [format "ir spread: %d cells at %.3f mW from %s" $cells [expr {$cell_watts * 1e3}] $::env(IR_POWER)]
 
+# Read the lane's landing currents
+# Each line gives a contracted landing in lane coordinates and the current that the lane's own
+# IR run puts through it.
+set landing_amps {}
+set total_amps 0.0
+set stream [open $::env(IR_LANDINGS)]
+while {[gets $stream line] >= 0} {
+  if {[string match "#*" $line] || [string match "x_um*" $line]} {
+    continue
+  }
+  lassign [split $line ,] x y amps
+  lappend landing_amps [list $x $y $amps]
+  set total_amps [expr {$total_amps + $amps}]
+}
+close $stream
+if {[llength $landing_amps] == 0 || $total_amps <= 0} {
+  error "ir spread: no landing currents in $::env(IR_LANDINGS)"
+}
+puts [format "ir spread: %d landings of %s carry %.2f mA in the lane's run, from %s" \
+  [llength $landing_amps] $net_name [expr {$total_amps * 1e3}] $::env(IR_LANDINGS)]
+
 # Find the stacks that land on the lane pins
 # The lowest via of a stack joins M5 to M6 inside the lane outline.
 set m5 [$tech findLayer M5]
@@ -99,10 +123,7 @@ foreach inst [$block getInsts] {
 if {[llength $lanes] == 0} {
   error "ir spread: no instance of $::env(IR_LANE_MASTER)"
 }
-set landings [dict create]
-foreach lane $lanes {
-  dict set landings [$lane getName] {}
-}
+set stacks [dict create]
 foreach swire [$net getSWires] {
   foreach box [$swire getWires] {
     if {![$box isVia]} {
@@ -112,47 +133,54 @@ foreach swire [$net getSWires] {
     if {$via eq "NULL" || [$via getBottomLayer] ne $m5} {
       continue
     }
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach lane $lanes {
-      set outline [$lane getBBox]
-      if {$x > [$outline xMin] && $x < [$outline xMax] && $y > [$outline yMin] && $y < [$outline yMax]} {
-        dict lappend landings [$lane getName] [list $x $y]
-        break
-      }
-    }
+    dict set stacks "[expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}]" 1
   }
 }
 
-# Draw the lane current at the stack landings
-# Each sink takes an equal part of the lane power. The lane itself then draws nothing, and
-# its pins only carry the current along.
+# Draw the lane current at the landings
+# Each sink takes the part of the lane power that its landing carries in the lane's own run.
+# The lane itself then draws nothing, and its pins only carry the current along. A contracted
+# landing without a stack fails the check, since its current has no way up.
 set sink [$db findMaster IR_SINK]
 set sink_side [expr {round($sink_side * $dbu)}]
 set sinks 0
+set missing {}
 foreach lane $lanes {
   set name [$lane getName]
-  set points [dict get $landings $name]
-  if {[llength $points] == 0} {
-    error "ir spread: no stack of $net_name lands on $name"
-  }
+  set outline [$lane getBBox]
+  set orient [$lane getOrient]
   if {$spread} {
     psm::set_inst_power $lane $scene 0.0
-    set share [expr {$lane_watts / [llength $points]}]
-    foreach point $points {
-      lassign $point x y
-      set inst [odb::dbInst_create $block $sink ir_sink_$sinks]
-      $inst setOrigin [expr {$x - $sink_side / 2}] [expr {$y - $sink_side / 2}]
-      $inst setPlacementStatus FIRM
-      [$inst findITerm $net_name] connect $net
-      psm::set_inst_power $inst $scene $share
-      incr sinks
-    }
   } else {
     psm::set_inst_power $lane $scene $lane_watts
   }
-  puts [format "ir spread: %s draws %.2f mW over %d stacks of %s" $name [expr {$lane_watts * 1e3}] \
-    [llength $points] $net_name]
+  foreach landing $landing_amps {
+    lassign $landing x y amps
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set x [expr {$orient in {MY R180} ? [$outline xMax] - $x : [$outline xMin] + $x}]
+    set y [expr {$orient in {MX R180} ? [$outline yMax] - $y : [$outline yMin] + $y}]
+    if {![dict exists $stacks "$x,$y"]} {
+      lappend missing "$name ([microns $x], [microns $y])"
+      continue
+    }
+    if {!$spread} {
+      continue
+    }
+    set inst [odb::dbInst_create $block $sink ir_sink_$sinks]
+    $inst setOrigin [expr {$x - $sink_side / 2}] [expr {$y - $sink_side / 2}]
+    $inst setPlacementStatus FIRM
+    [$inst findITerm $net_name] connect $net
+    psm::set_inst_power $inst $scene [expr {$lane_watts * $amps / $total_amps}]
+    incr sinks
+  }
+  puts [format "ir spread: %s draws %.2f mW at %d landings of %s" $name [expr {$lane_watts * 1e3}] \
+    [llength $landing_amps] $net_name]
+}
+if {[llength $missing] > 0} {
+  puts "ir spread: $net_name [llength $missing] contracted landings without a stack, such as [lrange $missing 0 2]"
+  puts "ir spread: $net_name drop not judged, lanes $::env(IR_LANE_MODEL), limit $limit%: FAIL"
+  exit 1
 }
 
 # Feed the net at the bumps
