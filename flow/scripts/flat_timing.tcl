@@ -64,9 +64,41 @@ if {$top_spef eq ""} {
 }
 
 # Read the constraints
-# A routed top has its clock tree. The port budgets then take the mean clock arrival.
+# A routed top has its clock tree. The port budgets then take the mean clock arrival over the
+# top's own registers, which are the only ones that the block's ports reach. Sign-off sees
+# the lanes through their Liberty and takes the same registers. The constraints' reference is
+# replaced here because, with the lanes flat, it would also average over their registers.
 set ::clock_tree_built [expr {$top_spef ne ""}]
-read_sdc $::env(FLAT_SDC)
+proc at_top_mean_arrival {clock} {
+  if {!$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set times {}
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[string match u_lane* [get_full_name $pin]]} {
+      continue
+    }
+    dict set pins [get_full_name $pin] $pin
+    dict set times [get_full_name $pin] \
+      [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set ranked [lmap {name time} $times { list [expr {abs($time - $mean)}] $name }]
+  set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  puts [format "flat: %s ports timed from %s, %.1f ps, the mean over %d top registers" $clock \
+    $reference [dict get $times $reference] [dict size $times]]
+  return [list -clock $clock -reference_pin [dict get $pins $reference]]
+}
+set stream [open $::env(FLAT_SDC)]
+set constraints [string map {{[at_mean_arrival } {[at_top_mean_arrival }} [read $stream]]
+close $stream
+set flat_sdc $reports/flat.sdc
+set stream [open $flat_sdc w]
+puts $stream $constraints
+close $stream
+read_sdc $flat_sdc
 
 # Derate the SRAMs twice as much, because they have a typical view only
 set srams [get_lib_cells [lmap master $macro_masters { string cat */ $master }]]

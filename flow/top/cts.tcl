@@ -322,13 +322,6 @@ check_placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
-# Repair input hold against an earlier clock reference
-# Flat timing also takes the mean clock arrival over the lane registers. It lies about 30 ps
-# earlier than over the spine registers alone, and the read-data inputs into the late banks of
-# the node return missed hold flat by 21.9 ps at SS (run flat-3). Their hold is therefore
-# repaired against a minimum input delay 40 ps below the one in the constraints.
-set input_hold_margin 40
-set_input_delay {*}$core -min -$input_hold_margin [concat $read_in $query_in [get_ports m_axis_result_tready]]
 estimate_parasitics -placement
 
 # Repair slew, load and fanout
