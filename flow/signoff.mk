@@ -6,7 +6,7 @@ SIGNOFF_LANE_BUILD := finish-lane views-lane eq-lane
 SIGNOFF_LANE_SCRIPTS := check-floorplan-lane measure-lane measure-lane-self-test
 SIGNOFF_TOP_BUILD := finish-top eq-top
 SIGNOFF_TOP_SCRIPTS := check-floorplan-top taps-top-routed taps-top-self-test hold-top-routed hold-top-self-test flat-timing checks
-SIGNOFF_LAST_SCRIPTS := ir-spread ir-spread-self-test ir-share ir-share-self-test
+SIGNOFF_LAST_SCRIPTS := eco-top check-eco-top ir-spread ir-spread-self-test ir-share ir-share-self-test
 
 # Options for each sign-off run, such as -j 8 or --release, and for one level
 SIGNOFF_OPTIONS ?=

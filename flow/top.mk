@@ -73,9 +73,17 @@ TOP_ECO_PARASITICS ?= $(BUILD)/signoff/tsu/parasitics
 TOP_ECO_SPEFS := $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef
 TOP_ECO_GDS := $(TOP_DIR)/8_1_eco.gds
 
-.PHONY: eco-top
+.PHONY: eco-top check-eco-top
 
 eco-top: $(TOP_ECO_GDS)
+
+# Check that the ECO left a signed-off top as it was
+# make signoff runs the ECO on the parasitics of the top's run. A top that passed has no
+# violation for it to repair, so its DEF must come out unchanged.
+check-eco-top: $(TOP_DIR)/8_1_eco.def $(TOP_DIR)/8_final.def
+	@if cmp -s $(TOP_DIR)/8_final.def $(TOP_DIR)/8_1_eco.def; then \
+	  echo "eco: the ECO left the routed top unchanged ($$(sha256sum < $(TOP_DIR)/8_final.def | cut -c1-16))"; \
+	else echo "eco: the ECO changed the routed top, so the signed-off database is not the final one"; exit 1; fi
 
 $(TOP_DIR)/stamps/eco: $(TOP_DIR)/stamps/finish $(TOP_ECO_SPEFS) FORCE
 	$(call stamp,$@,flow/top/eco.tcl flow/scripts/merge_gds.py $(TOP_COMMON) $(TOP_SDC) $(TOP_ECO_SPEFS) $<,$(TOOL_VERSIONS))

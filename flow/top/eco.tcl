@@ -70,6 +70,50 @@ puts "eco: before, $limits_before limit violations on sign-off's wires, worst $w
 set before [timing_figures eco_before]
 print_timing "before, on sign-off's wires" $before
 
+# Take the nets that the limit report names
+# Each violator line starts with a pin. Its net is the one to repair.
+proc violating_nets {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set object [get_pins -quiet $pin]
+    if {$object eq ""} {
+      set object [get_ports -quiet $pin]
+    }
+    if {$object eq ""} {
+      error "eco: $pin in $file is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  return [dict keys $nets]
+}
+set targets [violating_nets $reports/eco_before_limits.rpt]
+if {[llength $targets] != $limits_before} {
+  puts "eco: [llength $targets] nets hold the $limits_before violations"
+}
+
+# Leave a clean top as it is
+# With no violation named, the routed database is the result, and nothing is repaired or routed.
+if {[llength $targets] == 0} {
+  puts "eco: no violation on sign-off's wires, so the routed top is kept unchanged"
+  foreach suffix {odb def v spef} {
+    file copy -force $::env(RESULTS_DIR)/8_final.$suffix $::env(RESULTS_DIR)/8_1_eco.$suffix
+  }
+  set summary [open $reports/eco_summary.txt w]
+  dict for {name value} $before {
+    puts $summary "before_$name $value\n$name $value"
+  }
+  puts $summary "limit_violations_before 0\nlimit_violations 0\nchanged_cells 0\nrerouted_nets 0\ndrc_violations 0"
+  close $summary
+  exit 0
+}
+puts "eco: repairing [llength $targets] nets, such as [lindex $targets 0]"
+
 # Record the placed cells and net pins
 set placed {}
 foreach inst [$block getInsts] {
@@ -94,10 +138,19 @@ set clock_layers M4-$max_routing_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
+# Every other net is held, so that the margin acts only on the named ones.
 set eco_slew_margin 10
+set held {}
+foreach net [get_nets -hierarchical *] {
+  if {[get_full_name $net] ni $targets} {
+    lappend held $net
+  }
+}
+set_dont_touch $held
 unset_case_analysis [get_ports $test_controls]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports $test_controls]
+unset_dont_touch $held
 
 # Legalize the new and resized cells alone
 # Unchanged cells are locked for the detailed placement and placed again after it.
