@@ -138,7 +138,7 @@ test:
 	bash tests/run_ci.sh
 
 # Layout pictures for the README and the run records
-.PHONY: picture-lane picture-top
+.PHONY: picture-lane picture-top picture-bands
 PICTURE = FLOW_ROOT=$(CURDIR)/flow QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/pictures/layout.tcl
 
 picture-lane: $(BUILD)/tsu_lane/layout/8_final.def
@@ -147,3 +147,8 @@ picture-lane: $(BUILD)/tsu_lane/layout/8_final.def
 picture-top: $(BUILD)/tsu/layout/8_final.def $(LANE_LEF)
 	EXTRA_LEFS="$(CURDIR)/$(LANE_LEF)" DEF=$< RESOLUTION=1.2 HIDE_LAYERS="M8 V8 M9" PNG=$(CURDIR)/runs/top.png \
 	  $(PICTURE)
+
+# A window over the return band at the channel between u_lane1 and u_lane2, with M6 and the stacks' pads
+picture-bands: $(BUILD)/tsu/layout/8_final.def $(LANE_LEF)
+	EXTRA_LEFS="$(CURDIR)/$(LANE_LEF)" DEF=$< RESOLUTION=0.06 SHOW_LAYERS="V5 M6 V6" \
+	  AREA="335 228 425 283" PNG=$(CURDIR)/runs/top_bands.png $(PICTURE)
