@@ -10,7 +10,7 @@ finding below states a concrete failing case (for DR-18, the case that the deale
 fail without its pending flags), and each fix is now part of the
 `design plan <plan.rst>`_ and the `interface specification <interface.rst>`_. DR-23 to
 DR-26 come from a review of release 1.0 that followed the lane current's path from the
-bumps to its load points. Their fixes are open where the table says so. The last column
+bumps to its load points. The last column
 names the testbench run, assertion, script or flow run that checks the case.
 
 .. list-table::
@@ -247,10 +247,12 @@ names the testbench run, assertion, script or flow run that checks the case.
        runs on 0.12 µm M5 at 3.86 Ω/µm to that row, about 42 mV (6%) on M5 alone, and 13 to
        17 mV in the bottom row.
      - High
-     - Open. Stack rows through each band at a pitch derived from the current near the pin
-       edge, or a lower pin resistance over the lane's SRAM columns.
-     - The lane's own IR check fed at the landing points (DR-24) and the top's IR run, once
-       the fix is in. Until then the top's two IR rows are listed as a design miss.
+     - The stacks cross both bands at every M8 strap of their rail, 5.2 µm apart, the
+       largest span that the plan's derivation allows. The bands grow to 49.41 µm and
+       29.12 µm to keep their 600 and 360 free M6 tracks.
+     - Run ir-4: the lane's sign-off IR fed at the landing points reads 0.322% and 0.312%,
+       and 1.526% and 1.380% when fed at release 1.0's landings of a top-row band lane; the
+       top's IR check reads 0.757% and 0.943%, against 2.254% and 2.306% in release 1.0
    * - DR-24
      - The lane's own IR check feeds its M5 pins as ideal sources, ``make ir-spread`` draws
        each lane's current in equal parts at its stack landings, and the sign-off check
@@ -259,12 +261,14 @@ names the testbench run, assertion, script or flow run that checks the case.
        figure. The first stack row above the return band carries about 0.55 mA a stack,
        six times the modelled 0.095 mA.
      - High
-     - Open. The landing points become a contract in lane coordinates. The lane's sign-off
-       IR is fed there alone, and the top's stand-in draws at each landing the current that
-       the lane's run puts through it.
-     - Not yet checked. To be covered by both levels' IR runs, the floorplan check that
-       every placement lands a stack on every contracted point, and the stand-in seen to
-       fail with one band's rows removed.
+     - The landing points are a contract in lane coordinates, written by
+       ``flow/scripts/landing_points.py``. The lane's sign-off IR is fed there alone, and
+       ``make ir-spread`` draws at each landing the current that the lane's run puts
+       through it.
+     - Run ir-4: the floorplan check fails with a mirrored lane's first ``VDD`` row of
+       stacks removed, ``make ir-spread-self-test`` fails with the return band's ``VDD``
+       stacks removed, and the IR share script adds 0.322% and 1.285% (``VDD``) and 0.312%
+       and 1.167% (``VSS``) against 2%
    * - DR-25
      - The top's two IR rows in ``signoff/pending`` gave as their reason a fault of the
        check that draws a lane's current at the pins' middle. For ``u_lane2`` the check
@@ -275,11 +279,13 @@ names the testbench run, assertion, script or flow run that checks the case.
      - The rows are listed as a design miss with the check's figures (2.254% and 2.306%,
        run release-1.0). The README, the integration notes and the plan say that the
        figures of ``make ir-spread`` and the lane's check are not a bound.
-     - ``signoff/pending``, checked by the sign-off IR check's run after the fix of DR-23
+     - Run ir-4: with the stacks over the bands the check reads 0.757% and 0.943%, inside
+       1.5%, and the rows left ``signoff/pending``
    * - DR-26
      - The plan rated a stack from M8 to a lane pin at 1.9 Ω. A 0.12 µm pin holds one
        column of at most five V5 cuts, 2.36 Ω for V5 alone.
      - Low
-     - The plan's IR section gives about 3 to 5.6 Ω a stack, 1.7 to 3.2 mV at the 0.55 mA of
-       a stack next to a band.
-     - The plan's IR section. The routed vias have not yet been read against it.
+     - The plan's IR section gives 5.64 Ω for the routed stack, five cuts on each of V5, V6
+       and V7, and 3.0 mV at the largest landing current of 0.54 mA.
+     - The routed top's via definitions (``VIA56_5_1`` and the five-cut V6 and V7 vias of
+       each stack) and the lane's landing currents of run ir-4

@@ -115,14 +115,44 @@ For a map that is not a regular checkerboard, edit the feed points in
 ``signoff/tsu.bumps.toml`` directly. Each point is given as layer, x and y in µm, on the M9
 straps of its net.
 
-The sign-off IR check gives 2.254% on ``VDD`` and 2.306% on ``VSS`` at the block level,
-over the block's share of 1.5%, and the block is not signed off on IR. The block's grid
-places no via stack over the two bus bands, so in ``u_lane0`` to ``u_lane3`` and ``u_lane5``
-to ``u_lane7`` the current drawn next to the pin edge reaches the grid only along the lane's
-M5 pins, an estimated 30 to 42 mV in the top row. Neither the lane's own figure of 0.305%,
-which feeds its M5 pins as ideal sources, nor the 0.813% and 0.987% of ``make ir-spread``,
-which draws each lane's current at its stacks, counts that M5, so they are not a bound on
-the block's drop. Do not use them as one in your analysis of the chip's grid.
+The block grid lands a via stack on each lane's M5 supply pins at fixed points, the same in
+every lane and in lane coordinates with the pin edge at y = 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pins (x, µm)
+     - Rows (y, µm)
+   * - ``VDD``
+     - 2.892 + 4.32 i, i = 0 to 39
+     - 6.34 + 5.2 k, k = 0 to 23
+   * - ``VSS``
+     - 2.700 + 4.32 i, i = 0 to 39
+     - 3.74 + 5.2 k, k = 0 to 23
+
+The lane's IR drop is signed off with its supply fed at these points alone, and the block's
+drop is taken at them. The figures below come from run ir-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+   * - Lane, fed at the landing points (0.5% share)
+     - 0.322%
+     - 0.312%
+   * - Block, each lane's landing currents drawn at its landings (1.5% share)
+     - 1.285%
+     - 1.167%
+   * - Block, sign-off IR check
+     - 0.757%
+     - 0.943%
+
+For your analysis of the chip's grid, take the block's drop as 1.285% (``VDD``) and
+1.167% (``VSS``) at most, with the lane's figures on top. Both rest on the SRAM powers
+above, so they are estimates.
 
 Clocks
 ------
@@ -163,8 +193,9 @@ frequency of ``clk`` (50 MHz at a 1.0 GHz ``clk``), because the core reset is he
 Port budgets
 ------------
 
-The ports of the block are constrained from the mean clock arrival at their registers. The
-rest of the cycle is left to the external logic.
+The ports of the block are constrained from the mean clock arrival at their registers,
+which are spine registers. The lanes' registers are not in that mean, in sign-off or in
+flat timing. The rest of the cycle is left to the external logic.
 
 .. list-table::
    :header-rows: 1

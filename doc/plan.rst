@@ -499,11 +499,13 @@ down to 352 tracks (see `Strip width and wires`_).
 
 About 1,200 to 1,350 wires cross each column boundary (see `Strip width and wires`_). The
 512-bit return bus runs east on M6 over the top lane row, and the run bus runs west on M6
-over the bottom row, to leave the strip's tracks to the spine's local wiring. Their tracks
-are reserved before routing, 600 M6 tracks for the return bus from the west edge to the
-middle of column 3 and 360 for the run bus from the middle of column 1 to the east
-edge. The bands are kept clear of the H-tree and of the power via stacks, and each
-bus drops on M7 to its register stage in the strip.
+over the bottom row, to leave the strip's tracks to the spine's local wiring. The return
+band holds 600 free M6 tracks from the west edge to the middle of column 3, and the run
+band 360 from the middle of column 1 to the east edge. The power stacks cross both bands
+at every M8 strap (see `IR drop`_). Each pair of stack rows takes about 19 of the 81 M6
+tracks in its 5.2 µm, so the bands reach 49.41 µm and 29.12 µm into their lanes instead
+of 38.4 µm and 23.04 µm. The floorplan check counts the free tracks. The bands are kept
+clear of the H-tree, and each bus drops on M7 to its register stage in the strip.
 
 The read port's pins are on M4 and M6 along the west edge of the strip, and the query and
 result streams on M4 and M6 along its east edge. ``clk``, ``clk_reg``, the resets,
@@ -1000,12 +1002,13 @@ these:
        2.4 mV in the interior, and each 16 µm pad lies over two or three straps of its rail
        on each layer.
    * - Stacks from M8 to the lane pins
-     - One on each lane pin under each M8 strap of its rail, five rows of cuts
-     - A lane gets 680 to 1,000 stacks a rail (outside the bus bands), and each carries
-       about 0.08 mA on average. Five rows keep the M6 and M7 pads at 0.51 µm, inside the
-       deck's maximum of 0.64 µm. A 0.12 µm pin holds one column of at most five V5 cuts,
-       2.36 Ω for V5 alone, so a stack reads about 3 to 5.6 Ω, 0.24 to 0.45 mV at the mean
-       current and 1.7 to 3.2 mV at the 0.55 mA of a stack next to a bus band.
+     - One on each lane pin under each M8 strap of its rail, over the bus bands too, five
+       rows of cuts
+     - A lane gets 960 stacks a rail at the contracted landing points below, which carry
+       0.068 mA on average and at most 0.54 mA. Five rows keep the M6 and M7 pads at
+       0.51 µm, inside the deck's maximum of 0.64 µm. A 0.12 µm pin holds one column of at
+       most five V5 cuts, 2.36 Ω, and the routed stack has five cuts on each of V5, V6 and
+       V7, 5.64 Ω in all. That is 0.38 mV at the mean current and 3.0 mV at the largest.
    * - M7 over the lanes
      - Two straps of each rail, 0.544 µm (the widest in M7's width table), in each 4 µm gap
        between a lane's pin pairs
@@ -1028,20 +1031,95 @@ Built and routed, where each pad lies over three straps of its rail on each laye
 without M7 straps read 1.04% on ``VDD`` and 1.28% on ``VSS`` (run ir-2), and the grid above
 0.81% and 0.99% (run signoff-2), with the worst point at a spine clock buffer.
 
-None of these figures counts the lane pins' M5 under the bus bands. The power stage keeps
-every stack off the return band (38.4 µm over the pin side of ``u_lane0`` to the west half
-of ``u_lane3``) and the run band (23.04 µm over the east half of ``u_lane5`` to
-``u_lane7``). The first stack row then lies 39 to 42 µm from those lanes' pin edge in the top
-row and 25 to 28 µm in the bottom row. The node buffers and the compare draw their current
-there, about 19 mA a rail within 41.8 µm of the pin edge, and it reaches a stack only along
-the 0.12 µm M5 pins at 3.86 Ω/µm, because the lane's M4 straps and M1 and M2 rails run east
-to west. That is an estimated 30 to 42 mV on M5 alone in the top row and 11 to 17 mV in the
-bottom row. The lane's own check feeds its M5 pins as ideal sources over their whole
-length, ``make ir-spread`` draws each lane's current in equal parts at its stacks, and the
-sign-off check draws it at the middle of the pins, above the bands. None of the three
-counts that M5, so the lane's 0.305% and the 0.813% and 0.987% above are not a bound, and
-the sign-off check's 2.254% (``VDD``) and 2.306% (``VSS``) in run release-1.0 stand as a
-design miss.
+Release 1.0 kept every stack off the two bus bands. The first stack row then lay 39 to 42 µm
+from the pin edge of the band lanes in the top row and 25 to 28 µm in the bottom row, and
+the current that the node buffers and the compare draw there reached a stack only along the
+0.12 µm M5 pins at 3.86 Ω/µm, because the lane's M4 straps and M1 and M2 rails run east to
+west. No IR model of that release counted this M5, and the sign-off check read 2.254%
+(``VDD``) and 2.306% (``VSS``). The stacks now cross the bands, and the points where they
+land on the lane pins are the boundary between the two levels' shares.
+
+Landing contract
+^^^^^^^^^^^^^^^^
+
+The top lands one stack on each lane pin of a rail under each M8 strap of that rail. In lane
+coordinates, with the pin edge at y = 0, the points are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pins (x, µm)
+     - Rows (y, µm)
+     - Points
+   * - ``VDD``
+     - 2.892 + 4.32 i, i = 0 to 39
+     - 6.34 + 5.2 k, k = 0 to 23
+     - 960
+   * - ``VSS``
+     - 2.700 + 4.32 i, i = 0 to 39
+     - 3.74 + 5.2 k, k = 0 to 23
+     - 960
+
+``flow/scripts/landing_points.py`` writes the full list into
+``signoff/tsu_lane.landing.toml``, and the lane's sign-off IR check is fed at these points
+and nowhere else, so the lane's share includes its pins' M5. The top's power stage places
+its M8 straps so that their centres meet the rows in the top row of lanes. The mirrored row
+meets the same rows because the strip is 106.92 µm high, and 106.92 + 2 x 6.34 = 119.6 µm
+and 106.92 + 2 x 3.74 = 114.4 µm are whole M8 pitches. The floorplan check fails if any
+lane lacks a stack on a contracted point.
+
+The largest span of pin between two rows of a rail follows from the current near the pins.
+The lane draws about 2 mA a rail in each 4.32 µm of its height, and the pins over the
+centres of the SRAM columns (x near 15.9 and 158.4 µm) carry up to 9 mA each in the lane's
+IR files. A pin fed at both ends of a span L with a load of j per micrometre drops
+r·j·L²/8, with r = 3.86 Ω/µm. Along one pin, with no help from M4, the worst pin then drops
+about 1.5 mV with rows every 5.2 µm, 2.9 mV every 7.8 µm and 5 mV every 10.4 µm. The lane's
+share is 3.5 mV, and its grid below the pins already takes 2.1 mV (0.305% with ideal pins),
+which leaves about 1.4 mV for the pins' M5 and a span of about 5 µm. The rows of a rail
+therefore take the full M8 pitch of 5.2 µm over the whole lane, the bus bands included.
+
+Figures
+^^^^^^^
+
+Each level is judged at the landing points. The lane's sign-off check feeds its pins there.
+``make ir-spread`` solves the top's grid with the sign-off check's solver, bumps,
+resistances and cell power, and draws at each landing the current that the lane's own run
+puts through it (``flow/scripts/landing_currents.py`` sums it from the lane's current
+file), scaled to the lane power of the top's run. It fails when a contracted landing has
+no stack. The IR share script adds the two levels' figures for each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - Lane, sign-off check fed at the landing points (share 0.5%)
+     - 0.322%
+     - 0.312%
+     - ir-4
+   * - Top, ``make ir-spread`` with the lane's landing currents (share 1.5%)
+     - 1.285%
+     - 1.167%
+     - ir-4
+   * - Sum (2%)
+     - 1.607%
+     - 1.479%
+     - ir-4
+   * - Top, sign-off check (1.5%)
+     - 0.757%
+     - 0.943%
+     - ir-4
+
+The sign-off check draws each lane's 45.45 mW at one node tied to the middle of the lane's
+pins, which now lies within 1.3 µm of a stack row of each rail, and judges the top's
+sign-off. ``make ir-spread`` reads
+more because it draws the real landing currents, up to 0.54 mA a stack at the far edge of
+the lanes, where the outer bump rows are 33.6 µm away. The lane figures with ideal pins
+were 0.305% and 0.283%, so the pins' M5 between rows costs 0.1 to 0.2 mV. M4 and the
+SRAMs' supply bars share the current between pins, which the estimate above leaves out.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
@@ -1081,3 +1159,12 @@ at SS and about 245 ps for the 372 µm hop of the current outline. The spine flo
        cycle.
 
 Flat timing across both levels checks these budgets with the real clock arrivals.
+
+The block's own ports reach spine registers only, and their budgets count from the mean
+clock arrival over the top's own registers. Sign-off takes that mean because it sees each
+lane through its Liberty. Flat timing, which has the lanes' registers too, replaces the
+constraints' reference with the top register nearest the same mean, so both give one
+reference, and the flow repairs input hold against the constraints alone. With the lanes'
+registers in the mean, the reference lay about 30 ps earlier, and release 1.0 repaired
+input hold 40 ps beyond the constraints to cover it, which put five hold cells (308 ps at
+SS) on the path from ``s_axis_query_tkeep[31]``.

@@ -330,3 +330,23 @@ estimates as well.
      - 791 tracks at global route, 788 after repair (top)
      - 0 (lane), 0 judged (top)
      - lane SIGNOFF PASS with --release; top SIGNOFF OPEN on the IR check's 'tool:' rows, and SIGNOFF FAIL on them alone with --release; IR 0.813% and 0.987% spread
+   * - `ir-4 <ir-4.rst>`_
+     - 5c44711
+     - tsu_lane and tsu
+     - routed top with stacks across the bus bands; power and IR of both levels
+     - +34.3 (top, flow, SS)
+     - 0
+     - +8.6 (top, flow, FF)
+     - 646 tracks at global route, 665 after repair (top)
+     - 0 router violations (top)
+     - IR 0.322% and 0.312% (lane at the landings), 1.285% and 1.167% (top at the landings), 0.757% and 0.943% (top, sign-off check)
+   * - `top-route-5 <top-route-5.rst>`_
+     - e96a952
+     - tsu
+     - routed, sign-off timing, flat timing, hold buffers
+     - +33.8 (sign-off, SS)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 832 tracks at global route, 803 after repair
+     - 0 router violations
+     - hold buffers 7.01%, SLVT 12.48% of the top's cells outside the lanes
