@@ -350,3 +350,13 @@ estimates as well.
      - 832 tracks at global route, 803 after repair
      - 0 router violations
      - hold buffers 7.01%, SLVT 12.48% of the top's cells outside the lanes
+   * - `random-start-1 <random-start-1.rst>`_
+     - 8ac6634
+     - tsu_lane and tsu
+     - bench from random starts, equivalence of the unchanged netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 100 of 100 random starts pass, 3 of 13 failed before
