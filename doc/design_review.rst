@@ -251,8 +251,8 @@ names the testbench run, assertion, script or flow run that checks the case.
        largest span that the plan's derivation allows. The bands grow to 49.41 µm and
        29.12 µm to keep their 600 and 360 free M6 tracks.
      - Run ir-4: the lane's sign-off IR fed at the landing points reads 0.322% and 0.312%,
-       and 1.526% and 1.380% when fed at release 1.0's landings of a top-row band lane; the
-       top's IR check reads 0.757% and 0.943%, against 2.254% and 2.306% in release 1.0
+       and 1.526% and 1.380% when fed at release 1.0's landings of a top-row band lane. Run
+       release-1.1: the top's grid drops 1.285% and 1.167% with the lane's landing currents
    * - DR-24
      - The lane's own IR check feeds its M5 pins as ideal sources, ``make ir-spread`` draws
        each lane's current in equal parts at its stack landings, and the sign-off check
@@ -276,11 +276,14 @@ names the testbench run, assertion, script or flow run that checks the case.
        check's figure, and the rows, the README and the integration notes' advice to take
        the block's drop as at most 0.987% were not true as written.
      - High
-     - The rows are listed as a design miss with the check's figures (2.254% and 2.306%,
-       run release-1.0). The README, the integration notes and the plan say that the
-       figures of ``make ir-spread`` and the lane's check are not a bound.
-     - Run ir-4: with the stacks over the bands the check reads 0.757% and 0.943%, inside
-       1.5%, and the rows left ``signoff/pending``
+     - The rows were listed as a design miss with the check's figures (2.254% and 2.306%,
+       run release-1.0) until DR-23 and DR-24 were fixed. The check then still read 2.093%
+       and 2.173%, because it draws each lane's current at the middle of its pins, while
+       both shares measured at the landing points passed. The rows now give 'tool:' reasons
+       with where the check draws the current, where the lane draws it and each share's
+       figure.
+     - Run release-1.1: the IR share script adds 0.322% and 1.285% (``VDD``) and 0.312% and
+       1.167% (``VSS``) against 2%
    * - DR-26
      - The plan rated a stack from M8 to a lane pin at 1.9 Ω. A 0.12 µm pin holds one
        column of at most five V5 cuts, 2.36 Ω for V5 alone.

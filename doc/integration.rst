@@ -132,7 +132,7 @@ every lane and in lane coordinates with the pin edge at y = 0:
      - 3.74 + 5.2 k, k = 0 to 23
 
 The lane's IR drop is signed off with its supply fed at these points alone, and the block's
-drop is taken at them. The figures below come from run ir-4.
+drop is taken at them. The figures below come from run release-1.1.
 
 .. list-table::
    :header-rows: 1
@@ -147,11 +147,15 @@ drop is taken at them. The figures below come from run ir-4.
      - 1.285%
      - 1.167%
    * - Block, sign-off IR check
-     - 0.757%
-     - 0.943%
+     - 2.093%
+     - 2.173%
 
-For your analysis of the chip's grid, take the block's drop as 1.285% (``VDD``) and
-1.167% (``VSS``) at most, with the lane's figures on top. Both rest on the SRAM powers
+The sign-off IR check draws each lane's whole current at the middle of its pins, so the two
+stack rows beside the middle carry most of it, and it reads over the block's share of 1.5%.
+The block is therefore not signed off on IR by the sign-off command, and the README lists
+the item as open. With each lane's current drawn where the lane's own run puts it, the
+block's grid drops 1.285% (``VDD``) and 1.167% (``VSS``) at most. For your analysis of the
+chip's grid, take those figures, with the lane's figures on top. Both rest on the SRAM powers
 above, so they are estimates.
 
 Clocks

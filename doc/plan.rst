@@ -1099,25 +1099,29 @@ no stack. The IR share script adds the two levels' figures for each rail.
    * - Lane, sign-off check fed at the landing points (share 0.5%)
      - 0.322%
      - 0.312%
-     - ir-4
+     - ir-4, release-1.1
    * - Top, ``make ir-spread`` with the lane's landing currents (share 1.5%)
      - 1.285%
      - 1.167%
-     - ir-4
+     - ir-4, release-1.1
    * - Sum (2%)
      - 1.607%
      - 1.479%
-     - ir-4
+     - ir-4, release-1.1
    * - Top, sign-off check (1.5%)
-     - 0.757%
-     - 0.943%
-     - ir-4
+     - 2.093%
+     - 2.173%
+     - release-1.1
 
-The sign-off check draws each lane's 45.45 mW at one node tied to the middle of the lane's
-pins, which now lies within 1.3 µm of a stack row of each rail, and judges the top's
-sign-off. ``make ir-spread`` reads
-more because it draws the real landing currents, up to 0.54 mA a stack at the far edge of
-the lanes, where the outer bump rows are 33.6 µm away. The lane figures with ideal pins
+The sign-off check draws each lane's 45.45 mW at one node, which it ties to the middle of
+each of the lane's 40 M5 pins of a rail (y = 64.8 µm). The two stack rows of each rail beside
+that middle then carry about 50.5 of the lane's 65.7 mA, 0.83 mA a stack in the nearer row,
+where the lane's own run puts 0.068 mA on average and 0.54 mA at most through a landing. The
+check therefore reads 2.093% and 2.173%, over the top's share, while both shares hold at the
+landing points. Its two items stand in ``signoff/pending`` with reasons that start with
+'tool:', and the top's drop is judged by ``make ir-spread`` and the IR share script. The
+worst landings in ``make ir-spread`` lie at the far edge of the lanes, where the outer bump
+rows are 33.6 µm away. The lane figures with ideal pins
 were 0.305% and 0.283%, so the pins' M5 between rows costs 0.1 to 0.2 mV. M4 and the
 SRAMs' supply bars share the current between pins, which the estimate above leaves out.
 

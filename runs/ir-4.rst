@@ -139,10 +139,13 @@ Sign-off check
    PASS  ir           2 of 4 items passed, 828 s
    drop/VDD: 0.75714 % (at most 1.5), 5.3 mV at clock_column0 (85.644, 184.41)
    drop/VSS: 0.94286 % (at most 1.5), 6.6 mV at clock_column0 (85.644, 184.14)
-   fail pending/drop/VDD: nothing fails under the pending row tsu:ir:drop/VDD: remove the row
+   note: the power of tsu_lane is only what Liberty and power.macro_mw state, if anything
 
-The two rows left ``signoff/pending``. The check still draws each lane's current at the
-pins' middle, which now lies within 1.3 µm of a stack row of each rail.
+This run did not judge the lanes. The build folder held no sign-off run of the lane, so the
+check took each lane's power from its Liberty, which gives none, and the figures count the
+top's own cells alone. The two rows left ``signoff/pending`` on these figures. Release 1.1,
+with the lane's run in place, read 2.093% (``VDD``) and 2.173% (``VSS``), and the rows went
+back with the reasons given there (see `release-1.1 <release-1.1.rst>`_).
 
 Layout and routing
 ------------------

@@ -339,7 +339,7 @@ estimates as well.
      - +8.6 (top, flow, FF)
      - 646 tracks at global route, 665 after repair (top)
      - 0 router violations (top)
-     - IR 0.322% and 0.312% (lane at the landings), 1.285% and 1.167% (top at the landings), 0.757% and 0.943% (top, sign-off check)
+     - IR 0.322% and 0.312% (lane at the landings), 1.285% and 1.167% (top at the landings); the sign-off check's 0.757% and 0.943% left the lanes' power out
    * - `top-route-5 <top-route-5.rst>`_
      - e96a952
      - tsu
