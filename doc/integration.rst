@@ -10,7 +10,7 @@ their behavior are specified in `Oleaster-TSU interface <interface.rst>`_, and t
 block was planned is described in the `design plan <plan.rst>`_.
 
 Unless a section names another run, the figures on this page come from the release run
-``release-1.0`` (see ``runs/release-1.0.rst``).
+``release-1.1`` (see ``runs/release-1.1.rst``).
 
 Hand-off views
 --------------
@@ -173,17 +173,17 @@ balance with the neighbouring units, and 100 ps of skew.
      - SS
      - FF
    * - Tap arrival, earliest to latest
-     - 247.0 to 257.8 ps
-     - 157.8 to 166.7 ps
+     - 251.2 to 261.2 ps
+     - 160.8 to 168.8 ps
    * - Latest clock pin (insertion)
-     - 555.3 ps
-     - 332.8 ps
-   * - Mean arrival at the registers
-     - 481.6 ps
-     - 297.0 ps
+     - 532.0 ps
+     - 327.9 ps
+   * - Mean arrival at the block's own registers
+     - 470.2 ps
+     - 289.5 ps
    * - Skew
-     - 77.6 ps
-     - 39.1 ps
+     - 58.0 ps
+     - 33.1 ps
 
 The insertion is taken on the late edge with the 5% derate. To balance your tree with the
 block, treat ``clk`` as a sink whose registers are reached after the mean arrival above.
@@ -274,86 +274,88 @@ in functional mode.
      - 1
      - ``u_lane_reset_middle``
      - 333 µm
-     - 377.2 ps
-     - 206.4 ps
-     - 633.1 ps
-     - 94.9 ps
+     - 288.6 ps
+     - 187.3 ps
+     - 592.9 ps
+     - 90.3 ps
    * - Run bus in (``run_*``)
      - 295
      - dealer, middle stage
      - 365 µm
-     - 156.4 ps
-     - 189.3 ps
-     - 506.9 ps
-     - 81.0 ps
+     - 151.4 ps
+     - 189.8 ps
+     - 503.3 ps
+     - 86.9 ps
    * - Run free out (``run_free``)
      - 1
      - dealer, far column stage
      - 277 µm
-     - 437.1 ps
-     - 150.2 ps
-     - 642.8 ps
-     - 86.7 ps
+     - 449.6 ps
+     - 154.6 ps
+     - 651.5 ps
+     - 82.9 ps
    * - Credit in (``req_credit``)
      - 1
      - arbiter, near column stage
      - 161 µm
-     - 443.6 ps
-     - 210.6 ps
-     - 696.0 ps
-     - 86.9 ps
+     - 437.9 ps
+     - 206.1 ps
+     - 706.9 ps
+     - 85.9 ps
    * - Node request out (``req_*``)
      - 39
      - arbiter, waiting flags
      - 73 µm
-     - 259.2 ps
-     - 93.3 ps
-     - 550.6 ps
-     - 52.2 ps
+     - 296.1 ps
+     - 98.3 ps
+     - 581.5 ps
+     - 56.1 ps
    * - Node return in (``ret_*``)
      - 520
      - node return, beat bank
      - 212 µm
-     - 153.6 ps
-     - 195.3 ps
-     - 478.3 ps
-     - 83.6 ps
+     - 117.6 ps
+     - 196.9 ps
+     - 446.9 ps
+     - 82.0 ps
    * - Grant in (``res_grant``)
      - 1
      - result merge, middle grant stage
      - 321 µm
-     - 398.4 ps
-     - 233.0 ps
-     - 659.0 ps
-     - 97.5 ps
+     - 417.3 ps
+     - 225.2 ps
+     - 672.8 ps
+     - 95.3 ps
    * - Result out (``res_*``)
      - 136
      - result merge, middle clock gate
      - 331 µm
-     - 159.9 ps
-     - 119.4 ps
-     - 471.5 ps
-     - 71.3 ps
+     - 163.1 ps
+     - 122.0 ps
+     - 475.8 ps
+     - 63.9 ps
    * - Scan in (``scan_en``, ``scan_in[3:0]``)
      - 5
      - the block's scan pins
      - 
-     - 201.4 ps
-     - 310.8 ps
-     - 456.9 ps
-     - 159.6 ps
+     - 154.3 ps
+     - 266.1 ps
+     - 447.0 ps
+     - 128.8 ps
    * - Scan out (``scan_out[3:0]``)
      - 4
      - the block's scan pins
      - 
-     - 144.3 ps
-     - 197.7 ps
+     - 177.6 ps
+     - 175.2 ps
      - 449.4 ps
-     - 139.3 ps
+     - 106.4 ps
 
 ``flat_timing.txt`` holds the same table in both modes, with the start and end of each
-worst path. The worst paths overall are inside a level, with 37.9 ps of setup slack at SS
-and 3.2 ps of hold slack at FF.
+worst path. The slack in the table comes from run release-1.1, with the port reference
+taken over the block's own registers. The spine end and hop of each worst path were
+measured in run release-1.0 and not again. The worst paths overall have 27.8 ps of setup
+slack at SS and 3.2 ps of hold slack at FF.
 
 Resets
 ------

@@ -360,3 +360,13 @@ estimates as well.
      - n/a
      - n/a
      - 100 of 100 random starts pass, 3 of 13 failed before
+   * - `release-1.1 <release-1.1.rst>`_
+     - a023de5, 9621155
+     - tsu_lane and tsu
+     - make signoff from a clean checkout with the release criteria at both levels, make handoff, make signoff again with the IR rows listed
+     - +93.8 (lane), +33.8 (top), SS
+     - 0
+     - +3.6 (lane), +8.0 (top), FF
+     - 832 tracks at global route, 803 after repair (top)
+     - 0 (lane), 0 judged (top)
+     - lane SIGNOFF PASS with --release; top SIGNOFF FAIL with --release on the IR check alone; IR shares 1.607% and 1.479% of 2% at the landing points
