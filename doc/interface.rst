@@ -411,9 +411,15 @@ next cycle at the latest. A new request may start once ``reg_ack`` is 0.
      - r
      - 0
      - Stray read-data beats, saturating at 0xFFFF. Cleared by a core reset.
+   * - 0x0014
+     - ERRORS
+     - [15:0] COUNT
+     - r
+     - 0
+     - Result records sent with error 1, saturating at 0xFFFF. Cleared by a core reset.
 
 Unused bits read 0. A read of any other address returns 0, and a write to it is ignored.
-Writes to STATUS are ignored.
+Writes to STATUS and ERRORS are ignored.
 
 Values are stored as follows. A HEIGHT write of 0 stores 1 and a write above 8 stores 8.
 A BATCH_SIZE write stores the value with bits [1:0] cleared, then raised to 4 if smaller
@@ -429,9 +435,20 @@ the one in progress. The core applies a commit whole, from the next batch whose 
 beat it takes. Batches already taken keep the configuration they started with. A commit
 with ENABLE 0 also closes an open batch, as given for the query stream.
 
-STATUS is copied from the core continuously over the same kind of handshake. A read
-therefore returns a value at most about ten ``clk_reg`` cycles old. After a register reset STATUS
-reads 0 until its first copy arrives, within about ten ``clk_reg`` cycles.
+ERRORS.COUNT counts the records that carry error 1 on the result stream. A beat's records
+are counted in the cycle in which the beat is taken (``tvalid`` and ``tready`` both 1), so
+the count can rise by 0, 1 or 2 in a cycle, and record 1 counts only in a beat with two
+records. The count stops at 0xFFFF. ERRORS is present from release 1.2. In release 1.1 the
+address reads 0 like any other unused address.
+
+STATUS and ERRORS are copied from the core together and continuously, over the same kind of
+handshake. A read therefore returns a value at most about ten ``clk_reg`` cycles old. There
+are two exceptions, which hold for both registers:
+
+* After a register reset both read 0 until the first copy arrives, within about ten
+  ``clk_reg`` cycles. The count in the core is kept, so a read can return N, then 0, then N.
+* During a core reset no copy is sent, so a read returns the last value copied before the
+  reset. The first copy after the reset has STRAY and COUNT at 0.
 
 Reset behavior
 --------------
@@ -444,7 +461,7 @@ Reset behavior
    * - ``rst_n`` alone
      - All batches, requests and results in the core are dropped. The core returns to its
        reset configuration (ENABLE 0, ROOT 0, HEIGHT 1, BATCH_SIZE 256) and sets
-       CONFIG_LOST. STRAY is cleared. The register values are kept, and you must write COMMIT
+       CONFIG_LOST. STRAY and ERRORS.COUNT are cleared. The register values are kept, and you must write COMMIT
        again. After the release the unit issues no read and drops all read-data beats
        without counting them, until 1,024 cycles in a row have passed without a read-data
        beat, because reads issued before the reset can still return. The first read
@@ -454,7 +471,8 @@ Reset behavior
    * - ``rst_reg_n`` alone
      - Registers return to their reset values and a commit in progress is abandoned. It
        is either applied whole or not at all. The core goes on with its last
-       configuration and all batches in flight complete.
+       configuration and all batches in flight complete. STRAY and ERRORS.COUNT are kept in
+       the core and read 0 until the next copy arrives.
    * - both
      - Both of the above. CONFIG_LOST is set.
 
