@@ -10,7 +10,9 @@ finding below states a concrete failing case (for DR-18, the case that the deale
 fail without its pending flags), and each fix is now part of the
 `design plan <plan.rst>`_ and the `interface specification <interface.rst>`_. DR-23 to
 DR-26 come from a review of release 1.0 that followed the lane current's path from the
-bumps to its load points. The last column
+bumps to its load points. DR-27 to DR-30 concern the IR rule, the ECO stage and the
+utilization figures of release 1.1. DR-29's fix is a run, and DR-29 and DR-30 are checked by
+run records of release 1.2 that are not yet written. The last column
 names the testbench run, assertion, script or flow run that checks the case.
 
 .. list-table::
@@ -267,8 +269,8 @@ names the testbench run, assertion, script or flow run that checks the case.
        through it.
      - Run ir-4: the floorplan check fails with a mirrored lane's first ``VDD`` row of
        stacks removed, ``make ir-spread-self-test`` fails with the return band's ``VDD``
-       stacks removed, and the IR share script adds 0.322% and 1.285% (``VDD``) and 0.312%
-       and 1.167% (``VSS``) against 2%
+       stacks removed, and the IR share script passes the lane's 0.322% and 0.312% against
+       0.5%, the top's 1.285% and 1.167% against 1.5%, and their sums against 2%
    * - DR-25
      - The top's two IR rows in ``signoff/pending`` gave as their reason a fault of the
        check that draws a lane's current at the pins' middle. For ``u_lane2`` the check
@@ -282,8 +284,9 @@ names the testbench run, assertion, script or flow run that checks the case.
        both shares measured at the landing points passed. The rows now give 'tool:' reasons
        with where the check draws the current, where the lane draws it and each share's
        figure.
-     - Run release-1.1: the IR share script adds 0.322% and 1.285% (``VDD``) and 0.312% and
-       1.167% (``VSS``) against 2%
+     - Run release-1.1: the IR share script passes the lane's 0.322% (``VDD``) and 0.312%
+       (``VSS``) against 0.5%, the top's 1.285% and 1.167% against 1.5%, and the sums of
+       1.607% and 1.479% against 2%
    * - DR-26
      - The plan rated a stack from M8 to a lane pin at 1.9 Ω. A 0.12 µm pin holds one
        column of at most five V5 cuts, 2.36 Ω for V5 alone.
@@ -292,3 +295,52 @@ names the testbench run, assertion, script or flow run that checks the case.
        and V7, and 3.0 mV at the largest landing current of 0.54 mA.
      - The routed top's via definitions (``VIA56_5_1`` and the five-cut V6 and V7 vias of
        each stack) and the lane's landing currents of run ir-4
+   * - DR-27
+     - Making the 960 landing pads of each rail the lane's pins was proposed, so that the top's
+       sign-off IR check would draw the lane's current where the stacks land. The check ties
+       a hardened block's pins to one node, so it would then read an average of the 960
+       landings' drops, weighted by their conductance. That figure is low, and a weak patch of
+       the top's grid over one lane hardly moves it. With the strap pins it reads high
+       instead (2.093% and 2.173%), because it draws the current at mid-height and counts the
+       straps' M5, which is the lane's share.
+     - Medium
+     - The proposal is withdrawn. The lane's pins stay the full-length M5 straps, and the
+       floorplan check holds every placement to the contracted points. The plan's IR section
+       states both forms of the check's model and why neither gives the top's share.
+     - The plan's IR section and the 'tool:' reasons of the two ``tsu:ir`` rows in
+       ``signoff/pending`` (strap pins, current drawn at the pins' middle). Run ir-4: the
+       floorplan check fails with a mirrored lane's first ``VDD`` row of stacks removed
+   * - DR-28
+     - The rule for taking a figure of the sign-off IR check as a fault of the check read as
+       the two shares staying inside 2%. On that reading a top at 1.7% beside a lane at 0.1%
+       would qualify, although the top's share is 1.5%.
+     - Medium
+     - The plan, the integration notes, the README and the 'tool:' reasons state the rule as
+       the lane within 0.5%, the top within 1.5% and their sum within 2%, on each rail and
+       measured at the landing points.
+     - ``make ir-share``, which judges each share against its own limit and the sum against
+       2%. Run release-1.1: 0.322% + 1.285% = 1.607% (``VDD``) and 0.312% + 1.167% = 1.479%
+       (``VSS``), all within their limits. The script's self-test fails a top of 1.652%
+       whose sum of 2.064% is over 2% too, so no committed case has one share over its limit
+       with the sum inside 2%
+   * - DR-29
+     - ``make eco-top`` had never repaired anything. Each run met a top without violations
+       and left its DEF unchanged (run release-1.1), so its repair of the nets that its limit
+       report names was untried.
+     - Medium
+     - ``make eco-top`` is run once on a copy of the routed top with violations made on
+       purpose. The record lists the nets that it named and what it changed, and shows the
+       result clean in sign-off's timing.
+     - Run eco-repair-1, not yet written
+   * - DR-30
+     - The README's targets gave the lane's utilization as 56.4% at the floorplan and 58.5%
+       placed against 53%, without a verdict. 56.4% is the floorplan check on the placed
+       lane, and neither figure is the plan's measure, the synthesized cells before the scan
+       swap and the macros over the core.
+     - Low
+     - The README row and the plan's lane area section give each figure's basis and source.
+       On the plan's measure the lane is at 52.9% and meets 53%. After the scan swap it is at
+       55.4%, placed at 56.4% and routed at 58.5%, above 53% by the scan flops, taps, repair,
+       clock and hold buffers, within the 52 to 59% that the flow allows.
+     - The utilization lines of the floorplan stage, ``make check-floorplan-lane`` and
+       ``make measure-lane`` in run release-1.2, not yet written

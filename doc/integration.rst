@@ -146,14 +146,27 @@ drop is taken at them. The figures below come from run release-1.1.
    * - Block, each lane's landing currents drawn at its landings (1.5% share)
      - 1.285%
      - 1.167%
+   * - Sum of the two (2%)
+     - 1.607%
+     - 1.479%
    * - Block, sign-off IR check
      - 2.093%
      - 2.173%
 
-The sign-off IR check draws each lane's whole current at the middle of its pins, so the two
-stack rows beside the middle carry most of it, and it reads over the block's share of 1.5%.
-The block is therefore not signed off on IR by the sign-off command, and the README lists
-the item as open. With each lane's current drawn where the lane's own run puts it, the
+The sign-off IR check models each lane as one node tied to the middle of each of its pins.
+The lane's pins are its full-length M5 straps, so the check draws the lane's whole current
+at mid-height and counts the straps' M5, which belongs to the lane's share. The two stack
+rows beside the middle then carry most of the current, and the check reads over the block's
+share of 1.5%. Were the landing pads made the lane's pins instead, the check would tie the
+960 landings of a rail into one node and read an average of their drops, which is low and
+would hide a weak patch of the block grid over one lane. Neither is the block's share, so
+the pins stay the straps.
+
+A figure of that check is taken as a fault of the check only where, at the landing points,
+the lane stays within 0.5%, the block grid within 1.5% and their sum within 2%, on each
+rail. The table above meets all three on both rails, as ``make ir-share`` found in run
+release-1.1. The block is still not signed off on IR by the sign-off command, and the README
+lists the item as open. With each lane's current drawn where the lane's own run puts it, the
 block's grid drops 1.285% (``VDD``) and 1.167% (``VSS``) at most. For your analysis of the
 chip's grid, take those figures, with the lane's figures on top. Both rest on the SRAM powers
 above, so they are estimates.

@@ -561,7 +561,7 @@ OCV and extracted parasitics, flat across both levels.
      - Vt script
    * - Utilization
      - Lanes 53%, channels between lanes at most 12 µm
-     - Floorplan check
+     - Floorplan stage for the 53% (see `Lane area`_), floorplan check
    * - Routing layers
      - Lanes M1 to M5, top M1 to M7, M8 and M9 for power
      - Floorplan check, sign-off routing
@@ -655,7 +655,8 @@ Scripts in the project measure what the sign-off command does not:
   scan chains and routing layers (the floorplan check)
 * node-return latency per lane on the netlist
 * flat timing across both levels with each level's extracted parasitics
-* the IR drop of each level against its share of the 2% (see `IR drop`_)
+* the IR drop of each level against its own share, 0.5% in a lane and 1.5% at the top, and
+  the sum of the two against 2% (see `IR drop`_)
 * that the reset pins reach only asynchronous clears and synchronizer inputs in the
   netlist
 
@@ -713,19 +714,57 @@ cells at 53% utilization, cells and macros over the core, the core is
 At the aspect of 1.43 that core would be 123.1 µm tall, and the die 127.4 µm with 2.16 µm
 margins. That lies midway between two 4.32 µm die steps. With 3,862 µm² of cells it rounds
 up, which makes the lane 129.60 µm tall and its core 125.28 µm. The core is then
-21,681 / 125.28 = 173.1 µm wide, and with 0.54 µm side margins on the 1.728 µm die step
-the lane is 174.528 µm wide. Its core of 173.448 x 125.280 µm holds cells and macros at
-52.9%. A node buffer and a batch SRAM stack to 94.32 µm, and the level SRAMs
-stand 42.0 µm tall against the north edge, and both fit the core with their halos. The
-pins have 108.12 µm of the south edge between the node buffers' halos.
+21,681 / 125.28 = 173.1 µm wide, and with 0.54 µm side margins on the 1.728 µm die step the
+lane is 174.528 µm wide. Its core of 173.448 x 125.280 µm holds the synthesized cells and the
+macros at 52.9%. A node buffer and a batch SRAM stack to 94.32 µm, and the level SRAMs
+stand 42.0 µm tall against the north edge, and both fit the core with their halos. The pins
+have 108.12 µm of the south edge between the node buffers' halos.
 
 Note that the height lies at the edge of the rounding. A lane with less than about
 3,860 µm² of cells rounds down to 125.28 µm, which gives a 179.712 x 125.280 µm lane and a
 strip of 126.36 µm. Both outlines route, and the trials below were made at both.
 
 The first lane, whose height was set by three macros in each column, was 157.248 x
-142.560 µm at 53.2% (run lane-place-1). Placement adds taps, repair buffers and the scan
-flops' extra area, and reads about 57% there.
+142.560 µm at 53.2% on the same measure (run lane-place-1).
+
+The 53% of the specification is measured as above, with the cells that synthesis gives
+before the scan swap and the macros' outlines over the core. On that measure the lane is at
+52.9%, and the target is met. The flow then adds area that the outline was not sized for,
+so each later figure is above 53%. All of them are over the same core of 21,729.6 µm², with
+the macros at 7,628.9 µm².
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells counted
+     - Utilization
+     - Source
+   * - Floorplan, the sizing measure
+     - 24,158 synthesized cells, 3,862.0 µm², before the scan swap, and the macros
+     - 52.9%
+     - Floorplan stage's log of the lane, release-1.1
+   * - After the scan swap
+     - The same cells with 7,540 scan flops, 4,411.6 µm², and the macros
+     - 55.4%
+     - Cell area in the log of the lane's initial placement, release-1.1
+   * - Placed
+     - 4,551.5 µm² of cells with 140 µm² of repair buffers, 2,476 taps and end caps of
+       72.2 µm², and the macros
+     - 56.4%
+     - ``make check-floorplan-lane`` on the placed lane of release 1.1
+   * - Routed
+     - 5,006.1 µm² of cells with the clock tree and 360.3 µm² of hold buffers, the taps and
+       the macros, without filler
+     - 58.5%
+     - ``make measure-lane`` on the routed lane of release 1.1, and run lane-route-1
+
+The scan flops add 2.5 points, the taps 0.3, the repair buffers 0.6, and the clock tree and
+hold buffers 2.1. The lane settings allow the placed and routed lane 6 points over the
+target for these, and the floorplan check and ``make measure-lane`` fail a lane outside 52
+to 59%. No project script prints the area after the scan swap or the taps' area. The first
+is the cell area in the initial placement's log, and the second was counted from the placed
+DEF of the same build.
 
 Strip width and wires
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1087,7 +1126,8 @@ Each level is judged at the landing points. The lane's sign-off check feeds its 
 resistances and cell power, and draws at each landing the current that the lane's own run
 puts through it (``flow/scripts/landing_currents.py`` sums it from the lane's current
 file), scaled to the lane power of the top's run. It fails when a contracted landing has
-no stack. The IR share script adds the two levels' figures for each rail.
+no stack. ``make ir-share`` then judges each rail three times, the lane's figure against
+0.5%, the top's against 1.5% and their sum against 2%.
 
 .. list-table::
    :header-rows: 1
@@ -1113,15 +1153,31 @@ no stack. The IR share script adds the two levels' figures for each rail.
      - 2.173%
      - release-1.1
 
-The sign-off check draws each lane's 45.45 mW at one node, which it ties to the middle of
-each of the lane's 40 M5 pins of a rail (y = 64.8 µm). The two stack rows of each rail beside
-that middle then carry about 50.5 of the lane's 65.7 mA, 0.83 mA a stack in the nearer row,
-where the lane's own run puts 0.068 mA on average and 0.54 mA at most through a landing. The
-check therefore reads 2.093% and 2.173%, over the top's share, while both shares hold at the
-landing points. Its two items stand in ``signoff/pending`` with reasons that start with
-'tool:', and the top's drop is judged by ``make ir-spread`` and the IR share script. The
-worst landings in ``make ir-spread`` lie at the far edge of the lanes, where the outer bump
-rows are 33.6 µm away. The lane figures with ideal pins
+The sign-off check at the top models a hardened block as one node, tied to the middle of
+each of the block's pins. A lane's pins are its full-length M5 straps, 40 of each rail, so
+the check draws the lane's 45.45 mW at mid-height (y = 64.8 µm) and counts the straps' M5
+between that point and the stacks, which is part of the lane's share. The two stack rows of
+each rail beside the middle then carry about 50.5 of the lane's 65.7 mA, 0.83 mA a stack in
+the nearer row, where the lane's own run puts 0.068 mA on average and 0.54 mA at most through
+a landing. The check therefore reads high, 2.093% and 2.173% in run release-1.1.
+
+Pins cut down to the 960 landing pads of a rail would not give the top's share either. The
+check would tie all of them into one node, which settles at an average of their drops
+weighted by each pad's conductance. That figure is low, and a weak patch of the top's grid
+over one lane would barely move it. This form follows from the check's model and was not
+run. Neither form of the model measures the top's share, so the pads are not made pins. The
+lane's pins stay the full-length straps, and the floorplan check holds every placement to
+the contracted points.
+
+A figure of the sign-off check is taken as a fault of the check only where, measured at the
+landing points, the lane stays within 0.5%, the top within 1.5% and their sum within 2%, on
+each rail. A sum under 2% with one share over its limit does not qualify. In run release-1.1
+the lane and the top give 0.322% + 1.285% = 1.607% on ``VDD`` and 0.312% + 1.167% = 1.479% on
+``VSS``, and ``make ir-share`` passes each share and each sum. The check's two items therefore
+stand in ``signoff/pending`` with reasons that start with 'tool:', and the top's drop is judged
+by ``make ir-spread`` and ``make ir-share``. The worst landings in ``make ir-spread`` lie at
+the far edge of the lanes, where the outer bump rows are 33.6 µm away. The lane figures with
+ideal pins
 were 0.305% and 0.283%, so the pins' M5 between rows costs 0.1 to 0.2 mV. M4 and the
 SRAMs' supply bars share the current between pins, which the estimate above leaves out.
 

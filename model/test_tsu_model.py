@@ -8,8 +8,8 @@ from pathlib import Path
 import pytest
 
 from tsu_model import (
-    ADDR_BATCH_SIZE, ADDR_CONTROL, ADDR_HEIGHT, ADDR_ROOT, ADDR_STATUS, RESERVED_KEY,
-    QUIET_CYCLES, Beat, Config, Intake, Registers, Result, TreeImage, answer, beat_queries,
+    ADDR_BATCH_SIZE, ADDR_CONTROL, ADDR_ERRORS, ADDR_HEIGHT, ADDR_ROOT, ADDR_STATUS,
+    RESERVED_KEY, QUIET_CYCLES, Beat, Config, Intake, Registers, Result, TreeImage, answer, beat_queries,
     build_tree, child_index, inner_child_base, inner_keys, leaf_pairs, pack_inner, pack_leaf,
     parse_result, query_record, quiet_interval, result_record, search, search_path,
     split_batches, stored_batch_size, stored_height)
@@ -290,15 +290,151 @@ def test_resets():
     regs.write(ADDR_CONTROL, 3)
     regs.take_commit()
     regs.count_stray(70000)
+    regs.take_copy()
     assert regs.read(ADDR_STATUS) == 0xFFFF << 16
     regs.core_reset()
+    regs.take_copy()
     assert regs.read(ADDR_STATUS) == 2
     assert regs.read(ADDR_BATCH_SIZE) == 64
     regs.write(ADDR_CONTROL, 2)
     regs.reg_reset()
     assert regs.pending is None
     assert regs.read(ADDR_BATCH_SIZE) == 256
-    assert regs.read(0x0014) == 0
+    assert regs.read(0x0018) == 0
+
+
+# STATUS and ERRORS
+
+def result_beat(*errors):
+    """Data and tkeep of a result beat whose record r has error errors[r]."""
+    data = 0
+    for r, error in enumerate(errors):
+        data |= result_record(r + 1, 0, 0, error) << (64 * r)
+    return data, 0xFFFF if len(errors) == 2 else 0x00FF
+
+
+def counted(regs):
+    regs.take_copy()
+    return regs.read(ADDR_ERRORS)
+
+
+def test_errors_count_one_or_two_records_a_beat():
+    regs = Registers()
+    assert regs.count_result_beat(*result_beat(1)) == 1
+    assert counted(regs) == 1
+    assert regs.count_result_beat(*result_beat(1, 1)) == 2
+    assert counted(regs) == 3
+    assert regs.count_result_beat(*result_beat(0, 1)) == 1
+    assert regs.count_result_beat(*result_beat(1, 0)) == 1
+    assert regs.count_result_beat(*result_beat(0, 0)) == 0
+    assert regs.count_result_beat(*result_beat(0)) == 0
+    assert counted(regs) == 5
+
+
+def test_lone_record_counts_record_zero_alone():
+    # The upper half of a one-record beat is not a result, whatever it holds
+    regs = Registers()
+    data = result_record(1, 0, 0, 1) | (result_record(2, 0, 0, 1) << 64)
+    assert regs.count_result_beat(data, 0x00FF) == 1
+    assert regs.count_result_beat(data & ~(1 << 49), 0x00FF) == 0
+    assert counted(regs) == 1
+    with pytest.raises(ValueError):
+        regs.count_result_beat(data, 0xFF00)
+
+
+def test_errors_saturate():
+    regs = Registers()
+    for _ in range(0x7FFF):
+        regs.count_result_beat(*result_beat(1, 1))
+    assert counted(regs) == 0xFFFE
+    regs.count_result_beat(*result_beat(1, 1))
+    assert counted(regs) == 0xFFFF
+    regs.count_result_beat(*result_beat(1))
+    assert counted(regs) == 0xFFFF
+    assert regs.read(ADDR_ERRORS) >> 16 == 0
+
+
+def test_core_reset_clears_errors_and_stray():
+    regs = Registers()
+    regs.count_result_beat(*result_beat(1, 1))
+    regs.count_stray(3)
+    assert counted(regs) == 2
+    assert regs.read(ADDR_STATUS) == 3 << 16
+    regs.core_reset()
+    assert counted(regs) == 0
+    assert regs.read(ADDR_STATUS) == 2
+    regs.count_result_beat(*result_beat(1))
+    assert counted(regs) == 1
+
+
+def test_reg_reset_keeps_core_count_and_reads_zero_until_copy():
+    regs = Registers()
+    for _ in range(3):
+        regs.count_result_beat(*result_beat(1, 1))
+    regs.count_stray(5)
+    assert counted(regs) == 6
+
+    # N, then 0, then N
+    regs.reg_reset()
+    assert regs.read(ADDR_ERRORS) == 0
+    assert regs.read(ADDR_STATUS) == 0
+    regs.count_result_beat(*result_beat(1))
+    assert regs.read(ADDR_ERRORS) == 0
+    assert counted(regs) == 7
+    assert regs.read(ADDR_STATUS) == 5 << 16
+
+
+def test_reads_during_core_reset_return_last_copy():
+    regs = Registers()
+    regs.count_result_beat(*result_beat(1, 1))
+    regs.count_stray(7)
+    regs.take_copy()
+    regs.count_result_beat(*result_beat(1))
+
+    # No copy is sent and no beat is taken during the reset
+    regs.start_core_reset()
+    assert not regs.take_copy()
+    assert regs.read(ADDR_ERRORS) == 2
+    assert regs.read(ADDR_STATUS) == 7 << 16
+    with pytest.raises(ValueError):
+        regs.count_result_beat(*result_beat(1))
+    with pytest.raises(ValueError):
+        regs.count_stray()
+    regs.end_core_reset()
+    assert regs.read(ADDR_ERRORS) == 2
+
+    # The first copy after the reset has COUNT and STRAY at 0 and CONFIG_LOST set
+    assert counted(regs) == 0
+    assert regs.read(ADDR_STATUS) == 2
+
+
+def test_both_resets_read_zero_until_first_copy_after_core_reset():
+    regs = Registers()
+    regs.count_result_beat(*result_beat(1))
+    assert counted(regs) == 1
+    regs.start_core_reset()
+    regs.reg_reset()
+    assert not regs.take_copy()
+    assert regs.read(ADDR_ERRORS) == 0
+    assert regs.read(ADDR_STATUS) == 0
+    regs.end_core_reset()
+    assert counted(regs) == 0
+    assert regs.read(ADDR_STATUS) == 2
+
+
+def test_writes_to_status_and_errors_are_ignored():
+    regs = Registers()
+    regs.count_result_beat(*result_beat(1, 1))
+    regs.count_stray(4)
+    regs.take_copy()
+    regs.write(ADDR_ERRORS, 0xFFFFFFFF)
+    regs.write(ADDR_STATUS, 0xFFFFFFFF)
+    assert regs.read(ADDR_ERRORS) == 2
+    assert regs.read(ADDR_STATUS) == 4 << 16
+    assert counted(regs) == 2
+    assert regs.read(ADDR_STATUS) == 4 << 16
+    regs.write(ADDR_ERRORS, 0)
+    assert counted(regs) == 2
 
 
 # Bad input

@@ -15,6 +15,8 @@ ADDR_ROOT = 0x0004
 ADDR_HEIGHT = 0x0008
 ADDR_BATCH_SIZE = 0x000C
 ADDR_STATUS = 0x0010
+ADDR_ERRORS = 0x0014
+COUNT_MAX = 0xFFFF
 
 
 def _check_word(name, value, bits=32):
@@ -225,13 +227,15 @@ class Config:
 
 
 class Registers:
-    """Register stores, the commit crossing and the status fields."""
+    """Register stores, the commit crossing, and STATUS and ERRORS as copied from the core."""
 
     def __init__(self):
         self.core = Config()
         self.stray = 0
+        self.errors = 0
         self.busy = 0
         self.config_lost = 0
+        self.in_core_reset = False
         self.reg_reset()
 
     def reg_reset(self):
@@ -240,12 +244,23 @@ class Registers:
         self.height = 1
         self.batch_size = MAX_BATCH
         self.pending = None
+        self.status_copy = 0
+        self.errors_copy = 0
 
-    def core_reset(self):
+    def start_core_reset(self):
         self.core = Config()
         self.config_lost = 1
         self.stray = 0
+        self.errors = 0
         self.busy = 0
+        self.in_core_reset = True
+
+    def end_core_reset(self):
+        self.in_core_reset = False
+
+    def core_reset(self):
+        self.start_core_reset()
+        self.end_core_reset()
 
     def write(self, addr, data):
         _check_word("address", addr, 16)
@@ -272,7 +287,9 @@ class Registers:
         if addr == ADDR_BATCH_SIZE:
             return self.batch_size
         if addr == ADDR_STATUS:
-            return self.busy | (self.config_lost << 1) | (self.stray << 16)
+            return self.status_copy
+        if addr == ADDR_ERRORS:
+            return self.errors_copy
         return 0
 
     def take_commit(self):
@@ -284,8 +301,40 @@ class Registers:
         self.config_lost = 0
         return True
 
+    def take_copy(self):
+        """Bring STATUS and ERRORS over from the core together, as the copy does.
+
+        No copy is sent while the core is in reset, and the register side keeps the
+        words that it had.
+        """
+        if self.in_core_reset:
+            return False
+        self.status_copy = self.busy | (self.config_lost << 1) | (self.stray << 16)
+        self.errors_copy = self.errors
+        return True
+
+    def _check_core_running(self):
+        if self.in_core_reset:
+            raise ValueError("no transfer completes while the core is in reset")
+
     def count_stray(self, beats=1):
-        self.stray = min(self.stray + beats, 0xFFFF)
+        self._check_core_running()
+        self.stray = min(self.stray + beats, COUNT_MAX)
+
+    def count_result_beat(self, data, keep):
+        """Count the error records of one result beat in the cycle in which it is taken."""
+        self._check_core_running()
+        _check_word("result beat", data, 128)
+        if keep not in (0x00FF, 0xFFFF):
+            raise ValueError(f"result tkeep {keep:#06x} is neither 0x00FF nor 0xFFFF")
+
+        # Record 1 is a result only in a beat of two
+        records = [data & ((1 << 64) - 1)]
+        if keep == 0xFFFF:
+            records.append(data >> 64)
+        errors = sum(parse_result(record).error for record in records)
+        self.errors = min(self.errors + errors, COUNT_MAX)
+        return errors
 
 
 class Intake:
