@@ -16,21 +16,21 @@ define top_view
 	@mkdir -p $(TOP_DIR)/logs $(TOP_VIEW_DIR)
 	@echo "top: views at the $1 corner"
 	@FLOW_ROOT=$(CURDIR)/flow RESULTS_DIR=$(CURDIR)/$(TOP_DIR) VIEWS_DIR=$(CURDIR)/$(TOP_VIEW_DIR) \
-	  TOP_SDC=$(CURDIR)/$(TOP_SDC) VIEW_CORNER=$1 LANE_VIEW_LIB=$(CURDIR)/$2 \
+	  TOP_SDC=$(CURDIR)/$(TOP_SDC) VIEW_CORNER=$1 LANE_VIEW_LIB=$(CURDIR)/$2 VIEW_TOP=$(CURDIR)/$(TOP_ROUTED) \
 	  $(PNR) flow/top/views.tcl > $(TOP_DIR)/logs/9_views_$1.log 2>&1 || \
 	  { tail -20 $(TOP_DIR)/logs/9_views_$1.log; echo "top: views at the $1 corner failed"; exit 1; }
 	@grep '^views:' $(TOP_DIR)/logs/9_views_$1.log
 endef
 
-$(TOP_VIEW_DIR)/tsu.lef $(TOP_VIEW_DIR)/tsu_slow.lib &: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef \
+$(TOP_VIEW_DIR)/tsu.lef $(TOP_VIEW_DIR)/tsu_slow.lib &: $(TOP_ROUTED).odb $(TOP_ROUTED).spef \
   $(LANE_VIEW_DIR)/tsu_lane_slow.lib flow/top/views.tcl $(TOP_SDC)
 	$(call top_view,slow,$(LANE_VIEW_DIR)/tsu_lane_slow.lib)
 
-$(TOP_VIEW_DIR)/tsu_fast.lib: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef $(LANE_VIEW_DIR)/tsu_lane_fast.lib \
+$(TOP_VIEW_DIR)/tsu_fast.lib: $(TOP_ROUTED).odb $(TOP_ROUTED).spef $(LANE_VIEW_DIR)/tsu_lane_fast.lib \
   flow/top/views.tcl $(TOP_SDC)
 	$(call top_view,fast,$(LANE_VIEW_DIR)/tsu_lane_fast.lib)
 
-$(TOP_VIEW_DIR)/tsu_typical.lib: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef $(LANE_VIEW_DIR)/tsu_lane_typical.lib \
+$(TOP_VIEW_DIR)/tsu_typical.lib: $(TOP_ROUTED).odb $(TOP_ROUTED).spef $(LANE_VIEW_DIR)/tsu_lane_typical.lib \
   flow/top/views.tcl $(TOP_SDC)
 	$(call top_view,typical,$(LANE_VIEW_DIR)/tsu_lane_typical.lib)
 
@@ -39,15 +39,16 @@ $(TOP_VIEW_DIR)/tsu_typical.lib: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef 
 # the lane, the H-tree script, the tap-arrival table and the flat timing summary. The GDS files
 # are the ones that sign-off reads. The tap table and the flat timing are measured again on the
 # final databases.
-handoff: $(TOP_VIEWS) $(LANE_VIEWS_FINAL) $(TOP_GDS) $(LANE_GDS) taps-top-routed flat-timing
+handoff: $(ECO_SOURCE)/applied $(TOP_VIEWS) $(LANE_VIEWS_FINAL) $(TOP_ROUTED_GDS) $(LANE_GDS) taps-top-routed flat-timing
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/tsu $(HANDOFF_DIR)/tsu_lane
-	cp $(TOP_GDS) $(HANDOFF_DIR)/tsu/tsu.gds
+	cp $(TOP_ROUTED_GDS) $(HANDOFF_DIR)/tsu/tsu.gds
 	cp $(TOP_VIEWS) $(HANDOFF_DIR)/tsu/
-	cp $(TOP_DIR)/8_final.v $(HANDOFF_DIR)/tsu/tsu.v
-	cp $(TOP_DIR)/8_final.spef $(HANDOFF_DIR)/tsu/tsu.spef
-	cp $(TOP_DIR)/8_final.def $(HANDOFF_DIR)/tsu/tsu.def
+	cp $(TOP_ROUTED).v $(HANDOFF_DIR)/tsu/tsu.v
+	cp $(TOP_ROUTED).spef $(HANDOFF_DIR)/tsu/tsu.spef
+	cp $(TOP_ROUTED).def $(HANDOFF_DIR)/tsu/tsu.def
 	cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF_DIR)/tsu/
 	cp flow/top/htree.tcl $(HANDOFF_DIR)/tsu/
+	mkdir -p $(HANDOFF_DIR)/tsu/rtl && cp $(ECO_RTL_FILES) $(HANDOFF_DIR)/tsu/rtl/
 	cp $(TOP_DIR)/reports/taps_routed.txt $(HANDOFF_DIR)/tsu/tap_arrivals.txt
 	cp $(BUILD)/flat/flat_timing.txt $(BUILD)/flat/summary.tsv $(HANDOFF_DIR)/tsu/
 	mv $(HANDOFF_DIR)/tsu/summary.tsv $(HANDOFF_DIR)/tsu/flat_timing.tsv

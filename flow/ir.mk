@@ -1,8 +1,8 @@
 # IR feed points and the IR share between levels
 
-IR_TOP_DEF := $(BUILD)/tsu/layout/8_final.def
+IR_TOP_DEF := $(TOP_ROUTED).def
 IR_LANE_REPORT := $(BUILD)/signoff/tsu_lane/report.json
-IR_TOP_REPORT := $(BUILD)/signoff/tsu/report.json
+IR_TOP_REPORT := $(BUILD)/signoff/$(TOP_SIGNOFF)/report.json
 IR_CASES := tests/cases/ir_share
 IR_SELF_TEST := $(BUILD)/checks/ir_share
 
@@ -44,9 +44,9 @@ ir-share-self-test: flow/scripts/ir_share.py $(IR_CASES)/pass/report.json $(IR_C
 # the current that the lane's own sign-off IR run puts through it, scaled to the lane power of
 # the top's run. It reads the power report of a top sign-off run and the lane's IR run.
 IR_SPREAD_DIR := $(BUILD)/checks/ir_spread
-IR_SPREAD_DEF ?= $(BUILD)/tsu/layout/8_final.def
+IR_SPREAD_DEF ?= $(TOP_ROUTED).def
 IR_SPREAD_SOURCES ?= signoff/tsu.bumps.toml
-IR_SPREAD_POWER ?= $(BUILD)/signoff/tsu/power/instances.tsv
+IR_SPREAD_POWER ?= $(BUILD)/signoff/$(TOP_SIGNOFF)/power/instances.tsv
 IR_SPREAD_LANE_REPORT ?= $(IR_LANE_REPORT)
 IR_SPREAD_LANE_IR ?= $(dir $(IR_SPREAD_LANE_REPORT))ir
 IR_SPREAD_MODEL ?= spread

@@ -1,12 +1,14 @@
 # Rebuild both levels to GDS and sign off
 
-# Each level is built and then signed off. Scripts for measurements outside the sign-off
+# Each level is built and then signed off. The top that is signed off is the ECO'd top of
+# release 1.2, built from the routed top of release 1.1. Scripts for measurements outside the sign-off
 # command run last. A failing step does not stop the others, to list all misses in one run.
 SIGNOFF_LANE_BUILD := finish-lane views-lane eq-lane
 SIGNOFF_LANE_SCRIPTS := check-floorplan-lane measure-lane measure-lane-self-test
-SIGNOFF_TOP_BUILD := finish-top eq-top
-SIGNOFF_TOP_SCRIPTS := check-floorplan-top taps-top-routed taps-top-self-test hold-top-routed hold-top-self-test flat-timing checks
-SIGNOFF_LAST_SCRIPTS := eco-top check-eco-top ir-spread ir-spread-self-test ir-share ir-share-self-test
+SIGNOFF_TOP_BUILD := finish-top eq-top eco-errors eq-errors
+SIGNOFF_TOP_SCRIPTS := check-floorplan-top check-eco-errors check-eco-errors-self-test taps-top-routed taps-top-self-test \
+  hold-top-routed hold-top-self-test flat-timing checks-errors lane-unchanged
+SIGNOFF_LAST_SCRIPTS := eco-top-errors check-eco-top-errors ir-spread ir-spread-self-test ir-share ir-share-self-test
 
 # Options for each sign-off run, such as -j 8 or --release, and for one level
 SIGNOFF_OPTIONS ?=
@@ -20,7 +22,7 @@ signoff:
 	for step in $(SIGNOFF_LANE_BUILD) $(SIGNOFF_LANE_SCRIPTS); do run $(MAKE) --no-print-directory $$step; done; \
 	run signoff run signoff/tsu_lane.toml $(SIGNOFF_LANE_OPTIONS); \
 	for step in $(SIGNOFF_TOP_BUILD) $(SIGNOFF_TOP_SCRIPTS); do run $(MAKE) --no-print-directory $$step; done; \
-	run signoff run signoff/tsu.toml $(SIGNOFF_TOP_OPTIONS); \
+	run signoff run signoff/$(TOP_SIGNOFF).toml $(SIGNOFF_TOP_OPTIONS); \
 	for step in $(SIGNOFF_LAST_SCRIPTS); do run $(MAKE) --no-print-directory $$step; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"

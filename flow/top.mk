@@ -4,6 +4,15 @@ TOP_DIR := $(BUILD)/tsu/layout
 TOP_COMMON := flow/common/platform.tcl flow/top/settings.tcl
 TOP_LAST_NETLIST := $(TOP_DIR)/5_place.v
 
+# The routed top that the release signs off and hands over
+# Release 1.2 is the ERRORS ECO (flow/eco.mk) on the routed top of release 1.1, 8_final.
+TOP_ROUTED := $(TOP_DIR)/9_errors
+TOP_ROUTED_GDS := $(TOP_DIR)/errors.gds
+TOP_SIGNOFF := tsu_errors
+ECO_DIR := $(BUILD)/eco/errors
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+
 .PHONY: place-top congestion-top
 
 place-top: $(TOP_DIR)/5_place.odb

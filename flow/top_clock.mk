@@ -89,9 +89,9 @@ $(TOP_FINAL) $(TOP_GDS) &: $(TOP_DIR)/stamps/finish $(TOP_DIR)/7_route.odb $(LAN
 	@grep '^merge:' $(TOP_DIR)/logs/8_gds.log
 
 # Check the routed tap arrivals with extracted wires
-taps-top-routed: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef
+taps-top-routed: $(TOP_ROUTED).odb $(TOP_ROUTED).spef
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	@$(TOP_CLOCK_ENV) TAP_DB=$(CURDIR)/$< TAP_SPEF=$(CURDIR)/$(TOP_DIR)/8_final.spef TAP_LIMIT=$(TAP_LIMIT) \
+	@$(TOP_CLOCK_ENV) TAP_DB=$(CURDIR)/$< TAP_SPEF=$(CURDIR)/$(TOP_ROUTED).spef TAP_LIMIT=$(TAP_LIMIT) \
 	  TAP_REPORT=$(CURDIR)/$(TOP_DIR)/reports/taps_routed.txt \
 	  $(PNR) flow/scripts/tap_arrivals.tcl > $(TOP_DIR)/logs/taps_routed.log 2>&1; status=$$?; \
 	  grep -E '^(taps|tap |u_|clock_|insertion|skew)' $(TOP_DIR)/logs/taps_routed.log; exit $$status
@@ -100,7 +100,7 @@ taps-top-routed: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef
 # Hold buffers are counted per tap. The SLVT share of the routed top is judged over the top cells only.
 HOLD_LIMIT_TOO_TIGHT := 1
 .PHONY: hold-top-routed hold-top-self-test
-hold-top-routed: $(TOP_DIR)/8_final.odb
+hold-top-routed: $(TOP_ROUTED).odb
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@$(TOP_CLOCK_ENV) HOLD_DB=$(CURDIR)/$< $(PNR) flow/scripts/tap_hold.tcl > $(TOP_DIR)/logs/hold_routed.log 2>&1; \
 	  status=$$?; grep -E '^(hold|tap |u_|clock_|other)' $(TOP_DIR)/logs/hold_routed.log | tee $(TOP_DIR)/reports/hold_routed.txt; \
@@ -108,7 +108,7 @@ hold-top-routed: $(TOP_DIR)/8_final.odb
 
 # Test the hold-buffer and SLVT checks on limits that no layout meets
 SLVT_LIMIT_TOO_TIGHT := 0.01
-hold-top-self-test: $(TOP_DIR)/8_final.odb
+hold-top-self-test: $(TOP_ROUTED).odb
 	@$(TOP_CLOCK_ENV) HOLD_DB=$(CURDIR)/$< HOLD_LIMIT=$(HOLD_LIMIT_TOO_TIGHT) SLVT_LIMIT=$(SLVT_LIMIT_TOO_TIGHT) \
 	  $(PNR) flow/scripts/tap_hold.tcl > $(TOP_DIR)/logs/hold_self_test.log 2>&1; status=$$?; \
 	  grep -E '^hold' $(TOP_DIR)/logs/hold_self_test.log | grep -v '^hold: /'; \

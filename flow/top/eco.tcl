@@ -11,7 +11,10 @@ foreach corner {slow fast} lane_lib [list $::env(LANE_SLOW_LIB) $::env(LANE_FAST
     read_liberty -corner $corner $lib
   }
 }
-read_db $::env(RESULTS_DIR)/8_final.odb
+# The routed top to repair and the name of the result
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "8_final"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "8_1_eco"}]
+read_db $::env(RESULTS_DIR)/$eco_from.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_layer_parasitics
@@ -65,9 +68,9 @@ proc print_timing {when figures} {
 }
 
 # Report the routed top on sign-off wires
-lassign [limit_violations $reports/eco_before_limits.rpt] limits_before worst_before
+lassign [limit_violations $reports/${eco_to}_before_limits.rpt] limits_before worst_before
 puts "eco: before, $limits_before limit violations on sign-off's wires, worst $worst_before"
-set before [timing_figures eco_before]
+set before [timing_figures ${eco_to}_before]
 print_timing "before, on sign-off's wires" $before
 
 # Take the nets that the limit report names
@@ -92,7 +95,7 @@ proc violating_nets {file} {
   }
   return [dict keys $nets]
 }
-set targets [violating_nets $reports/eco_before_limits.rpt]
+set targets [violating_nets $reports/${eco_to}_before_limits.rpt]
 if {[llength $targets] != $limits_before} {
   puts "eco: [llength $targets] nets hold the $limits_before violations"
 }
@@ -102,9 +105,9 @@ if {[llength $targets] != $limits_before} {
 if {[llength $targets] == 0} {
   puts "eco: no violation on sign-off's wires, so the routed top is kept unchanged"
   foreach suffix {odb def v spef} {
-    file copy -force $::env(RESULTS_DIR)/8_final.$suffix $::env(RESULTS_DIR)/8_1_eco.$suffix
+    file copy -force $::env(RESULTS_DIR)/$eco_from.$suffix $::env(RESULTS_DIR)/$eco_to.$suffix
   }
-  set summary [open $reports/eco_summary.txt w]
+  set summary [open $reports/${eco_to}_summary.txt w]
   dict for {name value} $before {
     puts $summary "before_$name $value\n$name $value"
   }
@@ -221,8 +224,8 @@ foreach net $eco_nets {
 }
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $reports/eco_drc.rpt -verbose 1
-set violations [drc_count $reports/eco_drc.rpt]
+  -output_drc $reports/${eco_to}_drc.rpt -verbose 1
+set violations [drc_count $reports/${eco_to}_drc.rpt]
 puts "eco: $violations DRC violations after rerouting [llength $eco_nets] nets"
 
 # Fill the rows
@@ -231,28 +234,28 @@ check_placement
 global_connect
 
 # Check the routing with the fill in place
-drt::check_drc -output_file $reports/eco_final_drc.rpt
-set violations [drc_count $reports/eco_final_drc.rpt]
+drt::check_drc -output_file $reports/${eco_to}_final_drc.rpt
+set violations [drc_count $reports/${eco_to}_final_drc.rpt]
 puts "eco: $violations DRC violations with fill"
 
 # Write the database, the DEF and the routed netlist
-write_db $::env(RESULTS_DIR)/8_1_eco.odb
-write_def $::env(RESULTS_DIR)/8_1_eco.def
-write_verilog -remove_cells $filler_masters $::env(RESULTS_DIR)/8_1_eco.v
+write_db $::env(RESULTS_DIR)/$eco_to.odb
+write_def $::env(RESULTS_DIR)/$eco_to.def
+write_verilog -remove_cells $filler_masters $::env(RESULTS_DIR)/$eco_to.v
 
 # Extract the wires and report them at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/8_1_eco.spef
+write_spef $::env(RESULTS_DIR)/$eco_to.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/8_1_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$eco_to.spef
 }
-lassign [limit_violations $reports/eco_limits.rpt] limits_after worst_after
+lassign [limit_violations $reports/${eco_to}_limits.rpt] limits_after worst_after
 puts "eco: after, $limits_after limit violations on extracted wires, worst $worst_after"
-set after [timing_figures eco]
+set after [timing_figures $eco_to]
 print_timing "after, on extracted wires" $after
 
 # Sum up the figures
-set summary [open $reports/eco_summary.txt w]
+set summary [open $reports/${eco_to}_summary.txt w]
 dict for {name value} $before {
   puts $summary "before_$name $value"
 }

@@ -9,7 +9,7 @@ set_thread_count 4
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
 file mkdir $views
-read_db $::env(RESULTS_DIR)/8_final.odb
+read_db $::env(VIEW_TOP).odb
 read_libraries $corner [list $::env(LANE_VIEW_LIB)]
 set ::clock_tree_built 1
 
@@ -23,7 +23,7 @@ set target [open $copy w]
 puts $target [join $kept \n]
 close $target
 read_sdc $copy
-read_spef $::env(RESULTS_DIR)/8_final.spef
+read_spef $::env(VIEW_TOP).spef
 
 write_timing_model -library_name ${design_name}_$corner $views/${design_name}_$corner.lib
 puts "views: $views/${design_name}_$corner.lib"
