@@ -699,6 +699,47 @@ The measured outline at freeze, from 53% lane utilization (52.9% at the floorpla
 The block has no core margin, since the lanes sit flush with its west, east and north
 edges.
 
+Release 1.2 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.2 adds ERRORS (see the interface specification) as a functional ECO on the routed
+top of release 1.1. The RTL change is ``eco/errors/rtl.patch`` and the bench change
+``eco/errors/tb.patch``. ``make eco-source`` applies both to a copy in ``build/eco/errors/src``,
+which the ECO's synthesis, proofs and sign-off configuration ``signoff/tsu_errors.toml`` read.
+``rtl/`` and ``tb/`` stay the frozen design, so release 1.1 is still built from them.
+
+The counter is 16 flops in the result merge on a free ``clk`` leaf, because the merge's output
+register is clocked only while its buffer holds a beat, and a beat can be taken when the buffer
+is empty. The records taken in a cycle are registered first (two flops), which keeps
+``tready``, 500 ps late, out of the adder. The status copy grows from 18 to 34 bits, so the
+count reaches ``tsu_regs`` with STATUS. A read returns it at address 0x0014. The frozen read mux
+gives 0 there, so its cone is kept and the count is ORed into ``reg_rdata[15:0]`` while a read of
+0x0014 loads them.
+
+``make eco-errors`` makes the change on ``8_final.odb`` and writes ``9_errors``:
+
+#. The changed RTL is synthesized against the same lane views. Registers keep their RTL
+   names, so ``flow/scripts/eco_cones.py`` finds the 50 that the frozen netlist lacks and
+   follows their cones back to frozen registers and ports. It writes 50 registers and 147
+   gates.
+#. ``flow/top/eco_errors.tcl`` adds them as scan flops and gates, and adds the nine gates of the
+   0x0014 decode and 32 gates that merge the count into the read data.
+#. Each new register is placed beside the frozen cells of its unit: the count beside the
+   merge's output register, the copy's new bits beside its frozen bits. The gates settle
+   between their connections, and the new cells alone are legalized.
+#. Each unit's new registers of one clock get a leaf buffer of their own, a copy of the
+   nearest ungated leaf of that clock on the same parent, and a run of their own in a chain of
+   that clock. No frozen leaf takes a new sink, and no scan hop crosses between ``clk`` and
+   ``clk_reg``.
+#. The new and touched nets alone are repaired, with every frozen cell and net held, first on
+   placement estimates and then once more on extracted wires with a 45 ps setup margin, and
+   only the nets that this changes are routed again.
+
+``make eq-errors`` proves ``9_errors.v`` equal to the changed RTL with ``scan_en`` at 0, and
+``make check-eco-errors`` compares its wiring with ``8_final.def``. The lane is not touched:
+``make lane-unchanged`` compares its routed DEF with the checksum of the release 1.1 hand-off
+and its GDS with a release 1.1 lane GDS by a geometry XOR, since the GDS carries a time stamp.
+
 Sizes and margins
 -----------------
 

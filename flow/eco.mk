@@ -148,5 +148,5 @@ check-return-latency-errors: $(ECO_NETLIST) $(LANE_NETLIST) flow/checks/return_l
 
 # A picture of the changed region: the result merge, the status copy and the route between them
 picture-errors: $(TOP_ROUTED).def $(LANE_LEF)
-	EXTRA_LEFS="$(CURDIR)/$(LANE_LEF)" DEF=$< RESOLUTION=0.25 HIGHLIGHT="eco_errors* u_spine.u_result_merge.error* u_spine.u_status_sync.*_data*" \
-	  AREA="330 140 733 250" PNG=$(CURDIR)/runs/errors_region.png $(PICTURE)
+	EXTRA_LEFS="$(CURDIR)/$(LANE_LEF)" DEF=$< RESOLUTION=0.25 \
+	  AREA="270 130 700 245" PNG=$(CURDIR)/runs/errors_region.png $(PICTURE)

@@ -13,8 +13,9 @@ gds = "build/tsu/layout/errors.gds"
 
 # The ECO starts from the routed top of release 1.1
 [frozen]
-start = "build/tsu/layout/8_1_eco.def"
+start = "build/tsu/layout/8_final.def"
 keep = ["pins", "outline", "placement"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "the ERRORS register is added to the routed top of release 1.1 with every other instance in place"
 
 # Clocks, resets, scan and test pins, and every port in shift: the port limits that the

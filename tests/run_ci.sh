@@ -33,6 +33,11 @@ check signoff-lane-function signoff run signoff/tsu_lane.toml --only lock,design
 check signoff-top-function signoff run signoff/tsu.toml --only lock,design,bench,mutants,coverage \
   --out build/ci/signoff-top-function
 
+# Release 1.2 ECO: the patched copy, its bench, mutants, coverage and the faults on its new lines
+check eco-source make eco-source
+check signoff-errors-function signoff run signoff/tsu_errors.toml --only lock,design,bench,mutants,coverage,faults \
+  --out build/ci/signoff-errors-function
+
 # Lane flow to global placement, floorplan check and RTL equivalence
 check place-lane make place-lane
 check floorplan-lane make check-floorplan-lane

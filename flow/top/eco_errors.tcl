@@ -134,7 +134,7 @@ proc read_net {ref} {
   switch $kind {
     port {return [port_net $name]}
     old {return [output_net {*}[split $name /]]}
-    gate {return [new_net ${prefix}_read_$name]}
+    gate {return [new_net ${prefix}_net_read_$name]}
   }
 }
 foreach entry $read_gates {
@@ -144,7 +144,7 @@ foreach entry $read_gates {
   dict for {pin ref} $inputs {
     [$inst findITerm $pin] connect [read_net $ref]
   }
-  [$inst findITerm Y] connect [new_net ${prefix}_read_$name]
+  [$inst findITerm Y] connect [new_net ${prefix}_net_read_$name]
 }
 for {set bit 0} {$bit < 16} {incr bit} {
   set register [find_inst "u_spine.u_regs.reg_rdata\[$bit\]\$_DFFE_PP_"]
@@ -152,15 +152,15 @@ for {set bit 0} {$bit < 16} {incr bit} {
   set frozen_net [$data getNet]
   set count_bit [expr {$bit + 18}]
   set term [new_cell NOR2x1_ASAP7_75t_L ${prefix}_read_term_$bit]
-  [$term findITerm A] connect [new_net ${prefix}_read_load_n]
+  [$term findITerm A] connect [new_net ${prefix}_net_read_load_n]
   [$term findITerm B] connect [output_net "u_spine.u_status_sync.dst_data\[$count_bit\]\$_DFFE_PP_" QN]
-  [$term findITerm Y] connect [new_net ${prefix}_read_term_$bit]
+  [$term findITerm Y] connect [new_net ${prefix}_net_read_term_$bit]
   set merge [new_cell OR2x2_ASAP7_75t_L ${prefix}_read_data_$bit]
   [$merge findITerm A] connect $frozen_net
-  [$merge findITerm B] connect [new_net ${prefix}_read_term_$bit]
+  [$merge findITerm B] connect [new_net ${prefix}_net_read_term_$bit]
   $data disconnect
-  $data connect [new_net ${prefix}_read_data_$bit]
-  [$merge findITerm Y] connect [new_net ${prefix}_read_data_$bit]
+  $data connect [new_net ${prefix}_net_read_data_$bit]
+  [$merge findITerm Y] connect [new_net ${prefix}_net_read_data_$bit]
   lappend new_cells $term $merge
 }
 puts "eco errors: [expr {[llength $read_gates] + 32}] gates for the ERRORS read"
