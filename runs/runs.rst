@@ -370,3 +370,13 @@ estimates as well.
      - 832 tracks at global route, 803 after repair (top)
      - 0 (lane), 0 judged (top)
      - lane SIGNOFF PASS with --release; top SIGNOFF FAIL with --release on the IR check alone; IR shares 1.607% and 1.479% of 2% at the landing points
+   * - `eco-repair-1 <eco-repair-1.rst>`_
+     - e0fc22f
+     - tsu
+     - copy of the release 1.1 top with five flop outputs loaded, make eco-top, sign-off timing before and after
+     - +33.8 (sign-off, SS, before and after)
+     - 0
+     - +8.0 (sign-off, FF)
+     - n/a (10 nets rerouted incrementally)
+     - 0 router violations
+     - 46 slew and 2 capacitance pins over at SS before the ECO, 0 after; 5 buffers added
