@@ -11,8 +11,8 @@ fail without its pending flags), and each fix is now part of the
 `design plan <plan.rst>`_ and the `interface specification <interface.rst>`_. DR-23 to
 DR-26 come from a review of release 1.0 that followed the lane current's path from the
 bumps to its load points. DR-27 to DR-30 concern the IR rule, the ECO stage and the
-utilization figures of release 1.1. DR-29's fix is a run, and DR-29 and DR-30 are checked by
-run records of release 1.2 that are not yet written. The last column
+utilization figures of release 1.1, and DR-31 to DR-35 from a review of the plan for the
+release 1.2 ECO. The last column
 names the testbench run, assertion, script or flow run that checks the case.
 
 .. list-table::
@@ -331,7 +331,56 @@ names the testbench run, assertion, script or flow run that checks the case.
      - ``make eco-top`` is run once on a copy of the routed top with violations made on
        purpose. The record lists the nets that it named and what it changed, and shows the
        result clean in sign-off's timing.
-     - Run eco-repair-1, not yet written
+     - Run eco-repair-1: the stage named the five loaded nets, added five buffers and
+       rerouted ten nets, and sign-off's timing passes on the copy (46 slew pins over at SS
+       before, none after). Its resizing path stays untried, because the loaded drivers were
+       scan flops, which repair does not resize
+   * - DR-31
+     - New flops by nearest chain and nearest leaf ignore domain and gating. The copy's new
+       ``clk`` bits sit beside the 143-flop ``clk_reg`` chain, so the nearest chain gives a
+       ``clk_reg`` to ``clk`` hop, which failed shift hold by 232.8 ps at SS in an earlier
+       flat run. The nearest leaf of the merge is its gated clock, which runs only while its
+       buffer holds a beat, so a beat taken with the buffer empty would not be counted.
+     - High
+     - Each unit's new registers of one clock get a leaf buffer of their own, a copy of the
+       nearest ungated leaf of that clock on the same parent, and a run of their own in a
+       chain of that clock.
+     - The bench's lone error beat taken with the buffer empty, ``make check-scan-errors``
+       and flat timing in shift (run release-1.2)
+   * - DR-32
+     - ERRORS read wrongly around both resets as first written. After a register reset
+       alone the copy's destination clears, so reads go N, 0, N, and during a 2 µs core reset
+       no copy is sent, so a read returns an N about 100 ``clk_reg`` cycles old. STATUS has
+       the same two gaps.
+     - Medium
+     - The specification states both exceptions for STATUS and ERRORS.
+     - The bench's reads in the first cycle after each reset ends and during a core reset
+   * - DR-33
+     - The route from the counter to the status copy could not be buffered. The counter
+       is 190 to 370 µm from the copy, about 5.8 kohm and 54 fF of M4 and M5 over 300 µm,
+       more than the net that broke the 320 ps slew limit, and new cells were allowed only at
+       the two ends.
+     - Medium
+     - Repair buffers may go along the route, and the ECO repairs slew, setup and hold on
+       the new and touched nets.
+     - Slew and setup in the sign-off of ``tsu_errors`` (run release-1.2)
+   * - DR-34
+     - The lane GDS checksum cannot match a rebuild, because the GDS merge writes a time
+       stamp, so a rebuilt identical lane has a new checksum.
+     - Low
+     - The lane's routed DEF is compared byte for byte with the release 1.1 hand-off's
+       checksum, and its GDS with a release 1.1 lane GDS by a geometry XOR.
+     - ``make lane-unchanged`` (run release-1.2). The XOR was seen to fail on a copy with
+       one shape removed (``tests/cases/gds_xor/drop_shape.py``)
+   * - DR-35
+     - "Both levels are signed off again" claimed too much. The release 1.1 top was SIGNOFF
+       OPEN on two IR items and the ECO keeps the grid, and the routing ECO's check fails
+       whenever a stage changes the DEF.
+     - Low
+     - The IR items carry over only if both shares, measured again on the ECO'd top, still
+       back them. The functional change is a stage of its own with its own check, and the
+       routing ECO runs after it on the ECO'd top.
+     - The sign-off of ``tsu_errors`` and ``make check-eco-top-errors`` (run release-1.2)
    * - DR-30
      - The README's targets gave the lane's utilization as 56.4% at the floorplan and 58.5%
        placed against 53%, without a verdict. 56.4% is the floorplan check on the placed

@@ -370,6 +370,17 @@ taken over the block's own registers. The spine end and hop of each worst path w
 measured in run release-1.0 and not again. The worst paths overall have 27.8 ps of setup
 slack at SS and 3.2 ps of hold slack at FF.
 
+Registers
+---------
+
+Release 1.2 adds ERRORS at 0x0014, a read-only count of the result records sent with the
+error bit, in bits [15:0]. It saturates at 0xFFFF and is cleared by a core reset. It is copied
+to the register side with STATUS, so a read is at most about ten ``clk_reg`` cycles old. After
+a register reset both registers read 0 until the next copy, and during a core reset they
+return the last value copied. In release 1.1 the address reads 0. Driver software that
+needs the count should read it while the core is out of reset. The full register map is in
+the `interface specification <interface.rst>`_.
+
 Resets
 ------
 
@@ -400,11 +411,16 @@ With ``test_mode`` at 1, both internal resets are held off and the clock gates a
      - Lanes, four chains per lane, 1,885 flops per chain
      - ``clk``
    * - 32 to 38
-     - Spine, 1,375 or 1,376 flops per chain
+     - Spine, 1,375 to 1,393 flops per chain
      - ``clk``
    * - 39
-     - Spine register side, 143 flops
+     - Spine register side, 159 flops
      - ``clk_reg``
+
+Release 1.2 adds 50 flops to three chains: the 18 of the error count to chain 37 (now 1,393
+flops), the 16 new ``clk`` bits of the status copy to chain 34 (1,392) and its 16 new
+``clk_reg`` bits to chain 39 (159). Release 1.1 had 1,375 and 1,376 flops in chains 32 to 38
+and 143 in chain 39. ``make check-scan-errors`` gave these lengths on the ECO'd top.
 
 Drive both clocks in phase at 100 MHz during shift. Because the scan flop of the PDK has
 only an inverted output, a chain with an odd number of flops inverts the data it shifts.
