@@ -320,9 +320,8 @@ names the testbench run, assertion, script or flow run that checks the case.
        measured at the landing points.
      - ``make ir-share``, which judges each share against its own limit and the sum against
        2%. Run release-1.1: 0.322% + 1.285% = 1.607% (``VDD``) and 0.312% + 1.167% = 1.479%
-       (``VSS``), all within their limits. The script's self-test fails a top of 1.652%
-       whose sum of 2.064% is over 2% too, so no committed case has one share over its limit
-       with the sum inside 2%
+       (``VSS``), all within their limits. ``make ir-share-self-test`` fails a top of 1.550%
+       beside a lane of 0.412%, a sum of 1.962% inside 2% (``tests/cases/ir_share/top_over``)
    * - DR-29
      - ``make eco-top`` had never repaired anything. Each run met a top without violations
        and left its DEF unchanged (run release-1.1), so its repair of the nets that its limit

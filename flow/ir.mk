@@ -20,8 +20,10 @@ bump-sources: flow/scripts/bump_sources.py
 ir-share: flow/scripts/ir_share.py
 	python3 -B flow/scripts/ir_share.py --lane $(IR_LANE_REPORT) --top-spread $(BUILD)/checks/ir_spread
 
-# Pass the passing case, then fail an over-share top and a missing report
-ir-share-self-test: flow/scripts/ir_share.py $(IR_CASES)/pass/report.json $(IR_CASES)/fail/report.json
+# Pass the passing case, then fail an over-share top, a top over its share with the sum inside
+# 2%, and a missing report
+ir-share-self-test: flow/scripts/ir_share.py $(IR_CASES)/pass/report.json $(IR_CASES)/fail/report.json \
+  $(IR_CASES)/top_over/report.json
 	@mkdir -p $(IR_SELF_TEST) && rm -f $(IR_SELF_TEST)/absent.json
 	python3 -B flow/scripts/ir_share.py --lane $(IR_CASES)/pass/report.json --top $(IR_CASES)/pass/report.json
 	@status=0; python3 -B flow/scripts/ir_share.py --lane $(IR_CASES)/pass/report.json \
@@ -30,6 +32,13 @@ ir-share-self-test: flow/scripts/ir_share.py $(IR_CASES)/pass/report.json $(IR_C
 	  if [ $$status -eq 1 ] && grep -q '^ir share: VSS top drop 1.652% is over 1.5%' $(IR_SELF_TEST)/fail.log; then \
 	    echo "self-test: ir share failed on the over-share top, as it must"; \
 	  else echo "self-test: ir share did not fail on the over-share top"; exit 1; fi
+	@status=0; python3 -B flow/scripts/ir_share.py --lane $(IR_CASES)/pass/report.json \
+	  --top $(IR_CASES)/top_over/report.json > $(IR_SELF_TEST)/top_over.log 2>&1 || status=$$?; \
+	  cat $(IR_SELF_TEST)/top_over.log; \
+	  if [ $$status -eq 1 ] && grep -q '^ir share: VSS top drop 1.550% is over 1.5%' $(IR_SELF_TEST)/top_over.log \
+	    && grep -qE '^VSS .* 1.962 +over top' $(IR_SELF_TEST)/top_over.log; then \
+	    echo "self-test: ir share failed on a top over 1.5% with the sum inside 2%, as it must"; \
+	  else echo "self-test: ir share did not fail on a top over 1.5% with the sum inside 2%"; exit 1; fi
 	@status=0; python3 -B flow/scripts/ir_share.py --lane $(IR_CASES)/pass/report.json \
 	  --top $(IR_SELF_TEST)/absent.json > $(IR_SELF_TEST)/absent.log 2>&1 || status=$$?; \
 	  cat $(IR_SELF_TEST)/absent.log; \
