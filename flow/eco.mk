@@ -147,6 +147,12 @@ check-return-latency-errors: $(ECO_NETLIST) $(LANE_NETLIST) flow/checks/return_l
 	  --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS)
 
 # A picture of the changed region: the result merge, the status copy and the route between them
-picture-errors: $(TOP_ROUTED).def $(LANE_LEF)
-	EXTRA_LEFS="$(CURDIR)/$(LANE_LEF)" DEF=$< RESOLUTION=0.25 \
-	  AREA="270 130 700 245" PNG=$(CURDIR)/runs/errors_region.png $(PICTURE)
+# The cells that the ECO added are highlighted.
+picture-errors: $(TOP_ROUTED).def $(TOP_DIR)/8_final.def $(LANE_LEF)
+	@awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" {print $$2}' \
+	  $(TOP_DIR)/8_final.def | sort > $(ECO_DIR)/frozen_cells.txt
+	@awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" && $$3 !~ /^(FILLER|DECAP|TAP)/ {print $$2}' \
+	  $(TOP_ROUTED).def | sort | comm -13 $(ECO_DIR)/frozen_cells.txt - | sed 's/\\//g' > $(ECO_DIR)/added_cells.txt
+	@echo "picture: $$(wc -l < $(ECO_DIR)/added_cells.txt) cells added by the ECO"
+	python3 -B flow/pictures/eco_cells.py --def $< $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)) \
+	  --added $(ECO_DIR)/added_cells.txt --area 270 120 733 250 --resolution 0.25 --out runs/errors_region.png
