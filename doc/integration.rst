@@ -411,16 +411,16 @@ With ``test_mode`` at 1, both internal resets are held off and the clock gates a
      - Lanes, four chains per lane, 1,885 flops per chain
      - ``clk``
    * - 32 to 38
-     - Spine, 1,375 to 1,393 flops per chain
+     - Spine, 1,375 or 1,376 flops per chain, 1,409 in chain 35
      - ``clk``
    * - 39
      - Spine register side, 159 flops
      - ``clk_reg``
 
-Release 1.2 adds 50 flops to three chains: the 18 of the error count to chain 37 (now 1,393
-flops), the 16 new ``clk`` bits of the status copy to chain 34 (1,392) and its 16 new
-``clk_reg`` bits to chain 39 (159). Release 1.1 had 1,375 and 1,376 flops in chains 32 to 38
-and 143 in chain 39. ``make check-scan-errors`` gave these lengths on the ECO'd top.
+Release 1.2 adds 50 flops to two chains: the 18 of the error count and the 16 new ``clk``
+bits of the status copy to chain 35 (now 1,409 flops), and the 16 new ``clk_reg`` bits of the
+copy to chain 39 (159). Release 1.1 had 1,375 flops in chain 35 and 143 in chain 39.
+``make check-scan-errors`` gave these lengths on the ECO'd top, and every chain shifts.
 
 Drive both clocks in phase at 100 MHz during shift. Because the scan flop of the PDK has
 only an inverted output, a chain with an odd number of flops inverts the data it shifts.

@@ -18,6 +18,26 @@ keep = ["pins", "outline", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "the ERRORS register is added to the routed top of release 1.1 with every other instance in place"
 
+# The ECO's own targets: no frozen cell moves, goes or changes size, and the patch stays small
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "nets_rerouted"
+
 # Clocks, resets, scan and test pins, and every port in shift: the port limits that the
 # specification names come first in the included file
 [[timing.port]]
@@ -117,3 +137,56 @@ scheme = "qualified"
 from = ["u_spine.u_config_sync.held_data", "u_spine.u_status_sync.held_data"]
 to = ["u_spine.u_config_sync.dst_data", "u_spine.u_status_sync.dst_data"]
 reason = "the sender holds the data stable from before it raises the request until the acknowledge returns, and the receiver loads it on the synchronized request"
+
+# Faults in the ERRORS lines of the patched copy. Saturation needs 65,536 error records,
+# which only the long run errors_saturate sends.
+[[fault]]
+name = "errors_no_record0"
+build = "make eco-source && patch -s -p1 < tests/faults/errors_no_record0.patch"
+fails = "bench"
+
+[[fault]]
+name = "errors_no_record1"
+build = "make eco-source && patch -s -p1 < tests/faults/errors_no_record1.patch"
+fails = "bench"
+
+[[fault]]
+name = "errors_pair_qualifier"
+build = "make eco-source && patch -s -p1 < tests/faults/errors_pair_qualifier.patch"
+fails = "bench"
+
+[[fault]]
+name = "errors_untaken"
+build = "make eco-source && patch -s -p1 < tests/faults/errors_untaken.patch"
+fails = "bench"
+
+[[fault]]
+name = "errors_kept_by_core_reset"
+build = "make eco-source && patch -s -p1 < tests/faults/errors_kept_by_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "errors_gated_clock"
+build = "make eco-source && patch -s -p1 < tests/faults/errors_gated_clock.patch"
+fails = "bench"
+
+[[fault]]
+name = "errors_narrow_copy"
+build = "make eco-source && patch -s -p1 < tests/faults/errors_narrow_copy.patch"
+fails = "bench"
+
+[[fault]]
+name = "errors_wrong_address"
+build = "make eco-source && patch -s -p1 < tests/faults/errors_wrong_address.patch"
+fails = "bench"
+
+[[fault]]
+name = "errors_upper_bits"
+build = "make eco-source && patch -s -p1 < tests/faults/errors_upper_bits.patch"
+fails = "bench"
+
+[[fault]]
+name = "errors_no_saturation"
+build = "make eco-source && patch -s -p1 < tests/faults/errors_no_saturation.patch"
+command = "make eco-bench-saturate"
+says = "expected 0000ffff"

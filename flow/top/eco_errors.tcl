@@ -59,12 +59,22 @@ proc output_net {inst_name pin} {
   }
   return $net
 }
+# Take an input port after its port buffer, as the frozen logic does
 proc port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "eco errors: no port net $name"
   }
-  return [$bterm getNet]
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  return $net
 }
 proc new_net {name} {
   set block [ord::get_db_block]
@@ -94,7 +104,9 @@ set register_clock {}
 foreach entry $eco_registers {
   lassign $entry name master clock
   regexp {^(.*)(_ASAP7_75t_[A-Z]+)$} $master -> base flavor
-  set inst [new_cell $scan_twin($base)$flavor $name]
+  # Escape the bit index as the frozen registers have it, so that readers of the DEF and
+  # the netlist take the name as one identifier and not as a bus bit
+  set inst [new_cell $scan_twin($base)$flavor [string map {[ \\[ ] \\]} $name]]
   lappend new_cells $inst
   dict set register_clock $name $clock
 }
@@ -703,7 +715,7 @@ proc touched_nets {} {
 # Repair the new and touched nets alone
 # Every frozen cell and every untouched net is held, so that repair buffers go only along the
 # new routes. Hold is repaired with the test controls free, which times the new scan hops too.
-set hold_margin 5
+set hold_margin 15
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set open_nets {}
 foreach net [touched_nets] {
@@ -806,6 +818,9 @@ set_dont_touch $held_cells
 foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }
+unset_case_analysis [get_ports $test_controls]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports $test_controls]
 repair_timing -setup -setup_margin 45
 unset_case_analysis [get_ports $test_controls]
 unset_dont_use [get_lib_cells $hold_cells]
