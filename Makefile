@@ -78,7 +78,7 @@ include flow/signoff.mk
 # The top is synthesized against the placed lane's views, which are built first
 LANE_VIEWS := $(if $(LANE_LIBERTY),$(LANE_LIBERTY) $(LANE_LEF))
 include flow/eco.mk
-include $(wildcard flow/eco_bench.mk)
+include flow/eco_bench.mk
 
 # Synthesis
 synth: synth-lane synth-top

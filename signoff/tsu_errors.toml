@@ -68,6 +68,7 @@ name = "tsu_lane"
 lef = "$lane_views/tsu_lane.lef"
 gds = "build/tsu_lane/layout/final.gds"
 lib = { slow = "$lane_views/tsu_lane_slow.lib", fast = "$lane_views/tsu_lane_fast.lib", typical = "$lane_views/tsu_lane_typical.lib" }
+report = "build/signoff/tsu_lane/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
