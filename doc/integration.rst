@@ -378,7 +378,13 @@ error bit, in bits [15:0]. It saturates at 0xFFFF and is cleared by a core reset
 to the register side with STATUS, so a read is at most about ten ``clk_reg`` cycles old. After
 a register reset both registers read 0 until the next copy, and during a core reset they
 return the last value copied. In release 1.1 the address reads 0. Driver software that
-needs the count should read it while the core is out of reset. The full register map is in
+needs the count should read it while the core is out of reset.
+
+One behavior differs from the specification. When a register reset is held for longer than
+a few ``clk_reg`` cycles while results flow, the first copy after it carries the values of
+STATUS and ERRORS from when the reset began. The copy after that, about ten cycles later,
+is current. Read twice after a register reset if you need a current value. This is listed as
+open (``make eco-bench-reg-hold`` fails on it). The full register map is in
 the `interface specification <interface.rst>`_.
 
 Resets
