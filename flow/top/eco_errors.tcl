@@ -343,9 +343,8 @@ proc legalize_new {} {
     $inst setPlacementStatus PLACED
   }
 }
-puts "DEBUG moved before legalize [moved_count]"
 legalize_new
-puts "DEBUG moved after legalize [moved_count]"
+puts "eco errors: [moved_count] frozen cells moved by legalizing the new cells"
 
 # Take a global signal from its nearest buffered copy
 # Resets, test_mode and other wide nets were left out of the seeds. Each new input on one of
@@ -733,7 +732,6 @@ foreach inst [get_cells -hierarchical *] {
     lappend held_cells $inst
   }
 }
-puts "DEBUG moved before repair [moved_count]"
 set_dont_touch $held_nets
 set_dont_touch $held_cells
 set locked {}
@@ -765,9 +763,8 @@ foreach inst [$block getInsts] {
     dict set new_names [$inst getName] 1
   }
 }
-puts "DEBUG moved after repair [moved_count]"
 legalize_new
-puts "DEBUG moved after second legalize [moved_count]"
+puts "eco errors: [moved_count] frozen cells moved after repair"
 check_placement
 puts "eco errors: [dict size $new_names] cells added in all"
 
