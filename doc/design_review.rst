@@ -391,4 +391,4 @@ names the testbench run, assertion, script or flow run that checks the case.
        55.4%, placed at 56.4% and routed at 58.5%, above 53% by the scan flops, taps, repair,
        clock and hold buffers, within the 52 to 59% that the flow allows.
      - The utilization lines of the floorplan stage, ``make check-floorplan-lane`` and
-       ``make measure-lane`` in run release-1.2, not yet written
+       ``make measure-lane`` in run release-1.2: 52.9%, 56.4% and 58.5%

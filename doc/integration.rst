@@ -10,7 +10,10 @@ their behavior are specified in `Oleaster-TSU interface <interface.rst>`_, and t
 block was planned is described in the `design plan <plan.rst>`_.
 
 Unless a section names another run, the figures on this page come from the release run
-``release-1.1`` (see ``runs/release-1.1.rst``).
+``release-1.1`` (see ``runs/release-1.1.rst``). Release 1.2 adds the ERRORS register as an ECO
+on that top and leaves the lane, the clock tree, the grid and the ports as they were. Its run
+``release-1.2`` (see ``runs/release-1.2.rst``) gives the figures that moved, such as setup
++33.8 ps and hold +8.7 ps (FF) at the top, flat setup +29.8 ps, and hold buffers at 6.98%.
 
 Hand-off views
 --------------

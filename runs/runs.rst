@@ -380,3 +380,23 @@ estimates as well.
      - n/a (10 nets rerouted incrementally)
      - 0 router violations
      - 46 slew and 2 capacitance pins over at SS before the ECO, 0 after; 5 buffers added
+   * - `eco-errors-1 <eco-errors-1.rst>`_
+     - 8251975 to d529d4f
+     - tsu
+     - rounds of the ERRORS ECO on the routed release 1.1 top, sign-off with --only
+     - +33.8 (sign-off, SS)
+     - 0
+     - +8.7 (sign-off, FF)
+     - n/a (308 nets routed by the stage)
+     - 0 router violations
+     - 250 cells added (667 in the first round), none moved, removed or resized; top cells 7,815.4 um2
+   * - `release-1.2 <release-1.2.rst>`_
+     - d529d4f
+     - tsu_lane and tsu_errors
+     - make signoff from a clean checkout, lane sign-off with --release, two more DRC seeds on the top, make handoff
+     - +93.8 (lane), +33.8 (top), SS
+     - 0
+     - +3.6 (lane), +8.7 (top), FF
+     - as release 1.1 (the ECO routes incrementally)
+     - 0 (lane), 0 judged (top)
+     - lane SIGNOFF PASS with --release; top SIGNOFF FAIL on the record check (no row yet) with IR open; 250 cells added by the ECO

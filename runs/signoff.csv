@@ -14,6 +14,21 @@ tsu,setup_slack_ns,0.026202
 tsu,synth_cells,25183
 tsu,timed_endpoints,51932
 tsu,wire_length_um,1.76379e+06
+tsu_errors,bench_cycles,34866
+tsu_errors,bench_port_busy_pct,93
+tsu_errors,cell_area_um2,7815.38
+tsu_errors,core_area_um2,77591.7
+tsu_errors,die_area_um2,269196
+tsu_errors,excepted_endpoints,254
+tsu_errors,exceptions,19
+tsu_errors,hold_slack_ns,0.008664
+tsu_errors,max_delays_ns,11
+tsu_errors,period_ns,1
+tsu_errors,power_mw,389.625
+tsu_errors,setup_slack_ns,0.033821
+tsu_errors,synth_cells,24841
+tsu_errors,timed_endpoints,52132
+tsu_errors,wire_length_um,1.76905e+06
 tsu_lane,bench_cycles,34866
 tsu_lane,bench_port_busy_pct,93
 tsu_lane,cell_area_um2,5006.07
