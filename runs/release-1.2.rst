@@ -119,9 +119,9 @@ Before and after
    * - Faults over the new RTL lines
      - none
      - 10 of 10 caught
-   * - Top DRC, default seed
-     - 0 judged markers in 548 of 2,738 windows
-     - 0 judged markers in 548 of 2,738 windows
+   * - Top DRC, judged markers
+     - 0 with the default seed and seeds 2 and 3
+     - 0 with the default seed and seed 2 (seed 3 not finished)
    * - Scan chains 35 and 39
      - 1,375 and 143 flops
      - 1,409 and 159 flops
@@ -145,9 +145,8 @@ What failed or was not run
   part of ``make signoff``. They ran in the working tree: the first passes, and the second
   fails as listed in ``signoff/pending`` (the first copy after a long register reset is
   stale).
-- DRC examines a sample of windows in each run. On the ECO'd GDS only the default seed
-  finished (0 judged markers in 548 of 2,738 windows). Seeds 2 and 3 were started beside the
-  hand-off and restarted with more threads, and did not finish within the session: seed 3 was
-  stopped at 42 of 548 windows and seed 2 was still running when this record was written.
-  Neither is a result. The ECO changed only spine cells and their wires. Release 1.1's seeds
-  2 and 3 were clean on the layout that the ECO started from.
+- DRC examines a sample of windows in each run. On the ECO'd GDS the default seed and seed
+  2 finished, each with 0 judged markers in 548 of 2,738 windows (seed 2: ``PASS drc 3 of 3
+  items passed, 2727 s``). Seed 3 was stopped at 42 of 548 windows to let seed 2 finish
+  within the session, and is not a result. The ECO changed only spine cells and their wires,
+  and release 1.1's seeds 2 and 3 were clean on the layout that the ECO started from.

@@ -75,7 +75,7 @@ typical-only Liberty are estimates.
 | Static IR drop | 2% per rail: 0.5% in a lane and 1.5% at the top | at the landing points: lane 0.322% (VDD) and 0.312% (VSS) in sign-off, top 1.285% and 1.167% by `make ir-spread`, each within its share, sums 1.607% and 1.479% within 2% (`make ir-share`); the sign-off check reads 2.093% and 2.173% at the top, open as a fault of the check | release-1.2 |
 | Node return | write at most 5 cycles after the pins | edge 5 for the farthest lanes | `make check-return-latency-errors`, release-1.2 |
 | DRC, lane | no errors beyond those of a stock block | 0 judged markers in the 47 of 234 windows of each release run; 89 of 234 over three seeds | release-1.2, drc-1 |
-| DRC, top | no errors beyond those of a stock block | 0 judged markers in the 548 of 2,738 windows of the release run; more seeds on the ECO'd GDS did not finish (release 1.1: 0 with seeds 2 and 3) | release-1.2 |
+| DRC, top | no errors beyond those of a stock block | 0 judged markers in the 548 of 2,738 windows of the release run and in 548 more with seed 2; seed 3 did not finish (release 1.1: 0 with seeds 2 and 3) | release-1.2 |
 | Slew, top | 320 ps, the Liberty limit | no pin over the limit, worst 288.6 ps at SS | release-1.2 |
 | LVS | pass | pass at both levels | release-1.2 |
 | Coverage | 90% of lines and branches | 100% and 100% in the lane; 99.8% and 99.8% at the top with the ERRORS bench (the saturation branch is reached only by `make eco-bench-saturate`) | release-1.2 |
@@ -182,8 +182,9 @@ A stage reruns when the content of its inputs changes, not when their dates chan
   Detailed routing clears it, with 0 router violations and 0 judged DRC markers. The M6 of
   the bus bands is mostly left free by the router, which keeps the buses in the strip.
 - The DRC check examines a sample of windows in each run (47 of 234 in the lane, 548 of
-  2,738 at the top). On the ECO'd GDS only the default seed finished. Release 1.1's seeds 2
-  and 3 judged at least 962 places of the layout that the ECO started from, without a marker.
+  2,738 at the top). On the ECO'd GDS the default seed and seed 2 finished without a judged
+  marker, and seed 3 did not finish. Release 1.1's seeds 2 and 3 were clean on the layout
+  that the ECO started from.
 - The repair path of `make eco-top` was exercised once, on a copy with loads added on
   purpose (runs/eco-repair-1.rst). Only its buffering ran; its resizing has not, because the
   loaded drivers were scan flops.
