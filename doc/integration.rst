@@ -383,11 +383,12 @@ a register reset both registers read 0 until the next copy, and during a core re
 return the last value copied. In release 1.1 the address reads 0. Driver software that
 needs the count should read it while the core is out of reset.
 
-One behavior differs from the specification. When a register reset is held for longer than
-a few ``clk_reg`` cycles while results flow, the first copy after it carries the values of
-STATUS and ERRORS from when the reset began. The copy after that, about ten cycles later,
-is current. Read twice after a register reset if you need a current value. This is listed as
-open (``make eco-bench-reg-hold`` fails on it). The full register map is in
+From release 1.3, STATUS and ERRORS read 0 after a register reset until a copy taken after
+the reset arrives, at the 11th ``clk_reg`` edge after the pin is sampled high, or nine edges
+after the core's first handshake when a core reset ends later. A read that returns a nonzero
+value is then current, and you need not read twice. In releases 1.0 to 1.2 the first copy
+after a register reset held for longer than a few ``clk_reg`` cycles carried the values from
+when the reset began, and driver software for those releases must read twice. The full register map is in
 the `interface specification <interface.rst>`_.
 
 Resets

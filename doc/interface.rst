@@ -445,10 +445,38 @@ STATUS and ERRORS are copied from the core together and continuously, over the s
 handshake. A read therefore returns a value at most about ten ``clk_reg`` cycles old. There
 are two exceptions, which hold for both registers:
 
-* After a register reset both read 0 until the first copy arrives, within about ten
-  ``clk_reg`` cycles. The count in the core is kept, so a read can return N, then 0, then N.
+* After a register reset both read 0 until a copy taken after the reset arrives. The first
+  handshake after the reset is acknowledged without loading its word, because that word can
+  have been taken in the core before or during the reset. The second handshake loads a word
+  taken after the reset. The count in the core is kept, so a read can return N, then 0, then
+  N or more.
 * During a core reset no copy is sent, so a read returns the last value copied before the
-  reset. The first copy after the reset has STRAY and COUNT at 0.
+  reset. The first copy after the reset has STRAY and COUNT at 0. It is loaded, unless it
+  is the first handshake after a register reset.
+
+The register side drops the word of the first handshake that it acknowledges after its
+internal reset is released, and loads every later word. The new copy after a register reset is
+loaded at the ninth ``clk_reg`` edge after the later of these two points:
+
+* edge R + 2 of ``clk_reg``, at which the register side's internal reset is released;
+* edge R + 68 of ``clk``, the first edge after the core's internal reset is released, at
+  which the core starts its first handshake. This point counts when a core reset is released
+  after the register reset has begun.
+
+After a register reset alone the load is at edge R + 11 of ``clk_reg``. When both pins rise
+together, the core's point is the later one, and the load is at the ninth ``clk_reg`` edge
+after it. When a core reset begins during the dropped handshake, the load is at that edge at
+the latest. It comes earlier, at the third ``clk_reg`` edge after the core's point, if the
+register side acknowledged the dropped handshake before the core reset cleared its request.
+In every case no word taken in the core before a reset is loaded after it.
+
+A read whose ``reg_ack`` rises at the load edge or before returns 0, and a read whose
+``reg_ack`` rises at a later edge returns the new copy. The edge count assumes that the core
+answers each step of the handshake within one ``clk_reg`` cycle, as it does at the clock
+frequencies of the specification. Where edge R + 68 of ``clk`` and a ``clk_reg`` edge
+coincide, the load can come one ``clk_reg`` edge later. This bound holds from release 1.3. In
+releases 1.0 to 1.2 the first handshake after a register reset was loaded, so the first copy
+could be as old as the reset.
 
 Reset behavior
 --------------
@@ -472,9 +500,12 @@ Reset behavior
      - Registers return to their reset values and a commit in progress is abandoned. It
        is either applied whole or not at all. The core goes on with its last
        configuration and all batches in flight complete. STRAY and ERRORS.COUNT are kept in
-       the core and read 0 until the next copy arrives.
+       the core. STATUS and ERRORS read 0 until the second copy after the release, at
+       edge R + 11 of ``clk_reg``.
    * - both
-     - Both of the above. CONFIG_LOST is set.
+     - Both of the above. CONFIG_LOST is set. STATUS and ERRORS read 0 until the second
+       copy after the core's release, at the ninth ``clk_reg`` edge after edge R + 68 of
+       ``clk`` when both pins rise together.
 
 During a core reset ``s_axis_query_tready``, ``m_axis_result_tvalid``, ``m_axi_arvalid`` and
 ``m_axi_rready`` are 0. During a register reset ``reg_ack`` is 0 and requests are ignored.
