@@ -458,23 +458,27 @@ The register side drops the word of the first handshake that it acknowledges aft
 internal reset is released, and loads every later word. The new copy after a register reset is
 loaded at the ninth ``clk_reg`` edge after the later of these two points:
 
-* edge R + 2 of ``clk_reg``, at which the register side's internal reset is released;
-* edge R + 68 of ``clk``, the first edge after the core's internal reset is released, at
-  which the core starts its first handshake. This point counts when a core reset is released
-  after the register reset has begun.
+* edge R + 2 of ``clk_reg``, with R taken from the register reset, at which the register
+  side's internal reset is released;
+* edge R + 68 of ``clk``, with R taken from the core reset, the first edge after the core's
+  internal reset is released, at which the core starts its first handshake. This point counts
+  when the core reset begins before the new copy is loaded and ends after the register reset
+  has begun.
 
 After a register reset alone the load is at edge R + 11 of ``clk_reg``. When both pins rise
 together, the core's point is the later one, and the load is at the ninth ``clk_reg`` edge
-after it. When a core reset begins during the dropped handshake, the load is at that edge at
-the latest. It comes earlier, at the third ``clk_reg`` edge after the core's point, if the
-register side acknowledged the dropped handshake before the core reset cleared its request.
-In every case no word taken in the core before a reset is loaded after it.
+after it. When a core reset begins after the register side's release and before the new copy is
+loaded, the load is at that edge at the latest. It comes earlier, at the third ``clk_reg``
+edge after the core's point, if the register side acknowledged the dropped handshake before
+the core reset cleared its request. Whether it did depends on the phase of the two clocks. In
+every case no word taken in the core before a reset is loaded after it.
 
 A read whose ``reg_ack`` rises at the load edge or before returns 0, and a read whose
 ``reg_ack`` rises at a later edge returns the new copy. The edge count assumes that the core
 answers each step of the handshake within one ``clk_reg`` cycle, as it does at the clock
 frequencies of the specification. Where edge R + 68 of ``clk`` and a ``clk_reg`` edge
-coincide, the load can come one ``clk_reg`` edge later. This bound holds from release 1.3. In
+coincide, that ``clk_reg`` edge may or may not see the core's request, so the load can come
+one ``clk_reg`` edge later, and a read at that later edge can still return 0. This bound holds from release 1.3. In
 releases 1.0 to 1.2 the first handshake after a register reset was loaded, so the first copy
 could be as old as the reset.
 

@@ -10,8 +10,8 @@ import pytest
 from tsu_model import (
     ADDR_BATCH_SIZE, ADDR_CONTROL, ADDR_ERRORS, ADDR_HEIGHT, ADDR_ROOT, ADDR_STATUS,
     RESERVED_KEY, QUIET_CYCLES, Beat, Config, Intake, Registers, Result, TreeImage, answer, beat_queries,
-    build_tree, child_index, inner_child_base, inner_keys, leaf_pairs, pack_inner, pack_leaf,
-    parse_result, query_record, quiet_interval, result_record, search, search_path,
+    build_tree, child_index, copy_load_edge, inner_child_base, inner_keys, leaf_pairs, pack_inner,
+    pack_leaf, parse_result, query_record, quiet_interval, result_record, search, search_path,
     split_batches, stored_batch_size, stored_height)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -367,19 +367,22 @@ def test_core_reset_clears_errors_and_stray():
     assert counted(regs) == 1
 
 
-def test_reg_reset_keeps_core_count_and_reads_zero_until_copy():
+def test_reg_reset_keeps_core_count_and_reads_zero_until_second_copy():
     regs = Registers()
     for _ in range(3):
         regs.count_result_beat(*result_beat(1, 1))
     regs.count_stray(5)
     assert counted(regs) == 6
 
-    # N, then 0, then N
+    # N, then 0 through the dropped handshake, then N or more
     regs.reg_reset()
     assert regs.read(ADDR_ERRORS) == 0
     assert regs.read(ADDR_STATUS) == 0
     regs.count_result_beat(*result_beat(1))
     assert regs.read(ADDR_ERRORS) == 0
+    assert not regs.take_copy()
+    assert regs.read(ADDR_ERRORS) == 0
+    assert regs.read(ADDR_STATUS) == 0
     assert counted(regs) == 7
     assert regs.read(ADDR_STATUS) == 5 << 16
 
@@ -408,7 +411,7 @@ def test_reads_during_core_reset_return_last_copy():
     assert regs.read(ADDR_STATUS) == 2
 
 
-def test_both_resets_read_zero_until_first_copy_after_core_reset():
+def test_both_resets_read_zero_until_second_copy_after_core_reset():
     regs = Registers()
     regs.count_result_beat(*result_beat(1))
     assert counted(regs) == 1
@@ -417,9 +420,198 @@ def test_both_resets_read_zero_until_first_copy_after_core_reset():
     assert not regs.take_copy()
     assert regs.read(ADDR_ERRORS) == 0
     assert regs.read(ADDR_STATUS) == 0
+
+    # The core's first handshake is the dropped one
     regs.end_core_reset()
-    assert counted(regs) == 0
+    assert not regs.take_copy()
+    assert regs.read(ADDR_STATUS) == 0
+    assert regs.take_copy()
+    assert regs.read(ADDR_ERRORS) == 0
     assert regs.read(ADDR_STATUS) == 2
+
+
+def test_core_reset_after_dropped_handshake_was_acknowledged():
+    regs = Registers()
+    regs.count_result_beat(*result_beat(1, 1))
+    regs.count_stray(3)
+    assert counted(regs) == 2
+    regs.reg_reset()
+    assert not regs.take_copy()
+
+    # The core's first handshake after its reset is loaded
+    regs.start_core_reset()
+    assert not regs.take_copy()
+    assert regs.read(ADDR_STATUS) == 0
+    regs.end_core_reset()
+    assert regs.take_copy()
+    assert regs.read(ADDR_ERRORS) == 0
+    assert regs.read(ADDR_STATUS) == 2
+
+
+def test_core_reset_clears_dropped_handshake_before_ack():
+    regs = Registers()
+    regs.count_result_beat(*result_beat(1, 1))
+    regs.count_stray(3)
+    assert counted(regs) == 2
+
+    # The cleared handshake counts for nothing, so the core's first one is dropped
+    regs.reg_reset()
+    regs.start_core_reset()
+    regs.end_core_reset()
+    regs.count_stray()
+    assert not regs.take_copy()
+    assert regs.read(ADDR_STATUS) == 0
+    assert regs.take_copy()
+    assert regs.read(ADDR_STATUS) == 2 | (1 << 16)
+    assert counted(regs) == 0
+
+
+def test_second_reg_reset_drops_one_handshake():
+    regs = Registers()
+    regs.count_result_beat(*result_beat(1))
+    regs.reg_reset()
+    regs.reg_reset()
+    assert not regs.take_copy()
+    assert regs.take_copy()
+    assert regs.read(ADDR_ERRORS) == 1
+    regs.reg_reset()
+    assert not regs.take_copy()
+    assert counted(regs) == 1
+
+
+def test_core_reset_alone_drops_no_handshake():
+    regs = Registers()
+    regs.count_result_beat(*result_beat(1))
+    assert counted(regs) == 1
+    regs.core_reset()
+    assert regs.take_copy()
+    assert regs.read(ADDR_STATUS) == 2
+    assert regs.read(ADDR_ERRORS) == 0
+
+
+# Copy load edge after a register reset
+
+def first_edge_after(time, period, phase):
+    edge = (time - phase) // period
+    while phase + edge * period <= time:
+        edge += 1
+    return edge
+
+
+def ninth_edge_after(time, period, phase):
+    return first_edge_after(time, period, phase) + 8
+
+
+@pytest.mark.parametrize("release, phase", [(1, 0), (12, 0), (40, 3700), (1000, 9999)])
+def test_copy_load_after_register_reset_alone(release, phase):
+    load = copy_load_edge(release, reg_phase=phase)
+    assert load.edge == release + 11
+    assert load.latest == release + 11
+    assert load.zero_reads == range(release + 3, release + 12)
+
+
+def test_copy_load_core_point_before_register_release():
+    # Place the core's point before edge R + 2 at 320 ns
+    release = 30
+    for core_release in (150000, 240000, 251999):
+        load = copy_load_edge(release, core_release, core_phase=core_release % 1000)
+        assert (load.edge, load.latest) == (release + 11, release + 11)
+
+    # Move the core's point into the next clk_reg cycles
+    for core_release in (252001, 261999):
+        load = copy_load_edge(release, core_release, core_phase=core_release % 1000)
+        assert (load.edge, load.latest) == (release + 11, release + 11)
+    load = copy_load_edge(release, 262500, core_phase=500)
+    assert (load.edge, load.latest) == (release + 12, release + 12)
+
+
+def test_copy_load_both_pins_rise_together_example():
+    # Pins rise at 95.2 ns, clk_reg edges at 10 ns steps and clk edges at 0.3 ns past each ns
+    release = first_edge_after(95200, 10000, 0)
+    core_release = 1000 * first_edge_after(95200, 1000, 300) + 300
+    assert (release, core_release) == (10, 95300)
+    load = copy_load_edge(release, core_release, core_phase=300)
+    assert load.edge == 25
+    assert load.latest == 25
+    assert load.zero_reads == range(13, 26)
+
+
+def test_copy_load_both_pins_rise_together_sweep():
+    # Keep pin times off the edges of both clocks
+    cases = 0
+    for reg_phase in range(0, 10000, 625):
+        for core_phase in range(0, 1000, 125):
+            for pin in range(200001, 220001, 1730):
+                release = first_edge_after(pin, 10000, reg_phase)
+                core_edge = first_edge_after(pin, 1000, core_phase)
+                core_release = core_phase + core_edge * 1000
+                core_start = core_release + 68 * 1000
+                load = copy_load_edge(release, core_release, reg_phase=reg_phase,
+                                      core_phase=core_phase)
+
+                # The core's point is the later one
+                assert core_start > reg_phase + (release + 2) * 10000
+                assert load.edge == ninth_edge_after(core_start, 10000, reg_phase)
+                assert load.edge in (release + 14, release + 15)
+                assert load.zero_reads == range(release + 3, load.edge + 1)
+                coincident = (core_start - reg_phase) % 10000 == 0
+                assert load.latest == load.edge + int(coincident)
+                cases += 1
+    assert cases == 16 * 8 * 12
+
+
+def test_copy_load_coincident_edge():
+    # Edge R + 68 of clk at 170 ns lands on clk_reg edge 17
+    load = copy_load_edge(10, 102000)
+    assert (load.edge, load.latest) == (26, 27)
+    assert load.zero_reads == range(13, 27)
+
+    # A picosecond later the edges no longer meet
+    load = copy_load_edge(10, 102001, core_phase=1)
+    assert (load.edge, load.latest) == (26, 26)
+
+    # A picosecond earlier clk_reg edge 17 is after the core's point
+    load = copy_load_edge(10, 101999, core_phase=999)
+    assert (load.edge, load.latest) == (25, 25)
+
+    # The note also holds where the core's point meets edge R + 2
+    load = copy_load_edge(10, 52000)
+    assert (load.edge, load.latest) == (21, 22)
+
+
+def test_copy_load_core_reset_during_dropped_handshake():
+    # Core pin low from 135 ns to 172 ns, with edge R of clk at 172.5 ns
+    release = 10
+    core_release = 172500
+    late = copy_load_edge(release, core_release, core_phase=500)
+    early = copy_load_edge(release, core_release, acked_before_core_reset=True, core_phase=500)
+    assert late.edge == 24 + 9
+    assert early.edge == 24 + 3
+    assert early.edge < late.edge
+    assert early.zero_reads == range(13, 28)
+    assert (late.latest, early.latest) == (late.edge, early.edge)
+
+    # On a clk_reg edge both can come one edge later
+    late = copy_load_edge(release, 172000)
+    early = copy_load_edge(release, 172000, acked_before_core_reset=True)
+    assert (late.edge, late.latest) == (33, 34)
+    assert (early.edge, early.latest) == (27, 28)
+
+
+def test_copy_load_bad_inputs_are_refused():
+    with pytest.raises(ValueError):
+        copy_load_edge(10, 102500)
+    with pytest.raises(ValueError):
+        copy_load_edge(10, acked_before_core_reset=True)
+    with pytest.raises(ValueError):
+        copy_load_edge(30, 250000, acked_before_core_reset=True)
+    with pytest.raises(ValueError):
+        copy_load_edge(10, reg_period=21000)
+    with pytest.raises(ValueError):
+        copy_load_edge(10.5)
+    with pytest.raises(ValueError):
+        copy_load_edge(10, 102000.0)
+    assert copy_load_edge(10, reg_period=20000).edge == 21
 
 
 def test_writes_to_status_and_errors_are_ignored():

@@ -238,6 +238,9 @@ class Registers:
         self.in_core_reset = False
         self.reg_reset()
 
+        # Begin with the copy handshake already running
+        self.drop_copy = False
+
     def reg_reset(self):
         self.enable = 0
         self.root = 0
@@ -246,6 +249,7 @@ class Registers:
         self.pending = None
         self.status_copy = 0
         self.errors_copy = 0
+        self.drop_copy = True
 
     def start_core_reset(self):
         self.core = Config()
@@ -302,13 +306,22 @@ class Registers:
         return True
 
     def take_copy(self):
-        """Bring STATUS and ERRORS over from the core together, as the copy does.
+        """Complete one STATUS and ERRORS handshake from the core, and return whether it loaded.
 
-        No copy is sent while the core is in reset, and the register side keeps the
-        words that it had.
+        No copy is sent while the core is in reset, and the register side keeps the words
+        that it had. The first handshake acknowledged after a register reset is dropped,
+        because its word can have been taken before or during that reset. A handshake whose
+        request a core reset clears before the register side acknowledges it counts for
+        nothing, so make no call for it.
         """
         if self.in_core_reset:
             return False
+
+        # Drop the first word after a register reset
+        if self.drop_copy:
+            self.drop_copy = False
+            return False
+
         self.status_copy = self.busy | (self.config_lost << 1) | (self.stray << 16)
         self.errors_copy = self.errors
         return True
@@ -335,6 +348,87 @@ class Registers:
         errors = sum(parse_result(record).error for record in records)
         self.errors = min(self.errors + errors, COUNT_MAX)
         return errors
+
+
+# Status copy after a register reset
+
+CLK_PERIOD = 1000
+CLK_REG_PERIOD = 10000
+CLOCK_RATIO_MAX = 20
+REG_RELEASE_EDGES = 2
+REG_FIRST_ACK_EDGES = 3
+CORE_START_EDGES = 68
+COPY_LOAD_EDGES = 9
+COPY_EARLY_EDGES = 3
+
+
+@dataclass(frozen=True)
+class CopyLoad:
+    """Where the new STATUS and ERRORS copy is loaded after a register reset, in clk_reg edges.
+
+    The copy is loaded at edge, and no later than latest, which is one edge later where the
+    core's point falls on a clk_reg edge. A read whose reg_ack rises at an edge of zero_reads
+    returns 0, and a read whose reg_ack rises after latest returns the new copy.
+    """
+    edge: int
+    latest: int
+    zero_reads: range
+
+
+def _edge_after(time, count, period, phase):
+    """Return the count-th clock edge strictly after time, and whether time is on an edge."""
+    passed, remainder = divmod(time - phase, period)
+    return passed + count, remainder == 0
+
+
+def copy_load_edge(reg_release, core_release=None, acked_before_core_reset=False,
+                   reg_period=CLK_REG_PERIOD, core_period=CLK_PERIOD, reg_phase=0, core_phase=0):
+    """Return the CopyLoad of STATUS and ERRORS after a register reset.
+
+    Times are integer picoseconds, and edge n of a clock is at its phase plus n periods.
+    reg_release is the register reset's edge R, counted in clk_reg edges. core_release is the
+    time of the core reset's edge R, for a core reset released after the register reset
+    began, or None without one. Set acked_before_core_reset when that core reset began during
+    the dropped handshake, after the register side had acknowledged it.
+    """
+    for name, value in (("register release edge", reg_release), ("clk_reg period", reg_period),
+                        ("clk period", core_period), ("clk_reg phase", reg_phase),
+                        ("clk phase", core_phase)):
+        if not isinstance(value, int):
+            raise ValueError(f"{name} {value!r} is not a whole number")
+    if core_release is not None and not isinstance(core_release, int):
+        raise ValueError(f"core release {core_release!r} is not a whole number of picoseconds")
+    if reg_period <= 0 or core_period <= 0:
+        raise ValueError("clock periods must be positive")
+    if reg_period > CLOCK_RATIO_MAX * core_period:
+        raise ValueError(f"clk_reg period {reg_period} ps is over {CLOCK_RATIO_MAX} clk periods")
+
+    # Count from the register side's release
+    first_ack = reg_release + REG_FIRST_ACK_EDGES
+    reg_edge = reg_release + REG_RELEASE_EDGES + COPY_LOAD_EDGES
+    if core_release is None:
+        if acked_before_core_reset:
+            raise ValueError("a dropped handshake cut by a core reset needs the core's release")
+        return CopyLoad(reg_edge, reg_edge, range(first_ack, reg_edge + 1))
+
+    # Find the core's first handshake
+    if (core_release - core_phase) % core_period:
+        raise ValueError(f"core release at {core_release} ps is not on a clk edge")
+    core_start = core_release + CORE_START_EDGES * core_period
+    reg_start = reg_phase + (reg_release + REG_RELEASE_EDGES) * reg_period
+
+    # Keep the register side's count when its release is the later point
+    if core_start < reg_start:
+        if acked_before_core_reset:
+            raise ValueError("an acknowledged dropped handshake puts the core's point after "
+                             "the register side's release")
+        return CopyLoad(reg_edge, reg_edge, range(first_ack, reg_edge + 1))
+
+    # Count from the core's point, one edge later at most where it meets a clk_reg edge
+    count = COPY_EARLY_EDGES if acked_before_core_reset else COPY_LOAD_EDGES
+    edge, coincident = _edge_after(core_start, count, reg_period, reg_phase)
+    latest = edge + 1 if coincident else edge
+    return CopyLoad(edge, latest, range(first_ack, edge + 1))
 
 
 class Intake:
