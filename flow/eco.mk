@@ -49,7 +49,7 @@ ERRORS_GDS := $(TOP_DIR)/errors.gds
 eco-errors: $(ERRORS_GDS)
 
 $(TOP_DIR)/stamps/eco_errors: $(TOP_DIR)/stamps/finish $(ECO_CONES) FORCE
-	$(call stamp,$@,flow/top/eco_errors.tcl flow/scripts/merge_gds.py $(TOP_COMMON) $(TOP_SDC) $(ECO_CONES) $<,$(TOOL_VERSIONS))
+	$(call stamp,$@,flow/top/eco_errors.tcl flow/top/eco_steps.tcl flow/scripts/merge_gds.py $(TOP_COMMON) $(TOP_SDC) $(ECO_CONES) $<,$(TOOL_VERSIONS))
 
 $(ERRORS_TOP) $(ERRORS_GDS) &: $(TOP_DIR)/stamps/eco_errors $(TOP_DIR)/8_final.odb $(LANE_GDS)
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports

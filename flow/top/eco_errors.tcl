@@ -1,100 +1,8 @@
 # Functional ECO: the ERRORS register
 
-source $::env(FLOW_ROOT)/common/platform.tcl
-source $::env(FLOW_ROOT)/top/settings.tcl
-set_thread_count $thread_count
-
-# Load the slow and fast corners
-define_corners slow fast
-foreach corner {slow fast} lane_lib [list $::env(LANE_SLOW_LIB) $::env(LANE_FAST_LIB)] {
-  foreach lib [concat [liberty_files $corner] $lane_lib] {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(ECO_START)
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_layer_parasitics
-set_dont_use $dont_use_cells
-set reports $::env(REPORTS_DIR)
-set db [ord::get_db]
-set block [ord::get_db_block]
 set prefix eco_errors
-
-# Record the start
-set start_cells {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller]} {
-    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-}
-set start_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set start_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-  }
-}
-puts "eco errors: start with [dict size $start_cells] cells and [dict size $start_nets] signal and clock nets"
-
-# Open the incremental global route before the netlist changes
-remove_fillers
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -start_incremental
-
-# Find objects of the routed top
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco errors: no instance $name in the routed top"
-  }
-  return $inst
-}
-proc output_net {inst_name pin} {
-  set iterm [[find_inst $inst_name] findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "${inst_name}_$pin"]
-    $iterm connect $net
-  }
-  return $net
-}
-# Take an input port after its port buffer, as the frozen logic does
-proc port_net {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    error "eco errors: no port net $name"
-  }
-  set net [$bterm getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    foreach iterm [[[lindex $loads 0] getInst] getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        return [$iterm getNet]
-      }
-    }
-  }
-  return $net
-}
-proc new_net {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-  }
-  return $net
-}
-proc new_cell {master_name name} {
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "eco errors: no cell $master_name"
-  }
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  if {$inst eq "NULL"} {
-    error "eco errors: cannot create $name"
-  }
-  return $inst
-}
+set stage_label "eco errors"
+source $::env(FLOW_ROOT)/top/eco_steps.tcl
 
 # Add the new registers and their cones from the changed netlist
 # Each register is built as the scan twin of its synthesized flop, as the scan swap does.
@@ -189,17 +97,6 @@ set new_names {}
 foreach inst $new_cells {
   dict set new_names [$inst getName] 1
 }
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $b 1] - [lindex $a 1])}]
-}
-proc pin_point {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc term_point {bterm} {
-  set box [$bterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 set global_fanout 16
 set points {}
 set pulls {}
@@ -231,27 +128,6 @@ foreach inst $new_cells {
     }
   }
   dict set pulls [$inst getName] $anchors
-}
-proc mean_point {anchors points} {
-  set x 0.0
-  set y 0.0
-  set count 0
-  foreach anchor $anchors {
-    lassign $anchor kind value
-    if {$kind eq "new"} {
-      if {![dict exists $points $value]} {
-        continue
-      }
-      set value [dict get $points $value]
-    }
-    set x [expr {$x + [lindex $value 0]}]
-    set y [expr {$y + [lindex $value 1]}]
-    incr count
-  }
-  if {$count == 0} {
-    return {}
-  }
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 # Put each new register beside the frozen cells of its unit
 # The count goes beside the result merge's output register and the copy's new bits beside its
@@ -316,92 +192,13 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
-proc moved_count {} {
-  global start_cells
-  set moved 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 1] ne [$inst getLocation]} {
-      incr moved
-    }
-  }
-  return $moved
-}
-
-# Legalize the new cells alone
-proc legalize_new {} {
-  global new_names
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
 legalize_new
 puts "eco errors: [moved_count] frozen cells moved by legalizing the new cells"
 
 # Take a global signal from its nearest buffered copy
 # Resets, test_mode and other wide nets were left out of the seeds. Each new input on one of
 # them moves to the copy of that net, behind buffers only, that has a pin nearest to it.
-proc signal_copies {net} {
-  set copies [list $net]
-  set index 0
-  while {$index < [llength $copies]} {
-    set current [lindex $copies $index]
-    incr index
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $copies} {
-          lappend copies [$output getNet]
-        }
-      }
-    }
-  }
-  return $copies
-}
-set retapped 0
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
-        || [llength [$net getITerms]] + [llength [$net getBTerms]] <= $global_fanout} {
-      continue
-    }
-    set point [pin_point $iterm]
-    set best $net
-    set best_length ""
-    foreach copy [signal_copies $net] {
-      foreach other [$copy getITerms] {
-        if {[dict exists $new_names [[$other getInst] getName]]} {
-          continue
-        }
-        set length [distance [pin_point $other] $point]
-        if {$best_length eq "" || $length < $best_length} {
-          set best $copy
-          set best_length $length
-        }
-      }
-    }
-    if {$best ne $net} {
-      $iterm disconnect
-      $iterm connect $best
-      incr retapped
-    }
-  }
-}
+set retapped [retap_global_inputs $new_cells]
 puts "eco errors: $retapped new inputs take a nearer copy of a global signal"
 set far 0
 set placement_report [open $reports/eco_errors_placement.txt w]
@@ -419,84 +216,8 @@ foreach inst $new_cells {
 close $placement_report
 puts "eco errors: [llength $new_cells] new cells placed, $far more than 20 um from their seed"
 
-# Trace a clock net up to its port
-# The result is the port name, or "gated" behind a clock gate, or "none". Inverters count, so
-# that a leaf of the wrong polarity is never taken.
-set clock_sources {}
-proc clock_source {net} {
-  global clock_sources
-  if {[dict exists $clock_sources $net]} {
-    return [dict get $clock_sources $net]
-  }
-  set result none
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set result [list [$bterm getName] 0]
-    }
-  }
-  set driver [$net getFirstOutput]
-  if {$result eq "none" && $driver ne "NULL"} {
-    set master [[$driver getInst] getMaster]
-    set master_name [$master getName]
-    if {[string match ICG* $master_name]} {
-      set result gated
-    } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
-      set input_net "NULL"
-      foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set input_net [$iterm getNet]
-        }
-      }
-      if {$input_net ne "NULL"} {
-        set upstream [clock_source $input_net]
-        if {[llength $upstream] == 2} {
-          lassign $upstream port parity
-          if {[string match INV* $master_name]} {
-            set parity [expr {1 - $parity}]
-          }
-          set result [list $port $parity]
-        } else {
-          set result $upstream
-        }
-      }
-    }
-  }
-  dict set clock_sources $net $result
-  return $result
-}
-
 # Collect the ungated leaves of each clock
-# A leaf is a buffer output that clocks flops directly, from the clock port without a gate.
-proc is_flop {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master isSequential] && [$inst findITerm SI] ne "NULL"}]
-}
-set leaves {clk {} clk_reg {}}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [is_flop [$iterm getInst]]} {
-      incr sinks
-    }
-  }
-  if {$sinks == 0} {
-    continue
-  }
-  set source [clock_source $net]
-  if {[llength $source] == 2 && [lindex $source 1] == 0 && [dict exists $leaves [lindex $source 0]]} {
-    dict lappend leaves [lindex $source 0] [list $net [pin_point $driver] $sinks]
-  }
-}
-dict for {clock list} $leaves {
-  puts "eco errors: [llength $list] ungated $clock leaves"
-  if {[llength $list] == 0} {
-    error "eco errors: no ungated leaf of $clock"
-  }
-}
+set leaves [ungated_leaves]
 
 # Give each unit's new registers a leaf buffer of their own
 # The buffer copies the nearest ungated leaf of the clock, master and parent alike, so that
@@ -561,233 +282,28 @@ close $clock_report
 global_connect
 legalize_new
 
-# Find the flop or port upstream of a scan input, through buffers
-proc scan_upstream {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return NULL
-  }
-  set inst [$driver getInst]
-  if {[is_flop $inst]} {
-    return $inst
-  }
-  if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        return [scan_upstream [$iterm getNet]]
-      }
-    }
-  }
-  return NULL
-}
-
 # Splice the new registers into a chain of their own clock
-# Each unit's new registers of one clock go in as one run, ahead of the frozen flop nearest to
-# them whose scan input comes from another flop of that clock. The run is ordered by nearest
-# neighbour from the flop upstream.
 set groups {}
 foreach entry $eco_registers {
   lassign $entry name master clock
   set unit [join [lrange [split $name .] 0 end-1] .]
   dict lappend groups "$clock $unit" $name
 }
-# Find the clock port of a flop, through its clock gate
-proc flop_clock {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  set source [clock_source $net]
-  while {$source eq "gated"} {
-    set driver [[$net getFirstOutput] getInst]
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      set net [[$driver findITerm CLK] getNet]
-      set source [clock_source $net]
-      break
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set net [$iterm getNet]
-      }
-    }
-    set source [clock_source $net]
-  }
-  if {[llength $source] != 2 || [lindex $source 1] != 0} {
-    return ""
-  }
-  return [lindex $source 0]
-}
-set chain_flops {clk {} clk_reg {}}
-foreach inst [$block getInsts] {
-  if {![is_flop $inst] || [dict exists $new_names [$inst getName]]} {
-    continue
-  }
-  set scan_net [[$inst findITerm SI] getNet]
-  set clock [flop_clock $inst]
-  if {$scan_net eq "NULL" || ![dict exists $chain_flops $clock]} {
-    continue
-  }
-  set upstream [scan_upstream $scan_net]
-  if {$upstream eq "NULL" || [flop_clock $upstream] ne $clock} {
-    continue
-  }
-  dict lappend chain_flops $clock [list $inst $upstream]
-}
-set scan_report [open $reports/eco_errors_scan.txt w]
-dict for {key names} $groups {
-  lassign $key clock unit
-  set x 0.0
-  set y 0.0
-  foreach name $names {
-    lassign [pin_point [[find_inst $name] findITerm CLK]] px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
-  }
-  set centre [list [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]]
-  set best ""
-  foreach pair [dict get $chain_flops $clock] {
-    lassign $pair inst upstream
-    set length [expr {[distance [pin_point [$inst findITerm SI]] $centre] + [distance [pin_point [$upstream findITerm CLK]] $centre]}]
-    if {$best eq "" || $length < $best_length} {
-      set best $pair
-      set best_length $length
-    }
-  }
-  if {$best eq ""} {
-    error "eco errors: no $clock chain to take the registers of $unit"
-  }
-  lassign $best after before
-  set scan_in [$after findITerm SI]
-  set link [$scan_in getNet]
-  set enable [[$after findITerm SE] getNet]
-
-  # Order the run
-  set order {}
-  set left $names
-  set here [pin_point [$before findITerm CLK]]
-  while {[llength $left]} {
-    set nearest ""
-    foreach name $left {
-      set length [distance [pin_point [[find_inst $name] findITerm CLK]] $here]
-      if {$nearest eq "" || $length < $nearest_length} {
-        set nearest $name
-        set nearest_length $length
-      }
-    }
-    lappend order $nearest
-    set left [lsearch -all -inline -not -exact $left $nearest]
-    set here [pin_point [[find_inst $nearest] findITerm CLK]]
-  }
-
-  # Connect the run between the two frozen flops
-  set previous $link
-  foreach name $order {
-    set inst [find_inst $name]
-    [$inst findITerm SI] connect $previous
-    [$inst findITerm SE] connect $enable
-    set previous [output_net $name QN]
-  }
-  $scan_in disconnect
-  $scan_in connect $previous
-  puts "eco errors: $clock chain takes [llength $order] registers of $unit after [$before getName], ahead of [$after getName]"
-  puts $scan_report "$clock $unit after [$before getName] ahead of [$after getName]: [join $order { }]"
-}
-close $scan_report
-
-# Find the nets that the patch touched
-proc touched_nets {} {
-  global start_nets
-  set touched {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $start_nets $name]
-        || [dict get $start_nets $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
-      lappend touched $net
-    }
-  }
-  return $touched
-}
+splice_chains $groups [chain_flops] $reports/eco_errors_scan.txt
 
 # Repair the new and touched nets alone
-# Every frozen cell and every untouched net is held, so that repair buffers go only along the
-# new routes. Hold is repaired with the test controls free, which times the new scan hops too.
-set hold_margin 15
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set open_nets {}
-foreach net [touched_nets] {
-  dict set open_nets [$net getName] 1
-}
-set held_nets {}
-foreach net [get_nets -hierarchical *] {
-  if {![dict exists $open_nets [get_full_name $net]]} {
-    lappend held_nets $net
-  }
-}
-set held_cells {}
-foreach inst [get_cells -hierarchical *] {
-  if {[dict exists $start_cells [get_full_name $inst]]} {
-    lappend held_cells $inst
-  }
-}
-set_dont_touch $held_nets
-set_dont_touch $held_cells
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-estimate_parasitics -placement
-unset_case_analysis [get_ports $test_controls]
-repair_design -slew_margin 10
-set_case_analysis 0 [get_ports $test_controls]
-repair_timing -setup
-unset_case_analysis [get_ports $test_controls]
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use_cells
-set_case_analysis 0 [get_ports $test_controls]
-unset_dont_touch $held_nets
-unset_dont_touch $held_cells
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+hold_frozen
+repair_open 1 {}
 
 # Legalize what repair added
-foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]] && ![[$inst getMaster] isFiller]} {
-    dict set new_names [$inst getName] 1
-  }
-}
-legalize_new
+legalize_added
 puts "eco errors: [moved_count] frozen cells moved after repair"
 check_placement
 puts "eco errors: [dict size $new_names] cells added in all"
 
 # Route the touched nets again
-proc drc_count {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set file [open $report]
-  set count [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-  return $count
-}
 set eco_nets [touched_nets]
-foreach net $eco_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $reports/eco_errors_drc.rpt -verbose 1
-set violations [drc_count $reports/eco_errors_drc.rpt]
+set violations [route_nets $eco_nets $reports/eco_errors_drc.rpt]
 puts "eco errors: $violations DRC violations after routing [llength $eco_nets] nets"
 
 # Repair the new paths once more on extracted wires
@@ -810,31 +326,8 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-set_dont_touch $held_nets
-set_dont_touch $held_cells
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
-}
-unset_case_analysis [get_ports $test_controls]
-repair_design -slew_margin 10
-set_case_analysis 0 [get_ports $test_controls]
-repair_timing -setup -setup_margin 45
-unset_case_analysis [get_ports $test_controls]
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use_cells
-set_case_analysis 0 [get_ports $test_controls]
-unset_dont_touch $held_nets
-unset_dont_touch $held_cells
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]] && ![[$inst getMaster] isFiller]} {
-    dict set new_names [$inst getName] 1
-  }
-}
-legalize_new
+repair_open 0 {-setup_margin 45}
+legalize_added
 set second_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
@@ -852,79 +345,19 @@ foreach net [$block getNets] {
   }
   if {$changed} {
     lappend second_nets $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
   }
 }
-global_route -end_incremental
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $reports/eco_errors_second_drc.rpt -verbose 1
-set violations [drc_count $reports/eco_errors_second_drc.rpt]
+set violations [route_nets $second_nets $reports/eco_errors_second_drc.rpt]
 puts "eco errors: $violations DRC violations after routing [llength $second_nets] nets of the second repair"
 file delete $::env(RESULTS_DIR)/9_errors_first.spef
-set eco_nets [touched_nets]
 
-# Fill the rows and check the routing with the fill in place
-filler_placement $filler_masters
-check_placement
-global_connect
-drt::check_drc -output_file $reports/eco_errors_final_drc.rpt
-set violations [drc_count $reports/eco_errors_final_drc.rpt]
-puts "eco errors: $violations DRC violations with fill"
+# Fill, check, write and report
+finish_stage 9_errors
 
-# Count what moved
-set moved 0
-set removed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name] && [dict get $start_cells $name] ne
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    incr moved
-  }
-}
-dict for {name value} $start_cells {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-
-# Write the database, the DEF and the routed netlist
-write_db $::env(RESULTS_DIR)/9_errors.odb
-write_def $::env(RESULTS_DIR)/9_errors.def
-write_verilog -remove_cells $filler_masters $::env(RESULTS_DIR)/9_errors.v
-
-# Extract the wires and report them at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/9_errors.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/9_errors.spef
-}
-proc worst_slack_at {delay scene} {
-  set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0]
-  return [sta::time_sta_ui [$path slack]]
-}
-report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
-  -digits 1 > $reports/eco_errors_setup.rpt
-report_checks -path_delay min -scenes slow -group_path_count 10 -sort_by_slack -digits 1 > $reports/eco_errors_hold_slow.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/eco_errors_hold_fast.rpt
+# Report the paths through the new count
 set count_pins [get_pins -quiet {u_spine.u_result_merge.error_count*/QN}]
 if {[llength $count_pins] != 16} {
   error "eco errors: [llength $count_pins] count register outputs found, not 16"
 }
 report_checks -path_delay max -scenes slow -through $count_pins -group_path_count 5 -digits 1 \
   > $reports/eco_errors_count_paths.rpt
-unset_case_analysis [get_ports $test_controls]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_errors_limits.rpt
-set_case_analysis 0 [get_ports $test_controls]
-set setup [worst_slack_at max slow]
-set hold_slow [worst_slack_at min slow]
-set hold_fast [worst_slack_at min fast]
-set summary [open $reports/eco_errors_summary.txt w]
-puts $summary "cells_added [dict size $new_names]\ncells_moved $moved\ncells_removed $removed"
-puts $summary "nets_rerouted [llength $eco_nets]\ndrc_violations $violations"
-puts $summary "worst_slack_ps $setup\nworst_hold_slow_ps $hold_slow\nworst_hold_fast_ps $hold_fast"
-close $summary
-puts [format "eco errors: %d cells added, %d moved, %d removed, %d nets rerouted" [dict size $new_names] \
-  $moved $removed [llength $eco_nets]]
-puts [format "eco errors: worst slack %.1f ps, worst hold %.1f ps at SS and %.1f ps at FF" $setup $hold_slow $hold_fast]
