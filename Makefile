@@ -79,6 +79,7 @@ include flow/signoff.mk
 LANE_VIEWS := $(if $(LANE_LIBERTY),$(LANE_LIBERTY) $(LANE_LEF))
 include flow/eco.mk
 include flow/eco_bench.mk
+include flow/eco_status.mk
 
 # Synthesis
 synth: synth-lane synth-top

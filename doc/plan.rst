@@ -740,6 +740,55 @@ gives 0 there, so its cone is kept and the count is ORed into ``reg_rdata[15:0]`
 ``make lane-unchanged`` compares its routed DEF with the checksum of the release 1.1 hand-off
 and its GDS with a release 1.1 lane GDS by a geometry XOR, since the GDS carries a time stamp.
 
+Release 1.3 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.3 makes the status copy drop the first handshake after a register reset (see
+STATUS and ERRORS in the interface specification), as a functional ECO on the routed top of
+release 1.2. The RTL change is ``eco/status/rtl.patch`` and the bench change
+``eco/status/tb.patch``. ``make eco-source-status`` applies both release 1.2 patches and then
+both of these to a copy in ``build/eco/status/src``, which the ECO's synthesis, proofs and
+sign-off configuration ``signoff/tsu_status.toml`` read.
+
+``tsu_cfg_sync`` takes a parameter ``DROP_FIRST`` that only ``u_status_sync`` sets. The flag is
+one flop in the ``clk_reg`` domain, set by the register reset and cleared by the first
+handshake that the receiving side takes, and while it is set the take does not load the
+receiving registers. The commit copy is built without the flag, so its logic is unchanged.
+
+In the routed release 1.2 top the 34 receiving registers load from two cones: the 18 frozen
+bits from the frozen take-and-reset gate, and the 16 bits that release 1.2 added from a copy
+of it. Each is an AO21 that ORs the take (request seen and acknowledge low) with the register
+side's reset. Gating the take ahead of the reset term keeps the reset's clear whatever the
+flag holds at power-up.
+
+``make eco-status`` makes the change on ``9_errors.odb`` and writes ``10_status``:
+
+#. The changed RTL is synthesized against the same lane views, and
+   ``flow/scripts/eco_cones.py`` compares it with the routed release 1.2 netlist. It finds the
+   flag as the one new register, writes its cone (seven gates), and lists the registers whose
+   next state now reads it: the 34 receivers. A register whose support differs otherwise
+   (one, ``batch_size_q[8]``, from which synthesis dropped a redundant input) is listed apart
+   and left to the equivalence proof.
+#. ``flow/top/eco_status.tcl`` adds the flag as a scan flop with its cone, then follows each
+   listed receiver's data input back to the AO21 whose A inputs come from the request
+   synchronizer and the acknowledge. It finds the two gates and checks that they load all 34
+   receivers. Each gets an AND2 on its acknowledge input that also takes the flag's inverted
+   output.
+#. The new cells are placed beside the receivers and the two gates beside their AO21s, each on
+   the nearest sites where M1, V1 and M2 are clear of the wires of the nets that stay.
+#. The flag takes the ``clk_reg`` leaf that clocks most receivers, and a run of its own in a
+   ``clk_reg`` chain.
+#. The new and touched nets alone are repaired, with every frozen cell and net held.
+#. The new and touched nets are routed with the wires of every other net near them held. The
+   router moves neighbouring wires, fixed ones too, so for the run each such net becomes a
+   special net with its wires copied as special wires. It gets its own wires back afterwards.
+
+The steps that both ECO stages need are in ``flow/top/eco_steps.tcl``. The release 1.2 stage
+calls them too and still gives its released DEF. ``make errors-unchanged`` checks that
+``9_errors.def`` has the checksum of the release 1.2 hand-off. ``make eq-status`` proves
+``10_status.v`` equal to the RTL with both patches, and ``make check-eco-status`` compares its
+wiring with ``9_errors.def`` and fails on any net that kept its connections but not its wires.
+
 Sizes and margins
 -----------------
 

@@ -41,6 +41,7 @@ $(ECO_CONES): $(ECO_NETLIST) $(TOP_NETLIST) $(LANE_NETLIST) flow/scripts/eco_con
 
 # Apply the change to the routed top of release 1.1
 # The stage starts from the routed top that release 1.1 signed off and writes 9_errors.
+ERRORS_ROUTED := $(TOP_DIR)/9_errors
 ERRORS_TOP := $(TOP_DIR)/9_errors.odb $(TOP_DIR)/9_errors.def $(TOP_DIR)/9_errors.v $(TOP_DIR)/9_errors.spef
 ERRORS_GDS := $(TOP_DIR)/errors.gds
 
@@ -71,25 +72,25 @@ $(ERRORS_TOP) $(ERRORS_GDS) &: $(TOP_DIR)/stamps/eco_errors $(TOP_DIR)/8_final.o
 # stay. The check must fail on a start DEF with one net's wiring changed.
 .PHONY: check-eco-errors check-eco-errors-self-test eq-errors lane-unchanged eco-top-errors check-eco-top-errors
 
-check-eco-errors: $(TOP_DIR)/8_final.def $(TOP_ROUTED).def flow/scripts/eco_routes.py
-	python3 -B flow/scripts/eco_routes.py --start $(TOP_DIR)/8_final.def --result $(TOP_ROUTED).def
+check-eco-errors: $(TOP_DIR)/8_final.def $(ERRORS_ROUTED).def flow/scripts/eco_routes.py
+	python3 -B flow/scripts/eco_routes.py --start $(TOP_DIR)/8_final.def --result $(ERRORS_ROUTED).def
 
-check-eco-errors-self-test: $(TOP_DIR)/8_final.def $(TOP_ROUTED).def flow/scripts/eco_routes.py \
+check-eco-errors-self-test: $(TOP_DIR)/8_final.def $(ERRORS_ROUTED).def flow/scripts/eco_routes.py \
   tests/cases/eco_routes/move_wire.py
 	@mkdir -p $(ECO_DIR)/self_test
 	python3 -B tests/cases/eco_routes/move_wire.py --def $(TOP_DIR)/8_final.def --out $(ECO_DIR)/self_test/moved.def
-	@status=0; python3 -B flow/scripts/eco_routes.py --start $(ECO_DIR)/self_test/moved.def --result $(TOP_ROUTED).def \
+	@status=0; python3 -B flow/scripts/eco_routes.py --start $(ECO_DIR)/self_test/moved.def --result $(ERRORS_ROUTED).def \
 	  > $(ECO_DIR)/self_test/routes.log 2>&1 || status=$$?; grep 'FAIL' $(ECO_DIR)/self_test/routes.log | head -3; \
 	  if [ $$status -eq 1 ] && grep -q 'kept its connections but changed its wiring' $(ECO_DIR)/self_test/routes.log; then \
 	    echo "self-test: eco routes failed on a moved wire, as it must"; \
 	  else echo "self-test: eco routes did not fail on a moved wire"; exit 1; fi
 
 # Prove the ECO'd top equal to the changed RTL, with scan held off
-$(ECO_DIR)/eq/inputs.sha: $(TOP_ROUTED).v $(ECO_SOURCE)/applied FORCE
-	$(call stamp,$@,$(TOP_ROUTED).v $(ECO_RTL_FILES) $(PROOF_SCRIPTS),$(TOOL_VERSIONS))
+$(ECO_DIR)/eq/inputs.sha: $(ERRORS_ROUTED).v $(ECO_SOURCE)/applied FORCE
+	$(call stamp,$@,$(ERRORS_ROUTED).v $(ECO_RTL_FILES) $(PROOF_SCRIPTS),$(TOOL_VERSIONS))
 
 $(ECO_DIR)/eq/equivalent: $(ECO_DIR)/eq/inputs.sha
-	$(call prove,tsu,$(@D),$(TOP_ROUTED).v,$(ECO_SYNTH)/stages,$(SLOW_LIBS),tsu_lane,scan_out,clk clk_reg,scan_en=0,,$(ECO_RTL_FILES))
+	$(call prove,tsu,$(@D),$(ERRORS_ROUTED).v,$(ECO_SYNTH)/stages,$(SLOW_LIBS),tsu_lane,scan_out,clk clk_reg,scan_en=0,,$(ECO_RTL_FILES))
 
 eq-errors: $(ECO_DIR)/eq/equivalent
 
@@ -110,23 +111,23 @@ lane-unchanged: $(LANE_DIR)/8_final.def $(LANE_GDS) flow/scripts/gds_xor.py
 
 # Run the routing ECO on the ECO'd top with its sign-off parasitics
 # A clean ECO'd top must come out unchanged.
-ERRORS_ECO_PARASITICS ?= $(BUILD)/signoff/$(TOP_SIGNOFF)/parasitics
-eco-top-errors: $(TOP_ROUTED).odb $(ERRORS_ECO_PARASITICS)/SS.spef $(ERRORS_ECO_PARASITICS)/FF.spef
+ERRORS_ECO_PARASITICS ?= $(BUILD)/signoff/tsu_errors/parasitics
+eco-top-errors: $(ERRORS_ROUTED).odb $(ERRORS_ECO_PARASITICS)/SS.spef $(ERRORS_ECO_PARASITICS)/FF.spef
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	@echo "top: eco on $(notdir $(TOP_ROUTED))"
+	@echo "top: eco on $(notdir $(ERRORS_ROUTED))"
 	@$(TOP_CLOCK_ENV) ECO_FROM=9_errors ECO_TO=9_1_eco ECO_PARASITICS=$(abspath $(ERRORS_ECO_PARASITICS)) \
 	  $(PNR) flow/top/eco.tcl > $(TOP_DIR)/logs/9_1_eco.log 2>&1 || \
 	  { tail -20 $(TOP_DIR)/logs/9_1_eco.log; echo "top: eco failed, see $(TOP_DIR)/logs/9_1_eco.log"; exit 1; }
 	@grep '^eco:' $(TOP_DIR)/logs/9_1_eco.log
 
 check-eco-top-errors: eco-top-errors
-	@if cmp -s $(TOP_ROUTED).def $(TOP_DIR)/9_1_eco.def; then \
-	  echo "eco: the ECO left the ECO'd top unchanged ($$(sha256sum < $(TOP_ROUTED).def | cut -c1-16))"; \
+	@if cmp -s $(ERRORS_ROUTED).def $(TOP_DIR)/9_1_eco.def; then \
+	  echo "eco: the ECO left the ECO'd top unchanged ($$(sha256sum < $(ERRORS_ROUTED).def | cut -c1-16))"; \
 	else echo "eco: the ECO changed the ECO'd top, so the signed-off database is not the final one"; exit 1; fi
 
 # Shift every chain of the ECO'd top
-check-scan-errors: $(TOP_ROUTED).v $(LANE_LAST_NETLIST) flow/checks/scan_shift.py $(CHECK_SCRIPTS)
-	python3 -B flow/checks/scan_shift.py --netlist $(TOP_ROUTED).v $(LANE_LAST_NETLIST) --top tsu \
+check-scan-errors: $(ERRORS_ROUTED).v $(LANE_LAST_NETLIST) flow/checks/scan_shift.py $(CHECK_SCRIPTS)
+	python3 -B flow/checks/scan_shift.py --netlist $(ERRORS_ROUTED).v $(LANE_LAST_NETLIST) --top tsu \
 	  --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) --simulator '$(SIM_FOURSTATE)' \
 	  --work $(CHECKS_DIR)/scan_errors
 
@@ -148,11 +149,11 @@ check-return-latency-errors: $(ECO_NETLIST) $(LANE_NETLIST) flow/checks/return_l
 
 # A picture of the changed region: the result merge, the status copy and the route between them
 # The cells that the ECO added are highlighted.
-picture-errors: $(TOP_ROUTED).def $(TOP_DIR)/8_final.def $(LANE_LEF)
+picture-errors: $(ERRORS_ROUTED).def $(TOP_DIR)/8_final.def $(LANE_LEF)
 	@awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" {print $$2}' \
 	  $(TOP_DIR)/8_final.def | sort > $(ECO_DIR)/frozen_cells.txt
 	@awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" && $$3 !~ /^(FILLER|DECAP|TAP)/ {print $$2}' \
-	  $(TOP_ROUTED).def | sort | comm -13 $(ECO_DIR)/frozen_cells.txt - | sed 's/\\//g' > $(ECO_DIR)/added_cells.txt
+	  $(ERRORS_ROUTED).def | sort | comm -13 $(ECO_DIR)/frozen_cells.txt - | sed 's/\\//g' > $(ECO_DIR)/added_cells.txt
 	@echo "picture: $$(wc -l < $(ECO_DIR)/added_cells.txt) cells added by the ECO"
 	python3 -B flow/pictures/eco_cells.py --def $< $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)) \
 	  --added $(ECO_DIR)/added_cells.txt --area 270 120 733 250 --resolution 0.25 --out runs/errors_region.png

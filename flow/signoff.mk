@@ -1,14 +1,16 @@
 # Rebuild both levels to GDS and sign off
 
-# Each level is built and then signed off. The top that is signed off is the ECO'd top of
-# release 1.2, built from the routed top of release 1.1. Scripts for measurements outside the sign-off
-# command run last. A failing step does not stop the others, to list all misses in one run.
+# Each level is built and then signed off. The top that is signed off is release 1.3's, the
+# status-copy ECO on release 1.2's ERRORS ECO, which starts from the routed top of release 1.1.
+# Scripts for measurements outside the sign-off command run last. A failing step does not stop
+# the others, to list all misses in one run.
 SIGNOFF_LANE_BUILD := finish-lane views-lane eq-lane
 SIGNOFF_LANE_SCRIPTS := check-floorplan-lane measure-lane measure-lane-self-test
-SIGNOFF_TOP_BUILD := finish-top eq-top eco-errors eq-errors
-SIGNOFF_TOP_SCRIPTS := check-floorplan-top check-eco-errors check-eco-errors-self-test taps-top-routed taps-top-self-test \
-  hold-top-routed hold-top-self-test flat-timing checks-errors lane-unchanged
-SIGNOFF_LAST_SCRIPTS := eco-top-errors check-eco-top-errors ir-spread ir-spread-self-test ir-share ir-share-self-test
+SIGNOFF_TOP_BUILD := finish-top eq-top eco-errors eco-status eq-status
+SIGNOFF_TOP_SCRIPTS := check-floorplan-top errors-unchanged check-eco-status check-eco-status-self-test \
+  taps-top-routed taps-top-self-test hold-top-routed hold-top-self-test flat-timing checks-status lane-unchanged
+SIGNOFF_LAST_SCRIPTS := eco-top-status check-eco-top-status ir-spread ir-spread-self-test ir-share ir-share-self-test \
+  signoff-frozen-function
 
 # Options for each sign-off run, such as -j 8 or --release, and for one level
 SIGNOFF_OPTIONS ?=
@@ -26,3 +28,10 @@ signoff:
 	for step in $(SIGNOFF_LAST_SCRIPTS); do run $(MAKE) --no-print-directory $$step; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
+
+# Function checks of the frozen top
+# CI judges the latest ECO copy, so the bench, mutants and coverage of the frozen RTL run here.
+.PHONY: signoff-frozen-function
+signoff-frozen-function:
+	signoff run signoff/tsu.toml --only lock,design,bench,mutants,coverage $(SIGNOFF_OPTIONS) \
+	  --out $(BUILD)/signoff/tsu-function

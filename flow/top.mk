@@ -5,13 +5,17 @@ TOP_COMMON := flow/common/platform.tcl flow/top/settings.tcl
 TOP_LAST_NETLIST := $(TOP_DIR)/5_place.v
 
 # The routed top that the release signs off and hands over
-# Release 1.2 is the ERRORS ECO (flow/eco.mk) on the routed top of release 1.1, 8_final.
-TOP_ROUTED := $(TOP_DIR)/9_errors
-TOP_ROUTED_GDS := $(TOP_DIR)/errors.gds
-TOP_SIGNOFF := tsu_errors
+# Release 1.3 is the status-copy ECO (flow/eco_status.mk) on 9_errors, the ERRORS ECO of
+# release 1.2 (flow/eco.mk), which starts from 8_final, the routed top of release 1.1.
+TOP_ROUTED := $(TOP_DIR)/10_status
+TOP_ROUTED_GDS := $(TOP_DIR)/status.gds
+TOP_SIGNOFF := tsu_status
 ECO_DIR := $(BUILD)/eco/errors
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+STATUS_DIR := $(BUILD)/eco/status
+STATUS_SOURCE := $(STATUS_DIR)/src
+STATUS_RTL_FILES := $(addprefix $(STATUS_SOURCE)/,$(RTL_FILES))
 
 .PHONY: place-top congestion-top
 

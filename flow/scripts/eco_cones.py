@@ -6,6 +6,11 @@ The new netlist comes from synthesis of the changed RTL. Its registers keep thei
 a register that the frozen netlist lacks is new. Each new register's cone is followed back to
 registers, macro outputs and ports, which are cut points that the routed database already has
 under the same names. The cone is written as Tcl lists that the ECO stage reads.
+
+A register of both netlists whose next-state logic now reads a new register has changed, and
+is listed for a stage that edits its logic in place. A register that reads another set of old
+signals is listed apart. Synthesis can drop a redundant input from one netlist and not from the
+other, so such a register is left to the equivalence proof.
 """
 
 import argparse
@@ -36,6 +41,44 @@ def register_name(name):
     return name.split("$")[0]
 
 
+# Registers, ports and macro outputs that each register's next state reads
+# Scan inputs are left out, so that a routed netlist and a synthesized one compare alike.
+def register_supports(design, cells, driven_by):
+    memo = {}
+
+    def support(net):
+        net = design.find(net)
+        if net in memo:
+            return memo[net]
+        memo[net] = frozenset()
+        if net.startswith("1'b") or net not in driven_by:
+            result = frozenset([net])
+        else:
+            instance, pin = driven_by[net]
+            cell = cells[instance.cell]
+            if cell.kind != "comb":
+                result = frozenset([register_name(instance.name) if cell.kind == "flop" else f"{instance.name}/{pin}"])
+            else:
+                result = frozenset()
+                for input_pin, input_net in design.pins(instance):
+                    if input_pin.split("[")[0] in cell.inputs:
+                        result |= support(input_net)
+        memo[net] = result
+        return result
+
+    supports = {}
+    for instance in design.module.instances:
+        cell = cells[instance.cell]
+        if cell.kind != "flop":
+            continue
+        reads = frozenset()
+        for pin, net in design.pins(instance):
+            if pin.split("[")[0] in cell.inputs and pin not in ("CLK", "SI", "SE"):
+                reads |= support(net)
+        supports[register_name(instance.name)] = reads
+    return supports
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -57,7 +100,7 @@ def main():
     cells["tsu_lane"] = Cell("tsu_lane", [p for p in lane.ports if lane.directions[p] == "input"],
                              [p for p in lane.ports if lane.directions[p] == "output"], "macro", widths)
 
-    frozen, _ = load_design(arguments.frozen, cells)
+    frozen, frozen_design = load_design(arguments.frozen, cells)
     changed, design = load_design(arguments.changed, cells)
     # Registers match by their RTL names, since synthesis may map one to another flop type
     # and change the suffix after the $
@@ -138,12 +181,40 @@ def main():
         if net not in ("clk", "clk_reg"):
             sys.exit(f"eco cones: new register {name} has clock {net}, not a clock port")
 
+    # Find the registers whose next-state logic changed
+    frozen_supports = register_supports(frozen_design, cells, drivers(frozen_design, cells))
+    changed_supports = register_supports(design, cells, driven_by)
+    new_names = {register_name(instance.name) for instance in registers}
+    changed_registers = []
+    other_registers = []
+    for name, reads in sorted(changed_supports.items()):
+        if name not in frozen_supports or frozen_supports[name] == reads:
+            continue
+        added = sorted(reads - frozen_supports[name])
+        removed = sorted(frozen_supports[name] - reads)
+        if set(added) & new_names:
+            changed_registers.append(frozen_registers[name])
+        else:
+            other_registers.append(frozen_registers[name])
+        print(f"eco cones: {frozen_registers[name]} reads {' '.join(added) or 'nothing'} more and "
+              f"{' '.join(removed) or 'nothing'} less")
+    print(f"eco cones: {len(changed_registers)} registers read a new register, and {len(other_registers)} "
+          "read another set of old signals")
+
     # Write the cells and their connections
     gates = [instance for instance in new_cells.values() if cells[instance.cell].kind == "comb"]
     lines = [f"# ECO cones from {arguments.changed}, written by flow/scripts/eco_cones.py", ""]
     lines.append("set eco_registers {")
     for instance in sorted(registers, key=lambda item: item.name):
         lines.append(f"  {{{tcl_word(instance.name)} {instance.cell} {clocks[instance.name]}}}")
+    lines.append("}")
+    lines.append("set eco_changed {")
+    for name in changed_registers:
+        lines.append(f"  {tcl_word(name)}")
+    lines.append("}")
+    lines.append("set eco_changed_other {")
+    for name in other_registers:
+        lines.append(f"  {tcl_word(name)}")
     lines.append("}")
     lines.append("set eco_gates {")
     for instance in sorted(gates, key=lambda item: item.name):

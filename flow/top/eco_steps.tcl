@@ -96,6 +96,35 @@ proc new_cell {master_name name} {
   return $inst
 }
 
+# Add new registers and the gates of their cones, as the cone script lists them
+# Each register is built as the scan twin of its synthesized flop, as the scan swap does.
+proc add_cones {} {
+  global eco_registers eco_gates eco_pins scan_twin
+  set new_cells {}
+  foreach entry $eco_registers {
+    lassign $entry name master clock
+    regexp {^(.*)(_ASAP7_75t_[A-Z]+)$} $master -> base flavor
+    # Escape the bit index as the frozen registers have it, so that readers of the DEF and
+    # the netlist take the name as one identifier and not as a bus bit
+    set inst [new_cell $scan_twin($base)$flavor [string map {[ \\[ ] \\]} $name]]
+    lappend new_cells $inst
+  }
+  foreach entry $eco_gates {
+    lassign $entry name master
+    lappend new_cells [new_cell $master $name]
+  }
+  foreach entry $eco_pins {
+    lassign $entry name pin kind target
+    switch $kind {
+      new {set net [new_net $target]}
+      old {set net [output_net {*}$target]}
+      port {set net [port_net $target]}
+    }
+    [[find_inst $name] findITerm $pin] connect $net
+  }
+  return $new_cells
+}
+
 # Measure between cells and ports
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $b 1] - [lindex $a 1])}]
@@ -615,4 +644,232 @@ proc finish_stage {result} {
   puts [format "$::stage_label: %d cells added, %d moved, %d removed, %d nets rerouted" [dict size $new_names] \
     $moved $removed [llength $eco_nets]]
   puts [format "$::stage_label: worst slack %.1f ps, worst hold %.1f ps at SS and %.1f ps at FF" $setup $hold_slow $hold_fast]
+}
+
+# Route the given nets with every neighbouring wire held
+# The router moves the wires of nets next to the ones that it routes, fixed ones too. Each
+# other net with a wire near the given nets' pins is made a special net for the run, with its
+# wires copied as special wires, and gets its own wires back afterwards.
+proc route_nets_held {nets report margin} {
+  global min_routing_layer max_routing_layer
+  set block [ord::get_db_block]
+  set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set open {}
+  set region {}
+  foreach net $nets {
+    dict set open [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set corners [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      if {$region eq ""} {
+        set region $corners
+      } else {
+        lassign $region x0 y0 x1 y1
+        lassign $corners a0 b0 a1 b1
+        set region [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+      }
+    }
+  }
+  lassign $region x0 y0 x1 y1
+  global_route -end_incremental
+
+  # Copy the neighbours' wires as special wires
+  set held {}
+  set shapes 0
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[dict exists $open [$net getName]] || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set box [$wire getBBox]
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set via_box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$via_box xMin]}] \
+          [expr {[$shape yMin] - [$via_box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+    odb::dbWire_detach $wire
+    $net setSpecial
+    lappend held [list $net $wire $swire]
+  }
+  puts "$::stage_label: [llength $held] neighbouring nets held with $shapes shapes while [llength $nets] nets are routed"
+
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $report -verbose 1
+
+  # Give the held nets their own wires back
+  foreach entry $held {
+    lassign $entry net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    odb::dbWire_attach $wire $net
+  }
+  return [drc_count $report]
+}
+
+# Add a blocked span to each row that a box overlaps
+proc block_span {rows_name blocked_name a0 b0 a1 b1} {
+  upvar $rows_name rows $blocked_name blocked
+  foreach entry $rows {
+    lassign $entry row rx0 ry0 rx1 ry1
+    if {$b1 <= $ry0 || $b0 >= $ry1 || $a1 <= $rx0 || $a0 >= $rx1} {
+      continue
+    }
+    dict lappend blocked [$row getName] [list $a0 $a1]
+  }
+}
+
+# Place each given cell on the nearest free sites that no other net's wire crosses
+# A held wire over a new cell's pins or obstructions could not move, so each cell goes where
+# M1, V1 and M2 are clear of the wires of nets that stay, with one track to spare, and
+# where no other cell stands. The open nets are routed again and do not count.
+proc place_clear {insts open_nets reach} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach * $units)}]
+  set spare [expr {round(0.036 * $units)}]
+  set moving {}
+  foreach inst $insts {
+    dict set moving [$inst getName] 1
+  }
+
+  # Bound the search
+  set region {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    if {$region eq ""} {
+      set region [list $x $y $x $y]
+    }
+    lassign $region x0 y0 x1 y1
+    set region [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+  lassign $region x0 y0 x1 y1
+  set x0 [expr {$x0 - $reach}]
+  set y0 [expr {$y0 - $reach}]
+  set x1 [expr {$x1 + $reach}]
+  set y1 [expr {$y1 + $reach}]
+
+  # Collect the rows in reach
+  set rows {}
+  set blocked {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] < $y0 || [$box yMin] > $y1 || [$box xMax] < $x0 || [$box xMin] > $x1} {
+      continue
+    }
+    lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # Block the cells that stay
+  foreach inst [$block getInsts] {
+    if {[dict exists $moving [$inst getName]] || [[$inst getMaster] isFiller]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+      continue
+    }
+    block_span rows blocked [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+
+  # Block the wires of the nets that stay
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set low_layers {M1 V1 M2}
+  foreach net [$block getNets] {
+    if {[dict exists $open_nets [$net getName]] || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set box [$wire getBBox]
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+      continue
+    }
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set low [expr {[$via getBottomLayer] ne "NULL" && [[$via getBottomLayer] getName] in $low_layers}]
+      } else {
+        set low [expr {[[$shape getTechLayer] getName] in $low_layers}]
+      }
+      if {$low} {
+        block_span rows blocked [expr {[$shape xMin] - $spare}] [expr {[$shape yMin] - $spare}] \
+          [expr {[$shape xMax] + $spare}] [expr {[$shape yMax] + $spare}]
+      }
+    }
+  }
+
+  # Take the nearest free gap for each cell
+  set placed 0
+  foreach inst $insts {
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] tx ty
+    set best ""
+    foreach entry $rows {
+      lassign $entry row rx0 ry0 rx1 ry1
+      set site [[$row getSite] getWidth]
+      set spans [lsort -integer -index 0 [expr {[dict exists $blocked [$row getName]] ? [dict get $blocked [$row getName]] : {}}]]
+      set free_from $rx0
+      foreach span [concat $spans [list [list $rx1 $rx1]]] {
+        lassign $span s0 s1
+        set gap_start [expr {$rx0 + (($free_from - $rx0 + $site - 1) / $site) * $site}]
+        set gap_end $s0
+        if {$gap_end - $gap_start >= $width} {
+          set x [expr {min(max($tx, $gap_start), $gap_end - $width)}]
+          set x [expr {$rx0 + (($x - $rx0) / $site) * $site}]
+          if {$x < $gap_start} {
+            incr x $site
+          }
+          if {$x + $width <= $gap_end} {
+            set cost [expr {abs($x - $tx) + abs($ry0 - $ty)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+              set best [list $cost $row $x $ry0]
+            }
+          }
+        }
+        set free_from [expr {max($free_from, $s1)}]
+      }
+    }
+    if {$best eq ""} {
+      error "$::stage_label: no free gap for [$inst getName] within reach"
+    }
+    lassign $best cost row x y
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    block_span rows blocked $x $y [expr {$x + $width}] [expr {$y + [[$inst getMaster] getHeight]}]
+    if {$cost > 0} {
+      incr placed
+    }
+  }
+  return $placed
 }
