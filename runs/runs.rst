@@ -400,3 +400,13 @@ estimates as well.
      - as release 1.1 (the ECO routes incrementally)
      - 0 (lane), 0 judged (top)
      - lane SIGNOFF PASS with --release; top SIGNOFF FAIL on the record check (no row yet) with IR open; 250 cells added by the ECO
+   * - `eco-status-1 <eco-status-1.rst>`_
+     - 239c168 and the working tree
+     - tsu
+     - rounds of the status-copy ECO on the routed release 1.2 top, sign-off with --only
+     - +33.7 (sign-off, SS)
+     - 0
+     - +8.7 (sign-off, FF)
+     - n/a (14 nets routed by the stage, 4,186 neighbours held)
+     - 0 router violations
+     - 7 cells added (11 in the first rounds), none moved, removed or resized; 0 rewired nets
