@@ -3,58 +3,131 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+# Thread shares, 8 in all
+# The status copy's sign-off run is the longest, so it takes most. Its mutants wait on proofs
+# more than on cores, and the flow and the lane's function run fit beside it in 2.
+STATUS_CORES=6
+FLOW_CORES=2
 
-# Run one check, report it, and count it
+# Every check, in the order of the summary
+CHECKS=(eco-source-status signoff-status-function place-lane signoff-lane-early floorplan-lane equivalence-lane
+  abstract-lane synth-top return-latency async-reset model reset-x signoff-top-early signoff-lane-function)
+
+RESULTS=build/ci/results
+PRINT_LOCK=build/ci/print.lock
+rm -rf "$RESULTS"
+mkdir -p "$RESULTS"
+
+# Print whole lines under a lock so that reports from side-by-side checks do not mix
+say() {
+  flock "$PRINT_LOCK" printf '%s\n' "$@"
+}
+
+# Read the verdict of a check
+result() {
+  cut -d' ' -f1 "$RESULTS/$1" 2>/dev/null
+}
+
+# Run one check, report it and keep its result
 check() {
   local name=$1
   shift
   local log="build/ci/${name}.log"
-  mkdir -p build/ci
-  echo "check: ${name} started at $(date +%T)"
+  local start seconds
+  start=$(date +%s)
+  say "check: ${name} started at $(date +%T)"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "check: ${name} PASS ($(tail -1 "$log"))"
+    seconds=$(( $(date +%s) - start ))
+    echo "pass ${seconds}" > "$RESULTS/$name"
+    say "check: ${name} PASS after ${seconds} s ($(tail -1 "$log"))"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "check: ${name} FAIL, last lines of ${log}:"
-    tail -25 "$log"
+    seconds=$(( $(date +%s) - start ))
+    echo "fail ${seconds}" > "$RESULTS/$name"
+    say "check: ${name} FAIL after ${seconds} s, last lines of ${log}:" "$(tail -25 "$log")"
   fi
 }
 
+# Run a check only once the checks it needs have passed
+# A failed stage is not built again by each later make call, and its dependants fail at once.
+check_after() {
+  local needed=$1 name=$2 other
+  shift 2
+  for other in ${needed//,/ }; do
+    if [ "$(result "$other")" != pass ]; then
+      echo "fail 0" > "$RESULTS/$name"
+      say "check: ${name} FAIL, not run because ${other} did not pass"
+      return
+    fi
+  done
+  check "$name" "$@"
+}
 
-# Model, bench, mutants and coverage
-check model python3 -m pytest -q model
-check signoff-lane-function signoff run signoff/tsu_lane.toml --only lock,design,bench,mutants,coverage \
-  --out build/ci/signoff-lane-function
-check signoff-top-function signoff run signoff/tsu.toml --only lock,design,bench,mutants,coverage \
-  --out build/ci/signoff-top-function
+# Bench, mutants, coverage and faults of the latest ECO copy
+status_copy() {
+  # Hold the make calls in the faults' builds to one thread, the least that signoff counts for a fault
+  export THREADS=1
 
-# Release 1.2 ECO: the patched copy, its bench, mutants, coverage and the faults on its new lines
-check eco-source make eco-source
-check signoff-errors-function signoff run signoff/tsu_errors.toml --only lock,design,bench,mutants,coverage,faults \
-  --out build/ci/signoff-errors-function
+  check eco-source-status make eco-source-status
+  check_after eco-source-status signoff-status-function signoff run signoff/tsu_status.toml \
+    --only lock,design,bench,mutants,coverage,faults -j "$STATUS_CORES" --out build/ci/signoff-status-function
+}
 
-# Lane flow to global placement, floorplan check and RTL equivalence
-check place-lane make place-lane
-check floorplan-lane make check-floorplan-lane
-check signoff-lane-early signoff run signoff/tsu_lane.toml --early build/tsu_lane/layout/5_place.def \
-  --out build/ci/signoff-lane-early
-check equivalence-lane make eq-lane
+# Lane flow to global placement, then the top on the placed lane's views, then the lane's function
+# Each make call builds on the stamps of the one before, so the make calls run one at a time.
+# The lane's early run goes beside them on its own thread.
+flow_and_lane() {
+  check place-lane make THREADS="$FLOW_CORES" place-lane
+  check_after place-lane signoff-lane-early signoff run signoff/tsu_lane.toml \
+    --early build/tsu_lane/layout/5_place.def -j 1 --out build/ci/signoff-lane-early &
+  local lane_early=$!
 
-# Project reset and node-return checks
-check reset-x make check-reset
-check return-latency make check-return-latency
+  # Check the placed lane and prove it
+  check_after place-lane floorplan-lane make THREADS=1 check-floorplan-lane
+  check_after place-lane equivalence-lane make THREADS=1 eq-lane
 
-# Top constraints on the synthesized netlist with placed lane views
-check abstract-lane make abstract-lane
-check synth-top make synth-top
-check signoff-top-early signoff run signoff/tsu.toml --early build/tsu/synth/tsu.v -D lane_views=build/tsu_lane/layout \
-  --out build/ci/signoff-top-early
-check async-reset make check-async-reset
+  # Synthesize the top on the placed lane's views and check its netlist
+  check_after place-lane abstract-lane make THREADS=1 abstract-lane
+  check_after abstract-lane synth-top make THREADS=1 synth-top
+  check_after synth-top return-latency make THREADS=1 check-return-latency
+  check_after synth-top async-reset make THREADS=1 check-async-reset
+
+  # Run the model tests and the reset check of the RTL
+  check model python3 -m pytest -q model
+  check reset-x make THREADS=1 check-reset
+
+  check_after abstract-lane,synth-top signoff-top-early signoff run signoff/tsu.toml \
+    --early build/tsu/synth/tsu.v -D lane_views=build/tsu_lane/layout -j 1 --out build/ci/signoff-top-early
+  wait "$lane_early"
+
+  check signoff-lane-function signoff run signoff/tsu_lane.toml --only lock,design,bench,mutants,coverage \
+    -j "$FLOW_CORES" --out build/ci/signoff-lane-function
+}
+
+# Start both groups side by side
+started=$(date +%s)
+echo "ci: status copy on ${STATUS_CORES} threads, lane flow and lane function on ${FLOW_CORES}"
+status_copy &
+status_group=$!
+flow_and_lane &
+flow_group=$!
+wait "$status_group" "$flow_group"
+
+# Count the results, with a missing one as a failure
+passed=0
+failed=0
+failures=()
+echo "ci: checks took $(( $(date +%s) - started )) s"
+for name in "${CHECKS[@]}"; do
+  verdict=none
+  seconds=0
+  [ -f "$RESULTS/$name" ] && read -r verdict seconds < "$RESULTS/$name"
+  case $verdict in
+    pass) passed=$((passed + 1)) ;;
+    fail) failed=$((failed + 1)); failures+=("$name") ;;
+    *) failed=$((failed + 1)); failures+=("${name} (no result)") ;;
+  esac
+  printf 'ci: %-26s %-4s %5s s\n' "$name" "${verdict^^}" "$seconds"
+done
 
 if [ "$failed" -gt 0 ]; then
   echo "failed checks: ${failures[*]}"
