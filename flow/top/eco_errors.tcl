@@ -5,32 +5,8 @@ set stage_label "eco errors"
 source $::env(FLOW_ROOT)/top/eco_steps.tcl
 
 # Add the new registers and their cones from the changed netlist
-# Each register is built as the scan twin of its synthesized flop, as the scan swap does.
 source $::env(ECO_CONES)
-set new_cells {}
-set register_clock {}
-foreach entry $eco_registers {
-  lassign $entry name master clock
-  regexp {^(.*)(_ASAP7_75t_[A-Z]+)$} $master -> base flavor
-  # Escape the bit index as the frozen registers have it, so that readers of the DEF and
-  # the netlist take the name as one identifier and not as a bus bit
-  set inst [new_cell $scan_twin($base)$flavor [string map {[ \\[ ] \\]} $name]]
-  lappend new_cells $inst
-  dict set register_clock $name $clock
-}
-foreach entry $eco_gates {
-  lassign $entry name master
-  lappend new_cells [new_cell $master $name]
-}
-foreach entry $eco_pins {
-  lassign $entry name pin kind target
-  switch $kind {
-    new {set net [new_net $target]}
-    old {set net [output_net {*}$target]}
-    port {set net [port_net $target]}
-  }
-  [[find_inst $name] findITerm $pin] connect $net
-}
+set new_cells [add_cones]
 puts "eco errors: [llength $eco_registers] registers and [llength $eco_gates] gates from the changed netlist"
 
 # Add the ERRORS term to the read data
