@@ -80,6 +80,7 @@ LANE_VIEWS := $(if $(LANE_LIBERTY),$(LANE_LIBERTY) $(LANE_LEF))
 include flow/eco.mk
 include flow/eco_bench.mk
 include flow/eco_status.mk
+include flow/status_bench.mk
 
 # Synthesis
 synth: synth-lane synth-top
