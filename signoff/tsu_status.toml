@@ -140,3 +140,50 @@ to = ["u_spine.u_config_sync.dst_data", "u_spine.u_status_sync.dst_data"]
 reason = "the sender holds the data stable from before it raises the request until the acknowledge returns, and the receiver loads it on the synchronized request"
 
 # Faults in the new lines of the status copy
+[[fault]]
+name = "status_drop_never_set"
+build = "make eco-source-status && patch -s -p1 < tests/faults/status_drop_never_set.patch"
+fails = "bench"
+
+[[fault]]
+name = "status_drop_never_cleared"
+build = "make eco-source-status && patch -s -p1 < tests/faults/status_drop_never_cleared.patch"
+fails = "bench"
+
+[[fault]]
+name = "status_gate_errors_only"
+build = "make eco-source-status && patch -s -p1 < tests/faults/status_gate_errors_only.patch"
+fails = "bench"
+
+[[fault]]
+name = "status_gate_status_only"
+build = "make eco-source-status && patch -s -p1 < tests/faults/status_gate_status_only.patch"
+fails = "bench"
+
+[[fault]]
+name = "status_load_over_reset"
+build = "make eco-source-status && patch -s -p1 < tests/faults/status_load_over_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "status_drop_by_core_reset"
+build = "make eco-source-status && patch -s -p1 < tests/faults/status_drop_by_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "status_drop_unacknowledged"
+build = "make eco-source-status && patch -s -p1 < tests/faults/status_drop_unacknowledged.patch"
+fails = "bench"
+
+[[fault]]
+name = "status_commit_drop"
+build = "make eco-source-status && patch -s -p1 < tests/faults/status_commit_drop.patch"
+fails = "bench"
+
+# The drop flag starts at random only at power-on, which status-bench-power-on reads from the
+# random starts of several simulator seeds
+[[fault]]
+name = "status_hold_over_reset"
+build = "make eco-source-status && patch -s -p1 < tests/faults/status_hold_over_reset.patch"
+command = "make status-bench-power-on"
+says = "up to the load at"
