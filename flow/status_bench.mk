@@ -26,10 +26,11 @@ status-bench-saturate: $(STATUS_BENCH)
 	$(call status_bench_run,errors_saturate,)
 
 # The power-on reset read from its first cycle, from the random start of each simulator seed.
-# The runs share a log name, so they run one after the other.
+# The simulator starts every flop at 0 unless told to draw the start. The runs share a log
+# name, so they run one after the other.
 status-bench-power-on: $(STATUS_POWER_ON_RUNS)
 
 .NOTPARALLEL: status-bench-power-on
 
 $(STATUS_POWER_ON_RUNS): status-bench-power-on-%: $(STATUS_BENCH)
-	$(call status_bench_run,status_power_on,+verilator+seed+$*)
+	$(call status_bench_run,status_power_on,+verilator+rand+reset+2 +verilator+seed+$*)

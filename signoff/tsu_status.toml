@@ -180,10 +180,10 @@ name = "status_commit_drop"
 build = "make eco-source-status && patch -s -p1 < tests/faults/status_commit_drop.patch"
 fails = "bench"
 
-# The drop flag starts at random only at power-on, which status-bench-power-on reads from the
-# random starts of several simulator seeds
+# The drop flag starts at random only at power-on. Seed 2 of the random start sets it, and
+# status-bench-power-on reads eight seeds.
 [[fault]]
 name = "status_hold_over_reset"
 build = "make eco-source-status && patch -s -p1 < tests/faults/status_hold_over_reset.patch"
-command = "make status-bench-power-on"
+command = "make status-bench-run TEST=status_power_on PLUSARGS='+verilator+rand+reset+2 +verilator+seed+2'"
 says = "up to the load at"

@@ -771,8 +771,8 @@
 +  endtask
 +
 +  // The power-on reset of power_on_reset, with STATUS and ERRORS read from the first cycle after
-+  // the register reset ends. The flops start from the simulator's random values, so this run is
-+  // repeated with several simulator seeds.
++  // the register reset ends. The flops start at 0 unless the simulator draws their start, so
++  // this run is repeated with random starts of several seeds.
 +  task automatic power_on_reads();
 +    copy_case_t c;
 +    realtime core_rise;
