@@ -465,7 +465,9 @@ loaded at the ninth ``clk_reg`` edge after the later of these two points:
   when the core reset begins before the new copy is loaded and ends after the register reset
   has begun.
 
-After a register reset alone the load is at edge R + 11 of ``clk_reg``. When both pins rise
+After a register reset alone the load is at edge R + 11 of ``clk_reg``. After a core reset
+alone nothing is dropped, and the first copy is loaded at the third ``clk_reg`` edge after
+edge R + 68 of ``clk``. Power-on counts as both resets. When both pins rise
 together, the core's point is the later one, and the load is at the ninth ``clk_reg`` edge
 after it. When a core reset begins after the register side's release and before the new copy is
 loaded, the load is at that edge at the latest. It comes earlier, at the third ``clk_reg``
