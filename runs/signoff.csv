@@ -43,3 +43,18 @@ tsu_lane,setup_slack_ns,0.093753
 tsu_lane,synth_cells,24158
 tsu_lane,timed_endpoints,32944
 tsu_lane,wire_length_um,296951
+tsu_status,bench_cycles,34866
+tsu_status,bench_port_busy_pct,93
+tsu_status,cell_area_um2,7816.18
+tsu_status,core_area_um2,77591.7
+tsu_status,die_area_um2,269196
+tsu_status,excepted_endpoints,254
+tsu_status,exceptions,19
+tsu_status,hold_slack_ns,0.008664
+tsu_status,max_delays_ns,11
+tsu_status,period_ns,1
+tsu_status,power_mw,389.625
+tsu_status,setup_slack_ns,0.033742
+tsu_status,synth_cells,24836
+tsu_status,timed_endpoints,52136
+tsu_status,wire_length_um,1.76917e+06
