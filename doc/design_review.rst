@@ -11,8 +11,9 @@ fail without its pending flags), and each fix is now part of the
 `design plan <plan.rst>`_ and the `interface specification <interface.rst>`_. DR-23 to
 DR-26 come from a review of release 1.0 that followed the lane current's path from the
 bumps to its load points. DR-27 to DR-30 concern the IR rule, the ECO stage and the
-utilization figures of release 1.1, and DR-31 to DR-35 from a review of the plan for the
-release 1.2 ECO. The last column
+utilization figures of release 1.1, DR-31 to DR-35 come from a review of the plan for the
+release 1.2 ECO, and DR-36 to DR-38 from a review of the plan for the release 1.3 ECO. The
+last column
 names the testbench run, assertion, script or flow run that checks the case.
 
 .. list-table::
@@ -392,3 +393,37 @@ names the testbench run, assertion, script or flow run that checks the case.
        clock and hold buffers, within the 52 to 59% that the flow allows.
      - The utilization lines of the floorplan stage, ``make check-floorplan-lane`` and
        ``make measure-lane`` in run release-1.2: 52.9%, 56.4% and 58.5%
+   * - DR-36
+     - Rebuilding the release 1.2 stage moves release 1.3's start. The 1.2 stage repairs on its
+       own extracted wires, so holding its 63 rewired neighbour nets would change its detours,
+       its extraction and possibly its repair cells, and the 1.3 delta would hold more than
+       the fix.
+     - High
+     - The 1.2 stage stays as released, with its 63 rewired nets listed as its miss. The 1.3
+       stage holds the wires of every other net near its routes, and its check fails on any
+       rewired net. Both stages call ``flow/top/eco_steps.tcl``, and the 1.2 stage still gives
+       its released DEF.
+     - ``make errors-unchanged`` (``9_errors.def`` equals release 1.2's, c15c6ae727ecd286),
+       ``make check-eco-status`` with 0 rewired nets, and its self-test on a moved wire (run
+       release-1.3)
+   * - DR-37
+     - The receiving registers' load comes from two cones. In the release 1.2 netlist
+       ``dst_data[33:18]`` load from their own copy of the take-and-reset gate, so gating only
+       the frozen take leaves ERRORS loading the stale word while STATUS reads 0. Gating after
+       the reset term lets a flag that powers up at 1 block the reset's clear.
+     - Medium
+     - The stage follows each of the 34 receivers' data inputs back to its take-and-reset
+       AO21, finds two, and gates an A input of each with the flag, ahead of the reset term.
+       The cone script lists the registers whose next state reads the flag, and the stage
+       checks that the two gates load all of them.
+     - ``make eq-status`` against the RTL with both patches, and the bench's reads of STATUS
+       and ERRORS after each reset, with the faults ``status_one_cone_gated`` and
+       ``status_gate_after_reset`` caught (run release-1.3)
+   * - DR-38
+     - The bound fails when both resets end together. The core side releases about 68 ns
+       later, its first request is dropped although it was taken after both resets, and the
+       fresh word loads at about the fifteenth ``clk_reg`` edge.
+     - Low
+     - The specification counts the bound from the later of the two internal releases, the
+       core's counted from edge R + 68 of ``clk``.
+     - The bench's both-resets case, measured from that edge (run release-1.3)
