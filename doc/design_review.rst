@@ -417,8 +417,8 @@ names the testbench run, assertion, script or flow run that checks the case.
        The cone script lists the registers whose next state reads the flag, and the stage
        checks that the two gates load all of them.
      - ``make eq-status`` against the RTL with both patches, and the bench's reads of STATUS
-       and ERRORS after each reset, with the faults ``status_one_cone_gated`` and
-       ``status_gate_after_reset`` caught (run release-1.3)
+       and ERRORS after each reset, with the faults ``status_gate_status_only``,
+       ``status_gate_errors_only`` and ``status_hold_over_reset`` caught (run release-1.3)
    * - DR-38
      - The bound fails when both resets end together. The core side releases about 68 ns
        later, its first request is dropped although it was taken after both resets, and the
