@@ -410,3 +410,23 @@ estimates as well.
      - n/a (14 nets routed by the stage, 4,186 neighbours held)
      - 0 router violations
      - 7 cells added (11 in the first rounds), none moved, removed or resized; 0 rewired nets
+   * - record-1.3 (in `release-1.3 <release-1.3.rst>`_)
+     - 1fcf414
+     - tsu_lane and tsu_status
+     - lane sign-off, then a whole top sign-off with --record in a clean clone, for the record row
+     - +93.8 (lane), +33.7 (top), SS
+     - 0
+     - +3.6 (lane), +8.7 (top), FF
+     - as release 1.1 (the ECOs route incrementally)
+     - 0 (lane), 0 judged (top)
+     - lane SIGNOFF PASS; top SIGNOFF FAIL on IR (no rows yet) and one fault whose command missed it; 15 figures recorded
+   * - `release-1.3 <release-1.3.rst>`_
+     - a53cf3d
+     - tsu_lane and tsu_status
+     - make signoff from a clean checkout with the lane under --release, two more DRC seeds on the top, make handoff
+     - +93.8 (lane), +33.7 (top), SS
+     - 0
+     - +3.6 (lane), +8.7 (top), FF
+     - as release 1.1 (the ECOs route incrementally)
+     - 0 (lane), 0 judged (top, three seeds)
+     - lane SIGNOFF PASS with --release; top SIGNOFF OPEN on IR alone (31 passed); make signoff PASS; 7 cells added by the ECO
