@@ -14,6 +14,9 @@ Unless a section names another run, the figures on this page come from the relea
 on that top and leaves the lane, the clock tree, the grid and the ports as they were. Its run
 ``release-1.2`` (see ``runs/release-1.2.rst``) gives the figures that moved, such as setup
 +33.8 ps and hold +8.7 ps (FF) at the top, flat setup +29.8 ps, and hold buffers at 6.98%.
+Release 1.3 makes the status copy drop its first handshake after a register reset, as an ECO
+of seven cells on the release 1.2 top. Its run ``release-1.3`` (see ``runs/release-1.3.rst``)
+gives the top's figures of that release.
 
 Hand-off views
 --------------
@@ -424,13 +427,15 @@ With ``test_mode`` at 1, both internal resets are held off and the clock gates a
      - Spine, 1,375 or 1,376 flops per chain, 1,409 in chain 35
      - ``clk``
    * - 39
-     - Spine register side, 159 flops
+     - Spine register side, 160 flops
      - ``clk_reg``
 
 Release 1.2 adds 50 flops to two chains: the 18 of the error count and the 16 new ``clk``
 bits of the status copy to chain 35 (now 1,409 flops), and the 16 new ``clk_reg`` bits of the
 copy to chain 39 (159). Release 1.1 had 1,375 flops in chain 35 and 143 in chain 39.
 ``make check-scan-errors`` gave these lengths on the ECO'd top, and every chain shifts.
+Release 1.3 adds the status copy's drop flag to chain 39 (160 flops), and
+``make check-scan-status`` shifts every chain of its top.
 
 Drive both clocks in phase at 100 MHz during shift. Because the scan flop of the PDK has
 only an inverted output, a chain with an odd number of flops inverts the data it shifts.
