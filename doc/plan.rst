@@ -769,19 +769,26 @@ flag holds at power-up.
    next state now reads it: the 34 receivers. A register whose support differs otherwise
    (one, ``batch_size_q[8]``, from which synthesis dropped a redundant input) is listed apart
    and left to the equivalence proof.
-#. ``flow/top/eco_status.tcl`` adds the flag as a scan flop with its cone, then follows each
-   listed receiver's data input back to the AO21 whose A inputs come from the request
-   synchronizer and the acknowledge. It finds the two gates and checks that they load all 34
-   receivers. Each gets an AND2 on its acknowledge input that also takes the flag's inverted
-   output.
-#. The new cells are placed beside the receivers and the two gates beside their AO21s, each on
-   the nearest sites where M1, V1 and M2 are clear of the wires of the nets that stay.
-#. The flag takes the ``clk_reg`` leaf that clocks most receivers, and a run of its own in a
-   ``clk_reg`` chain.
+#. ``flow/top/eco_status.tcl`` adds the flag as a scan flop with its cone. A copied gate whose
+   inputs are the same nets as a start cell's of the same function shares that cell (three do,
+   the ``test_mode`` inverter, the reset AND and the request inverter), and each other input
+   takes the nearest copy of its signal behind buffers or two inverters. Frozen nets that run
+   far, such as the buffered ``test_mode``, which ran beside the clock trunk when it was
+   routed again in a first round, then keep their wires.
+#. The stage follows each listed receiver's data input back to the AO21 whose A inputs come
+   from the request synchronizer and the acknowledge. It finds the two gates and checks that
+   they load all 34 receivers. Each gets an AND2 with the flag's inverted output on the A
+   input whose driver is nearer the receivers, placed beside that driver.
+#. The new cells are placed beside the receivers, each on the nearest sites where M1, V1 and
+   M2 are clear of the wires of the nets that stay.
+#. The flag takes the nearest ``clk_reg`` leaf that clocks receivers, the scan enable copy
+   that spans least with its pin, and a run of its own in a ``clk_reg`` chain.
 #. The new and touched nets alone are repaired, with every frozen cell and net held.
 #. The new and touched nets are routed with the wires of every other net near them held. The
    router moves neighbouring wires, fixed ones too, so for the run each such net becomes a
    special net with its wires copied as special wires. It gets its own wires back afterwards.
+
+The stage adds seven cells and routes 14 nets (run release-1.3).
 
 The steps that both ECO stages need are in ``flow/top/eco_steps.tcl``. The release 1.2 stage
 calls them too and still gives its released DEF. ``make errors-unchanged`` checks that
