@@ -3,14 +3,16 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Thread shares, 8 in all
-# The status copy's sign-off run is the longest, so it takes most. Its mutants wait on proofs
-# more than on cores, and the flow and the lane's function run fit beside it in 2.
+# Thread shares, 12 in all
+# The status copy's mutants and its faults are the longest runs, so they go side by side and
+# take most. Its mutants wait on proofs more than on cores, and the flow and the lane's
+# function run fit beside them in 2.
 STATUS_CORES=6
+FAULT_CORES=4
 FLOW_CORES=2
 
 # Every check, in the order of the summary
-CHECKS=(eco-source-status signoff-status-function place-lane signoff-lane-early floorplan-lane equivalence-lane
+CHECKS=(eco-source-status signoff-status-function signoff-status-faults place-lane signoff-lane-early floorplan-lane equivalence-lane
   abstract-lane synth-top return-latency async-reset model reset-x signoff-top-early signoff-lane-function)
 
 RESULTS=build/ci/results
@@ -68,8 +70,14 @@ status_copy() {
   export THREADS=1
 
   check eco-source-status make eco-source-status
+
+  # Run the faults beside the mutants, since each takes about ten minutes alone
+  check_after eco-source-status signoff-status-faults signoff run signoff/tsu_status.toml \
+    --only lock,design,bench,faults -j "$FAULT_CORES" --out build/ci/signoff-status-faults &
+  local faults=$!
   check_after eco-source-status signoff-status-function signoff run signoff/tsu_status.toml \
-    --only lock,design,bench,mutants,coverage,faults -j "$STATUS_CORES" --out build/ci/signoff-status-function
+    --only lock,design,bench,mutants,coverage -j "$STATUS_CORES" --out build/ci/signoff-status-function
+  wait "$faults"
 }
 
 # Lane flow to global placement, then the top on the placed lane's views, then the lane's function
@@ -105,7 +113,7 @@ flow_and_lane() {
 
 # Start both groups side by side
 started=$(date +%s)
-echo "ci: status copy on ${STATUS_CORES} threads, lane flow and lane function on ${FLOW_CORES}"
+echo "ci: status copy on ${STATUS_CORES} threads and its faults on ${FAULT_CORES}, lane flow and lane function on ${FLOW_CORES}"
 status_copy &
 status_group=$!
 flow_and_lane &
