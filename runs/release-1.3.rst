@@ -141,6 +141,22 @@ Before and after
      - failed (no row)
      - passed
 
+CI
+--
+
+After the release, the status copy's faults were moved beside its mutants in CI. A clean clone
+of commit a53cf3d had run ``.ci/run`` in 1,353 s (14 checks passed), over the aim of 20
+minutes, with the faults and mutants in one run of 1,349 s. A clean clone of commit 67519ab,
+with nothing else running, ran it in 1,036 s (15 checks passed):
+
+.. code-block:: text
+
+   ci: signoff-status-function    PASS   618 s
+   ci: signoff-status-faults      PASS   960 s
+   ci: signoff-lane-function      PASS   385 s
+   15 passed, 0 failed
+   ci: done after 1036 s, load 1.00 2.49 3.97
+
 What failed or was not run
 --------------------------
 

@@ -158,9 +158,10 @@ and only a SIGNOFF PASS from it counts as signed off.
 | `make signoff` | Rebuilds both levels to GDS, applies the ERRORS ECO and then the status-copy ECO, runs `signoff` on the lane and then on the ECO'd top (`signoff/tsu_status.toml`), runs all scripts above, and last the frozen top's bench, mutant and coverage checks (`make signoff-frozen-function`). `SIGNOFF_OPTIONS` passes options to both runs, `SIGNOFF_LANE_OPTIONS` and `SIGNOFF_TOP_OPTIONS` to one (release 1.3 used `THREADS=8 SIGNOFF_LANE_OPTIONS="-j 10 --release" SIGNOFF_TOP_OPTIONS="-j 10"`) |
 | `make picture-lane picture-top picture-bands` | The layout pictures in runs/, the last a window over the return band with M6 and the stacks' pads ([runs/top_bands.png](runs/top_bands.png)) |
 
-`make test` runs its checks in two groups side by side on 8 threads. The first group makes
+`make test` runs its checks in two groups side by side on 12 threads. The first group makes
 the latest ECO copy with `make eco-source-status` and runs its sign-off lock, design, bench,
-mutant, coverage and fault checks from `signoff/tsu_status.toml`. The second builds the lane
+mutant and coverage checks from `signoff/tsu_status.toml`, with its fault checks in a run of
+their own beside them. The second builds the lane
 through global placement, checks its floorplan, proves it equal to the RTL and runs its
 early sign-off. It then synthesizes the top on the placed lane's views for the node-return
 and reset-pin checks and the top's early run, runs the model tests and the four-state reset
@@ -169,7 +170,9 @@ whose stage failed is reported as failed without being run. It prints the time o
 and `N passed, N failed`. The function checks of the frozen top (`signoff/tsu.toml`) have
 moved out of CI, since its RTL is no longer the latest copy, and `make signoff` runs them as
 `make signoff-frozen-function`. The release 1.2 copy is no longer checked in CI. Its whole
-sign-off run is in runs/release-1.2.rst.
+sign-off run is in runs/release-1.2.rst. A clean clone of commit 67519ab ran `.ci/run` in
+1,036 s (17.3 minutes) with nothing else running, 15 checks passed, within the aim of 20
+minutes. The status copy's faults (960 s) and mutants (618 s) are the longest checks.
 
 A stage reruns when the content of its inputs changes, not when their dates change. Keep
 `build/` as a link to a folder outside the checkout so that a clean checkout starts empty.
