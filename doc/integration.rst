@@ -391,7 +391,28 @@ the reset arrives, at the 11th ``clk_reg`` edge after the pin is sampled high, o
 after the core's first handshake when a core reset ends later. A read that returns a nonzero
 value is then current, and you need not read twice. In releases 1.0 to 1.2 the first copy
 after a register reset held for longer than a few ``clk_reg`` cycles carried the values from
-when the reset began, and driver software for those releases must read twice. The full register map is in
+when the reset began, and driver software for those releases must read twice.
+
+Release 1.4 adds VERSION at 0x0018, which reads 0x0104: MAJOR 1 in bits [15:8] and MINOR 4 in
+bits [7:0]. Every read returns it, the first read after either reset included. Releases 1.0
+to 1.3 read 0 there. Your driver can therefore read VERSION once at start-up and choose its
+handling as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - VERSION
+     - Release
+     - Driver handling
+   * - 0x0104 or later
+     - 1.4 or later
+     - ERRORS present. Read STATUS and ERRORS once.
+   * - 0
+     - 1.0 to 1.3
+     - Read STATUS and ERRORS twice after a register reset. ERRORS reads 0 in releases 1.0
+       and 1.1, where it is absent.
+
+Releases 1.0 to 1.3 cannot be told apart by reads alone. The full register map is in
 the `interface specification <interface.rst>`_.
 
 Resets

@@ -417,9 +417,21 @@ next cycle at the latest. A new request may start once ``reg_ack`` is 0.
      - r
      - 0
      - Result records sent with error 1, saturating at 0xFFFF. Cleared by a core reset.
+   * - 0x0018
+     - VERSION
+     - [7:0] MINOR
+     - r
+     - 0x04
+     - Minor release number.
+   * - 0x0018
+     - VERSION
+     - [15:8] MAJOR
+     - r
+     - 0x01
+     - Major release number.
 
 Unused bits read 0. A read of any other address returns 0, and a write to it is ignored.
-Writes to STATUS and ERRORS are ignored.
+Writes to STATUS, ERRORS and VERSION are ignored.
 
 Values are stored as follows. A HEIGHT write of 0 stores 1 and a write above 8 stores 8.
 A BATCH_SIZE write stores the value with bits [1:0] cleared, then raised to 4 if smaller
@@ -440,6 +452,16 @@ are counted in the cycle in which the beat is taken (``tvalid`` and ``tready`` b
 the count can rise by 0, 1 or 2 in a cycle, and record 1 counts only in a beat with two
 records. The count stops at 0xFFFF. ERRORS is present from release 1.2. In release 1.1 the
 address reads 0 like any other unused address.
+
+VERSION holds the release of the unit, 0x0104 for release 1.4, with bits [31:16] at 0. It is
+a constant of the register side. Every read that the port accepts returns it, the first read
+after either reset included, and a core reset does not change it. A read request held across
+a register reset is served after the release and returns 0x0104. VERSION is present from
+release 1.4. Releases 1.0 to 1.3 return 0 at 0x0018, like any other unused address.
+
+Outside the read's acknowledge, ``reg_rdata`` keeps the data of the last read until the next
+read is performed. A write leaves it unchanged, a write to 0x0018 included. A register reset
+clears it to 0, and it stays 0 until the first read after the release.
 
 STATUS and ERRORS are copied from the core together and continuously, over the same kind of
 handshake. A read therefore returns a value at most about ten ``clk_reg`` cycles old. There
