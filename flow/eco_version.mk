@@ -1,0 +1,77 @@
+# Release 1.4: the VERSION register, made in metal on the spare cells
+
+# The copy takes the release 1.2 and 1.3 patches and then its own, on the frozen RTL and bench.
+VERSION_DIR := $(BUILD)/eco/version
+VERSION_SOURCE := $(VERSION_DIR)/src
+VERSION_RTL_FILES := $(addprefix $(VERSION_SOURCE)/,$(RTL_FILES))
+VERSION_PATCHES := $(STATUS_PATCHES) eco/version/rtl.patch $(wildcard eco/version/tb.patch)
+VERSION_SYNTH := $(VERSION_DIR)/synth
+VERSION_NETLIST := $(VERSION_SYNTH)/tsu.v
+
+.PHONY: eco-source-version synth-version
+
+eco-source-version: $(VERSION_SOURCE)/applied
+synth-version: $(VERSION_NETLIST)
+
+# Copy the frozen sources and apply the patches in order
+$(VERSION_DIR)/source.sha: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(sort $(wildcard tb/*.sv)) $(VERSION_PATCHES),)
+
+$(VERSION_SOURCE)/applied: $(VERSION_DIR)/source.sha
+	@rm -rf $(VERSION_SOURCE)
+	@mkdir -p $(VERSION_SOURCE)
+	@cp -r rtl tb $(VERSION_SOURCE)/
+	@for patch in $(VERSION_PATCHES); do \
+	  patch -s -p1 -d $(VERSION_SOURCE) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	  echo "eco: applied $$patch"; done
+	@touch $@
+
+# Synthesize the changed RTL against the same lane views as the frozen top
+$(VERSION_SYNTH)/inputs.sha: $(VERSION_SOURCE)/applied $(LANE_VIEWS) FORCE
+	$(call stamp,$@,$(VERSION_RTL_FILES) $(TOP_SDC) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS) $(WIRE_RC) \
+	  $(LANE_VIEWS) $(SYNTH_SCRIPTS),$(SYNTH_WORDS))
+
+$(VERSION_NETLIST): $(VERSION_SYNTH)/inputs.sha
+	$(call synthesize,tsu,$(VERSION_SYNTH),$(TOP_SDC),,tsu_lane,$(filter %.lib,$(LANE_VIEWS)),$(filter %.lef,$(LANE_VIEWS)),1,$(VERSION_RTL_FILES))
+
+# Bench of the version copy
+VERSION_DESIGN := designs/tsu_version.json
+VERSION_BENCH_DIR := $(VERSION_DIR)/bench
+VERSION_BENCH := $(VERSION_BENCH_DIR)/obj/tsu_tb
+VERSION_BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  print(" ".join(d["files"] + d["bench"]["files"]))' $(VERSION_DESIGN))
+VERSION_MODEL_FILES := $(addprefix $(VERSION_SOURCE)/,$(wildcard rtl/models/*.sv))
+
+.PHONY: version-bench version-bench-run
+
+version-bench: $(VERSION_BENCH)
+
+$(VERSION_SOURCE)/rtl/%.sv $(VERSION_SOURCE)/tb/%.sv: $(VERSION_SOURCE)/applied ;
+
+# Build as the sign-off command does, at -O1. A fault patched into the copy after
+# eco-source-version is newer than the bench, which is then built again.
+$(VERSION_BENCH): $(VERSION_SOURCE)/applied $(VERSION_DESIGN) $(VERSION_MODEL_FILES) $(VERSION_BENCH_FILES)
+	@mkdir -p $(VERSION_BENCH_DIR)
+	@echo "version bench: building $@"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(VERSION_BENCH_DIR)/obj --top-module tsu_tb -o tsu_tb \
+	  $(VERSION_MODEL_FILES) $(VERSION_BENCH_FILES) > $(VERSION_BENCH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(VERSION_BENCH_DIR)/build.log; exit 1; }
+
+# Run one test from the project's root. It passes only on exit 0 with BENCH PASS as the last
+# line before the simulator's own report.
+# $(call version_bench_run,TEST,PLUSARGS)
+define version_bench_run
+	@echo "version bench: +test=$1 started at $$(date +%T)"
+	@start=$$(date +%s); \
+	$(VERSION_BENCH) +verilator+seed+1 +test=$1 $2 +period_ns=$(ECO_BENCH_PERIOD_NS) 2>&1 | tee $(VERSION_BENCH_DIR)/$1.log; \
+	code=$$?; \
+	last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $(VERSION_BENCH_DIR)/$1.log | tail -1); \
+	echo "version bench: +test=$1 ended after $$(( $$(date +%s) - start )) s with exit $$code, last line: $$last"; \
+	[ "$$code" -eq 0 ] && [ "$$last" = "BENCH PASS" ]
+endef
+
+# One named test of the version copy: make version-bench-run TEST=reg_reset
+version-bench-run: $(VERSION_BENCH)
+	$(call version_bench_run,$(TEST),$(PLUSARGS))
