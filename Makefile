@@ -81,6 +81,7 @@ include flow/eco.mk
 include flow/eco_bench.mk
 include flow/eco_status.mk
 include flow/status_bench.mk
+include flow/spares.mk
 include flow/eco_version.mk
 
 # Synthesis
