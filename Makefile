@@ -82,6 +82,7 @@ include flow/eco_bench.mk
 include flow/eco_status.mk
 include flow/status_bench.mk
 include flow/spares.mk
+include flow/spares_checks.mk
 include flow/eco_version.mk
 
 # Synthesis

@@ -15,6 +15,8 @@ import netlist  # noqa: E402
 
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+SPARE_GROUP = re.compile(r"^(spare_[gp]\d+)_")
+TIE_NET = re.compile(r"^spare_[gp]\d+_(one|zero)$")
 CLOCK_PERIOD_NS = 10
 
 
@@ -151,29 +153,146 @@ def enable_nets(design, port):
     return nets
 
 
-def structure_problems(designs, top, cells):
-    """List scan flops on no chain, and flops or clock gates whose SE is not on scan_en."""
-    unstitched, unenabled = [], []
+def pin_direction(design, instance, pin):
+    """Return input or output for a pin, or None where the cell is not known."""
+    base = pin.split("[")[0]
+    child = design.modules.get(instance.cell)
+    if child is not None:
+        return child.directions.get(base)
+    cell = design.cells.get(instance.cell)
+    if cell is None:
+        return None
+    if base in cell.inputs:
+        return "input"
+    if base in cell.outputs:
+        return "output"
+    return None
+
+
+def spare_states(design):
+    """Sort the spare cells of one module into unused, used and illegal.
+
+    Return {instance name: (state, reason)}. A tie cell counts as unused while its net reaches only
+    unused spares of its group. A pin of an unknown cell counts as both a driver and a load.
+    """
+    drivers = {}
+    for bit in design.module.port_bits("input") + design.module.port_bits("inout"):
+        drivers.setdefault(design.find(bit), []).append(None)
+    for net, pins in design.loads.items():
+        for instance, pin in pins:
+            if pin_direction(design, instance, pin) in ("output", "inout", None):
+                drivers.setdefault(net, []).append(instance.name)
+
+    def loads_of(net, owner):
+        loads = [instance for instance, pin in design.loads.get(net, [])
+                 if instance is not owner and pin_direction(design, instance, pin) in ("input", "inout", None)]
+        return loads, bool(design.outputs.get(net))
+
+    states, ties = {}, []
+    for instance in design.module.instances:
+        if not instance.name.startswith("spare_"):
+            continue
+        match = SPARE_GROUP.match(instance.name)
+        if not match:
+            states[instance.name] = ("illegal", "its name holds no group spare_gNN")
+            continue
+        group = match.group(1)
+        if instance.name in (f"{group}_tiehi", f"{group}_tielo"):
+            ties.append((instance, group))
+            continue
+        cell = design.cells.get(instance.cell)
+        if cell is None:
+            states[instance.name] = ("illegal", f"{instance.cell} is no kit cell")
+            continue
+        own = {design.find(f"{group}_one"): f"{group}_tiehi", design.find(f"{group}_zero"): f"{group}_tielo"}
+        other, real, floating, driving, untied = [], [], [], [], []
+        for pin in cell.inputs:
+            nets = instance.pins.get(pin) or []
+            net = design.find(nets[0]) if len(nets) == 1 else None
+            if net is None or net in ("1'bx", "1'bz") or (not net.startswith("1'b") and net not in drivers):
+                floating.append(pin)
+            elif net in own:
+                if drivers.get(net) != [own[net]]:
+                    untied.append(pin)
+            elif TIE_NET.match(net):
+                other.append(pin)
+            else:
+                real.append(pin)
+        for pin in cell.outputs:
+            nets = instance.pins.get(pin) or []
+            if len(nets) == 1:
+                loads, port = loads_of(design.find(nets[0]), instance)
+                if loads or port:
+                    driving.append(pin)
+        if floating:
+            states[instance.name] = ("illegal", f"{', '.join(floating)} floating")
+        elif untied:
+            states[instance.name] = ("illegal", f"{', '.join(untied)} on a tie net that its group's tie cell does not drive")
+        elif real or driving:
+            states[instance.name] = ("used", f"{', '.join(real + driving)} connected")
+        elif other:
+            states[instance.name] = ("illegal", f"{', '.join(other)} on another group's tie net")
+        else:
+            states[instance.name] = ("unused", "tied off")
+
+    # Judge each tie cell by the spares on its net
+    for instance, group in ties:
+        cell = design.cells.get(instance.cell)
+        kind = instance.name[len(group) + 1:]
+        expected = design.find(f"{group}_one" if kind == "tiehi" else f"{group}_zero")
+        nets = instance.pins.get(cell.outputs[0]) if cell is not None and len(cell.outputs) == 1 else None
+        if not nets or len(nets) != 1 or design.find(nets[0]) != expected:
+            states[instance.name] = ("illegal", f"its output is not on {expected}")
+            continue
+        loads, port = loads_of(expected, instance)
+        if port or any(states.get(load.name, ("",))[0] != "unused" or not load.name.startswith(group + "_")
+                       for load in loads):
+            states[instance.name] = ("used", "it ties a cell in use")
+        else:
+            states[instance.name] = ("unused", "it ties unused spares only")
+    return states
+
+
+def structure_problems(designs, top, cells, label):
+    """List scan flops on no chain, flops or clock gates whose SE is not on scan_en, and illegal spares.
+
+    Unused spares are left out. Each entry of the first two lists is a name and whether the cell is
+    a spare in use. Each module's spares are counted once.
+    """
+    unstitched, unenabled, illegal = [], [], []
     pending = [(top, "")]
     visited = {top}
     while pending:
         name, prefix = pending.pop()
         design = designs[name]
         enabled = enable_nets(design, "scan_en")
+        states = spare_states(design)
+        if states:
+            counts = {state: sum(1 for entry in states.values() if entry[0] == state)
+                      for state in ("unused", "used", "illegal")}
+            print(f"scan: {label}: {name} holds {len(states)} spare cells, {counts['unused']} unused and left out, "
+                  f"{counts['used']} in use, {counts['illegal']} illegal", flush=True)
+        for spare, (state, reason) in sorted(states.items()):
+            if state == "illegal":
+                illegal.append(f"{prefix}{spare} ({reason})")
         for instance in design.module.instances:
             if instance.cell in designs:
                 if instance.cell not in visited:
                     visited.add(instance.cell)
                     pending.append((instance.cell, f"{instance.name}/"))
                 continue
+            state = states.get(instance.name, ("",))[0]
+            if state == "unused":
+                continue
             cell = cells.get(instance.cell)
             if cell is None or "SE" not in cell.inputs:
                 continue
+            entry = (prefix + instance.name, state == "used")
             if cell.kind == "flop" and "SI" in cell.inputs and instance.name not in design.on_chain:
-                unstitched.append(prefix + instance.name)
+                unstitched.append(entry)
             if design.pin_net(instance, "SE") not in enabled:
-                unenabled.append(prefix + instance.name)
-    return unstitched, unenabled
+                unenabled.append(entry)
+    return unstitched, unenabled, illegal
 
 
 def write_harness(path, module, chains, cycles, pattern_file, clocks):
@@ -303,15 +422,22 @@ def run_check(args, work, netlist_files, label, expected=None):
         return False, []
     cells = netlist.kit_cells(args.kit_models)
     chains, designs = trace_design(modules, cells, args.top, args.selected)
-    unstitched, unenabled = structure_problems(designs, args.top, cells)
+    unstitched, unenabled, illegal = structure_problems(designs, args.top, cells, label)
     if args.selected is not None:
         unstitched = []
     print(f"scan: {label}: {len(chains)} chains traced with {sum(c['length'] for c in chains)} flops, "
-          f"{len(unstitched)} scan flops on no chain, {len(unenabled)} cells with SE not on scan_en", flush=True)
-    for name in unstitched[:5]:
-        print(f"scan: {label}: on no chain: {name}")
-    for name in unenabled[:10]:
-        print(f"scan: {label}: SE not on scan_en: {name}")
+          f"{len(unstitched)} scan flops on no chain, {len(unenabled)} cells with SE not on scan_en, "
+          f"{len(illegal)} illegal spares", flush=True)
+
+    # List every spare in use, since a few of them would hide among many plain flops
+    for entries, problem, spare_problem, shown in ((unstitched, "on no chain", "on no chain", 5),
+                                                   (unenabled, "SE not on scan_en", "with SE not on scan_en", 10)):
+        for name, _ in [entry for entry in entries if entry[1]]:
+            print(f"scan: {label}: spare in use {spare_problem}: {name}")
+        for name, _ in [entry for entry in entries if not entry[1]][:shown]:
+            print(f"scan: {label}: {problem}: {name}")
+    for name in illegal:
+        print(f"scan: {label}: not a legal spare: {name}")
     if not chains:
         print(f"scan: {label}: {args.top} has no scan_in port")
         return False, []
@@ -327,7 +453,8 @@ def run_check(args, work, netlist_files, label, expected=None):
     files = [models] + [Path(name) for name in args.macro_models] + [Path(name) for name in netlist_files]
     pattern, outputs = simulate(args, work, files, chains, cycles, modules[args.top], label)
     judge(chains, pattern, outputs, args.margin, label)
-    ok = all(chain["shift"] and not chain["problem"] for chain in chains) and not unstitched and not unenabled
+    ok = all(chain["shift"] and not chain["problem"] for chain in chains) and not unstitched and not unenabled \
+        and not illegal
     return ok, chains
 
 

@@ -35,6 +35,13 @@ def read_cells(folder):
     return cells, floorplan
 
 
+def with_and_without_spares(cells):
+    """Return the logic cells without the unused spares and with them, each with its label suffix."""
+    logic = [cell for cell in cells if cell["class"] == "cell"]
+    spares = [cell for cell in cells if cell["class"] == "spare"]
+    return [("", logic, 0), (" with spares", logic + spares, len(spares))]
+
+
 def middle(arrival):
     """Arrival without on-chip variation: midway between the early and the late edge."""
     return (arrival[0] + arrival[1]) / 2
@@ -96,39 +103,51 @@ def lead(args):
 
 
 # Hold buffers against cell area
+# The verdict is taken without the unused spares. The figure with them, where their hold cells
+# count as hold buffers, is judged on the same limit and printed beside it.
 def hold_buffers(args):
     cells, _ = read_cells(args.measure)
-    logic = [cell for cell in cells if cell["class"] == "cell"]
-    total = sum(float(cell["area_um2"]) for cell in logic)
-    hold = [cell for cell in logic if cell["instance"].startswith(args.prefix)]
-    area = sum(float(cell["area_um2"]) for cell in hold)
-    share = 100 * area / total
-    return verdict("hold buffers", share < args.limit,
-                   f"{len(hold)} cells, {area:.1f} of {total:.1f} um2 of cells, {share:.2f}%, "
-                   f"limit under {args.limit:g}%")
+    results = []
+    for suffix, logic, spares in with_and_without_spares(cells):
+        total = sum(float(cell["area_um2"]) for cell in logic)
+        hold = [cell for cell in logic if cell["instance"].startswith(args.prefix)
+                or (cell["class"] == "spare" and cell["master"].startswith("HB"))]
+        area = sum(float(cell["area_um2"]) for cell in hold)
+        share = 100 * area / total
+        counted = f" ({spares} unused spares)" if suffix else ""
+        results.append(verdict(f"hold buffers{suffix}", share < args.limit,
+                               f"{len(hold)} cells, {area:.1f} of {total:.1f} um2 of cells{counted}, {share:.2f}%, "
+                               f"limit under {args.limit:g}%"))
+    return results[0]
 
 
 # SLVT share of cells
 def slvt(args):
     cells, _ = read_cells(args.measure)
-    logic = [cell for cell in cells if cell["class"] == "cell"]
-    fast = [cell for cell in logic if cell["master"].endswith("_SL")]
-    share = 100 * len(fast) / len(logic)
-    return verdict("SLVT", share <= args.limit,
-                   f"{len(fast)} of {len(logic)} cells, {share:.2f}%, limit {args.limit:g}%")
+    results = []
+    for suffix, logic, spares in with_and_without_spares(cells):
+        fast = [cell for cell in logic if cell["master"].endswith("_SL")]
+        share = 100 * len(fast) / len(logic)
+        counted = f" ({spares} unused spares)" if suffix else ""
+        results.append(verdict(f"SLVT{suffix}", share <= args.limit,
+                               f"{len(fast)} of {len(logic)} cells{counted}, {share:.2f}%, limit {args.limit:g}%"))
+    return results[0]
 
 
 # Utilization of the core by cells, taps and macros
 def utilization(args):
     cells, floorplan = read_cells(args.measure)
-    used = sum(float(cell["area_um2"]) for cell in cells if cell["class"] in ("cell", "tap", "macro"))
-    share = 100 * used / floorplan["core_area_um2"]
     target = 100 * floorplan["target_utilization"]
     low = target - 1 if args.low is None else args.low
     high = target + 100 * floorplan["utilization_growth"] if args.high is None else args.high
-    return verdict("utilization", low <= share <= high,
-                   f"{share:.1f}% of {floorplan['core_area_um2']:.0f} um2, sized for {target:.0f}%, "
-                   f"allowed {low:g} to {high:g}%")
+    results = []
+    for suffix, classes in (("", ("cell", "tap", "macro")), (" with spares", ("cell", "tap", "macro", "spare"))):
+        used = sum(float(cell["area_um2"]) for cell in cells if cell["class"] in classes)
+        share = 100 * used / floorplan["core_area_um2"]
+        results.append(verdict(f"utilization{suffix}", low <= share <= high,
+                               f"{share:.1f}% of {floorplan['core_area_um2']:.0f} um2, sized for {target:.0f}%, "
+                               f"allowed {low:g} to {high:g}%"))
+    return results[0]
 
 
 def main():
