@@ -75,3 +75,64 @@ endef
 # One named test of the version copy: make version-bench-run TEST=reg_reset
 version-bench-run: $(VERSION_BENCH)
 	$(call version_bench_run,$(TEST),$(PLUSARGS))
+
+# Make VERSION in metal on the spared top
+VERSION_TOP := $(TOP_DIR)/12_version
+VERSION_GDS := $(TOP_DIR)/version.gds
+
+.PHONY: eco-version
+
+eco-version: $(VERSION_GDS)
+
+$(TOP_DIR)/stamps/version: $(TOP_DIR)/stamps/spares FORCE
+	$(call stamp,$@,flow/top/version.tcl flow/common/held_routing.tcl flow/scripts/merge_gds.py $(TOP_COMMON) $(TOP_SDC) \
+	  $<,$(TOOL_VERSIONS))
+
+$(VERSION_TOP).odb $(VERSION_TOP).def $(VERSION_TOP).v $(VERSION_TOP).spef $(VERSION_GDS) &: \
+  $(TOP_DIR)/stamps/version $(TOP_SPARES).odb $(LANE_SPARES_GDS)
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@echo "top: version"
+	@start=$$(date +%s); $(SPARES_CLOCK_ENV) $(PNR) flow/top/version.tcl > $(TOP_DIR)/logs/12_version.log 2>&1 || \
+	  { tail -20 $(TOP_DIR)/logs/12_version.log; echo "top: version failed, see $(TOP_DIR)/logs/12_version.log"; exit 1; }; \
+	  echo "top: version took $$(( $$(date +%s) - start )) s"
+	@grep '^version:' $(TOP_DIR)/logs/12_version.log
+	@$(PYTHON_EXE) flow/scripts/merge_gds.py --def $(VERSION_TOP).def --tech $(LAYOUT_TECH) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE_VIEW_DIR)/tsu_lane.lef) \
+	  $(addprefix --gds ,$(CELL_GDS) $(LANE_SPARES_GDS)) --blackbox 'fakeram*' --out $(VERSION_GDS) \
+	  > $(TOP_DIR)/logs/12_gds.log 2>&1 || \
+	  { cat $(TOP_DIR)/logs/12_gds.log; echo "top: GDS merge of the version stage failed"; exit 1; }
+	@grep '^merge:' $(TOP_DIR)/logs/12_gds.log
+
+# Prove the version stage equal to the RTL with all three patches, with scan held off
+$(VERSION_DIR)/eq/inputs.sha: $(VERSION_TOP).v $(VERSION_SOURCE)/applied $(VERSION_NETLIST) FORCE
+	$(call stamp,$@,$(VERSION_TOP).v $(VERSION_RTL_FILES) $(PROOF_SCRIPTS),$(TOOL_VERSIONS))
+
+$(VERSION_DIR)/eq/equivalent: $(VERSION_DIR)/eq/inputs.sha
+	$(call prove,tsu,$(@D),$(VERSION_TOP).v,$(VERSION_SYNTH)/stages,$(SLOW_LIBS),tsu_lane,scan_out,clk clk_reg,scan_en=0,,$(VERSION_RTL_FILES))
+
+.PHONY: eq-version
+eq-version: $(VERSION_DIR)/eq/equivalent
+
+# Check the version stage against the spared top
+# Only new nets and nets whose connections changed may be routed again. The layers below M1
+# (GDS layers under 19) must not change at all, and the same XOR must fail on the spare stage,
+# which added cells.
+VERSION_CHECK := $(VERSION_DIR)/check
+
+.PHONY: check-eco-version check-version-base check-version-base-self-test
+
+check-eco-version: $(TOP_SPARES).def $(VERSION_TOP).def flow/scripts/eco_routes.py
+	python3 -B flow/scripts/eco_routes.py --start $(TOP_SPARES).def --result $(VERSION_TOP).def
+
+check-version-base: $(TOP_SPARES_GDS) $(VERSION_GDS) flow/scripts/gds_xor.py
+	$(PYTHON_EXE) flow/scripts/gds_xor.py --first $(TOP_SPARES_GDS) --second $(VERSION_GDS) --cell tsu --below 19
+
+check-version-base-self-test: $(STATUS_GDS) $(TOP_SPARES_GDS) flow/scripts/gds_xor.py
+	@mkdir -p $(VERSION_CHECK)
+	@if $(PYTHON_EXE) flow/scripts/gds_xor.py --first $(STATUS_GDS) --second $(TOP_SPARES_GDS) --cell tsu --below 19 \
+	  > $(VERSION_CHECK)/base_self_test.log 2>&1; then \
+	  cat $(VERSION_CHECK)/base_self_test.log; echo "version base self-test: FAIL, the spare stage passed the XOR"; exit 1; fi
+	@grep -E '^gds xor: (layer|FAIL)' $(VERSION_CHECK)/base_self_test.log | head -4
+	@grep -q '^gds xor: FAIL' $(VERSION_CHECK)/base_self_test.log || \
+	  { cat $(VERSION_CHECK)/base_self_test.log; echo "version base self-test: FAIL, the XOR broke for another reason"; exit 1; }
+	@echo "version base self-test: PASS, the XOR below M1 fails on the spare stage"
