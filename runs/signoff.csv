@@ -43,6 +43,20 @@ tsu_lane,setup_slack_ns,0.093753
 tsu_lane,synth_cells,24158
 tsu_lane,timed_endpoints,32944
 tsu_lane,wire_length_um,296951
+tsu_lane_spares,bench_cycles,34866
+tsu_lane_spares,bench_port_busy_pct,93
+tsu_lane_spares,cell_area_um2,5078.53
+tsu_lane_spares,core_area_um2,21729.6
+tsu_lane_spares,die_area_um2,22618.8
+tsu_lane_spares,excepted_endpoints,0
+tsu_lane_spares,exceptions,2
+tsu_lane_spares,hold_slack_ns,0.003735
+tsu_lane_spares,period_ns,1
+tsu_lane_spares,power_mw,45.4546
+tsu_lane_spares,setup_slack_ns,0.093803
+tsu_lane_spares,synth_cells,24158
+tsu_lane_spares,timed_endpoints,32944
+tsu_lane_spares,wire_length_um,297895
 tsu_status,bench_cycles,34866
 tsu_status,bench_port_busy_pct,93
 tsu_status,cell_area_um2,7816.18
