@@ -78,10 +78,15 @@ $(LANE_SPARES_CHECK)/cells.txt: $(LANE_DIR)/8_final.def $(LANE_SPARES).def flow/
 	python3 -B flow/scripts/spare_regions.py --start $(LANE_DIR)/8_final.def --result $(LANE_SPARES).def \
 	  $(addprefix --lef ,$(CELL_LEFS)) --grow $(SPARES_CELL_OVERHANG) --out $@
 
+# The XOR takes release 1.1's lane GDS where LANE_REFERENCE_GDS gives it, and this build's
+# final.gds otherwise, which make lane-unchanged compares with release 1.1's.
+SPARES_REFERENCE_GDS = $(or $(LANE_REFERENCE_GDS),$(LANE_GDS))
+
 check-spares-lane: $(LANE_SPARES_CHECK)/shapes.txt $(LANE_SPARES_CHECK)/cells.txt $(LANE_GDS) $(LANE_SPARES_GDS) \
   flow/scripts/gds_xor.py
 	@cat $(LANE_SPARES_CHECK)/shapes.txt $(LANE_SPARES_CHECK)/cells.txt > $(LANE_SPARES_CHECK)/allowed.txt
-	$(PYTHON_EXE) flow/scripts/gds_xor.py --first $(LANE_GDS) --second $(LANE_SPARES_GDS) --cell tsu_lane \
+	@echo "spares: XOR of $(LANE_SPARES_GDS) against $(SPARES_REFERENCE_GDS)"
+	$(PYTHON_EXE) flow/scripts/gds_xor.py --first $(SPARES_REFERENCE_GDS) --second $(LANE_SPARES_GDS) --cell tsu_lane \
 	  --allow $(LANE_SPARES_CHECK)/allowed.txt
 
 # Test the XOR on boxes that leave out the tie wires
@@ -157,3 +162,44 @@ $(SPARES_EQ_DIR)/equivalent: $(SPARES_EQ_DIR)/inputs.sha
 
 .PHONY: eq-spares
 eq-spares: $(SPARES_EQ_DIR)/equivalent
+
+# A spare flop in use, on a copy of 11_spares (DR-39)
+# The copy clocks one spine spare flop from its group's leaf buffer, stitches it into a chain
+# through the group's hold cells and is timed by the sign-off command in both modes. Nothing
+# of it ships.
+SPARE_FLOP_DIR := $(BUILD)/cases/spare_flop
+SPARE_FLOP_CASE := tests/cases/spare_flop
+
+.PHONY: spare-flop-case spare-flop-timing
+
+spare-flop-case: $(SPARE_FLOP_DIR)/spare_flop.gds
+
+$(SPARE_FLOP_DIR)/spare_flop.def $(SPARE_FLOP_DIR)/spare_flop.gds &: $(SPARE_FLOP_CASE)/use_spare_flop.tcl \
+  $(TOP_SPARES).odb $(LANE_SPARES_GDS) flow/common/held_routing.tcl
+	@mkdir -p $(SPARE_FLOP_DIR)
+	@echo "spare flop: building the copy in $(SPARE_FLOP_DIR)"
+	@$(SPARES_CLOCK_ENV) SPARE_FLOP_START=$(CURDIR)/$(TOP_SPARES).odb SPARE_FLOP_OUT=$(CURDIR)/$(SPARE_FLOP_DIR) \
+	  $(PNR) $(SPARE_FLOP_CASE)/use_spare_flop.tcl > $(SPARE_FLOP_DIR)/spare_flop.log 2>&1 || \
+	  { tail -20 $(SPARE_FLOP_DIR)/spare_flop.log; echo "spare flop: the copy failed"; exit 1; }
+	@grep '^spare flop:' $(SPARE_FLOP_DIR)/spare_flop.log
+	@$(PYTHON_EXE) flow/scripts/merge_gds.py --def $(SPARE_FLOP_DIR)/spare_flop.def --tech $(LAYOUT_TECH) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE_VIEW_DIR)/tsu_lane.lef) \
+	  $(addprefix --gds ,$(CELL_GDS) $(LANE_SPARES_GDS)) --blackbox 'fakeram*' --out $(SPARE_FLOP_DIR)/spare_flop.gds \
+	  > $(SPARE_FLOP_DIR)/gds.log 2>&1 || { cat $(SPARE_FLOP_DIR)/gds.log; exit 1; }
+
+spare-flop-timing: $(SPARE_FLOP_DIR)/spare_flop.gds
+	signoff run $(SPARE_FLOP_CASE)/tsu_spare_flop.toml --only timing -j $(THREADS) --out $(BUILD)/signoff/spare_flop
+
+# Pictures of both levels with the spare cells in red
+.PHONY: picture-spares
+
+picture-spares: $(LANE_SPARES).def $(TOP_SPARES).def $(LANE_LEF)
+	@mkdir -p $(LANE_SPARES_CHECK)
+	@grep -o '^ *- spare_[a-z0-9_]*' $(LANE_SPARES).def | sed 's/^ *- //' > $(LANE_SPARES_CHECK)/spare_cells.txt
+	@grep -o '^ *- spare_[a-z0-9_]*' $(TOP_SPARES).def | sed 's/^ *- //' > $(LANE_SPARES_CHECK)/top_spare_cells.txt
+	python3 -B flow/pictures/eco_cells.py --def $(LANE_SPARES).def $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS)) \
+	  --added $(LANE_SPARES_CHECK)/spare_cells.txt --area 0 0 174.528 129.6 --resolution 0.2 --mark 0.2 \
+	  --out runs/lane_spares.png
+	python3 -B flow/pictures/eco_cells.py --def $(TOP_SPARES).def $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)) \
+	  --added $(LANE_SPARES_CHECK)/top_spare_cells.txt --area 0 0 733.104 367.2 --resolution 0.8 --mark 0.8 \
+	  --out runs/top_spares.png

@@ -16,7 +16,7 @@ def macro_sizes(lefs):
     sizes = {}
     for path in lefs:
         text = open(path).read()
-        for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+        for name, width, height in re.findall(r"^MACRO\s+(\S+)\s*$.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
             sizes[name] = (float(width), float(height))
     return sizes
 
@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--added", required=True, help="file with the added cells' names")
     parser.add_argument("--area", nargs=4, type=float, required=True, metavar=("X1", "Y1", "X2", "Y2"))
     parser.add_argument("--resolution", type=float, default=0.25, help="microns per pixel")
+    parser.add_argument("--mark", type=float, default=0.3, help="microns drawn around each added cell")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -96,7 +97,8 @@ def main():
                 else:
                     paint(x, y, x + cell_width, y + cell_height, (170, 170, 170))
             elif layer == "added" and is_added:
-                paint(x - 0.3, y - 0.3, x + cell_width + 0.3, y + cell_height + 0.3, (220, 0, 0))
+                mark = arguments.mark
+                paint(x - mark, y - mark, x + cell_width + mark, y + cell_height + mark, (220, 0, 0))
                 count += 1
     write_png(arguments.out, width, height, rows)
     print(f"picture: {count} added cells drawn in {arguments.out}")
