@@ -114,14 +114,14 @@ $(STATUS_TOP) $(STATUS_GDS) &: $(TOP_DIR)/stamps/eco_status $(TOP_DIR)/9_errors.
 # stay. The check must fail on a start DEF with one net's wiring changed.
 .PHONY: check-eco-status check-eco-status-self-test errors-unchanged eq-status eco-top-status check-eco-top-status
 
-check-eco-status: $(ERRORS_ROUTED).def $(TOP_ROUTED).def flow/scripts/eco_routes.py
-	python3 -B flow/scripts/eco_routes.py --start $(ERRORS_ROUTED).def --result $(TOP_ROUTED).def
+check-eco-status: $(ERRORS_ROUTED).def $(STATUS_ROUTED).def flow/scripts/eco_routes.py
+	python3 -B flow/scripts/eco_routes.py --start $(ERRORS_ROUTED).def --result $(STATUS_ROUTED).def
 
-check-eco-status-self-test: $(ERRORS_ROUTED).def $(TOP_ROUTED).def flow/scripts/eco_routes.py \
+check-eco-status-self-test: $(ERRORS_ROUTED).def $(STATUS_ROUTED).def flow/scripts/eco_routes.py \
   tests/cases/eco_routes/move_wire.py
 	@mkdir -p $(STATUS_DIR)/self_test
 	python3 -B tests/cases/eco_routes/move_wire.py --def $(ERRORS_ROUTED).def --out $(STATUS_DIR)/self_test/moved.def
-	@status=0; python3 -B flow/scripts/eco_routes.py --start $(STATUS_DIR)/self_test/moved.def --result $(TOP_ROUTED).def \
+	@status=0; python3 -B flow/scripts/eco_routes.py --start $(STATUS_DIR)/self_test/moved.def --result $(STATUS_ROUTED).def \
 	  > $(STATUS_DIR)/self_test/routes.log 2>&1 || status=$$?; grep 'FAIL' $(STATUS_DIR)/self_test/routes.log | head -3; \
 	  if [ $$status -eq 1 ] && grep -q 'kept its connections but changed its wiring' $(STATUS_DIR)/self_test/routes.log; then \
 	    echo "self-test: eco routes failed on a moved wire, as it must"; \
@@ -137,36 +137,36 @@ errors-unchanged: $(ERRORS_ROUTED).def
 	  else echo "eco: 9_errors is $${actual:0:16}, not release 1.2's $${expected:0:16}"; exit 1; fi
 
 # Prove the ECO'd top equal to the RTL with both patches, with scan held off
-$(STATUS_DIR)/eq/inputs.sha: $(TOP_ROUTED).v $(STATUS_SOURCE)/applied FORCE
-	$(call stamp,$@,$(TOP_ROUTED).v $(STATUS_RTL_FILES) $(PROOF_SCRIPTS),$(TOOL_VERSIONS))
+$(STATUS_DIR)/eq/inputs.sha: $(STATUS_ROUTED).v $(STATUS_SOURCE)/applied FORCE
+	$(call stamp,$@,$(STATUS_ROUTED).v $(STATUS_RTL_FILES) $(PROOF_SCRIPTS),$(TOOL_VERSIONS))
 
 $(STATUS_DIR)/eq/equivalent: $(STATUS_DIR)/eq/inputs.sha
-	$(call prove,tsu,$(@D),$(TOP_ROUTED).v,$(STATUS_SYNTH)/stages,$(SLOW_LIBS),tsu_lane,scan_out,clk clk_reg,scan_en=0,,$(STATUS_RTL_FILES))
+	$(call prove,tsu,$(@D),$(STATUS_ROUTED).v,$(STATUS_SYNTH)/stages,$(SLOW_LIBS),tsu_lane,scan_out,clk clk_reg,scan_en=0,,$(STATUS_RTL_FILES))
 
 eq-status: $(STATUS_DIR)/eq/equivalent
 
 # Run the routing ECO on the ECO'd top with its sign-off parasitics
 # A clean ECO'd top must come out unchanged.
-STATUS_ECO_PARASITICS ?= $(BUILD)/signoff/$(TOP_SIGNOFF)/parasitics
-eco-top-status: $(TOP_ROUTED).odb $(STATUS_ECO_PARASITICS)/SS.spef $(STATUS_ECO_PARASITICS)/FF.spef
+STATUS_ECO_PARASITICS ?= $(BUILD)/signoff/$(STATUS_SIGNOFF)/parasitics
+eco-top-status: $(STATUS_ROUTED).odb $(STATUS_ECO_PARASITICS)/SS.spef $(STATUS_ECO_PARASITICS)/FF.spef
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	@echo "top: eco on $(notdir $(TOP_ROUTED))"
+	@echo "top: eco on $(notdir $(STATUS_ROUTED))"
 	@$(TOP_CLOCK_ENV) ECO_FROM=10_status ECO_TO=10_1_eco ECO_PARASITICS=$(abspath $(STATUS_ECO_PARASITICS)) \
 	  $(PNR) flow/top/eco.tcl > $(TOP_DIR)/logs/10_1_eco.log 2>&1 || \
 	  { tail -20 $(TOP_DIR)/logs/10_1_eco.log; echo "top: eco failed, see $(TOP_DIR)/logs/10_1_eco.log"; exit 1; }
 	@grep '^eco:' $(TOP_DIR)/logs/10_1_eco.log
 
 check-eco-top-status: eco-top-status
-	@if cmp -s $(TOP_ROUTED).def $(TOP_DIR)/10_1_eco.def; then \
-	  echo "eco: the ECO left the ECO'd top unchanged ($$(sha256sum < $(TOP_ROUTED).def | cut -c1-16))"; \
+	@if cmp -s $(STATUS_ROUTED).def $(TOP_DIR)/10_1_eco.def; then \
+	  echo "eco: the ECO left the ECO'd top unchanged ($$(sha256sum < $(STATUS_ROUTED).def | cut -c1-16))"; \
 	else echo "eco: the ECO changed the ECO'd top, so the signed-off database is not the final one"; exit 1; fi
 
 # Shift every chain of the ECO'd top
 .PHONY: checks-status check-scan-status check-reset-status check-async-reset-status check-return-latency-status picture-status
 checks-status: check-reset-status check-async-reset-status check-return-latency-status check-scan-status
 
-check-scan-status: $(TOP_ROUTED).v $(LANE_LAST_NETLIST) flow/checks/scan_shift.py $(CHECK_SCRIPTS)
-	python3 -B flow/checks/scan_shift.py --netlist $(TOP_ROUTED).v $(LANE_LAST_NETLIST) --top tsu \
+check-scan-status: $(STATUS_ROUTED).v $(LANE_LAST_NETLIST) flow/checks/scan_shift.py $(CHECK_SCRIPTS)
+	python3 -B flow/checks/scan_shift.py --netlist $(STATUS_ROUTED).v $(LANE_LAST_NETLIST) --top tsu \
 	  --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) --simulator '$(SIM_FOURSTATE)' \
 	  --work $(CHECKS_DIR)/scan_status
 
@@ -185,11 +185,11 @@ check-return-latency-status: $(STATUS_NETLIST) $(LANE_NETLIST) flow/checks/retur
 
 # A picture of the changed region around the status copy, with the added cells highlighted
 STATUS_PICTURE_AREA ?= 322 206 412 234
-picture-status: $(TOP_ROUTED).def $(ERRORS_ROUTED).def $(LANE_LEF)
+picture-status: $(STATUS_ROUTED).def $(ERRORS_ROUTED).def $(LANE_LEF)
 	@awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" {print $$2}' \
 	  $(ERRORS_ROUTED).def | sort > $(STATUS_DIR)/start_cells.txt
 	@awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" && $$3 !~ /^(FILLER|DECAP|TAP)/ {print $$2}' \
-	  $(TOP_ROUTED).def | sort | comm -13 $(STATUS_DIR)/start_cells.txt - | sed 's/\\//g' > $(STATUS_DIR)/added_cells.txt
+	  $(STATUS_ROUTED).def | sort | comm -13 $(STATUS_DIR)/start_cells.txt - | sed 's/\\//g' > $(STATUS_DIR)/added_cells.txt
 	@echo "picture: $$(wc -l < $(STATUS_DIR)/added_cells.txt) cells added by the ECO"
 	python3 -B flow/pictures/eco_cells.py --def $< $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS) $(LANE_LEF)) \
 	  --added $(STATUS_DIR)/added_cells.txt --area $(STATUS_PICTURE_AREA) --resolution 0.1 --out runs/status_region.png

@@ -136,3 +136,44 @@ check-version-base-self-test: $(STATUS_GDS) $(TOP_SPARES_GDS) flow/scripts/gds_x
 	@grep -q '^gds xor: FAIL' $(VERSION_CHECK)/base_self_test.log || \
 	  { cat $(VERSION_CHECK)/base_self_test.log; echo "version base self-test: FAIL, the XOR broke for another reason"; exit 1; }
 	@echo "version base self-test: PASS, the XOR below M1 fails on the spare stage"
+
+# Run the routing ECO on the version stage with its sign-off parasitics
+# A clean top must come out unchanged.
+VERSION_ECO_PARASITICS ?= $(BUILD)/signoff/$(TOP_SIGNOFF)/parasitics
+
+.PHONY: eco-top-version check-eco-top-version
+
+eco-top-version: $(VERSION_TOP).odb $(VERSION_ECO_PARASITICS)/SS.spef $(VERSION_ECO_PARASITICS)/FF.spef
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@echo "top: eco on $(notdir $(VERSION_TOP))"
+	@$(SPARES_CLOCK_ENV) ECO_FROM=12_version ECO_TO=12_1_eco ECO_PARASITICS=$(abspath $(VERSION_ECO_PARASITICS)) \
+	  $(PNR) flow/top/eco.tcl > $(TOP_DIR)/logs/12_1_eco.log 2>&1 || \
+	  { tail -20 $(TOP_DIR)/logs/12_1_eco.log; echo "top: eco failed, see $(TOP_DIR)/logs/12_1_eco.log"; exit 1; }
+	@grep '^eco:' $(TOP_DIR)/logs/12_1_eco.log
+
+check-eco-top-version: eco-top-version
+	@if cmp -s $(VERSION_TOP).def $(TOP_DIR)/12_1_eco.def; then \
+	  echo "eco: the ECO left the version stage unchanged ($$(sha256sum < $(VERSION_TOP).def | cut -c1-16))"; \
+	else echo "eco: the ECO changed the version stage, so the signed-off database is not the final one"; exit 1; fi
+
+# Scan, reset, reset-pin and node-return checks of the version copy
+.PHONY: checks-version check-scan-version check-reset-version check-async-reset-version check-return-latency-version
+
+checks-version: check-reset-version check-async-reset-version check-return-latency-version check-scan-version
+
+check-scan-version: $(VERSION_TOP).v $(LANE_SPARES).v flow/checks/scan_shift.py $(CHECK_SCRIPTS)
+	python3 -B flow/checks/scan_shift.py --netlist $(VERSION_TOP).v $(LANE_SPARES).v --top tsu \
+	  --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) --simulator '$(SIM_FOURSTATE)' \
+	  --work $(CHECKS_DIR)/scan_version
+
+check-reset-version: $(VERSION_SOURCE)/applied $(MODEL_FILES) flow/checks/reset_check.py flow/checks/reset_tb.sv
+	python3 -B flow/checks/reset_check.py --rtl $(VERSION_RTL_FILES) $(MODEL_FILES) \
+	  --simulator '$(SIM_FOURSTATE)' --work $(CHECKS_DIR)/reset_version
+
+check-async-reset-version: $(VERSION_NETLIST) $(LANE_NETLIST) flow/checks/async_reset.py $(CHECK_SCRIPTS)
+	python3 -B flow/checks/async_reset.py --netlist $(VERSION_NETLIST) $(LANE_NETLIST) --top tsu \
+	  --reset rst_n rst_reg_n --liberty $(SLOW_LIBS) --macro-models $(MACRO_MODELS)
+
+check-return-latency-version: $(VERSION_NETLIST) $(LANE_NETLIST) flow/checks/return_latency.py $(CHECK_SCRIPTS)
+	python3 -B flow/checks/return_latency.py --top-netlist $(VERSION_NETLIST) --lane-netlist $(LANE_NETLIST) \
+	  --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS)

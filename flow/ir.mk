@@ -1,7 +1,7 @@
 # IR feed points and the IR share between levels
 
 IR_TOP_DEF := $(TOP_ROUTED).def
-IR_LANE_REPORT := $(BUILD)/signoff/tsu_lane/report.json
+IR_LANE_REPORT := $(BUILD)/signoff/tsu_lane_spares/report.json
 IR_TOP_REPORT := $(BUILD)/signoff/$(TOP_SIGNOFF)/report.json
 IR_CASES := tests/cases/ir_share
 IR_SELF_TEST := $(BUILD)/checks/ir_share

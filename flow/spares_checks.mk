@@ -1,9 +1,9 @@
 # Scan and clock scripts on spare cells
 
-# The cases start from the lane and top stages below. The spared builds are checked with
-# SPARES_LANE_STAGE=9_spares SPARES_TOP_STAGE=11_spares.
-SPARES_LANE_STAGE ?= 8_final
-SPARES_TOP_STAGE ?= 10_status
+# The cases start from the lane and top stages below, the spared builds unless
+# SPARES_LANE_STAGE and SPARES_TOP_STAGE name others (8_final and 10_status, say).
+SPARES_LANE_STAGE ?= 9_spares
+SPARES_TOP_STAGE ?= 11_spares
 SPARES_LANE := $(LANE_DIR)/$(SPARES_LANE_STAGE)
 SPARES_TOP := $(TOP_DIR)/$(SPARES_TOP_STAGE)
 SPARES_CASES := tests/cases/spares

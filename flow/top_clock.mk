@@ -91,7 +91,7 @@ $(TOP_FINAL) $(TOP_GDS) &: $(TOP_DIR)/stamps/finish $(TOP_DIR)/7_route.odb $(LAN
 # Check the routed tap arrivals with extracted wires
 taps-top-routed: $(TOP_ROUTED).odb $(TOP_ROUTED).spef
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	@$(TOP_CLOCK_ENV) TAP_DB=$(CURDIR)/$< TAP_SPEF=$(CURDIR)/$(TOP_ROUTED).spef TAP_LIMIT=$(TAP_LIMIT) \
+	@$(SPARES_CLOCK_ENV) TAP_DB=$(CURDIR)/$< TAP_SPEF=$(CURDIR)/$(TOP_ROUTED).spef TAP_LIMIT=$(TAP_LIMIT) \
 	  TAP_REPORT=$(CURDIR)/$(TOP_DIR)/reports/taps_routed.txt \
 	  $(PNR) flow/scripts/tap_arrivals.tcl > $(TOP_DIR)/logs/taps_routed.log 2>&1; status=$$?; \
 	  grep -E '^(taps|tap |u_|clock_|insertion|skew)' $(TOP_DIR)/logs/taps_routed.log; exit $$status
@@ -102,14 +102,14 @@ HOLD_LIMIT_TOO_TIGHT := 1
 .PHONY: hold-top-routed hold-top-self-test
 hold-top-routed: $(TOP_ROUTED).odb
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	@$(TOP_CLOCK_ENV) HOLD_DB=$(CURDIR)/$< $(PNR) flow/scripts/tap_hold.tcl > $(TOP_DIR)/logs/hold_routed.log 2>&1; \
+	@$(SPARES_CLOCK_ENV) HOLD_DB=$(CURDIR)/$< $(PNR) flow/scripts/tap_hold.tcl > $(TOP_DIR)/logs/hold_routed.log 2>&1; \
 	  status=$$?; grep -E '^(hold|tap |u_|clock_|other)' $(TOP_DIR)/logs/hold_routed.log | tee $(TOP_DIR)/reports/hold_routed.txt; \
 	  exit $$status
 
 # Test the hold-buffer and SLVT checks on limits that no layout meets
 SLVT_LIMIT_TOO_TIGHT := 0.01
 hold-top-self-test: $(TOP_ROUTED).odb
-	@$(TOP_CLOCK_ENV) HOLD_DB=$(CURDIR)/$< HOLD_LIMIT=$(HOLD_LIMIT_TOO_TIGHT) SLVT_LIMIT=$(SLVT_LIMIT_TOO_TIGHT) \
+	@$(SPARES_CLOCK_ENV) HOLD_DB=$(CURDIR)/$< HOLD_LIMIT=$(HOLD_LIMIT_TOO_TIGHT) SLVT_LIMIT=$(SLVT_LIMIT_TOO_TIGHT) \
 	  $(PNR) flow/scripts/tap_hold.tcl > $(TOP_DIR)/logs/hold_self_test.log 2>&1; status=$$?; \
 	  grep -E '^hold' $(TOP_DIR)/logs/hold_self_test.log | grep -v '^hold: /'; \
 	  if [ $$status -ne 0 ] && grep -qE '^hold buffers: .*limit under $(HOLD_LIMIT_TOO_TIGHT)%: FAIL' \
