@@ -57,6 +57,21 @@ tsu_lane_spares,setup_slack_ns,0.093803
 tsu_lane_spares,synth_cells,24158
 tsu_lane_spares,timed_endpoints,32944
 tsu_lane_spares,wire_length_um,297895
+tsu_spares,bench_cycles,34866
+tsu_spares,bench_port_busy_pct,93
+tsu_spares,cell_area_um2,7885.9
+tsu_spares,core_area_um2,77591.7
+tsu_spares,die_area_um2,269196
+tsu_spares,excepted_endpoints,254
+tsu_spares,exceptions,19
+tsu_spares,hold_slack_ns,0.007932
+tsu_spares,max_delays_ns,11
+tsu_spares,period_ns,1
+tsu_spares,power_mw,389.644
+tsu_spares,setup_slack_ns,0.036037
+tsu_spares,synth_cells,24836
+tsu_spares,timed_endpoints,52136
+tsu_spares,wire_length_um,1.76964e+06
 tsu_status,bench_cycles,34866
 tsu_status,bench_port_busy_pct,93
 tsu_status,cell_area_um2,7816.18
