@@ -12,9 +12,9 @@ fail without its pending flags), and each fix is now part of the
 DR-26 come from a review of release 1.0 that followed the lane current's path from the
 bumps to its load points. DR-27 to DR-30 concern the IR rule, the ECO stage and the
 utilization figures of release 1.1, DR-31 to DR-35 come from a review of the plan for the
-release 1.2 ECO, and DR-36 to DR-38 from a review of the plan for the release 1.3 ECO. The
-last column
-names the testbench run, assertion, script or flow run that checks the case.
+release 1.2 ECO, DR-36 to DR-38 from a review of the plan for the release 1.3 ECO, and
+DR-39 to DR-41 from a review of the plan for the spares and VERSION of release 1.4. The last
+column names the testbench run, assertion, script or flow run that checks the case.
 
 .. list-table::
    :header-rows: 1
@@ -427,3 +427,37 @@ names the testbench run, assertion, script or flow run that checks the case.
      - The specification counts the bound from the later of the two internal releases, the
        core's counted from edge R + 68 of ``clk``.
      - The bench's both-resets case, measured from that edge (run release-1.3)
+   * - DR-39
+     - A later change that needs a flop cannot close in metal. Both functional ECOs added
+       flops, and each needed a new leaf buffer or hold cells, which a metal-only change cannot
+       add.
+     - High
+     - Every regular group holds two scan flops, a buffer of the level's commonest leaf type
+       and two hold cells. A spare flop in use is clocked from its group's leaf buffer, driven
+       from the parent of the nearest ungated leaf, and closes its scan hop with the hold
+       cells.
+     - ``make spare-flop-case`` and ``make spare-flop-timing``: one spare flop put into use in
+       metal on a copy of ``11_spares``, timed by the sign-off command in both modes at SS and
+       FF (run release-1.4)
+   * - DR-40
+     - The project's scan and lane-clock scripts fail on tied spare flops: the scan check lists
+       every scan flop on no chain and every SE off ``scan_en``, and the lane clock measure
+       stops on a flop with no clock arrival.
+     - Medium
+     - Spares carry the prefix ``spare_``. The scan check, the lane clock measure and the top
+       hold and Vt script leave out unused spares and fail on a spare in use that is off a
+       chain, off ``scan_en`` or without a clock, and on a spare with an open input.
+     - ``make spares-scripts`` passing on ``9_spares`` and ``11_spares``, and ``make
+       check-spares-self-test`` with each script failing on a copy with a spare flop in use and
+       left unstitched or unclocked (run release-1.4)
+   * - DR-41
+     - A VERSION select of the address decode alone would load VERSION bits into ``reg_rdata``
+       during a register reset with a read of 0x0018 held across it, and on a write to 0x0018.
+     - Medium
+     - The select is the full 16-bit decode ANDed with the read-data registers' load term
+       (``reg_req`` with ``ack_q`` low and ``reg_write`` low) and the register reset as the
+       registers see it, which includes ``test_mode``. The register-port groups hold 20 decode
+       and qualifier gates and 16 AND-OR gates with spares beside.
+     - ``make eq-version`` against the RTL with all three patches, and the bench's reads and
+       writes of 0x0018 across a register reset with the faults on the select caught (run
+       release-1.4)

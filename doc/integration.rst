@@ -16,7 +16,10 @@ on that top and leaves the lane, the clock tree, the grid and the ports as they 
 +33.8 ps and hold +8.7 ps (FF) at the top, flat setup +29.8 ps, and hold buffers at 6.98%.
 Release 1.3 makes the status copy drop its first handshake after a register reset, as an ECO
 of seven cells on the release 1.2 top. Its run ``release-1.3`` (see ``runs/release-1.3.rst``)
-gives the top's figures of that release.
+gives the top's figures of that release. Release 1.4 adds spare cells to both levels and
+makes the VERSION register from the top's spares by a change of wires and vias alone. The
+lane keeps its LEF, and its timing views differ from release 1.1's by at most 3.2 ps and
+0.75 fF (see ``runs/release-1.4.rst``).
 
 Hand-off views
 --------------
@@ -56,6 +59,10 @@ flat timing again on the final databases, and collects the views in ``build/hand
    * - ``flat_timing.txt``, ``flat_timing.tsv``
      - Timing across both levels in both modes at SS and FF, with the worst path of each
        lane port group
+   * - ``spare_cells.txt`` of each level
+     - The spare cells: name, type and the lower-left corner of each in µm. A later fix in
+       metal takes its cells from this list. Unused spares are tied off and in no scan chain
+       and on no clock tree.
 
 Because the timing views rest on the typical-only Liberty of the SRAMs with a 10% derate,
 all figures at an SRAM pin are estimates. This holds for the Liberty views, the flat

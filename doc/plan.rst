@@ -796,6 +796,212 @@ calls them too and still gives its released DEF. ``make errors-unchanged`` check
 ``10_status.v`` equal to the RTL with both patches, and ``make check-eco-status`` compares its
 wiring with ``9_errors.def`` and fails on any net that kept its connections but not its wires.
 
+Release 1.4 spares and VERSION
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 places spare cells in both levels and then makes the VERSION register (see the
+register map of the interface specification) from the top's spares by a change of wires and
+vias alone. The RTL change is ``eco/version/rtl.patch``, applied after the release 1.2 and 1.3
+patches by ``make eco-source-version`` into ``build/eco/version/src``. Three stages make the
+release, and each keeps every cell and every other net's wires of its start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Start
+     - Result
+     - Sign-off configuration
+   * - ``make spares-lane``
+     - ``tsu_lane`` ``8_final`` (release 1.1)
+     - ``9_spares``, ``spares.gds``
+     - ``signoff/tsu_lane_spares.toml``
+   * - ``make spares-top``
+     - ``tsu`` ``10_status`` (release 1.3)
+     - ``11_spares``, ``spares.gds``
+     - ``signoff/tsu_spares.toml``
+   * - ``make eco-version``
+     - ``11_spares``
+     - ``12_version``, ``version.gds``
+     - ``signoff/tsu_version.toml``
+
+The stages up to ``10_status`` still build on release 1.1's lane and keep their released
+checksums. ``11_spares`` and ``12_version`` place the spared lane in all eight places, with
+the spared lane's own views (``make views-spares-lane``).
+
+Spare mix
+^^^^^^^^^
+
+The mix follows the cell counts of each level's routed netlist. Without taps the lane has
+31,327 cells and the top 55,126. Scan flops are the largest family (7,540 and 9,822), then
+inverters (5,984 and 6,743), the AND-OR and OR-AND gates (about a quarter of the lane's
+cells), buffers, and the hold cells that hold repair adds (HB1 alone is 4,125 cells of the lane
+and 5,615 of the top). A change made in metal needs the two-input forms of these, and every
+functional change so far also needed a clock-leaf buffer and hold cells to close (runs
+eco-errors-1 and eco-status-1). Each regular group of 16 cells therefore holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Type
+     - Use
+   * - 2
+     - ``SDFHx1``
+     - a register, on a chain when used
+   * - 1 each
+     - ``NAND2x1``, ``NOR2x1``
+     - any logic
+   * - 2
+     - ``INVx1``
+     - polarity
+   * - 1 each
+     - ``AO21x1``, ``AO22x1``, ``OA22x2``
+     - terms on an existing next state
+   * - 1
+     - ``XOR2x1``
+     - compare or parity
+   * - 1
+     - ``BUFx2``
+     - a long new net
+   * - 1
+     - the level's commonest clock-leaf buffer (``BUFx12f`` in the lane, ``BUFx8`` in the top)
+     - the clock of a spare flop in use
+   * - 2
+     - ``HB1xp67``
+     - the scan hop of a spare flop in use
+   * - 1 each
+     - ``TIEHIx1``, ``TIELOx1``
+     - the group's own ties
+
+The stage picks the leaf buffer type by counting, for each buffer type, the nets that it
+drives onto flop clock pins (217 of 255 lane leaves are ``BUFx12f``, 613 of 768 top leaves
+``BUFx8``). Every spare input is tied to its group's tie cells, clock pins included: the
+NAND2, AO21, AO22, buffer, leaf and hold inputs high and the rest low. Outputs are left
+open. Spares are named ``spare_gNN_kind_i`` and their tie nets ``spare_gNN_one`` and
+``spare_gNN_zero``, so the scan and clock scripts can leave out unused spares by the prefix.
+
+Groups, pitch and reach
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The groups sit on a grid over the standard-cell rows, clear of the SRAM and lane keep-outs.
+Each group goes to the free sites nearest its grid point where M1, V1 and M2 are clear of
+other nets' wires with one track to spare, within 15 µm of the point, or 30 µm where M2 is
+full. The fill stays in place, only the fill under the spares is removed, and the gaps
+beside them are filled again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - Regular groups and pitch
+     - 35 groups, 24.5 by 24.5 µm
+     - 33 groups, 66.5 by 33.2 µm
+   * - Spare cells
+     - 560 (1.8% of the lane's cells), 4,480 in the eight lanes
+     - 582 (1.1% of the top's cells), 54 of them in the register-port groups
+   * - Distance from a cell to its nearest group (median, 99%, worst)
+     - 9.7, 17.0 and 20.6 µm
+     - 22.3, 36.2 and 40.7 µm
+   * - Fill cells removed under spares
+     - 578
+     - 442
+   * - Tie nets routed
+     - 70
+     - 72
+
+Two lane groups (``spare_g17`` and ``spare_g24``) found no clear sites within 15 µm and
+spread to 30 µm. The figures are from the stage logs of run release-1.4.
+
+Three register-port groups (``spare_p00`` to ``spare_p02``) of 18 cells each sit at the
+centroid of the 16 read-data registers of ``tsu_regs`` (333.3, 224.1 µm). Together they hold
+15 NOR2, 9 NAND2, 3 INV, 18 AO21 and 3 BUF cells with their ties. VERSION takes 12 NOR2, 7
+NAND2, 1 INV and 2 BUF cells for its decode and select and 16 AO21 cells for its terms. A later
+value of VERSION changes only the tie connections of the AO21 cells.
+
+Spares serve no function until used, so size, utilization, hold-buffer share and SLVT share
+are given without them, with the figure that includes them beside (``make spares-scripts
+SPARES_LANE_STAGE=9_spares SPARES_TOP_STAGE=11_spares``, run release-1.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without spares
+     - With spares
+   * - Lane utilization
+     - 58.5%
+     - 58.8%
+   * - Lane hold buffers, SLVT share
+     - 7.20%, 1.20%
+     - 7.17%, 1.18%
+   * - Top hold buffers, SLVT share
+     - 6.98%, 12.43%
+     - 6.97%, 12.30%
+
+Lane and top stages
+^^^^^^^^^^^^^^^^^^^
+
+``flow/lane/spares.tcl`` and ``flow/top/spares.tcl`` place the groups with the procedures of
+``flow/common/spare_cells.tcl`` and route the tie nets with ``flow/common/held_routing.tcl``.
+The router moves the wires of nets beside the ones it routes, and routes again any net whose
+guide the incremental global route changed, so for the run every other net with a wire
+becomes a special net with its wires copied as special wires, and gets its own wires back
+afterwards. A first top run held only the nets near the spares and rewired 119 nets outside
+that window. ``make check-spares-top`` and the lane's sign-off now find 0 rewired nets.
+
+The spared lane keeps its pins, outline and timing arcs. ``make check-spares-views`` compares
+its LEF with release 1.1's byte for byte and its timing models arc by arc. The 1,952 arcs and
+4,512 tables are the same, and the tie wires' coupling to the nets beside them moves a delay
+by at most 3.2 ps at SS (``req_slot[5]``), a pin load by at most 0.75 fF (``ret_data[89]``) and
+a slew limit by 0.39 ps. The check fails beyond 5 ps or 1 fF, far inside the lane's boundary
+margins, and the top is signed off on the spared lane's views. ``make check-spares-lane``
+runs a GDS XOR against release 1.1 that allows differences only in the outlines of the added
+and removed cells (grown by 10 nm, since gate and V0 shapes overhang a cell's outline at the
+row edges) and in the tie nets' shapes. ``make check-spares-xor-self-test`` shows it failing
+on M1, M2 and M3 when the tie wires are left out of the allowed boxes.
+
+VERSION stage
+^^^^^^^^^^^^^
+
+``flow/top/version.tcl`` adds, removes, moves and resizes no cell, filler included. It
+takes the unused spares of the register-port groups nearest the read-data registers:
+
+#. The select is the full 16-bit decode of 0x0018 ANDed with the read-data registers' own
+   load term: ``reg_req`` high with ``ack_q`` low, ``reg_write`` low, and the register reset
+   released. Signals that must be 0 pair into NOR gates and those that must be 1 into NAND
+   gates, and a NAND and NOR tree joins them (20 gates). Each signal is taken from its copy
+   behind buffers whose driver is nearest the registers.
+#. The register reset as the registers see it is ``steady_n`` of ``u_reg_reset`` or
+   ``test_mode``, so the asserted term is the AND gate that joins the QN of ``steady_n`` with
+   the inverted ``test_mode``. A first run took ``steady_n`` alone, and equivalence failed at
+   ``reg_rdata[2]``, since in test mode the RTL loads while that select stayed 0.
+#. Two BUFx2 copies of the select each drive eight terms.
+#. Each of the 16 bits gets its own AO21: the select copy and a tie of the bit's value from
+   the AO21's own group on the AND inputs, and the register's old next state on the OR input.
+   The D net of each read-data register is opened and routed through its term.
+#. The 38 new and 42 touched nets are routed with every other net's wires held.
+
+``make check-eco-version`` finds 0 rewired nets, ``make check-version-base`` runs a GDS XOR of
+the layers below M1 (GDS layers under 19) against ``11_spares`` and finds it clean, and
+``make check-version-base-self-test`` shows the same XOR failing on the spare stage, which
+added cells. ``make eq-version`` proves ``12_version.v`` equal to the RTL with all three
+patches, and ``make eq-spares`` proves ``11_spares.v`` equal to the release 1.3 RTL.
+
+A spare flop in use
+^^^^^^^^^^^^^^^^^^^
+
+``make spare-flop-case`` builds a copy of ``11_spares`` with one spine spare flop put into use
+in metal, from the generator in ``tests/cases/spare_flop``, and ``make spare-flop-timing``
+times the copy with the sign-off command in both modes. Nothing of the copy ships. The
+generator finds the ungated ``clk`` leaf nearest a group's leaf buffer, drives that leaf buffer
+from the leaf's parent net, clocks the spare flop from it, loads the spare with the next state
+of the nearest flop on the leaf, and stitches it into that flop's chain ahead of its
+successor, with the group's two hold cells in the hop to the successor. The scan enable is the
+copied flop's own.
+
 Sizes and margins
 -----------------
 
