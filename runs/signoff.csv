@@ -87,3 +87,18 @@ tsu_status,setup_slack_ns,0.033742
 tsu_status,synth_cells,24836
 tsu_status,timed_endpoints,52136
 tsu_status,wire_length_um,1.76917e+06
+tsu_version,bench_cycles,34866
+tsu_version,bench_port_busy_pct,93
+tsu_version,cell_area_um2,7885.9
+tsu_version,core_area_um2,77591.7
+tsu_version,die_area_um2,269196
+tsu_version,excepted_endpoints,254
+tsu_version,exceptions,19
+tsu_version,hold_slack_ns,0.008664
+tsu_version,max_delays_ns,11
+tsu_version,period_ns,1
+tsu_version,power_mw,389.647
+tsu_version,setup_slack_ns,0.033116
+tsu_version,synth_cells,25460
+tsu_version,timed_endpoints,52136
+tsu_version,wire_length_um,1.77013e+06
