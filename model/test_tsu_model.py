@@ -8,11 +8,11 @@ from pathlib import Path
 import pytest
 
 from tsu_model import (
-    ADDR_BATCH_SIZE, ADDR_CONTROL, ADDR_ERRORS, ADDR_HEIGHT, ADDR_ROOT, ADDR_STATUS,
+    ADDR_BATCH_SIZE, ADDR_CONTROL, ADDR_ERRORS, ADDR_HEIGHT, ADDR_ROOT, ADDR_STATUS, ADDR_VERSION,
     RESERVED_KEY, QUIET_CYCLES, Beat, Config, Intake, Registers, Result, TreeImage, answer, beat_queries,
-    build_tree, child_index, copy_load_edge, inner_child_base, inner_keys, leaf_pairs, pack_inner,
+    build_tree, child_index, copy_load_edge, core_copy_load_edge, inner_child_base, inner_keys, leaf_pairs, pack_inner,
     pack_leaf, parse_result, query_record, quiet_interval, result_record, search, search_path,
-    split_batches, stored_batch_size, stored_height)
+    split_batches, stored_batch_size, stored_height, version_word)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -598,6 +598,36 @@ def test_copy_load_core_reset_during_dropped_handshake():
     assert (early.edge, early.latest) == (27, 28)
 
 
+# Copy load edge after a core reset alone
+
+def test_core_copy_load_third_edge_after_core_point():
+    # Edge R of clk at 102.5 ns puts edge R + 68 at 170.5 ns, just after clk_reg edge 17
+    load = core_copy_load_edge(102500, core_phase=500)
+    assert (load.edge, load.latest) == (20, 20)
+    assert load.zero_reads == range(0)
+
+
+def test_core_copy_load_coincident_edges():
+    # clk_reg edges on clk edges from 8.5 ns, with the core's point at each clk edge of the
+    # clk_reg cycle after edge 40
+    for phase in range(10):
+        core_start = 8500 + 40 * 10000 + phase * 1000
+        load = core_copy_load_edge(core_start - 68000, reg_phase=8500, core_phase=500)
+        assert load.edge == 43
+        assert load.latest == 43 + int(phase == 0)
+
+
+def test_core_copy_load_bad_inputs_are_refused():
+    with pytest.raises(ValueError):
+        core_copy_load_edge(102700, core_phase=500)
+    with pytest.raises(ValueError):
+        core_copy_load_edge(102500.0, core_phase=500)
+    with pytest.raises(ValueError):
+        core_copy_load_edge(102000, reg_period=21000)
+    with pytest.raises(ValueError):
+        core_copy_load_edge(102000, core_period=0)
+
+
 def test_copy_load_bad_inputs_are_refused():
     with pytest.raises(ValueError):
         copy_load_edge(10, 102500)
@@ -627,6 +657,163 @@ def test_writes_to_status_and_errors_are_ignored():
     assert regs.read(ADDR_STATUS) == 4 << 16
     regs.write(ADDR_ERRORS, 0)
     assert counted(regs) == 2
+
+
+# VERSION
+
+RELEASE_1_4 = (1, 4)
+
+
+def version_regs():
+    """Release 1.4 registers with STATUS, ERRORS and the stores away from their reset values."""
+    regs = Registers(release=RELEASE_1_4)
+    regs.write(ADDR_ROOT, 0xA5C30F96)
+    regs.write(ADDR_HEIGHT, 5)
+    regs.write(ADDR_BATCH_SIZE, 64)
+    regs.write(ADDR_CONTROL, 3)
+    regs.take_commit()
+    regs.count_stray(3)
+    regs.count_result_beat(*result_beat(1, 1))
+    regs.take_copy()
+    return regs
+
+
+def test_version_reads_release_1_4():
+    regs = Registers(release=RELEASE_1_4)
+    word = regs.read(ADDR_VERSION)
+    assert word == 0x0104
+    assert (word >> 8) & 0xFF == 1
+    assert word & 0xFF == 4
+    assert word >> 16 == 0
+    assert ADDR_VERSION == 0x0018
+
+
+def test_version_is_zero_before_release_1_4():
+    assert Registers().read(ADDR_VERSION) == 0
+    assert Registers(release=(1, 3)).read(ADDR_VERSION) == 0
+    assert version_word((1, 3)) == 0
+    assert version_word(RELEASE_1_4) == 0x0104
+
+
+def test_version_from_first_read_after_either_reset():
+    regs = version_regs()
+    regs.reg_reset()
+    assert regs.read(ADDR_VERSION) == 0x0104
+    regs.start_core_reset()
+    assert regs.read(ADDR_VERSION) == 0x0104
+    regs.end_core_reset()
+    assert regs.read(ADDR_VERSION) == 0x0104
+    regs.start_core_reset()
+    regs.reg_reset()
+    regs.end_core_reset()
+    assert regs.read(ADDR_VERSION) == 0x0104
+
+
+def test_writes_to_version_are_ignored():
+    regs = version_regs()
+    before = {addr: regs.read(addr) for addr in range(0, 0x20, 4)}
+    for data in (0xFFFFFFFF, 0, 0x0000FEFB, 0x01040104):
+        regs.write(ADDR_VERSION, data)
+        assert regs.read(ADDR_VERSION) == 0x0104
+    assert {addr: regs.read(addr) for addr in range(0, 0x20, 4)} == before
+    assert regs.pending is None
+
+
+def test_version_neighbours_read_as_specified():
+    regs = version_regs()
+    expected = {ADDR_STATUS: 3 << 16, ADDR_HEIGHT: 5}
+    neighbours = [ADDR_VERSION ^ (1 << b) for b in range(16)]
+    assert len(set(neighbours)) == 16
+    for addr in neighbours:
+        assert regs.read(addr) == expected.get(addr, 0), hex(addr)
+        assert regs.read(ADDR_VERSION) == 0x0104
+    assert regs.read(ADDR_ERRORS) == 2
+    for addr in neighbours:
+        if addr != ADDR_HEIGHT:
+            regs.write(addr, 0xFFFFFFFF)
+    assert [regs.read(addr) for addr in neighbours] == [expected.get(addr, 0) for addr in neighbours]
+    assert regs.read(ADDR_VERSION) == 0x0104
+
+
+def test_rdata_keeps_last_read_between_reads():
+    regs = version_regs()
+    assert regs.rdata == 0
+    assert regs.read(ADDR_ROOT) == 0xA5C30F96
+    assert regs.rdata == 0xA5C30F96
+
+    # Writes, a write to VERSION included, and a core reset leave it
+    regs.write(ADDR_VERSION, 0xFFFFFFFF)
+    regs.write(ADDR_HEIGHT, 2)
+    regs.core_reset()
+    assert regs.rdata == 0xA5C30F96
+    assert regs.read(ADDR_VERSION) == 0x0104
+    assert regs.rdata == 0x0104
+    regs.write(ADDR_VERSION, 0)
+    regs.write(0x001C, 0xFFFFFFFF)
+    assert regs.rdata == 0x0104
+    assert regs.read(0x001C) == 0
+    assert regs.rdata == 0
+
+
+def test_register_reset_clears_rdata_until_first_read():
+    regs = version_regs()
+    regs.read(ADDR_VERSION)
+    regs.reg_reset()
+    assert regs.rdata == 0
+
+    # A write after the release leaves it at 0, and the read held across the reset loads it
+    regs.write(ADDR_VERSION, 0xFFFFFFFF)
+    regs.write(ADDR_ROOT, 7)
+    assert regs.rdata == 0
+    assert regs.read(ADDR_VERSION) == 0x0104
+    assert regs.rdata == 0x0104
+
+    # A core reset alone clears nothing
+    regs.start_core_reset()
+    assert regs.rdata == 0x0104
+    regs.end_core_reset()
+    assert regs.read(ADDR_ROOT) == 7
+
+
+def test_commit_held_across_core_reset_is_applied_as_it_ends():
+    regs = Registers(release=RELEASE_1_4)
+    regs.take_copy()
+    regs.start_core_reset()
+    regs.write(ADDR_ROOT, 0x1234)
+    regs.write(ADDR_HEIGHT, 4)
+    regs.write(ADDR_CONTROL, 3)
+    assert regs.read(ADDR_CONTROL) == 3
+    with pytest.raises(ValueError):
+        regs.take_commit()
+    assert regs.read(ADDR_VERSION) == 0x0104
+    regs.end_core_reset()
+
+    # The first copy can come before the commit, the next one follows it
+    regs.take_copy()
+    assert regs.read(ADDR_STATUS) == 2
+    assert regs.take_commit()
+    regs.take_copy()
+    assert regs.read(ADDR_STATUS) == 0
+    assert (regs.core.enable, regs.core.root, regs.core.height) == (1, 0x1234, 4)
+    assert regs.read(ADDR_CONTROL) == 1
+
+
+def test_commit_after_core_reset_is_applied():
+    regs = Registers(release=RELEASE_1_4)
+    regs.core_reset()
+    regs.take_copy()
+    assert regs.read(ADDR_STATUS) == 2
+    regs.write(ADDR_CONTROL, 3)
+    assert regs.take_commit()
+    regs.take_copy()
+    assert regs.read(ADDR_STATUS) == 0
+    assert regs.core.enable == 1
+
+
+def test_unknown_release_is_refused():
+    for release in ((1, 2), (1, 5), (2, 0), "1.4", 14):
+        with pytest.raises(ValueError):
+            Registers(release=release)
 
 
 # Bad input

@@ -16,7 +16,12 @@ ADDR_HEIGHT = 0x0008
 ADDR_BATCH_SIZE = 0x000C
 ADDR_STATUS = 0x0010
 ADDR_ERRORS = 0x0014
+ADDR_VERSION = 0x0018
 COUNT_MAX = 0xFFFF
+
+# Releases that the register model knows, and the first one with VERSION
+RELEASES = ((1, 3), (1, 4))
+VERSION_FROM = (1, 4)
 
 
 def _check_word(name, value, bits=32):
@@ -226,10 +231,27 @@ class Config:
     batch_size: int = MAX_BATCH
 
 
-class Registers:
-    """Register stores, the commit crossing, and STATUS and ERRORS as copied from the core."""
+def version_word(release):
+    """VERSION as a release reads it: MAJOR in [15:8] and MINOR in [7:0], or 0 before 1.4."""
+    if release not in RELEASES:
+        raise ValueError(f"release {release!r} is not one of {RELEASES}")
+    if release < VERSION_FROM:
+        return 0
+    major, minor = release
+    return (major << 8) | minor
 
-    def __init__(self):
+
+class Registers:
+    """Register stores, the commit crossing, and STATUS and ERRORS as copied from the core.
+
+    release picks the register map: 0x0018 reads 0 in release 1.3 and VERSION from 1.4.
+    rdata is reg_rdata outside a read's acknowledge. A read loads it, a write leaves it,
+    and a register reset clears it.
+    """
+
+    def __init__(self, release=(1, 3)):
+        self.version = version_word(release)
+        self.release = release
         self.core = Config()
         self.stray = 0
         self.errors = 0
@@ -250,6 +272,7 @@ class Registers:
         self.status_copy = 0
         self.errors_copy = 0
         self.drop_copy = True
+        self.rdata = 0
 
     def start_core_reset(self):
         self.core = Config()
@@ -282,6 +305,10 @@ class Registers:
 
     def read(self, addr):
         _check_word("address", addr, 16)
+        self.rdata = self._value(addr)
+        return self.rdata
+
+    def _value(self, addr):
         if addr == ADDR_CONTROL:
             return self.enable | (int(self.pending is not None) << 1)
         if addr == ADDR_ROOT:
@@ -294,10 +321,17 @@ class Registers:
             return self.status_copy
         if addr == ADDR_ERRORS:
             return self.errors_copy
+        if addr == ADDR_VERSION:
+            return self.version
         return 0
 
     def take_commit(self):
-        """Apply a pending commit in the core, as the crossing does."""
+        """Apply a pending commit in the core, as the crossing does.
+
+        A commit held across a core reset is applied when the reset ends, so call this only
+        while the core runs.
+        """
+        self._check_core_running()
         if self.pending is None:
             return False
         self.core = self.pending
@@ -429,6 +463,32 @@ def copy_load_edge(reg_release, core_release=None, acked_before_core_reset=False
     edge, coincident = _edge_after(core_start, count, reg_period, reg_phase)
     latest = edge + 1 if coincident else edge
     return CopyLoad(edge, latest, range(first_ack, edge + 1))
+
+
+def core_copy_load_edge(core_release, reg_period=CLK_REG_PERIOD, core_period=CLK_PERIOD, reg_phase=0,
+                        core_phase=0):
+    """Return the CopyLoad of STATUS and ERRORS after a core reset alone.
+
+    core_release is the time of the core reset's edge R in integer picoseconds. Nothing is
+    dropped, so the first copy after the reset is loaded at the third clk_reg edge after edge
+    R + 68 of clk, and one edge later at most where that edge meets a clk_reg edge. Reads up to
+    the load return the last copy from before the reset, so zero_reads is empty.
+    """
+    for name, value in (("core release", core_release), ("clk_reg period", reg_period),
+                        ("clk period", core_period), ("clk_reg phase", reg_phase),
+                        ("clk phase", core_phase)):
+        if not isinstance(value, int):
+            raise ValueError(f"{name} {value!r} is not a whole number")
+    if reg_period <= 0 or core_period <= 0:
+        raise ValueError("clock periods must be positive")
+    if reg_period > CLOCK_RATIO_MAX * core_period:
+        raise ValueError(f"clk_reg period {reg_period} ps is over {CLOCK_RATIO_MAX} clk periods")
+    if (core_release - core_phase) % core_period:
+        raise ValueError(f"core release at {core_release} ps is not on a clk edge")
+
+    core_start = core_release + CORE_START_EDGES * core_period
+    edge, coincident = _edge_after(core_start, COPY_EARLY_EDGES, reg_period, reg_phase)
+    return CopyLoad(edge, edge + 1 if coincident else edge, range(0))
 
 
 class Intake:
