@@ -84,6 +84,7 @@ include flow/status_bench.mk
 include flow/spares.mk
 include flow/spares_checks.mk
 include flow/eco_version.mk
+include flow/version_bench.mk
 
 # Synthesis
 synth: synth-lane synth-top

@@ -74,7 +74,7 @@
       "+test=pulse",
       "+test=reg_reset",
       "+test=random +seed=1 +rounds=3",
-      "+test=crosscheck"
+      "+test=crosscheck,coincide +coincide=1"
     ]
   },
   "spec": "doc/interface.rst",
