@@ -4,7 +4,7 @@ design = "designs/tsu_version.json"
 # The lane's views: those of the routed lane, or those of the placed lane for an early run
 # (-D lane_views=build/tsu_lane/layout)
 [vars]
-lane_views = "build/tsu_lane/layout/views"
+lane_views = "build/tsu_lane/layout/views_spares"
 
 [files]
 synth = "build/eco/version/synth/tsu.v"
@@ -139,3 +139,33 @@ to = ["u_spine.u_config_sync.dst_data", "u_spine.u_status_sync.dst_data"]
 reason = "the sender holds the data stable from before it raises the request until the acknowledge returns, and the receiver loads it on the synchronized request"
 
 # Faults in the new lines of the version copy
+[[fault]]
+name = "version_minor_previous"
+build = "make eco-source-version && patch -s -p1 < tests/faults/version_minor_previous.patch"
+fails = "bench"
+
+[[fault]]
+name = "version_fields_swapped"
+build = "make eco-source-version && patch -s -p1 < tests/faults/version_fields_swapped.patch"
+fails = "bench"
+
+[[fault]]
+name = "version_word_decode"
+build = "make eco-source-version && patch -s -p1 < tests/faults/version_word_decode.patch"
+fails = "bench"
+
+[[fault]]
+name = "version_select_in_reset"
+build = "make eco-source-version && patch -s -p1 < tests/faults/version_select_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "version_select_no_read"
+build = "make eco-source-version && patch -s -p1 < tests/faults/version_select_no_read.patch"
+fails = "bench"
+
+[[fault]]
+name = "version_commit_drop"
+build = "make eco-source-version && patch -s -p1 < tests/faults/version_commit_drop.patch"
+fails = "bench"
+says = "so the commit was not applied"
