@@ -438,7 +438,7 @@ column names the testbench run, assertion, script or flow run that checks the ca
        cells.
      - ``make spare-flop-case`` and ``make spare-flop-timing``: one spare flop put into use in
        metal on a copy of ``11_spares``, timed by the sign-off command in both modes at SS and
-       FF (run release-1.4)
+       FF (run record-1.4)
    * - DR-40
      - The project's scan and lane-clock scripts fail on tied spare flops: the scan check lists
        every scan flop on no chain and every SE off ``scan_en``, and the lane clock measure
@@ -449,7 +449,7 @@ column names the testbench run, assertion, script or flow run that checks the ca
        chain, off ``scan_en`` or without a clock, and on a spare with an open input.
      - ``make spares-scripts`` passing on ``9_spares`` and ``11_spares``, and ``make
        check-spares-self-test`` with each script failing on a copy with a spare flop in use and
-       left unstitched or unclocked (run release-1.4)
+       left unstitched or unclocked (run record-1.4)
    * - DR-41
      - A VERSION select of the address decode alone would load VERSION bits into ``reg_rdata``
        during a register reset with a read of 0x0018 held across it, and on a write to 0x0018.
@@ -460,4 +460,4 @@ column names the testbench run, assertion, script or flow run that checks the ca
        and qualifier gates and 16 AND-OR gates with spares beside.
      - ``make eq-version`` against the RTL with all three patches, and the bench's reads and
        writes of 0x0018 across a register reset with the faults on the select caught (run
-       release-1.4)
+       record-1.4)

@@ -913,7 +913,7 @@ beside them are filled again.
      - 72
 
 Two lane groups (``spare_g17`` and ``spare_g24``) found no clear sites within 15 µm and
-spread to 30 µm. The figures are from the stage logs of run release-1.4.
+spread to 30 µm. The figures are from the stage logs of run spares-1.
 
 Three register-port groups (``spare_p00`` to ``spare_p02``) of 18 cells each sit at the
 centroid of the 16 read-data registers of ``tsu_regs`` (333.3, 224.1 µm). Together they hold
@@ -923,7 +923,7 @@ value of VERSION changes only the tie connections of the AO21 cells.
 
 Spares serve no function until used, so size, utilization, hold-buffer share and SLVT share
 are given without them, with the figure that includes them beside (``make spares-scripts
-SPARES_LANE_STAGE=9_spares SPARES_TOP_STAGE=11_spares``, run release-1.4):
+SPARES_LANE_STAGE=9_spares SPARES_TOP_STAGE=11_spares``, run record-1.4):
 
 .. list-table::
    :header-rows: 1

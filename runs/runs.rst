@@ -430,3 +430,23 @@ estimates as well.
      - as release 1.1 (the ECOs route incrementally)
      - 0 (lane), 0 judged (top, three seeds)
      - lane SIGNOFF PASS with --release; top SIGNOFF OPEN on IR alone (31 passed); make signoff PASS; 7 cells added by the ECO
+   * - `spares-1 <spares-1.rst>`_
+     - 3dc6ef4 and the working tree
+     - tsu_lane and tsu
+     - rounds of the lane and top spare stages and of the VERSION stage in metal
+     - +72.0 (lane), +31.1 (top), stage extraction, SS
+     - 0
+     - +3.3 (lane), +3.6 (top), stage extraction, FF
+     - n/a (70, 72 and 80 nets routed with every other net held)
+     - 0 router violations
+     - 560 and 582 spares added, 0 cells changed by VERSION; 0 rewired nets in the final rounds (119 in the first top round)
+   * - `record-1.4 <record-1.4.rst>`_
+     - 278289e and the working tree
+     - tsu_lane_spares, tsu_spares and tsu_version
+     - whole sign-off runs with --record of the three new configurations, and the spare flop copy's timing
+     - +93.8 (lane), +36.0 (11_spares), +33.1 (12_version), SS
+     - 0
+     - +3.7 (lane), +7.9 (11_spares), +8.7 (12_version), FF
+     - as release 1.1
+     - 0 (lane), 0 judged (top)
+     - lane SIGNOFF PASS (29 passed); tops FAIL on IR alone before their rows (29 and 30 passed); 14, 15 and 15 figures recorded

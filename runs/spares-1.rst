@@ -6,8 +6,8 @@ commit 3dc6ef4: ``make spares-lane``, ``make spares-top`` and ``make eco-version
 judged by its own lines, by the route check (``flow/scripts/eco_routes.py``) and by the
 equivalence proofs. The base stages were rebuilt first from the committed files, and their
 DEFs kept their released checksums: the lane's ``8_final`` cb0cc91242afc7b1, ``9_errors``
-c15c6ae727ecd286 and ``10_status`` d6116fd17fe7e0ee. The release run of the final stages is
-runs/release-1.4.rst.
+c15c6ae727ecd286 and ``10_status`` d6116fd17fe7e0ee. The whole sign-off runs of the final
+stages are recorded in runs/record-1.4.rst.
 
 Lane spares
 -----------
@@ -107,5 +107,5 @@ Before and after
 Not checked here
 ----------------
 
-Sign-off of the three stages, DRC on three seeds, and the bench of the version copy are
-recorded in runs/release-1.4.rst.
+Sign-off of the three stages and the bench of the version copy are recorded in
+runs/record-1.4.rst.
