@@ -19,7 +19,7 @@ of seven cells on the release 1.2 top. Its run ``release-1.3`` (see ``runs/relea
 gives the top's figures of that release. Release 1.4 adds spare cells to both levels and
 makes the VERSION register from the top's spares by a change of wires and vias alone. The
 lane keeps its LEF, and its timing views differ from release 1.1's by at most 3.2 ps and
-0.75 fF (see ``runs/release-1.4.rst``).
+0.75 fF (see ``runs/spares-1.rst``).
 
 Hand-off views
 --------------
