@@ -180,8 +180,8 @@ A stage reruns when the content of its inputs changes, not when their dates chan
 ## Open items
 
 - The release 1.4 run from a clean checkout (`make signoff`, `--release` on the lane,
-  `make handoff`), DRC seeds 2 and 3 on its GDS and `make version-bench-long` have not been
-  run. The figures of release 1.4 in this file come from run record-1.4 in the working tree.
+  `make handoff`) and DRC seeds 2 and 3 on its GDS have not been run, and `make
+  version-bench-long` has no run record. The figures of release 1.4 in this file come from run record-1.4 in the working tree.
 - CI takes 30.7 minutes in a clean clone, over its aim of 20 (see Building above).
 - Three mutants of the frozen lane RTL survive the version bench in the mutant check, which
   passes its limits: `u_lane3.res_pending` stuck at 0 and two `state == WALK` terms of
@@ -219,7 +219,8 @@ A stage reruns when the content of its inputs changes, not when their dates chan
 - The version bench (release 1.4) adds a run whose `clk_reg` edges fall on `clk` edges and a
   direct commit check across a core reset, which catches the commit-copy fault by its own
   message. Only the crosscheck and coincident-edge tests run with coincident edges in
-  sign-off; the other five such runs are in `make version-bench-long`, not yet run. An RTL
+  sign-off; the other five such runs are in `make version-bench-long`, which passed in 499 s on
+  the working tree's version copy, without a run record. An RTL
   bench cannot shift the chains, so a scan shift that scrambles a flag is covered only by the
   scan shift simulation of the netlist.
 - `make ir-spread` reads 1.285% on VDD against the top's share of 1.5%, with its worst
