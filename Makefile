@@ -85,6 +85,7 @@ include flow/spares.mk
 include flow/spares_checks.mk
 include flow/eco_version.mk
 include flow/version_bench.mk
+include flow/eco_order.mk
 
 # Synthesis
 synth: synth-lane synth-top
