@@ -390,15 +390,15 @@ Release 1.2 adds ERRORS at 0x0014, a read-only count of the result records sent 
 error bit, in bits [15:0]. It saturates at 0xFFFF and is cleared by a core reset. It is copied
 to the register side with STATUS, so a read is at most about ten ``clk_reg`` cycles old. After
 a register reset both registers read 0 until the next copy, and during a core reset they
-return the last value copied. In release 1.1 the address reads 0. Driver software that
-needs the count should read it while the core is out of reset.
+return the last copy taken before that reset. In release 1.1 the address reads 0. Driver
+software that needs the count should read it while the core is out of reset.
 
 From release 1.3, STATUS and ERRORS read 0 after a register reset until a copy taken after
 the reset arrives, at the 11th ``clk_reg`` edge after the pin is sampled high, or nine edges
-after the core's first handshake when a core reset ends later. A read that returns a nonzero
-value is then current, and you need not read twice. In releases 1.0 to 1.2 the first copy
-after a register reset held for longer than a few ``clk_reg`` cycles carried the values from
-when the reset began, and driver software for those releases must read twice.
+after the core's first handshake when a core reset ends later. Outside a core reset, a read
+that returns a nonzero value is then current, and you need not read twice. In releases 1.0 to
+1.2 the first copy after a register reset held for longer than a few ``clk_reg`` cycles carried
+the values from when the reset began, and driver software for those releases must read twice.
 
 Release 1.4 adds VERSION at 0x0018, which reads 0x0104: MAJOR 1 in bits [15:8] and MINOR 4 in
 bits [7:0]. Every read returns it, the first read after either reset included. Releases 1.0
@@ -439,8 +439,10 @@ while reads issued before a core reset are outstanding.
 Test
 ----
 
-With ``test_mode`` at 1, both internal resets are held off and the clock gates are enabled.
-``scan_en`` at 1 then shifts 40 chains, from ``scan_in[n]`` to ``scan_out[n]``.
+With ``test_mode`` at 1, both internal resets are held off. ``test_mode`` reaches only the
+reset synchronizers. ``scan_en`` is the test enable of the clock gates. At 1 it opens every
+gate and shifts 40 chains, from ``scan_in[n]`` to ``scan_out[n]``. At 0, in capture, each gate
+follows its functional enable.
 
 .. list-table::
    :header-rows: 1

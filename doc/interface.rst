@@ -372,8 +372,9 @@ next cycle at the latest. A new request may start once ``reg_ack`` is 0.
      - w1, r
      - 0
      - Write 1 to send ENABLE, ROOT, HEIGHT and BATCH_SIZE to the core together. Reads
-       1 until the handshake with the core has finished, a few ``clk_reg`` cycles after
-       the core has taken them.
+       1 until the handshake with the core has finished, and 0 again within eight
+       ``clk_reg`` cycles of the write. For a write while the core is in reset, the eight
+       cycles count from the core's release at edge R + 67 of ``clk``.
    * - 0x0004
      - ROOT
      - [31:0]
@@ -397,7 +398,9 @@ next cycle at the latest. A new request may start once ``reg_ack`` is 0.
      - [0] BUSY
      - r
      - 0
-     - A batch is in the core that has not given all its results.
+     - A batch is in the core, counted from its first beat until it has given all its
+       results. A batch without valid records therefore sets BUSY only while its beats are
+       taken and dealt.
    * - 0x0010
      - STATUS
      - [1] CONFIG_LOST
@@ -433,9 +436,10 @@ next cycle at the latest. A new request may start once ``reg_ack`` is 0.
 Unused bits read 0. A read of any other address returns 0, and a write to it is ignored.
 Writes to STATUS, ERRORS and VERSION are ignored.
 
-Values are stored as follows. A HEIGHT write of 0 stores 1 and a write above 8 stores 8.
-A BATCH_SIZE write stores the value with bits [1:0] cleared, then raised to 4 if smaller
-and lowered to 256 if larger. For example, a write of 6 stores 4 and a write of 300
+Values are stored as follows, with the limits applied to the whole 32-bit write data. A
+HEIGHT write of 0 stores 1 and a write above 8 stores 8, so a write of 0x13 stores 8. A
+BATCH_SIZE write stores the value with bits [1:0] cleared, then raised to 4 if smaller and
+lowered to 256 if larger. For example, a write of 6 stores 4, and a write of 300 or of 0x204
 stores 256.
 A read returns the stored value.
 
@@ -472,9 +476,10 @@ are two exceptions, which hold for both registers:
   have been taken in the core before or during the reset. The second handshake loads a word
   taken after the reset. The count in the core is kept, so a read can return N, then 0, then
   N or more.
-* During a core reset no copy is sent, so a read returns the last value copied before the
-  reset. The first copy after the reset has STRAY and COUNT at 0. It is loaded, unless it
-  is the first handshake after a register reset.
+* During a core reset the core starts no copy, so a read returns the last copy taken before
+  the reset. A handshake that the core began before the reset can still complete during it,
+  and its word is then that last copy. The first copy after the reset has STRAY and COUNT
+  at 0. It is loaded, unless it is the first handshake after a register reset.
 
 The register side drops the word of the first handshake that it acknowledges after its
 internal reset is released, and loads every later word. The new copy after a register reset is
@@ -484,27 +489,35 @@ loaded at the ninth ``clk_reg`` edge after the later of these two points:
   side's internal reset is released;
 * edge R + 68 of ``clk``, with R taken from the core reset, the first edge after the core's
   internal reset is released, at which the core starts its first handshake. This point counts
-  when the core reset begins before the new copy is loaded and ends after the register reset
-  has begun.
+  when the core reset ends after the register reset has begun and begins before about edge
+  R + 9 of ``clk_reg``, at which the register side samples the request of its second
+  handshake.
 
 After a register reset alone the load is at edge R + 11 of ``clk_reg``. After a core reset
 alone nothing is dropped, and the first copy is loaded at the third ``clk_reg`` edge after
 edge R + 68 of ``clk``. Power-on counts as both resets. When both pins rise
 together, the core's point is the later one, and the load is at the ninth ``clk_reg`` edge
-after it. When a core reset begins after the register side's release and before the new copy is
-loaded, the load is at that edge at the latest. It comes earlier, at the third ``clk_reg``
-edge after the core's point, if the register side acknowledged the dropped handshake before
-the core reset cleared its request. Whether it did depends on the phase of the two clocks. In
-every case no word taken in the core before a reset is loaded after it.
+after it. When a core reset begins after the register side's release and before about edge
+R + 9 of ``clk_reg``, the load is at the ninth ``clk_reg`` edge after the core's point at the
+latest. It comes earlier, at the third ``clk_reg`` edge after the core's point, if the
+register side acknowledged the dropped handshake before the core reset cleared its request.
+Whether it did depends on the phase of the two clocks. When the core reset begins after
+about edge R + 9 and before edge R + 11, the second handshake completes during the core
+reset. Its word, taken before the core reset, is loaded at edge R + 11, and reads return it
+(for example STATUS 0x002A0000, with CONFIG_LOST at 0) until the first copy after the core's
+point is loaded, at the third ``clk_reg`` edge after edge R + 68 of ``clk``. No word taken in
+the core before a reset is loaded after that reset's release.
 
 A read whose ``reg_ack`` rises at the load edge or before returns 0, and a read whose
 ``reg_ack`` rises at a later edge returns the new copy. The edge count assumes that the core
 answers each step of the handshake within one ``clk_reg`` cycle, as it does at the clock
-frequencies of the specification. Where edge R + 68 of ``clk`` and a ``clk_reg`` edge
-coincide, that ``clk_reg`` edge may or may not see the core's request, so the load can come
-one ``clk_reg`` edge later, and a read at that later edge can still return 0. This bound holds from release 1.3. In
-releases 1.0 to 1.2 the first handshake after a register reset was loaded, so the first copy
-could be as old as the reset.
+frequencies of the specification. The ``clk_reg`` edges after edge R + 68 of ``clk`` are
+counted from the first ``clk_reg`` edge later than it. Where a ``clk_reg`` edge coincides
+with edge R + 68 of ``clk``, the load can come one ``clk_reg`` edge earlier than counted,
+because that coinciding edge may already see the core's request, and a read whose
+``reg_ack`` rises at the counted load edge can then already return the new copy. This bound
+holds from release 1.3. In releases 1.0 to 1.2 the first handshake after a register reset was
+loaded, so the first copy could be as old as the reset.
 
 Reset behavior
 --------------
@@ -563,7 +576,8 @@ by a spine register.
      - Core clock.
    * - ``rst_n``
      - in
-     - Synchronous reset, active low.
+     - Synchronous reset, active low. It must stay low for at least two cycles. The spine
+       holds it low for 64 cycles or more.
    * - ``run_valid``
      - in
      - A run of four sorted records for this lane.
@@ -623,7 +637,10 @@ by a spine register.
      - Result beats that the lane holds, 0 to 8.
    * - ``res_pending``
      - out
-     - The lane has results on the way to its result buffer.
+     - Results may be on the way to the lane's result buffer. It is 1 while the compare
+       holds a row of the root level, of the leaf level or of a node with an error
+       response, pads included. A lone record can therefore wait up to about 65 cycles
+       (about 130 at a compare width of two) behind a batch of pads.
    * - ``res_grant``
      - in
      - Asks for one result beat.

@@ -25,8 +25,8 @@ then write CONTROL with ENABLE and COMMIT set. When COMMIT reads 0 again the cor
 taken the new configuration and applies it from its next batch. You then send queries
 on the query stream, four records to a beat. A batch closes after BATCH_SIZE / 4 beats or
 at ``tlast``. Its results come back on the result stream, two to a beat and in any order,
-and you match them to queries by tag. STATUS.BUSY is 1 while a batch in the core still
-has results to give.
+and you match them to queries by tag. STATUS.BUSY is 1 from the first beat of a batch until
+the batch has given all its results.
 
 To search another tree you write the new ROOT and HEIGHT and commit again. Batches that
 the unit has already taken finish on the tree they started with. You do not need to drain
@@ -137,9 +137,10 @@ Result path
 ~~~~~~~~~~~
 
 Results stay in their lane until the spine asks for them. Each lane reports on
-``res_count`` the beats that it can give and on ``res_pending`` whether results are still
-in its compare. The merge grants one lane a cycle on ``res_grant``, in turn among the
-lanes that have beats, and the lane answers two cycles after the grant reaches its pin.
+``res_count`` the beats that it can give and on ``res_pending`` whether its compare holds
+rows that may still give results. The merge grants one lane a cycle on ``res_grant``, in
+turn among the lanes that have beats, and the lane answers two cycles after the grant
+reaches its pin.
 Grants and beats are pipelined so that the answer of each lane reaches the merge's buffer
 seven cycles after the grant. No two beats then meet at a stage in one cycle, and all
 lanes share one 101-bit path east (two 50-bit records and a flag for the second).
@@ -246,7 +247,8 @@ node's queries with an error result for each.
 
 ``COMPARE_WIDTH`` is 4. Trial synthesis gave 24,019 cells at width 4 and 20,431 at width
 2, both with positive estimated slack (run synth-1). The lane keeps width 4, because width 2
-would save only about 3,600 cells and halve the compare rate. With the fix for the root level and
+would save only about 3,600 cells and halve the compare rate. At width 2 a level takes at most
+128 compare cycles plus one per node fetched. With the fix for the root level and
 the new result port, the lane synthesizes to 24,158 cells.
 
 Memories

@@ -191,11 +191,11 @@ A stage reruns when the content of its inputs changes, not when their dates chan
   Its `core_reset` run fails first with the direct commit check's message. Judging it by
   that run alone (`command = "make version-bench-run TEST=core_reset"`) fails on a nonsense
   text, but it has not run in CI and is not committed.
-- The specification says the status copy's load "can come one clk_reg edge later" when the
-  core's point falls on a `clk_reg` edge, but an edge that sees the core's request would load
-  one edge earlier. The model and the bench accept only the later edge. The RTL gives the
-  nominal edge in the coincident-edge run. The specification gives no edge counts for the
-  commit handshake under coincident edges, and the bench's windows are derived.
+- Where a `clk_reg` edge coincides with edge R + 68 of `clk`, the specification lets the
+  status copy's load come one `clk_reg` edge earlier than counted. The model and the version
+  bench accept the counted edge or one edge later, and the design loads at the counted edge in
+  the coincident-edge run. The specification gives no edge counts for the commit handshake
+  under coincident edges, and the bench's windows there are derived.
 - The spared lane's tie wires couple to the nets beside them: the lane's timing arcs move by
   at most 3.2 ps and its pin loads by at most 0.75 fF (`make check-spares-views`, limits of
   5 ps and 1 fF). The top is signed off on the spared lane's own views.
