@@ -9,13 +9,13 @@ FLAT_LANE_DIR ?= $(BUILD)/tsu_lane/layout
 # Pick the netlists and parasitics
 # The routed top is timed with its SPEF once it exists. Until then the placed or the
 # synthesized top is timed without top parasitics.
-FLAT_TOP_NETLIST ?= $(firstword $(wildcard $(FLAT_TOP_DIR)/12_version.v $(FLAT_TOP_DIR)/10_status.v $(FLAT_TOP_DIR)/9_errors.v \
+FLAT_TOP_NETLIST ?= $(firstword $(wildcard $(FLAT_TOP_DIR)/13_order.v $(FLAT_TOP_DIR)/12_version.v $(FLAT_TOP_DIR)/10_status.v $(FLAT_TOP_DIR)/9_errors.v \
   $(FLAT_TOP_DIR)/8_final.v $(FLAT_TOP_DIR)/5_place.v) \
   $(TOP_NETLIST))
-FLAT_TOP_SPEF ?= $(if $(filter %/12_version.v %/11_spares.v %/10_status.v %/9_errors.v %/8_final.v,$(FLAT_TOP_NETLIST)),$(FLAT_TOP_NETLIST:.v=.spef))
+FLAT_TOP_SPEF ?= $(if $(filter %/13_order.v %/12_version.v %/11_spares.v %/10_status.v %/9_errors.v %/8_final.v,$(FLAT_TOP_NETLIST)),$(FLAT_TOP_NETLIST:.v=.spef))
 
 # The spared top takes the spared lane
-FLAT_LANE_STAGE ?= $(if $(filter %/12_version.v %/11_spares.v,$(FLAT_TOP_NETLIST)),9_spares,8_final)
+FLAT_LANE_STAGE ?= $(if $(filter %/13_order.v %/12_version.v %/11_spares.v,$(FLAT_TOP_NETLIST)),9_spares,8_final)
 FLAT_LANE_NETLIST ?= $(FLAT_LANE_DIR)/$(FLAT_LANE_STAGE).v
 FLAT_LANE_SPEF ?= $(FLAT_LANE_DIR)/$(FLAT_LANE_STAGE).spef
 

@@ -40,7 +40,7 @@ $(TOP_VIEW_DIR)/tsu_typical.lib: $(TOP_ROUTED).odb $(TOP_ROUTED).spef $(LANE_SPA
 # the lane, the H-tree script, the tap-arrival table, the flat timing summary and each level's
 # spare cells. The GDS files are the ones that sign-off reads. The tap table and the flat timing
 # are measured again on the final databases.
-handoff: $(VERSION_SOURCE)/applied $(TOP_VIEWS) $(LANE_SPARES_VIEWS) $(TOP_ROUTED_GDS) $(LANE_SPARES_GDS) \
+handoff: $(ORDER_SOURCE)/applied $(TOP_VIEWS) $(LANE_SPARES_VIEWS) $(TOP_ROUTED_GDS) $(LANE_SPARES_GDS) \
   taps-top-routed flat-timing
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/tsu $(HANDOFF_DIR)/tsu_lane
 	cp $(TOP_ROUTED_GDS) $(HANDOFF_DIR)/tsu/tsu.gds
@@ -50,7 +50,7 @@ handoff: $(VERSION_SOURCE)/applied $(TOP_VIEWS) $(LANE_SPARES_VIEWS) $(TOP_ROUTE
 	cp $(TOP_ROUTED).def $(HANDOFF_DIR)/tsu/tsu.def
 	cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF_DIR)/tsu/
 	cp flow/top/htree.tcl $(HANDOFF_DIR)/tsu/
-	mkdir -p $(HANDOFF_DIR)/tsu/rtl && cp $(VERSION_RTL_FILES) $(HANDOFF_DIR)/tsu/rtl/
+	mkdir -p $(HANDOFF_DIR)/tsu/rtl && cp $(ORDER_RTL_FILES) $(HANDOFF_DIR)/tsu/rtl/
 	cp $(TOP_DIR)/reports/taps_routed.txt $(HANDOFF_DIR)/tsu/tap_arrivals.txt
 	cp $(BUILD)/flat/flat_timing.txt $(BUILD)/flat/summary.tsv $(HANDOFF_DIR)/tsu/
 	mv $(HANDOFF_DIR)/tsu/summary.tsv $(HANDOFF_DIR)/tsu/flat_timing.tsv

@@ -1,19 +1,21 @@
 # Rebuild both levels to GDS and sign off
 
 # Each level is built and then signed off. The lane that is signed off is release 1.4's, the
-# spares on the routed lane of release 1.1. The top is release 1.4's, VERSION in metal on the
-# spares of the status-copy ECO of release 1.3, on release 1.2's ERRORS ECO, which starts from
-# the routed top of release 1.1. Scripts for measurements outside the sign-off command run last.
+# spares on the routed lane of release 1.1. The top is the batch window placed on release 1.4's
+# top, which is VERSION in metal on the spares of the status-copy ECO of release 1.3, on release
+# 1.2's ERRORS ECO, which starts from the routed top of release 1.1. Scripts for measurements outside the sign-off command run last.
 # A failing step does not stop the others, to list all misses in one run.
 LANE_SIGNOFF := tsu_lane_spares
 SIGNOFF_LANE_BUILD := finish-lane views-lane eq-lane spares-lane views-spares-lane
 SIGNOFF_LANE_SCRIPTS := check-floorplan-lane measure-lane measure-lane-self-test lane-unchanged check-spares-lane \
   check-spares-xor-self-test check-spares-views check-spares-views-self-test
-SIGNOFF_TOP_BUILD := finish-top eq-top eco-errors eco-status eq-status spares-top eq-spares eco-version eq-version
+SIGNOFF_TOP_BUILD := finish-top eq-top eco-errors eco-status eq-status spares-top eq-spares eco-version eq-version \
+  eco-order eq-order
 SIGNOFF_TOP_SCRIPTS := check-floorplan-top errors-unchanged check-eco-status check-eco-status-self-test \
-  check-spares-top check-eco-version check-version-base check-version-base-self-test taps-top-routed taps-top-self-test \
-  hold-top-routed hold-top-self-test flat-timing checks-version spares-scripts check-spares-self-test
-SIGNOFF_LAST_SCRIPTS := eco-top-version check-eco-top-version ir-spread ir-spread-self-test ir-share ir-share-self-test \
+  check-spares-top check-eco-version check-version-base check-version-base-self-test check-eco-order \
+  check-eco-order-self-test taps-top-routed taps-top-self-test hold-top-routed hold-top-self-test flat-timing \
+  checks-order spares-scripts check-spares-self-test
+SIGNOFF_LAST_SCRIPTS := eco-top-order check-eco-top-order ir-spread ir-spread-self-test ir-share ir-share-self-test \
   signoff-frozen-function
 
 # Options for each sign-off run, such as -j 8 or --release, and for one level

@@ -5,13 +5,13 @@ TOP_COMMON := flow/common/platform.tcl flow/top/settings.tcl
 TOP_LAST_NETLIST := $(TOP_DIR)/5_place.v
 
 # The routed top that the release signs off and hands over
-# Release 1.4 is VERSION (flow/eco_version.mk) made in metal on 11_spares, the spares
-# (flow/spares.mk) on 10_status. Release 1.3 is the status-copy ECO (flow/eco_status.mk) on
-# 9_errors, the ERRORS ECO of release 1.2 (flow/eco.mk), which starts from 8_final, the routed
-# top of release 1.1.
-TOP_ROUTED := $(TOP_DIR)/12_version
-TOP_ROUTED_GDS := $(TOP_DIR)/version.gds
-TOP_SIGNOFF := tsu_version
+# 13_order is the batch window (flow/eco_order.mk) placed on 12_version. Release 1.4 is VERSION
+# (flow/eco_version.mk) made in metal on 11_spares, the spares (flow/spares.mk) on 10_status.
+# Release 1.3 is the status-copy ECO (flow/eco_status.mk) on 9_errors, the ERRORS ECO of
+# release 1.2 (flow/eco.mk), which starts from 8_final, the routed top of release 1.1.
+TOP_ROUTED := $(TOP_DIR)/13_order
+TOP_ROUTED_GDS := $(TOP_DIR)/order.gds
+TOP_SIGNOFF := tsu_order
 STATUS_ROUTED := $(TOP_DIR)/10_status
 STATUS_SIGNOFF := tsu_status
 ECO_DIR := $(BUILD)/eco/errors
