@@ -461,3 +461,16 @@ column names the testbench run, assertion, script or flow run that checks the ca
      - ``make eq-version`` against the RTL with all three patches, and the bench's reads and
        writes of 0x0018 across a register reset with the faults on the select caught (run
        record-1.4)
+   * - DR-42
+     - The read arbiter orders lanes by a 6-bit difference of batch numbers. One read held
+       while 43 to 48 more batches are dealt leaves three waiting lanes that beat each other,
+       and no request is granted again. A lane whose oldest batch is 32 to 63 batches older
+       than the others' is granted after them.
+     - High
+     - The dealer offers a batch only while it stays within 31 numbers of every lane's oldest
+       unfinished batch, so that unfinished batches differ by at most 31. The completion test
+       needs no bound, since a lane's result count and a batch's mark differ by at most 1,024.
+     - ``make eq-order``, and the bench's ``+test=order_stall``, ``+test=order_grant`` and
+       ``+test=order_far``, which failed on the version copy (run order-1). On the order copy
+       ``order_stall`` and ``order_far`` passed; ``order_grant``, the four ``order_*`` faults
+       and a whole sign-off run of ``tsu_order`` are open.

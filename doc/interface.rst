@@ -212,8 +212,13 @@ last beat of a batch starts a new batch. A batch takes the root, height and batc
 of the configuration in force when its first beat is taken.
 
 ``tready`` is 0 while the core is in reset, while no lane can take another batch, and
-while ENABLE is 0 in the core. The unit may hold ``tready`` at 0 for other cycles (full
-pipeline stages). Queries of one batch are answered by one lane. Which lane takes a batch
+while ENABLE is 0 in the core. Batches are numbered in the order of their first beats. At a
+batch boundary ``tready`` is also 0 while a batch numbered 32 or more below the one that
+would start still has results that have not left its lane. The pause ends a few cycles after
+those results have left the lane, which can be before they are given on the result stream.
+It keeps every unfinished batch within 32 numbers of the others, which the read port's order
+between lanes needs. The unit may hold ``tready`` at 0 for other cycles (full pipeline
+stages). Queries of one batch are answered by one lane. Which lane takes a batch
 is free.
 
 ENABLE reaches the core only with a commit. When a commit with ENABLE 0 is applied in the

@@ -86,7 +86,7 @@ end and the query and result streams are at its east end.
    * - ``tsu_dealer``
      - Deals each batch to one free lane with the root and height in force at its first
        beat. Keeps the order in which batches were dealt and each batch's count of valid
-       records.
+       records, and offers no new batch while one 32 or more numbers older is unfinished.
    * - ``tsu_node_arb``
      - Holds an 8-entry request queue per lane and grants one request a cycle onto the AR
        channel, to the lane whose oldest unfinished batch was dealt first. Records each
@@ -1003,6 +1003,71 @@ from the leaf's parent net, clocks the spare flop from it, loads the spare with 
 of the nearest flop on the leaf, and stitches it into that flop's chain ahead of its
 successor, with the group's two hold cells in the hop to the successor. The scan enable is the
 copied flop's own.
+
+Batch window
+~~~~~~~~~~~~
+
+The dealer numbers batches with a 6-bit count in the order of their first beats, and
+``tsu_node_arb`` puts lane i ahead of lane j when the 6-bit difference of their oldest
+unfinished batches, ``age[j] - age[i]``, is below 32. That order is right only while every
+unfinished batch lies within 32 numbers of the others. A slow read can hold one lane's oldest
+batch while the other lanes finish any number of batches, so the spread needs a bound. Without
+one, a spread of 32 to 63 puts the younger lane first, and three waiting lanes spread over
+more than 32 numbers beat each other in a cycle, so that no request is granted again.
+
+The dealer therefore offers a new batch only while the batch stays within 31 numbers of
+every lane's oldest unfinished batch. ``eco/order/rtl.patch`` keeps three counts that stay
+30, 31 and 32 numbers below the number of the next claim, compares each lane's oldest batch
+with them and registers two window flags, one for each of the dealer's offers
+(``deal_ready`` for the next claim and ``deal_ready_after`` for a claim right after another).
+The offers that ``tsu_query_in`` sees are the offer registers ANDed with their flags. The
+bound holds for these reasons:
+
+* Every claim becomes the first run of one batch, in order, so the k-th claim after a core
+  reset is dealt as batch k.
+* A flag computed in one cycle admits a claim two cycles later. The flags for a claim in the
+  same cycle are one number tighter, so the number that they admit is the one that the claim
+  will have.
+* Between the flag and the claim a lane's oldest batch can only finish, and the next batch of
+  that lane is younger. A lane's head still counts in the cycle in which it finishes. A batch
+  that is not yet in the dealer's queues was claimed a few cycles earlier and is younger than
+  every batch in them.
+
+No unfinished batch is then ever more than 32 numbers below the next claim, and two unfinished
+batches differ by at most 31, which the arbiter's compare orders correctly. Because the
+distance never exceeds 32, equality with the three counts finds distances of 30, 31 and 32,
+with no subtraction in the path. The dealer's completion test, a 12-bit difference between a
+lane's result count and a batch's running mark compared with 2,048, needs no window: a lane
+holds at most four batches of 256 results, so the two differ by at most 1,024.
+
+Eight lanes of four batches hold at most 32 unfinished batches, so while batches finish in the
+order in which they were dealt, the window admits every claim that a free lane can take. It
+closes only when a batch is held far behind the others. The bench's workload took 34,866 cycles
+and used the read port 93% of the time both with and without the window (run order-1).
+
+``make eco-order`` adds the window to ``12_version.odb`` and writes ``13_order``:
+
+#. The changed RTL is synthesized against the same lane views, and
+   ``flow/scripts/eco_cones.py`` compares it with the routed ``12_version`` netlist. It finds
+   20 new registers (the three counts and the two flags) with 515 gates in their cones, and
+   ``ready_q`` of ``tsu_query_in`` as the one register whose next state now reads them.
+#. ``flow/top/eco_order.tcl`` adds the registers as scan flops with their cones. A copied gate
+   whose inputs are those of a start cell of the same function shares that cell (31 do).
+#. Each offer register's QN net carries the inverted offer. An OR2 of it and the flag's QN
+   gives the inverted gated offer, and every load of the offer but the next flop's scan input
+   moves to it.
+#. The new cells are seeded at the mean of their connections, with the registers beside the
+   offer registers, legalized and moved to the nearest sites where M1, V1 and M2 are clear of
+   the wires of the nets that stay. A new leaf buffer, a copy of the offer registers' leaf
+   buffer on the same parent, clocks the 20 registers, which join one ``clk`` chain as a run.
+#. The new and touched nets are repaired with every frozen cell and net held, and routed with
+   every other net's wires held. The result is extracted, the new cells are repaired once more
+   with 45 ps of setup margin, and every new and touched net is routed again.
+
+The stage adds 631 cells and routes 907 nets, and no frozen cell moves (run order-1).
+``make check-eco-order`` compares its wiring with ``12_version.def`` and fails on any net that
+kept its connections but not its wires, and ``make eq-order`` proves ``13_order.v`` equal to
+the RTL with all four patches. The sign-off configuration is ``signoff/tsu_order.toml``.
 
 Sizes and margins
 -----------------

@@ -450,3 +450,13 @@ estimates as well.
      - as release 1.1
      - 0 (lane), 0 judged (top)
      - lane SIGNOFF PASS (29 passed); tops FAIL on IR alone before their rows (29 and 30 passed); 14, 15 and 15 figures recorded
+   * - `order-1 <order-1.rst>`_
+     - c60a9d2 and the working tree
+     - tsu
+     - three rounds of the batch-window ECO stage, its checks, and the sign-off command's timing and layout checks in parts
+     - +31.1 (stage), +33.3 (sign-off), SS; -390.0 and -232.8 in the first two rounds
+     - 0
+     - +3.6 (stage), +8.4 (sign-off), FF
+     - n/a (907 nets routed with every other net held)
+     - 0 router violations
+     - 631 cells added, 0 moved; bench, mutants, faults, DRC and LVS of tsu_order not run in whole

@@ -39,6 +39,18 @@ release; release 1.3 ([runs/release-1.3.rst](runs/release-1.3.rst)) stays the la
   Flat timing, taps, hold buffers (6.98% without spares, 6.97% with), SLVT share (12.42% and
   12.30%), scan shift of all 40 chains and the reset checks pass on the working tree's build.
 
+**Batch window, in progress, not signed off.** The read arbiter orders lanes by a 6-bit
+difference of batch numbers, which holds only while every unfinished batch lies within 32
+numbers of the others. `13_order` places the fix on `12_version`: the dealer offers a batch
+only while it stays within 31 numbers of every lane's oldest unfinished batch (doc/plan.rst,
+Batch window). The stage adds 631 cells and moves none, routes 907 nets with every other net
+held and rewires none, is proved equal to the RTL with all four patches (`make eq-order`),
+and passes the sign-off command's timing and layout checks run in parts (setup +33.3 ps at
+SS, hold +8.4 ps at FF), flat timing, taps, hold buffers and the scan and reset checks (run
+order-1, [runs/order-1.rst](runs/order-1.rst)). Its bench, mutant, fault, DRC and LVS checks
+have not run in a whole sign-off run, and CI still judges the version copy. `make signoff`
+and `make handoff` build and judge `13_order`.
+
 The netlist of `12_version` matches the frozen RTL of `rtl/` with `eco/errors/rtl.patch`,
 `eco/status/rtl.patch` and `eco/version/rtl.patch` applied, which `make eco-source-version`
 writes to `build/eco/version/src`. The earlier stages are rebuilt on the way with their
@@ -58,8 +70,8 @@ typical-only Liberty are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 1,000 ps at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +93.8 ps (SS), hold +3.7 ps (FF), extracted, with spares | record-1.4 |
-| Core clock, top | as above | setup +33.1 ps (SS), hold +8.7 ps (FF), +14.9 ps (SS), extracted (12_version) | record-1.4 |
-| Flat timing across both levels | as above, both modes | func: setup +29.8 ps (SS), hold +17.4 ps (SS), +3.3 ps (FF); shift: hold +17.4 ps (SS), +3.3 ps (FF) | record-1.4 (working-tree build) |
+| Core clock, top | as above | setup +33.1 ps (SS), hold +8.7 ps (FF), +14.9 ps (SS), extracted (12_version); setup +33.3 ps (SS), hold +8.4 ps (FF), +16.3 ps (SS) on 13_order by the sign-off command's timing checks alone | record-1.4, order-1 |
+| Flat timing across both levels | as above, both modes | func: setup +29.8 ps (SS), hold +17.4 ps (SS), +3.3 ps (FF); shift: hold +17.4 ps (SS), +3.3 ps (FF); on 13_order func setup +29.0 ps (SS), hold +17.9 ps (SS), +3.3 ps (FF) | record-1.4 (working-tree build), order-1 |
 | Paths across the lane boundary | as above | setup +117.5 ps into lanes, +162.8 ps out of lanes (SS); hold +82.0 and +56.1 ps (FF); by port group in doc/integration.rst (release-1.1) | release-1.3 |
 | Lane size | about 26,000 cells, COMPARE_WIDTH 2 to 4 | 24,158 cells at width 4 | release-1.1 |
 | Spine size | about 16,000 cells | 25,183 cells at synthesis of the frozen RTL, 250 cells added by the release 1.2 ECO and 7 by the release 1.3 ECO; 582 spare cells in release 1.4, and none added by VERSION | release-1.1, release-1.2, release-1.3, record-1.4 |
@@ -153,6 +165,7 @@ and only a SIGNOFF PASS from it counts as signed off.
 | `make eco-source-version`, `make eco-version`, `make eq-version`, `make check-eco-version`, `make check-version-base` | The release 1.4 sources in `build/eco/version/src`; VERSION in metal on the spares (`12_version`, `version.gds`); its proof against the RTL with all three patches; its wiring check; the GDS XOR of the layers below M1 against `11_spares` (with `make check-version-base-self-test`) |
 | `make spares-scripts`, `make check-spares-self-test`, `make checks-version` | The scan and clock scripts on the spared builds, with figures without and with spares; those scripts on copies with a spare in use and left off a chain or clock; scan, reset, reset-pin and node-return checks of release 1.4 |
 | `make spare-flop-case`, `make spare-flop-timing` | A copy of `11_spares` with one spare flop put into use in metal (tests/cases/spare_flop), and its timing by the sign-off command in both modes |
+| `make eco-source-order`, `make eco-order`, `make eq-order`, `make check-eco-order`, `make checks-order` | The batch-window sources in `build/eco/order/src` (the version copy with `eco/order/rtl.patch`); the window placed on `12_version` (`13_order`, `order.gds`); its proof against the RTL with all four patches; its wiring check against `12_version` with a self-test; scan, reset, reset-pin and node-return checks |
 | `make version-bench-long`, `make picture-spares` | The version bench's scan-shift and coincident-edge runs; the pictures of both levels with the spares in red ([runs/lane_spares.png](runs/lane_spares.png), [runs/top_spares.png](runs/top_spares.png)) |
 | `make views-top`, `make handoff` | The block's LEF and Liberty at each corner; the hand-off folder `build/handoff` (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, DEF and SDC by mode of both levels, the H-tree script, the tap-arrival table and the flat timing summary, with a `MANIFEST` of checksums), rebuilding what it needs |
 | `make signoff` | Rebuilds both levels to GDS, applies the ERRORS ECO, the status-copy ECO, the spares of both levels and the VERSION stage, runs `signoff` on the spared lane (`signoff/tsu_lane_spares.toml`) and then on `12_version` (`signoff/tsu_version.toml`), runs all scripts above, and last the frozen top's bench, mutant and coverage checks (`make signoff-frozen-function`). `SIGNOFF_OPTIONS` passes options to both runs, `SIGNOFF_LANE_OPTIONS` and `SIGNOFF_TOP_OPTIONS` to one (release 1.3 used `THREADS=8 SIGNOFF_LANE_OPTIONS="-j 10 --release" SIGNOFF_TOP_OPTIONS="-j 10"`) |
@@ -178,6 +191,22 @@ A stage reruns when the content of its inputs changes, not when their dates chan
 `build/` as a link to a folder outside the checkout so that a clean checkout starts empty.
 
 ## Open items
+
+- The batch window (`13_order`, `signoff/tsu_order.toml`) has had no whole sign-off run. Its
+  bench, mutants, coverage, gate-level, fault, power, IR, DRC and LVS checks are not yet
+  judged, and CI runs the version copy, not the order copy.
+- The bench's `+test=deal` fails on the order copy. Its lone-lane case expects one free lane
+  to take 48 one-run batches while the seven others hold their reads, which the window now
+  stops, as the specification allows. The test has not been brought in line with it. The new
+  tests `order_stall`, `order_grant` and `order_far` are not yet in `eco/order`, and
+  `order_grant` failed on the order copy by a count of the bench (run order-1).
+- The bench takes about 16 minutes to compile, most of it in the one function into which the
+  simulator inlines every test of the main initial block, and most of CI's time is such
+  builds.
+- The reset behavior table says that a commit in progress across a core reset is applied when
+  the reset ends. By reading `tsu_cfg_sync`, a commit whose acknowledge the register side
+  sampled before the core reset cleared it completes and is lost to the reset. This was not
+  simulated.
 
 - The release 1.4 run from a clean checkout (`make signoff`, `--release` on the lane,
   `make handoff`) and DRC seeds 2 and 3 on its GDS have not been run, and `make
