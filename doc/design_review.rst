@@ -471,6 +471,5 @@ column names the testbench run, assertion, script or flow run that checks the ca
        unfinished batch, so that unfinished batches differ by at most 31. The completion test
        needs no bound, since a lane's result count and a batch's mark differ by at most 1,024.
      - ``make eq-order``, and the bench's ``+test=order_stall``, ``+test=order_grant`` and
-       ``+test=order_far``, which failed on the version copy (run order-1). On the order copy
-       ``order_stall`` and ``order_far`` passed; ``order_grant``, the four ``order_*`` faults
-       and a whole sign-off run of ``tsu_order`` are open.
+       ``+test=order_far``, which failed on the version copy and passed on the order copy (run order-1). The four
+       ``order_*`` faults in sign-off and a whole sign-off run of ``tsu_order`` are open.

@@ -104,9 +104,17 @@ Three tests were written from the specification: ``+test=order_stall`` holds the
 of a batch while 43 to 47 batches follow, ``+test=order_grant`` checks the grant order once
 the held read returns with seven younger lanes waiting, and ``+test=order_far`` holds a batch
 more than 64 batches behind. On the version copy ``order_stall`` and ``order_far`` ended with
-the unit stalled (246 and 32 results owed) and ``order_grant`` with lane 1 granted after seven
-lanes whose batches were dealt 40 to 46 batches later. On the order copy ``order_stall`` and
-``order_far`` passed, and the intake paused after 31 batches.
+the unit stalled (247 and 32 results owed) and ``order_grant`` with lane 1 granted after seven
+lanes whose batches were dealt 40 to 46 batches later. On the order copy all three passed, as
+did ``workload`` and ``random``, and the intake paused after 31 batches in every round, so no
+batch fell 32 or more behind. ``order_grant`` then checks the order again with 22 batches
+answered and seven lanes waiting 23 to 29 batches behind the old one (grants ``6 6 6 6 7 0 1
+2 3 4 5``). A first ``order_grant`` counted a later batch's read of the same leaf as a fifth
+grant of the old batch, and the count now stops at the old batch's four leaf reads.
+
+The tests run in an initial block of their own. Inlined into the main block, which the
+simulator builds as one function, they took the bench's compile from about 16 to 28 minutes.
+Split, the build took 16.6 minutes.
 
 What failed or did not run
 --------------------------
@@ -115,9 +123,7 @@ What failed or did not run
   lane to take 48 one-run batches while the seven others hold their reads, and the window
   stopped it after 17 in a run of the first RTL, as the specification now allows. The test
   has not been brought in line with the specification.
-* ``order_grant`` failed on the order copy in its second round by a count of the bench (five
-  grants counted of four leaf reads), with the old lane granted first. It is not yet mended.
 * The bench, mutants, coverage, gate-level, fault and record checks of ``tsu_order`` have
-  not run, and no whole sign-off run of it has been made. The order copy's bench takes about
-  16 minutes to compile, and the version of it with the three tests inlined into the main
-  initial block 28 minutes.
+  not run in the sign-off command, and no whole sign-off run of it has been made. Its power
+  and IR checks stopped at once, because the spared lane's sign-off report, which they read,
+  had not been made on this build.

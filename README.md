@@ -197,9 +197,10 @@ A stage reruns when the content of its inputs changes, not when their dates chan
   judged, and CI runs the version copy, not the order copy.
 - The bench's `+test=deal` fails on the order copy. Its lone-lane case expects one free lane
   to take 48 one-run batches while the seven others hold their reads, which the window now
-  stops, as the specification allows. The test has not been brought in line with it. The new
-  tests `order_stall`, `order_grant` and `order_far` are not yet in `eco/order`, and
-  `order_grant` failed on the order copy by a count of the bench (run order-1).
+  stops after 17, as the specification allows. The test has not been brought in line with it.
+  The new tests `order_stall`, `order_grant` and `order_far` (`eco/order/tb.patch`) fail on
+  the version copy and pass on the order copy (run order-1). Because intake pauses after 31
+  batches, no batch of the order copy falls 32 or more behind in them.
 - The bench takes about 16 minutes to compile, most of it in the one function into which the
   simulator inlines every test of the main initial block, and most of CI's time is such
   builds.
