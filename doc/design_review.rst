@@ -471,5 +471,6 @@ column names the testbench run, assertion, script or flow run that checks the ca
        unfinished batch, so that unfinished batches differ by at most 31. The completion test
        needs no bound, since a lane's result count and a batch's mark differ by at most 1,024.
      - ``make eq-order``, and the bench's ``+test=order_stall``, ``+test=order_grant`` and
-       ``+test=order_far``, which failed on the version copy and passed on the order copy (run order-1). The four
-       ``order_*`` faults in sign-off and a whole sign-off run of ``tsu_order`` are open.
+       ``+test=order_far``, which failed on the version copy and passed on the order copy (run order-1). Three of the
+       four ``order_*`` faults fail those tests and ``order_after_unchecked`` survives. A
+       whole sign-off run of ``tsu_order`` is open.

@@ -116,8 +116,26 @@ The tests run in an initial block of their own. Inlined into the main block, whi
 simulator builds as one function, they took the bench's compile from about 16 to 28 minutes.
 Split, the build took 16.6 minutes.
 
+The four faults of ``signoff/tsu_order.toml`` were built as benches of their own outside the
+sign-off command, and the bench's ``+test=lone_lane,order_stall,order_grant,order_far`` run
+was made on each:
+
+.. code-block:: text
+
+   order_window_ignored    order_stall 45: the unit stalled after the held read returned
+   order_count_stuck       order_stall 45: the unit stalled after the held read returned
+   order_head_unqualified  the query stream took no beat for 2000 cycles (15 beats left)
+   order_after_unchecked   BENCH PASS
+
+``order_after_unchecked`` gates the offer for a second claim in a row with the flag of the
+first, so a run of one-beat batches can go one number past the window. No test deals one-beat
+batches back to back while the window is at its edge, so it survives.
+
 What failed or did not run
 --------------------------
+
+* The fault ``order_after_unchecked`` survives the bench (above). It needs a test of one-beat
+  batches at the window's edge.
 
 * The existing ``+test=deal`` fails on the order copy: its lone-lane case expects one free
   lane to take 48 one-run batches while the seven others hold their reads, and the window

@@ -200,7 +200,10 @@ A stage reruns when the content of its inputs changes, not when their dates chan
   stops after 17, as the specification allows. The test has not been brought in line with it.
   The new tests `order_stall`, `order_grant` and `order_far` (`eco/order/tb.patch`) fail on
   the version copy and pass on the order copy (run order-1). Because intake pauses after 31
-  batches, no batch of the order copy falls 32 or more behind in them.
+  batches, no batch of the order copy falls 32 or more behind in them. Of the four faults of
+  the new lines, three fail those tests and `order_after_unchecked` (the offer for a second
+  claim in a row gated by the first claim's flag) survives: no test deals one-beat batches back
+  to back at the window's edge (run order-1).
 - The bench takes about 16 minutes to compile, most of it in the one function into which the
   simulator inlines every test of the main initial block, and most of CI's time is such
   builds.
