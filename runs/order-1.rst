@@ -70,7 +70,7 @@ The sign-off command ran on ``signoff/tsu_order.toml`` in parts, each with its o
 hold +16.3 ps at SS and +8.4 ps at FF), and ``--only`` the layout and logic checks (size,
 structure, crossings, placement, frozen, equiv, rtl, grid, macros, routing, clocks,
 exceptions, constrained and sdc passed; goals failed only on the bench figure, which that
-run did not measure).
+run did not measure), and ``--only power,ir,drc,lvs`` (below).
 
 .. list-table::
    :header-rows: 1
@@ -144,4 +144,10 @@ What failed or did not run
 * The bench, mutants, coverage, gate-level, fault and record checks of ``tsu_order`` have
   not run in the sign-off command, and no whole sign-off run of it has been made. Its power
   and IR checks stopped at once, because the spared lane's sign-off report, which they read,
-  had not been made on this build.
+  had not been made on this build. DRC and LVS ran in a part of their own and passed:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 893 s
+   PASS  drc          3 of 3 items passed, 5265 s
+           note: the deck ran on 548 of the die's 2738 windows; --seed draws others

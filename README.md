@@ -46,9 +46,10 @@ only while it stays within 31 numbers of every lane's oldest unfinished batch (d
 Batch window). The stage adds 631 cells and moves none, routes 907 nets with every other net
 held and rewires none, is proved equal to the RTL with all four patches (`make eq-order`),
 and passes the sign-off command's timing and layout checks run in parts (setup +33.3 ps at
-SS, hold +8.4 ps at FF), flat timing, taps, hold buffers and the scan and reset checks (run
-order-1, [runs/order-1.rst](runs/order-1.rst)). Its bench, mutant, fault, DRC and LVS checks
-have not run in a whole sign-off run, and CI still judges the version copy. `make signoff`
+SS, hold +8.4 ps at FF), DRC (default seed, 0 judged markers in 548 windows) and LVS, flat
+timing, taps, hold buffers and the scan and reset checks (run order-1,
+[runs/order-1.rst](runs/order-1.rst)). Its bench, mutant, fault, power and IR checks have not
+run in the sign-off command, and CI still judges the version copy. `make signoff`
 and `make handoff` build and judge `13_order`.
 
 The netlist of `12_version` matches the frozen RTL of `rtl/` with `eco/errors/rtl.patch`,
@@ -193,8 +194,9 @@ A stage reruns when the content of its inputs changes, not when their dates chan
 ## Open items
 
 - The batch window (`13_order`, `signoff/tsu_order.toml`) has had no whole sign-off run. Its
-  bench, mutants, coverage, gate-level, fault, power, IR, DRC and LVS checks are not yet
-  judged, and CI runs the version copy, not the order copy.
+  bench, mutants, coverage, gate-level, fault, power and IR checks are not yet judged by the
+  sign-off command (DRC and LVS passed in a part run), and CI runs the version copy, not the
+  order copy.
 - The bench's `+test=deal` fails on the order copy. Its lone-lane case expects one free lane
   to take 48 one-run batches while the seven others hold their reads, which the window now
   stops after 17, as the specification allows. The test has not been brought in line with it.
