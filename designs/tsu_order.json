@@ -64,7 +64,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=lone_lane,order_stall,order_grant,order_far",
+      "+test=lone_lane,order_stall,order_grant,order_far,order_edge",
       "+test=deal",
       "+test=result_rate",
       "+test=short",

@@ -160,3 +160,10 @@ fails = "bench"
 name = "order_after_unchecked"
 build = "make eco-source-order && patch -s -p1 < tests/faults/order_after_unchecked.patch"
 fails = "bench"
+says = "still had its read held"
+
+[[fault]]
+name = "order_window_early"
+build = "make eco-source-order && patch -s -p1 < tests/faults/order_window_early.patch"
+fails = "bench"
+says = "was only 31 numbers below it"

@@ -1,6 +1,6 @@
 --- a/tb/tsu_tb.sv
 +++ b/tb/tsu_tb.sv
-@@ -27,6 +27,16 @@
+@@ -27,6 +27,21 @@
    localparam int ORDER_DEAL_CYCLES = 64;
    localparam int ORDER_QUEUE_CYCLES = 150;
  
@@ -14,10 +14,15 @@
 +  localparam int AFTER_BATCHES = 16;
 +  localparam int GRANT_WAIT_CYCLES = 1000;
 +
++  // Intake pauses at a batch boundary while a batch this many numbers or more below the next
++  // one is unfinished. One-beat batches offered back to back reach that edge in a burst.
++  localparam int BATCH_WINDOW = 32;
++  localparam int EDGE_BURST = 10;
++
    // Register inputs change this long after a clk_reg edge, never on it
    localparam real REG_DRIVE_NS = 1.0;
    localparam real REG_PERIOD_NS = 10.0;
-@@ -315,6 +325,14 @@
+@@ -315,6 +330,14 @@
    bit [7:0] hold_lanes = '0;
    longint gap_start = 0;
  
@@ -32,7 +37,7 @@
    // Hold arready low for requests to the gated nodes. A test sets the wanted range, which
    // applies from the next clk edge so that it never races the handshake.
    logic arready_drive = 1'b0;
-@@ -392,6 +410,17 @@
+@@ -392,6 +415,17 @@
      end
    endfunction
  
@@ -50,7 +55,7 @@
    // Return the reads of a reset core after the release, either spread at random or one
    // beat every stale_pace cycles with the low slots last
    function automatic void schedule_stale();
-@@ -489,6 +518,14 @@
+@@ -489,6 +523,14 @@
        else if (store.chance(long_latency_pct)) r.due = cycle + store.urange(150, 500);
        else r.due = cycle + store.urange(latency_low, latency_high);
        if (slow_level > 0 && store.node_level[r.node] >= slow_level) r.due = cycle + SLOW_LATENCY;
@@ -65,7 +70,7 @@
        if (r.held) r.due = NEVER;
        id_out[r.id]++;
        reads.push_back(r);
-@@ -550,7 +587,7 @@
+@@ -550,7 +592,7 @@
      // Drive arready, low while a stray beat is out so that its ID is not reused at once
      if (arready_stall > 0) arready_stall--;
      else if (arready_pct < 100 && store.chance(2)) arready_stall = int'(store.urange(4, 40));
@@ -74,7 +79,133 @@
      else arready_drive <= arready_pct >= 100 ? 1'b1 : store.chance(arready_pct);
      gate_on <= gate_want_on;
      gate_first <= gate_want_first;
-@@ -3745,6 +3782,344 @@
+@@ -645,6 +687,30 @@
+     return count;
+   endfunction
+ 
++  // Lowest batch number that still owes a result, or the next number when none does
++  function automatic int oldest_owed();
++    int oldest = batch_number + 1;
++    foreach (expected[tag]) begin
++      for (int i = 0; i < expected[tag].size(); i++) begin
++        if (expected[tag][i].batch < oldest) oldest = expected[tag][i].batch;
++      end
++    end
++    return oldest;
++  endfunction
++
++  // Fail a pause at a batch boundary that no unfinished batch BATCH_WINDOW or more below
++  // the next one explains. Results still owed on the stream include every result left in a
++  // lane, so the check never fails a pause that the window allows.
++  function automatic void check_pause(string what);
++    int oldest = oldest_owed();
++    if (batch_number + 1 - oldest < BATCH_WINDOW)
++      fail($sformatf("%s: intake paused before batch %0d while the oldest unfinished batch %0d was only %0d numbers below it",
++                     what, batch_number + 1, oldest, batch_number + 1 - oldest));
++    else
++      note($sformatf("%s: intake paused before batch %0d, %0d numbers above the oldest unfinished batch %0d", what,
++                     batch_number + 1, batch_number + 1 - oldest, oldest));
++  endfunction
++
+   // Check that batches of an uncertain commit took one configuration whole and in order
+   function automatic void check_choices(int first, int last);
+     bit switched = 1'b0;
+@@ -3625,7 +3691,9 @@
+   // One-run batches with tlast on every beat for a lone free lane. Every lane is first filled
+   // with batches whose reads the memory holds, then the reads of one lane are returned, so
+   // that each batch after it waits for that lane to come free again. A dealer that sent a
+-  // batch on a free flag from before its last deal would lose the batch.
++  // batch on a free flag from before its last deal would lose the batch. The batches of the
++  // other lanes stay unfinished, so intake must pause exactly when the next batch would be
++  // BATCH_WINDOW numbers above the oldest of them.
+   task automatic deal_to_lone_lane(input int held_tree, input int fast_tree);
+     int idle = 0;
+     int taken;
+@@ -3634,10 +3702,12 @@
+     int fast_first;
+     int waited = 0;
+     int left;
++    int oldest;
+     int other_reads = 0;
+     bit [7:0] lanes_seen = '0;
+     longint fill_start;
+     longint fast_start;
++    longint returned;
+ 
+     // Fill every lane while the memory holds every read
+     commit_tree(held_tree, 4, 1'b1);
+@@ -3668,7 +3738,7 @@
+     commit_tree(fast_tree, 4, 1'b1);
+     if (beats_taken != taken) fail("bench: a beat was taken during the commit with every lane full");
+ 
+-    // Free one lane and deal it one-run batches, one after the other
++    // Free one lane and offer it one-run batches until intake pauses
+     lone = ar_log_lane[0];
+     fast_first = batch_number + 1;
+     fast_start = cycle;
+@@ -3676,18 +3746,12 @@
+     release_lanes(8'(1) << lone);
+     for (int b = 0; b < 48; b++) queue_batch(fast_tree, 1, 1'b1, '{85, 10, 5, 0, 0, 0});
+     left = 1;
+-    while (beat_queue.size() > 0 || query_on || left > 0) begin
++    while ((beat_queue.size() > 0 || query_on || left > 0) && waited < PAUSE_CYCLES) begin
+       int left_then = left;
+       @(posedge clk);
+       left = pending_from(fast_first);
+       waited = left == left_then && beats_taken == taken ? waited + 1 : 0;
+       taken = beats_taken;
+-      if (waited > 600) begin
+-        fail($sformatf("%0d results of the one-run batches dealt to lone lane %0d are missing after %0d cycles without progress",
+-                       left, lone, waited));
+-        show_missing(fast_first);
+-        break;
+-      end
+     end
+     foreach (ar_log_node[i]) begin
+       if (ar_log_lane[i] != lone && store.node_level.exists(ar_log_node[i]) &&
+@@ -3700,10 +3764,39 @@
+     if (other_reads > 0)
+       fail($sformatf("bench: %0d reads of the one-run batches came from lanes other than lone lane %0d", other_reads, lone));
+ 
+-    // Return the held reads
++    // Judge the pause once the lone lane has answered every batch it took
++    oldest = oldest_owed();
++    if (left > 0) begin
++      fail($sformatf("%0d results of the one-run batches dealt to lone lane %0d are missing after %0d cycles without progress",
++                     left, lone, waited));
++      show_missing(fast_first);
++    end else if (query_on) begin
++      check_pause("deal");
++    end
++    if (batch_number - oldest >= BATCH_WINDOW)
++      fail($sformatf("deal: batch %0d started while batch %0d, %0d numbers below it, still had its reads held",
++                     batch_number, oldest, batch_number - oldest));
++
++    // Return the held reads, after which every batch must finish
+     log_on = 1'b0;
+     release_lanes(8'hFF);
+-    wait_results(20000);
++    returned = cycle;
++    waited = 0;
++    while (pending > 0 || beat_queue.size() > 0 || query_on) begin
++      int pending_then = pending;
++      int beats_then = beats_taken;
++      @(posedge clk);
++      waited = pending == pending_then && beats_taken == beats_then ? waited + 1 : 0;
++      if (waited >= STALL_CYCLES) begin
++        fail($sformatf("deal: %0d results and %0d beats left %0d cycles after the held reads returned", pending,
++                       beat_queue.size() + int'(query_on), cycle - returned));
++        show_missing();
++        break;
++      end
++    end
++    note($sformatf("deal: every result was in %0d cycles after the held reads returned, %0d batches taken since the commit",
++                   cycle - returned, batch_number - fast_first + 1));
++    wait_cycles(200);
+   endtask
+ 
+   // Batches dealt back to back while every lane is busy, so that lanes come free one at a
+@@ -3745,6 +3838,423 @@
      status_expect(32'hFFFF_0003, 32'h0, "STATUS after the one-run batches");
    endtask
  
@@ -372,6 +503,85 @@
 +                     room + 2));
 +  endtask
 +
++  // Hold the root read of a one-beat batch, take and answer `answered` one-beat batches after
++  // it, then offer EDGE_BURST more back to back. With every other lane idle the burst's first
++  // beats come in consecutive cycles, so the claims just below the window's edge follow each
++  // other and the one past it is offered in the next cycle.
++  task automatic edge_round(input int t, input int answered, input string what);
++    int held_batch;
++    int dealt;
++    int started;
++    int run_first;
++    int stable = 0;
++    int waited = 0;
++    int idle = 0;
++    bit paused;
++    bit over = 1'b0;
++    longint last_start = -2;
++    longint returned;
++
++    wait_results(20000, 20);
++    hold_countdown = 1;
++    queue_batch(t, 1, 1'b1, plain_mix(100));
++    wait_held_read(what);
++    held_batch = batch_number;
++
++    // Take the batches below the burst and answer them
++    feed_batches(t, 1, answered, what, dealt, paused);
++    if (paused) check_pause(what);
++    while (stable < 40) begin
++      int then = pending;
++      @(posedge clk);
++      stable = pending == then && reads.size() == 1 && !beat_on ? stable + 1 : 0;
++      if (++waited > 3000) begin
++        fail($sformatf("bench: %s: the batches after batch %0d did not finish with its read held", what, held_batch));
++        finish_bench();
++      end
++    end
++
++    // Offer the burst and follow each first beat
++    run_first = batch_number + 1;
++    for (int b = 0; b < EDGE_BURST; b++) queue_batch(t, 1, 1'b1, plain_mix(100));
++    while ((beat_queue.size() > 0 || query_on) && idle < PAUSE_CYCLES) begin
++      int then = batch_number;
++      @(posedge clk);
++      idle = batch_number == then ? idle + 1 : 0;
++      if (batch_number == then) continue;
++      if (last_beat_cycle != last_start + 1) run_first = batch_number;
++      last_start = last_beat_cycle;
++      if (!over && batch_number - held_batch >= BATCH_WINDOW) begin
++        over = 1'b1;
++        fail($sformatf("%s: batch %0d started while batch %0d, %0d numbers below it, still had its read held", what,
++                       batch_number, held_batch, batch_number - held_batch));
++      end
++    end
++    started = batch_number - held_batch;
++    note($sformatf("%s: %0d batches started after batch %0d with its read held%s", what, started, held_batch,
++                   text_if(batch_number > run_first, $sformatf(", batches %0d to %0d in consecutive cycles", run_first,
++                                                               batch_number))));
++    if (query_on) check_pause(what);
++    else if (!over) fail($sformatf("bench: %s: the burst ended %0d numbers above batch %0d, below the window's edge", what,
++                                   started, held_batch));
++
++    release_held_read();
++    returned = cycle;
++    drain_after_hold(what, returned);
++  endtask
++
++  // One-beat batches back to back up to the window's edge, with the first one to seven claims
++  // of the burst below it
++  task automatic run_order_edge();
++    int t;
++    set_clean_traffic();
++    mem_latency = HOLD_LATENCY;
++    t = store.build_tree(2, 16, 16, 16, 8, 8, 1'b0, 1'b0);
++    commit_tree(t, 16, 1'b1);
++    wait_quiet_interval();
++    for (int answered = BATCH_WINDOW - 2; answered >= BATCH_WINDOW - 8; answered--)
++      edge_round(t, answered, $sformatf("order_edge %0d", answered));
++    status_expect(32'hFFFF_0003, 32'h0, "STATUS after order_edge");
++  endtask
++
 +  // One read held while 43 to 47 batches are dealt, then every result
 +  task automatic run_order_stall();
 +    int t;
@@ -419,7 +629,7 @@
    // Tree, queries and results written by the reference model
    task automatic run_crosscheck();
      logic [31:0] setup [0:5];
-@@ -4050,6 +4425,26 @@
+@@ -4050,6 +4560,27 @@
      status_expect(32'h3, 32'h0, "STATUS after the power-on reset and a batch");
    endtask
  
@@ -437,6 +647,7 @@
 +        "order_stall": run_order_stall();
 +        "order_grant": run_order_grant();
 +        "order_far": run_order_far();
++        "order_edge": run_order_edge();
 +        default: fail($sformatf("unknown order test %s", order_request));
 +      endcase
 +      -> order_finished;
@@ -446,11 +657,11 @@
    // ---------------------------------------------------------------------------
    // Main
  
-@@ -4115,6 +4510,11 @@
+@@ -4115,6 +4646,11 @@
          "reg_reset": run_reg_reset();
          "crosscheck": run_crosscheck();
          "deal": run_deal();
-+        "order_stall", "order_grant", "order_far": begin
++        "order_stall", "order_grant", "order_far", "order_edge": begin
 +          order_request = tests[i];
 +          -> order_go;
 +          @(order_finished);
