@@ -57,6 +57,21 @@ tsu_lane_spares,setup_slack_ns,0.093803
 tsu_lane_spares,synth_cells,24158
 tsu_lane_spares,timed_endpoints,32944
 tsu_lane_spares,wire_length_um,297895
+tsu_order,bench_cycles,34866
+tsu_order,bench_port_busy_pct,93
+tsu_order,cell_area_um2,7957.94
+tsu_order,core_area_um2,77591.7
+tsu_order,die_area_um2,269196
+tsu_order,excepted_endpoints,254
+tsu_order,exceptions,19
+tsu_order,hold_slack_ns,0.008379
+tsu_order,max_delays_ns,11
+tsu_order,period_ns,1
+tsu_order,power_mw,389.717
+tsu_order,setup_slack_ns,0.033323
+tsu_order,synth_cells,25219
+tsu_order,timed_endpoints,52216
+tsu_order,wire_length_um,1.78613e+06
 tsu_spares,bench_cycles,34866
 tsu_spares,bench_port_busy_pct,93
 tsu_spares,cell_area_um2,7885.9
