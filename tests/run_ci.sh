@@ -4,15 +4,15 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Thread shares, 12 in all
-# The version copy's mutants and its faults are the longest runs, so they go side by side and
+# The order copy's mutants and its faults are the longest runs, so they go side by side and
 # take most. Its mutants wait on proofs more than on cores, and the flow and the lane's
 # function run fit beside them in 2.
-VERSION_CORES=6
+ORDER_CORES=6
 FAULT_CORES=4
 FLOW_CORES=2
 
 # Every check, in the order of the summary
-CHECKS=(eco-source-version signoff-version-function signoff-version-faults place-lane signoff-lane-early floorplan-lane equivalence-lane
+CHECKS=(eco-source-order signoff-order-function signoff-order-faults place-lane signoff-lane-early floorplan-lane equivalence-lane
   abstract-lane synth-top return-latency async-reset model reset-x signoff-top-early signoff-lane-function)
 
 RESULTS=build/ci/results
@@ -65,18 +65,18 @@ check_after() {
 }
 
 # Bench, mutants, coverage and faults of the latest ECO copy
-version_copy() {
+order_copy() {
   # Hold the make calls in the faults' builds to one thread, the least that signoff counts for a fault
   export THREADS=1
 
-  check eco-source-version make eco-source-version
+  check eco-source-order make eco-source-order
 
   # Run the faults beside the mutants, since each takes about ten minutes alone
-  check_after eco-source-version signoff-version-faults signoff run signoff/tsu_version.toml \
-    --only lock,design,bench,faults -j "$FAULT_CORES" --out build/ci/signoff-version-faults &
+  check_after eco-source-order signoff-order-faults signoff run signoff/tsu_order.toml \
+    --only lock,design,bench,faults -j "$FAULT_CORES" --out build/ci/signoff-order-faults &
   local faults=$!
-  check_after eco-source-version signoff-version-function signoff run signoff/tsu_version.toml \
-    --only lock,design,bench,mutants,coverage -j "$VERSION_CORES" --out build/ci/signoff-version-function
+  check_after eco-source-order signoff-order-function signoff run signoff/tsu_order.toml \
+    --only lock,design,bench,mutants,coverage -j "$ORDER_CORES" --out build/ci/signoff-order-function
   wait "$faults"
 }
 
@@ -113,12 +113,12 @@ flow_and_lane() {
 
 # Start both groups side by side
 started=$(date +%s)
-echo "ci: version copy on ${VERSION_CORES} threads and its faults on ${FAULT_CORES}, lane flow and lane function on ${FLOW_CORES}"
-version_copy &
-version_group=$!
+echo "ci: order copy on ${ORDER_CORES} threads and its faults on ${FAULT_CORES}, lane flow and lane function on ${FLOW_CORES}"
+order_copy &
+order_group=$!
 flow_and_lane &
 flow_group=$!
-wait "$version_group" "$flow_group"
+wait "$order_group" "$flow_group"
 
 # Count the results, with a missing one as a failure
 passed=0
