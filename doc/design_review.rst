@@ -470,7 +470,8 @@ column names the testbench run, assertion, script or flow run that checks the ca
      - The dealer offers a batch only while it stays within 31 numbers of every lane's oldest
        unfinished batch, so that unfinished batches differ by at most 31. The completion test
        needs no bound, since a lane's result count and a batch's mark differ by at most 1,024.
-     - ``make eq-order``, and the bench's ``+test=order_stall``, ``+test=order_grant`` and
-       ``+test=order_far``, which failed on the version copy and passed on the order copy (run order-1). Three of the
-       four ``order_*`` faults fail those tests and ``order_after_unchecked`` survives. A
-       whole sign-off run of ``tsu_order`` is open.
+     - ``make eq-order``, and the bench's ``+test=order_stall``, ``+test=order_grant``,
+       ``+test=order_far`` and ``+test=order_edge``, which fail on the version copy and pass on
+       the order copy (runs order-1 and order-2). ``+test=deal`` checks the pause against the
+       window. The five ``order_*`` faults fail the bench in the whole sign-off run of
+       ``tsu_order``, which is OPEN on its IR 'tool:' rows alone (run order-2).

@@ -460,3 +460,13 @@ estimates as well.
      - n/a (907 nets routed with every other net held)
      - 0 router violations
      - 631 cells added, 0 moved; bench, mutants, faults, DRC and LVS of tsu_order not run in whole
+   * - `order-2 <order-2.rst>`_
+     - 1e21792 and the working tree
+     - tsu_lane_spares and tsu
+     - whole sign-off runs of the spared lane and of tsu_order with --record
+     - +93.8 (lane), +33.3 (13_order), SS
+     - 0
+     - +3.7 (lane), +8.4 (13_order), FF
+     - n/a (layout of order-1)
+     - 0 judged (default seed)
+     - lane SIGNOFF PASS (30 passed); tsu_order SIGNOFF OPEN on IR alone (30 passed, 5 of 5 faults caught); 15 figures recorded

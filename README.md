@@ -39,18 +39,19 @@ release; release 1.3 ([runs/release-1.3.rst](runs/release-1.3.rst)) stays the la
   Flat timing, taps, hold buffers (6.98% without spares, 6.97% with), SLVT share (12.42% and
   12.30%), scan shift of all 40 chains and the reset checks pass on the working tree's build.
 
-**Batch window, in progress, not signed off.** The read arbiter orders lanes by a 6-bit
-difference of batch numbers, which holds only while every unfinished batch lies within 32
-numbers of the others. `13_order` places the fix on `12_version`: the dealer offers a batch
-only while it stays within 31 numbers of every lane's oldest unfinished batch (doc/plan.rst,
-Batch window). The stage adds 631 cells and moves none, routes 907 nets with every other net
-held and rewires none, is proved equal to the RTL with all four patches (`make eq-order`),
-and passes the sign-off command's timing and layout checks run in parts (setup +33.3 ps at
-SS, hold +8.4 ps at FF), DRC (default seed, 0 judged markers in 548 windows) and LVS, flat
-timing, taps, hold buffers and the scan and reset checks (run order-1,
-[runs/order-1.rst](runs/order-1.rst)). Its bench, mutant, fault, power and IR checks have not
-run in the sign-off command, and CI still judges the version copy. `make signoff`
-and `make handoff` build and judge `13_order`.
+**Batch window, SIGNOFF OPEN on the IR 'tool:' rows alone, so not signed off.** The read arbiter orders lanes by
+a 6-bit difference of batch numbers, which holds only while every unfinished batch lies
+within 32 numbers of the others. `13_order` places the fix on `12_version`: the dealer offers
+a batch only while it stays within 31 numbers of every lane's oldest unfinished batch
+(doc/plan.rst, Batch window). The stage adds 631 cells and moves none, routes 907 nets with
+every other net held and rewires none, and is proved equal to the RTL with all four patches
+(`make eq-order`, run order-1, [runs/order-1.rst](runs/order-1.rst)). The whole sign-off run
+of `signoff/tsu_order.toml` (run order-2, [runs/order-2.rst](runs/order-2.rst), at commit
+1e21792) passed 30 checks and is OPEN on the IR check alone, as every earlier top: setup
++33.3 ps at SS, hold +8.4 ps at FF, DRC on the default seed and LVS pass, the bench's
+`order_stall`, `order_grant`, `order_far`, `order_edge` and `deal` pass, and all five faults
+of the new lines fail the bench. The spared lane's sign-off was run again on this build
+(SIGNOFF PASS, 30 checks). `make signoff`, `make handoff` and CI build and judge `13_order`.
 
 The netlist of `12_version` matches the frozen RTL of `rtl/` with `eco/errors/rtl.patch`,
 `eco/status/rtl.patch` and `eco/version/rtl.patch` applied, which `make eco-source-version`
@@ -60,7 +61,7 @@ and `10_status` (d6116fd17fe7e0ee). To build release 1.1 as it was released, run
 signoff` in a checkout of commit a023de5, release 1.2 in one of d529d4f (its record row is
 at commit 933c99e), and release 1.3 in one of a53cf3d.
 
-Figures below come from run record-1.4 where the last column says so, and from the release
+Figures below come from runs record-1.4, order-1 and order-2 where the last column says so, and from the release
 runs that it names otherwise.
 
 ## Targets and results
@@ -71,7 +72,7 @@ typical-only Liberty are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 1,000 ps at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +93.8 ps (SS), hold +3.7 ps (FF), extracted, with spares | record-1.4 |
-| Core clock, top | as above | setup +33.1 ps (SS), hold +8.7 ps (FF), +14.9 ps (SS), extracted (12_version); setup +33.3 ps (SS), hold +8.4 ps (FF), +16.3 ps (SS) on 13_order by the sign-off command's timing checks alone | record-1.4, order-1 |
+| Core clock, top | as above | setup +33.1 ps (SS), hold +8.7 ps (FF), +14.9 ps (SS), extracted (12_version); setup +33.3 ps (SS), hold +8.4 ps (FF), +16.3 ps (SS) on 13_order | record-1.4, order-1, order-2 |
 | Flat timing across both levels | as above, both modes | func: setup +29.8 ps (SS), hold +17.4 ps (SS), +3.3 ps (FF); shift: hold +17.4 ps (SS), +3.3 ps (FF); on 13_order func setup +29.0 ps (SS), hold +17.9 ps (SS), +3.3 ps (FF) | record-1.4 (working-tree build), order-1 |
 | Paths across the lane boundary | as above | setup +117.5 ps into lanes, +162.8 ps out of lanes (SS); hold +82.0 and +56.1 ps (FF); by port group in doc/integration.rst (release-1.1) | release-1.3 |
 | Lane size | about 26,000 cells, COMPARE_WIDTH 2 to 4 | 24,158 cells at width 4 | release-1.1 |
@@ -79,7 +80,7 @@ typical-only Liberty are estimates.
 | Lane utilization | 53% | met on the plan's measure: 52.9% at the floorplan, synthesized cells before the scan swap (3,862.0 um2) and macros (7,628.9 um2) over the 21,729.6 um2 core. Later figures count area added after the outline was sized and are above 53%, within the flow's 52 to 59%: 56.4% placed (scan flops, repair buffers, taps and macros, `make check-floorplan-lane`), 58.5% routed (clock tree and hold buffers added, without filler, `make measure-lane`) | release-1.1 (floorplan log; both commands on its lane) |
 | Outline | about 2:1; goals of 269,200 um2 (top) and 22,620 um2 (lane) | 733.104 x 367.200 um, aspect 1.996, 269,195.8 um2; lane 22,618.8 um2 | release-1.1 |
 | Channels between lanes | at most 12 um | 11.664 um | release-1.1 |
-| Read-port use, workload | at least 90% | 93% | bench `+test=workload` of the version copy, record-1.4 |
+| Read-port use, workload | at least 90% | 93% | bench `+test=workload` of the order copy, order-2 |
 | Lane insertion delay | 595 ps at the top, 250 ps of it in the lane | 238.1 ps SS, 144.3 ps FF | release-1.1 |
 | Lane skew | 100 ps | 16.4 ps SS, 15.8 ps FF | release-1.1 |
 | Tap arrivals within 20 ps | SS and FF | 10.0 ps at SS, 8.1 ps at FF, extracted | release-1.3 |
@@ -87,7 +88,7 @@ typical-only Liberty are estimates.
 | Skew | 100 ps | 58.0 ps at SS, 33.1 ps at FF in the spine, extracted | release-1.3 |
 | Hold buffers | under 10% of cell area | lane 7.20% without spares, 7.17% with; top-level cells 6.98% without spares, 6.97% with | record-1.4 |
 | SLVT share | at most 35% of cells | lane 1.20% without spares, 1.18% with; top-level cells 12.42% without spares, 12.30% with | record-1.4 |
-| Static IR drop | 2% per rail: 0.5% in a lane and 1.5% at the top | at the landing points: lane 0.278% (VDD) and 0.312% (VSS) in sign-off, top 1.285% and 1.167% by `make ir-spread`, sums 1.563% and 1.479% within 2% (`make ir-share`); the sign-off check reads 2.0931% and 2.1727% at the top, open as a fault of the check | record-1.4 |
+| Static IR drop | 2% per rail: 0.5% in a lane and 1.5% at the top | at the landing points: lane 0.278% (VDD) and 0.312% (VSS) in sign-off, top 1.285% and 1.167% by `make ir-spread`, sums 1.563% and 1.479% within 2% (`make ir-share`), the same on 13_order; the sign-off check reads 2.0931% and 2.1727% at the top, open as a fault of the check | record-1.4, order-2 |
 | Node return | write at most 5 cycles after the pins | edge 5 for the farthest lanes | `make check-return-latency-status`, release-1.3 |
 | DRC, lane | no errors beyond those of a stock block | 0 judged markers in the 47 of 234 windows of each release run; 89 of 234 over three seeds | release-1.3, drc-1 |
 | DRC, top | no errors beyond those of a stock block | 0 judged markers in the 548 of 2,738 windows of the default seed on 12_version and on 11_spares; seeds 2 and 3 not yet run on release 1.4 | record-1.4, release-1.3 |
@@ -116,10 +117,10 @@ needs in [doc/integration.rst](doc/integration.rst). The run records are in
 - the H-tree script `flow/top/htree.tcl`
 - the tap-arrival table at SS and FF on extracted wires
 - the flat timing summary across both levels
-- the RTL that the block's netlist matches (the frozen RTL with the three ECO patches applied)
+- the RTL that the block's netlist matches (the frozen RTL with the four ECO patches applied)
 - the spare cells of each level (name, type and place)
 
-The block's files are those of `12_version` and the spared lane of release 1.4.
+The block's files are those of `13_order` and the spared lane of release 1.4.
 
 The port budgets of the lane port groups, with their derivation and the flat slack at SS
 and FF, are in [doc/integration.rst](doc/integration.rst). The tables and the manifest of
@@ -169,12 +170,12 @@ and only a SIGNOFF PASS from it counts as signed off.
 | `make eco-source-order`, `make eco-order`, `make eq-order`, `make check-eco-order`, `make checks-order` | The batch-window sources in `build/eco/order/src` (the version copy with `eco/order/rtl.patch`); the window placed on `12_version` (`13_order`, `order.gds`); its proof against the RTL with all four patches; its wiring check against `12_version` with a self-test; scan, reset, reset-pin and node-return checks |
 | `make version-bench-long`, `make picture-spares` | The version bench's scan-shift and coincident-edge runs; the pictures of both levels with the spares in red ([runs/lane_spares.png](runs/lane_spares.png), [runs/top_spares.png](runs/top_spares.png)) |
 | `make views-top`, `make handoff` | The block's LEF and Liberty at each corner; the hand-off folder `build/handoff` (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, DEF and SDC by mode of both levels, the H-tree script, the tap-arrival table and the flat timing summary, with a `MANIFEST` of checksums), rebuilding what it needs |
-| `make signoff` | Rebuilds both levels to GDS, applies the ERRORS ECO, the status-copy ECO, the spares of both levels and the VERSION stage, runs `signoff` on the spared lane (`signoff/tsu_lane_spares.toml`) and then on `12_version` (`signoff/tsu_version.toml`), runs all scripts above, and last the frozen top's bench, mutant and coverage checks (`make signoff-frozen-function`). `SIGNOFF_OPTIONS` passes options to both runs, `SIGNOFF_LANE_OPTIONS` and `SIGNOFF_TOP_OPTIONS` to one (release 1.3 used `THREADS=8 SIGNOFF_LANE_OPTIONS="-j 10 --release" SIGNOFF_TOP_OPTIONS="-j 10"`) |
+| `make signoff` | Rebuilds both levels to GDS, applies the ERRORS ECO, the status-copy ECO, the spares of both levels, the VERSION stage and the batch window, runs `signoff` on the spared lane (`signoff/tsu_lane_spares.toml`) and then on `13_order` (`signoff/tsu_order.toml`), runs all scripts above, and last the frozen top's bench, mutant and coverage checks (`make signoff-frozen-function`). `SIGNOFF_OPTIONS` passes options to both runs, `SIGNOFF_LANE_OPTIONS` and `SIGNOFF_TOP_OPTIONS` to one (release 1.3 used `THREADS=8 SIGNOFF_LANE_OPTIONS="-j 10 --release" SIGNOFF_TOP_OPTIONS="-j 10"`) |
 | `make picture-lane picture-top picture-bands` | The layout pictures in runs/, the last a window over the return band with M6 and the stacks' pads ([runs/top_bands.png](runs/top_bands.png)) |
 
 `make test` runs its checks in two groups side by side on 12 threads. The first group makes
-the latest ECO copy with `make eco-source-version` and runs its sign-off lock, design, bench,
-mutant and coverage checks from `signoff/tsu_version.toml`, with its fault checks in a run of
+the latest ECO copy with `make eco-source-order` and runs its sign-off lock, design, bench,
+mutant and coverage checks from `signoff/tsu_order.toml`, with its fault checks in a run of
 their own beside them. The second builds the lane
 through global placement, checks its floorplan, proves it equal to the RTL and runs its
 early sign-off. It then synthesizes the top on the placed lane's views for the node-return
@@ -193,19 +194,12 @@ A stage reruns when the content of its inputs changes, not when their dates chan
 
 ## Open items
 
-- The batch window (`13_order`, `signoff/tsu_order.toml`) has had no whole sign-off run. Its
-  bench, mutants, coverage, gate-level, fault, power and IR checks are not yet judged by the
-  sign-off command (DRC and LVS passed in a part run), and CI runs the version copy, not the
-  order copy.
-- The bench's `+test=deal` fails on the order copy. Its lone-lane case expects one free lane
-  to take 48 one-run batches while the seven others hold their reads, which the window now
-  stops after 17, as the specification allows. The test has not been brought in line with it.
-  The new tests `order_stall`, `order_grant` and `order_far` (`eco/order/tb.patch`) fail on
-  the version copy and pass on the order copy (run order-1). Because intake pauses after 31
-  batches, no batch of the order copy falls 32 or more behind in them. Of the four faults of
-  the new lines, three fail those tests and `order_after_unchecked` (the offer for a second
-  claim in a row gated by the first claim's flag) survives: no test deals one-beat batches back
-  to back at the window's edge (run order-1).
+- The bench judges the window's pause by results still owed on the result stream, since
+  "results that have not left its lane" cannot be seen at the ports, and no test pauses inside
+  a batch of several beats. `make eco-top-order` and `make check-eco-top-order` have not run on
+  the report of run order-2, and DRC seeds 2 and 3 have not run on `order.gds`.
+- CI now runs the order copy (`tests/run_ci.sh`). Its time in a clean clone has not been
+  measured; the figure below is that of the version copy at commit d511b32.
 - The bench takes about 16 minutes to compile, most of it in the one function into which the
   simulator inlines every test of the main initial block, and most of CI's time is such
   builds.
