@@ -541,7 +541,14 @@ Reset behavior
        beat, because reads issued before the reset can still return. The first read
        address can be taken at the 1,025th edge after the release or after the last
        beat dropped, whichever is later. A memory that keeps sending beats therefore holds
-       the unit idle. A commit that was in progress across the reset is applied when the reset ends.
+       the unit idle. A commit in progress across the reset is applied when the reset ends,
+       unless the core took it before the reset, in which case it is lost with the rest of the
+       core's configuration and CONFIG_LOST stays 1. To tell the two apart, read STATUS ten
+       ``clk_reg`` cycles or more after the later of two points: COMMIT reading 0, and edge
+       R + 68 of ``clk``, the first edge after the core's internal reset is released.
+       CONFIG_LOST then reads 0 if the commit was applied and 1 if it was lost. An earlier
+       read can return a copy that the core took before the reset or before it applied the
+       commit.
    * - ``rst_reg_n`` alone
      - Registers return to their reset values and a commit in progress is abandoned. It
        is either applied whole or not at all. The core goes on with its last

@@ -328,8 +328,9 @@ class Registers:
     def take_commit(self):
         """Apply a pending commit in the core, as the crossing does.
 
-        A commit held across a core reset is applied when the reset ends, so call this only
-        while the core runs.
+        A commit that the core has not taken before a core reset is applied when the reset
+        ends, so call this only while the core runs. One that it has taken is lost with the
+        rest of the core's configuration.
         """
         self._check_core_running()
         if self.pending is None:

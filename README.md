@@ -203,10 +203,6 @@ A stage reruns when the content of its inputs changes, not when their dates chan
 - The bench takes about 16 minutes to compile, most of it in the one function into which the
   simulator inlines every test of the main initial block, and most of CI's time is such
   builds.
-- The reset behavior table says that a commit in progress across a core reset is applied when
-  the reset ends. By reading `tsu_cfg_sync`, a commit whose acknowledge the register side
-  sampled before the core reset cleared it completes and is lost to the reset. This was not
-  simulated.
 
 - The release 1.4 run from a clean checkout (`make signoff`, `--release` on the lane,
   `make handoff`) and DRC seeds 2 and 3 on its GDS have not been run, and `make
