@@ -470,3 +470,13 @@ estimates as well.
      - n/a (layout of order-1)
      - 0 judged (default seed)
      - lane SIGNOFF PASS (30 passed); tsu_order SIGNOFF OPEN on IR alone (30 passed, 5 of 5 faults caught); 15 figures recorded
+   * - `order-3 <order-3.rst>`_
+     - e8c0e8d
+     - tsu_lane_spares and tsu
+     - every stage rebuilt from an empty build on a new machine (same checksums); spared lane's sign-off; part run of the top's power and IR; routing ECO check; DRC seeds 2 and 3
+     - +93.8 (lane), SS; top not timed by the command in this run
+     - 0
+     - +3.7 (lane), FF
+     - n/a (layout of order-1)
+     - 0 judged (seeds 2 and 3)
+     - lane SIGNOFF PASS (30 passed); IR reads 2.0931% and 2.1727% again; 13_order unchanged by the ECO

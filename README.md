@@ -52,6 +52,12 @@ of `signoff/tsu_order.toml` (run order-2, [runs/order-2.rst](runs/order-2.rst), 
 `order_stall`, `order_grant`, `order_far`, `order_edge` and `deal` pass, and all five faults
 of the new lines fail the bench. The spared lane's sign-off was run again on this build
 (SIGNOFF PASS, 30 checks). `make signoff`, `make handoff` and CI build and judge `13_order`.
+Run order-3 ([runs/order-3.rst](runs/order-3.rst), commit e8c0e8d) rebuilt every stage from an
+empty build folder on a new machine. The stages up to `12_version` kept their recorded
+checksums, and `13_order` (a4257dc1bf95c9e4, not recorded before) gave the stage log of run
+order-1. On that build the spared lane gave SIGNOFF PASS again, the IR check read 2.0931% and
+2.1727% again, `make eco-top-order` with the parasitics of a part run of the top's sign-off
+left `13_order` unchanged, and DRC passed on seeds 2 and 3.
 
 The netlist of `12_version` matches the frozen RTL of `rtl/` with `eco/errors/rtl.patch`,
 `eco/status/rtl.patch` and `eco/version/rtl.patch` applied, which `make eco-source-version`
@@ -196,8 +202,7 @@ A stage reruns when the content of its inputs changes, not when their dates chan
 
 - The bench judges the window's pause by results still owed on the result stream, since
   "results that have not left its lane" cannot be seen at the ports, and no test pauses inside
-  a batch of several beats. `make eco-top-order` and `make check-eco-top-order` have not run on
-  the report of run order-2, and DRC seeds 2 and 3 have not run on `order.gds`.
+  a batch of several beats.
 - CI now runs the order copy (`tests/run_ci.sh`). Its time in a clean clone has not been
   measured; the figure below is that of the version copy at commit d511b32.
 - The bench takes about 16 minutes to compile, most of it in the one function into which the
