@@ -86,6 +86,7 @@ include flow/spares_checks.mk
 include flow/eco_version.mk
 include flow/version_bench.mk
 include flow/eco_order.mk
+include flow/formal.mk
 
 # Synthesis
 synth: synth-lane synth-top

@@ -181,3 +181,66 @@ check-async-reset-order: $(ORDER_NETLIST) $(LANE_NETLIST) flow/checks/async_rese
 check-return-latency-order: $(ORDER_NETLIST) $(LANE_NETLIST) flow/checks/return_latency.py $(CHECK_SCRIPTS)
 	python3 -B flow/checks/return_latency.py --top-netlist $(ORDER_NETLIST) --lane-netlist $(LANE_NETLIST) \
 	  --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS)
+
+# Lane result pins of the order copy
+# The sign-off bench sees only the top's ports, so the lane partition's result rules are
+# watched here by a module bound into the top, in a bench build of its own. The self-test
+# ties u_lane3's res_pending to 0, which changes only when lane 3's results leave the top.
+LANE_PINS_DIR := $(ORDER_DIR)/lane_pins
+LANE_PINS_WATCH := tests/lane_pins/tsu_lane_pins.sv
+LANE_PINS_TEST ?= workload
+
+.PHONY: lane-pins-order lane-pins-order-self-test
+
+# $(call lane_pins_build,SOURCE,OBJ)
+define lane_pins_build
+	@mkdir -p $2
+	@echo "lane pins: building $2/tsu_tb at $$(date +%T)"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $2 --top-module tsu_tb -o tsu_tb \
+	  $(addprefix $1/,$(wildcard rtl/models/*.sv)) $(subst $(ORDER_SOURCE)/,$1/,$(ORDER_BENCH_FILES)) \
+	  $(LANE_PINS_WATCH) > $2/build.log 2>&1 || { tail -20 $2/build.log; exit 1; }
+endef
+
+# $(call lane_pins_run,BENCH,LOG): exit 0, BENCH PASS, and every lane judged
+define lane_pins_run
+	@echo "lane pins: +test=$(LANE_PINS_TEST) started at $$(date +%T)"
+	@status=0; $1 +verilator+seed+1 +test=$(LANE_PINS_TEST) +period_ns=$(ECO_BENCH_PERIOD_NS) > $2 2>&1 || status=$$?; \
+	grep '^lane pins:' $2; \
+	if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $2 && ! grep -q '^lane pins: FAIL' $2 \
+	  && [ $$(grep -c '^lane pins: lane [0-7] gave' $2) -eq 8 ]; then echo "lane pins: PASS"; \
+	else echo "lane pins: FAIL, exit $$status, see $2"; exit 1; fi
+endef
+
+$(LANE_PINS_DIR)/obj/tsu_tb: $(ORDER_SOURCE)/applied $(ORDER_DESIGN) $(ORDER_MODEL_FILES) $(ORDER_BENCH_FILES) \
+  $(LANE_PINS_WATCH)
+	$(call lane_pins_build,$(ORDER_SOURCE),$(LANE_PINS_DIR)/obj)
+
+lane-pins-order: $(LANE_PINS_DIR)/obj/tsu_tb
+	$(call lane_pins_run,$<,$(LANE_PINS_DIR)/$(LANE_PINS_TEST).log)
+
+# Tie lane 3's res_pending to 0 in a copy of the order sources
+$(LANE_PINS_DIR)/self_test/src/applied: $(ORDER_SOURCE)/applied
+	@rm -rf $(LANE_PINS_DIR)/self_test/src
+	@mkdir -p $(LANE_PINS_DIR)/self_test
+	@cp -r $(ORDER_SOURCE) $(LANE_PINS_DIR)/self_test/src
+	@sed -i -e 's/\.res_pending (lane_res_pending\[3\]),/.res_pending (),/' \
+	  -e "s/^endmodule/  assign lane_res_pending[3] = 1'b0;\n\nendmodule/" $(LANE_PINS_DIR)/self_test/src/rtl/tsu.sv
+	@grep -q "assign lane_res_pending\[3\] = 1'b0;" $(LANE_PINS_DIR)/self_test/src/rtl/tsu.sv || \
+	  { echo "self-test: lane 3's res_pending could not be tied to 0"; exit 1; }
+	@touch $@
+
+$(LANE_PINS_DIR)/self_test/obj/tsu_tb: $(LANE_PINS_DIR)/self_test/src/applied $(LANE_PINS_WATCH)
+	$(call lane_pins_build,$(LANE_PINS_DIR)/self_test/src,$(LANE_PINS_DIR)/self_test/obj)
+
+lane-pins-order-self-test: $(LANE_PINS_DIR)/self_test/obj/tsu_tb
+	@status=0; $(MAKE) --no-print-directory lane-pins-order-run-self-test > $(LANE_PINS_DIR)/self_test/run.log 2>&1 || status=$$?; \
+	grep '^lane pins:' $(LANE_PINS_DIR)/self_test/run.log | head -3; \
+	if [ $$status -ne 0 ] && grep -q 'lane pins: lane 3 gave a result beat .* without res_pending' $(LANE_PINS_DIR)/self_test/$(LANE_PINS_TEST).log; then \
+	  echo "self-test: lane pins failed on lane 3's res_pending tied to 0, as it must"; \
+	else echo "self-test: lane pins did not fail on lane 3's res_pending tied to 0"; exit 1; fi
+
+.PHONY: lane-pins-order-run-self-test
+lane-pins-order-run-self-test:
+	$(call lane_pins_run,$(LANE_PINS_DIR)/self_test/obj/tsu_tb,$(LANE_PINS_DIR)/self_test/$(LANE_PINS_TEST).log)

@@ -16,6 +16,7 @@ SIGNOFF_TOP_SCRIPTS := check-floorplan-top errors-unchanged check-eco-status che
   check-eco-order-self-test taps-top-routed taps-top-self-test hold-top-routed hold-top-self-test flat-timing \
   checks-order spares-scripts check-spares-self-test
 SIGNOFF_LAST_SCRIPTS := eco-top-order check-eco-top-order ir-spread ir-spread-self-test ir-share ir-share-self-test \
+  walk-proof walk-proof-self-test lane-pins-order lane-pins-order-self-test \
   signoff-frozen-function
 
 # Options for each sign-off run, such as -j 8 or --release, and for one level

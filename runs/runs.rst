@@ -480,3 +480,13 @@ estimates as well.
      - n/a (layout of order-1)
      - 0 judged (seeds 2 and 3)
      - lane SIGNOFF PASS (30 passed); IR reads 2.0931% and 2.1727% again; 13_order unchanged by the ECO
+   * - `mutants-2 <mutants-2.rst>`_
+     - 90680eb and the working tree
+     - tsu_lane (in the order copy)
+     - the three surviving lane mutants: a lane-pin check in a bench build of its own, and proofs of the walk
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - res_pending stuck at 0 caught by make lane-pins-order; the two WALK terms proved to change no register, assuming E3

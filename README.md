@@ -174,6 +174,8 @@ and only a SIGNOFF PASS from it counts as signed off.
 | `make spares-scripts`, `make check-spares-self-test`, `make checks-version` | The scan and clock scripts on the spared builds, with figures without and with spares; those scripts on copies with a spare in use and left off a chain or clock; scan, reset, reset-pin and node-return checks of release 1.4 |
 | `make spare-flop-case`, `make spare-flop-timing` | A copy of `11_spares` with one spare flop put into use in metal (tests/cases/spare_flop), and its timing by the sign-off command in both modes |
 | `make eco-source-order`, `make eco-order`, `make eq-order`, `make check-eco-order`, `make checks-order` | The batch-window sources in `build/eco/order/src` (the version copy with `eco/order/rtl.patch`); the window placed on `12_version` (`13_order`, `order.gds`); its proof against the RTL with all four patches; its wiring check against `12_version` with a self-test; scan, reset, reset-pin and node-return checks |
+| `make lane-pins-order`, `make lane-pins-order-self-test` | The order copy's workload with a watch of the lane partition's result pins bound into the top, and its self-test with lane 3's `res_pending` tied to 0 (outside CI, about 13 minutes to build) |
+| `make walk-proof`, `make walk-proof-self-test` | Proofs that the WALK terms of `read_issue` and `level_end` in `tsu_lane_walk` change no register, assuming the compare is idle outside WALK, and a self-test with an early batch end (in CI, under a minute) |
 | `make version-bench-long`, `make picture-spares` | The version bench's scan-shift and coincident-edge runs; the pictures of both levels with the spares in red ([runs/lane_spares.png](runs/lane_spares.png), [runs/top_spares.png](runs/top_spares.png)) |
 | `make views-top`, `make handoff` | The block's LEF and Liberty at each corner; the hand-off folder `build/handoff` (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, DEF and SDC by mode of both levels, the H-tree script, the tap-arrival table and the flat timing summary, with a `MANIFEST` of checksums), rebuilding what it needs |
 | `make signoff` | Rebuilds both levels to GDS, applies the ERRORS ECO, the status-copy ECO, the spares of both levels, the VERSION stage and the batch window, runs `signoff` on the spared lane (`signoff/tsu_lane_spares.toml`) and then on `13_order` (`signoff/tsu_order.toml`), runs all scripts above, and last the frozen top's bench, mutant and coverage checks (`make signoff-frozen-function`). `SIGNOFF_OPTIONS` passes options to both runs, `SIGNOFF_LANE_OPTIONS` and `SIGNOFF_TOP_OPTIONS` to one (release 1.3 used `THREADS=8 SIGNOFF_LANE_OPTIONS="-j 10 --release" SIGNOFF_TOP_OPTIONS="-j 10"`) |
@@ -213,9 +215,14 @@ A stage reruns when the content of its inputs changes, not when their dates chan
   `make handoff`) and DRC seeds 2 and 3 on its GDS have not been run, and `make
   version-bench-long` has no run record. The figures of release 1.4 in this file come from run record-1.4 in the working tree.
 - CI takes 30.7 minutes in a clean clone, over its aim of 20 (see Building above).
-- Three mutants of the frozen lane RTL survive the version bench in the mutant check, which
-  passes its limits: `u_lane3.res_pending` stuck at 0 and two `state == WALK` terms of
-  `tsu_lane_walk.sv` stuck at 1 (runs/record-1.4.rst). No test was added for them.
+- Three mutants of the frozen lane RTL survive the sign-off mutant check, which passes its
+  limits: `u_lane3.res_pending` stuck at 0 and two `state == WALK` terms of
+  `tsu_lane_walk.sv` stuck at 1 (runs/record-1.4.rst, runs/order-2.rst). The first changes only
+  when lane 3's results leave the top, which the specification leaves free, and breaks the
+  lane partition's `res_pending` rule, which `make lane-pins-order` checks at the lane pins
+  and the sign-off bench, held to the top's ports, cannot. `make walk-proof` proves that the
+  other two change no register, under the assumption, not proved, that the compare is idle
+  outside WALK ([runs/mutants-2.rst](runs/mutants-2.rst)).
 - The sign-off command leaves the `says` text of a fault judged by `fails = "bench"` unread (a
   nonsense text passed), so `version_commit_drop` counts as caught by the workload's stall.
   Its `core_reset` run fails first with the direct commit check's message. Judging it by
