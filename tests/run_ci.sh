@@ -3,17 +3,18 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Thread shares, 12 in all
+# Thread shares, 13 in all
 # The order copy's mutants and its faults are the longest runs, so they go side by side and
-# take most. Its mutants wait on proofs more than on cores, and the flow and the lane's
+# take most. Its five faults each build the bench on one thread, so five threads build them in
+# one round. The mutants wait on proofs more than on cores, and the flow and the lane's
 # function run fit beside them in 2.
 ORDER_CORES=6
-FAULT_CORES=4
+FAULT_CORES=5
 FLOW_CORES=2
 
 # Every check, in the order of the summary
 CHECKS=(eco-source-order signoff-order-function signoff-order-faults place-lane signoff-lane-early floorplan-lane equivalence-lane
-  abstract-lane synth-top return-latency async-reset model reset-x signoff-top-early signoff-lane-function)
+  abstract-lane synth-top return-latency async-reset model reset-x walk-proof signoff-top-early signoff-lane-function)
 
 RESULTS=build/ci/results
 PRINT_LOCK=build/ci/print.lock
@@ -99,9 +100,10 @@ flow_and_lane() {
   check_after synth-top return-latency make THREADS=1 check-return-latency
   check_after synth-top async-reset make THREADS=1 check-async-reset
 
-  # Run the model tests and the reset check of the RTL
+  # Run the model tests, the reset check of the RTL and the walk proof
   check model python3 -m pytest -q model
   check reset-x make THREADS=1 check-reset
+  check walk-proof make THREADS=1 walk-proof walk-proof-self-test
 
   check_after abstract-lane,synth-top signoff-top-early signoff run signoff/tsu.toml \
     --early build/tsu/synth/tsu.v -D lane_views=build/tsu_lane/layout -j 1 --out build/ci/signoff-top-early
