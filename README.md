@@ -181,21 +181,21 @@ and only a SIGNOFF PASS from it counts as signed off.
 | `make signoff` | Rebuilds both levels to GDS, applies the ERRORS ECO, the status-copy ECO, the spares of both levels, the VERSION stage and the batch window, runs `signoff` on the spared lane (`signoff/tsu_lane_spares.toml`) and then on `13_order` (`signoff/tsu_order.toml`), runs all scripts above, and last the frozen top's bench, mutant and coverage checks (`make signoff-frozen-function`). `SIGNOFF_OPTIONS` passes options to both runs, `SIGNOFF_LANE_OPTIONS` and `SIGNOFF_TOP_OPTIONS` to one (release 1.3 used `THREADS=8 SIGNOFF_LANE_OPTIONS="-j 10 --release" SIGNOFF_TOP_OPTIONS="-j 10"`) |
 | `make picture-lane picture-top picture-bands` | The layout pictures in runs/, the last a window over the return band with M6 and the stacks' pads ([runs/top_bands.png](runs/top_bands.png)) |
 
-`make test` runs its checks in two groups side by side on 12 threads. The first group makes
+`make test` runs its checks in two groups side by side on 13 threads. The first group makes
 the latest ECO copy with `make eco-source-order` and runs its sign-off lock, design, bench,
 mutant and coverage checks from `signoff/tsu_order.toml`, with its fault checks in a run of
 their own beside them. The second builds the lane
 through global placement, checks its floorplan, proves it equal to the RTL and runs its
 early sign-off. It then synthesizes the top on the placed lane's views for the node-return
 and reset-pin checks and the top's early run, runs the model tests and the four-state reset
-check, and ends with the lane's lock, design, bench, mutant and coverage checks. A check
+check and the walk proof, and ends with the lane's lock, design, bench, mutant and coverage checks. A check
 whose stage failed is reported as failed without being run. It prints the time of each check
 and `N passed, N failed`. The function checks of the frozen top (`signoff/tsu.toml`) run in
-`make signoff` as `make signoff-frozen-function`. A clean clone of commit d511b32 ran `.ci/run`
-with an empty HOME in 1,843 s (30.7 minutes) with nothing else running, and 15 checks passed.
-That misses the aim of 20 minutes: the version copy's faults took 1,839 s on 4 threads and its
-mutants 1,457 s on 6, against 960 s and 618 s for the status copy at commit 67519ab, because
-every fault and mutant runs the longer version bench.
+`make signoff` as `make signoff-frozen-function`. A clean clone of commit c8f2306 ran `.ci/run`
+with an empty HOME in 1,753 s (29.2 minutes) on this 15-core machine with nothing else running,
+and 16 checks passed. That misses the aim of 20 minutes: the order copy's bench, mutant and
+coverage run took 1,746 s on 6 threads and its faults 1,534 s on 5, each starting with a bench
+build of about 11 minutes. The landing CI run of commit 42a6bc0 reported 5,231 s.
 
 A stage reruns when the content of its inputs changes, not when their dates change. Keep
 `build/` as a link to a folder outside the checkout so that a clean checkout starts empty.
@@ -205,8 +205,6 @@ A stage reruns when the content of its inputs changes, not when their dates chan
 - The bench judges the window's pause by results still owed on the result stream, since
   "results that have not left its lane" cannot be seen at the ports, and no test pauses inside
   a batch of several beats.
-- CI now runs the order copy (`tests/run_ci.sh`). Its time in a clean clone has not been
-  measured; the figure below is that of the version copy at commit d511b32.
 - The bench takes about 16 minutes to compile, most of it in the one function into which the
   simulator inlines every test of the main initial block, and most of CI's time is such
   builds.
@@ -214,7 +212,8 @@ A stage reruns when the content of its inputs changes, not when their dates chan
 - The release 1.4 run from a clean checkout (`make signoff`, `--release` on the lane,
   `make handoff`) and DRC seeds 2 and 3 on its GDS have not been run, and `make
   version-bench-long` has no run record. The figures of release 1.4 in this file come from run record-1.4 in the working tree.
-- CI takes 30.7 minutes in a clean clone, over its aim of 20 (see Building above).
+- CI takes 29.2 minutes in a clean clone here and took 87 minutes in the landing run of
+  42a6bc0, over its aim of 20 (see Building above).
 - Three mutants of the frozen lane RTL survive the sign-off mutant check, which passes its
   limits: `u_lane3.res_pending` stuck at 0 and two `state == WALK` terms of
   `tsu_lane_walk.sv` stuck at 1 (runs/record-1.4.rst, runs/order-2.rst). The first changes only
